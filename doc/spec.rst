@@ -1,0 +1,338 @@
+Uluru-RAKE specification
+========================
+
+Uluru-RAKE is the rake demodulator of a gateway channel unit. It takes one
+1.2288 Mcps carrier from the sample link, tracks up to 256 fingers (64 users
+at four fingers each, from two satellites and two paths) and hands the decoder
+one maximal-ratio-combined symbol per user every 64 chips. It is one flat
+level, ``uluru_rake``, on sky130hd, with 14 SRAM macros. The core clock ``clk``
+runs at 110.592 MHz, 90 times the chip rate, so a chip is 90 cycles and a
+symbol is 5760 cycles. The ports, registers and the order of conflicting
+requests are in :doc:`interface`. This document gives what happens inside and
+the arithmetic that the reference model (``model/``) repeats bit for bit.
+
+Data flow
+---------
+
+Samples arrive on the west edge, are captured at the pins in the ``sl_clk``
+domain, packed into words and passed through an asynchronous FIFO into the
+core, where they are written into four sample buffers. Together the buffers
+hold the last 256 chips (1024 samples) of each antenna path.
+
+A finger is a slot of 256 bits of context in the context store. The finger
+scheduler gives each finger engine the next finger whose symbol is complete in
+the buffer. The engine loads the context into its shadow register while it
+works on its current finger, despreads one symbol (64 chips) and stores the
+context back. Its pilot sums go to the loop-update unit, which writes new NCO
+words into the context and forwards the traffic and prompt sums to the
+combiner. The combiner adds the fingers of each user into deskew slots and
+sends the symbol out on the east edge at a fixed time. The path manager starts
+fingers from searcher hits and retires them on command or lock loss.
+
+======================= ================== ==========================================
+Unit                    Clock              Content
+======================= ================== ==========================================
+``sample_link``         ``sl_clk``         DDR capture, framing, word packing, FIFO
+                                           write side
+``link_fifo``           ``sl_clk``/``clk`` 8-word asynchronous FIFO, restart handshake
+``sample_buffer``       ``clk``            four 512x32 SRAMs, write placement, read
+                                           grant, read crossbar
+``finger_scheduler``    ``clk``            readiness of every slot, ready queue,
+                                           hand-over to the engines
+``finger_engine`` (x6)  ``clk``            interpolation, carrier NCO and
+                                           derotation, despreading, accumulation
+``context_store``       ``clk``            eight 256x32 SRAMs, access arbiter,
+                                           256-bit context bus
+``loop_update``         ``clk``            carrier and code loops, lock counter,
+                                           write-back
+``combiner``            ``clk``            two 512x32 deskew SRAMs, maximal-ratio
+                                           combining, release timer, output queue
+``path_manager``        ``clk``            slot table, user table, hits, commands
+``register_port``       ``reg_clk``/``clk`` four-phase front end, crossing, register
+                                           file
+======================= ================== ==========================================
+
+Sizing
+------
+
+An engine produces one interpolated sample at half-chip spacing per cycle, so
+a symbol of 64 chips takes 128 cycles of despreading. One symbol time (5760
+cycles) therefore holds 45 finger-symbols of 128 cycles per engine. The
+overhead of one finger-symbol is at most 7 cycles: up to 3 extra buffer words
+for the interpolation and early-late window (a symbol needs 129 or 130 words),
+one cycle for the context swap, because the next context already waits in the
+shadow register, and up to 3 cycles of grant stalls on average. At 135 cycles a
+finger-symbol, ``NUM_ENGINES`` engines serve ``floor(5760 * NUM_ENGINES / 135)``
+fingers, which is 128, 170, 213, 256 and 298 for three to seven engines. 256
+fingers need six or seven engines, and the design uses six.
+
+Sample buffer
+-------------
+
+Word k of path p (k is the word index modulo 512) lives in macro
+``(k + p) mod 4`` at address ``128 * p + floor(k / 4)``. Each path's words are
+thus spread over all four macros, and an engine that reads a symbol steps
+through the macros one word a cycle.
+
+Writes. The core pops at most one FIFO word per cycle and keeps a word count
+``W[p]`` (11 bits) per path, starting at 0 after a restart. A popped word of
+path p is word ``W[p]`` and goes to port 0 of its macro. It waits up to three
+cycles for a cycle in which no engine holds that port, and in the fourth cycle
+it takes the port from the engine. The sample position reached by path p is
+``S[p] = 2 * W[p]`` (modulo 4096).
+
+Reads. Each engine presents at most one request a cycle (path and 11-bit word
+index) from a register. In the same cycle the grant gives the two ports of
+every macro to at most two of the requesting engines (port 0 only if no write
+takes it) and steers their addresses to the macro pins. An engine that is not
+granted keeps its request. Read data reaches the engine three cycles after the
+grant: the macro captures the address on the next edge, drives its output after
+the falling edge, a port register beside the macro captures it, and the
+crossbar passes it to the engine.
+
+A read of word u of path p is a fault, counted in ``BUFFER_FAULTS``, if
+``(W[p] - u) mod 2048`` is 0 or more than 512: the word is not written yet or
+has been overwritten.
+
+Context
+-------
+
+The context of a finger is eight 32-bit words. Word w of slot f is at address
+f of macro ``u_ctxw``.
+
+===== ======= ============== =================================================
+Word  Bits    Field          Meaning
+===== ======= ============== =================================================
+0     11:0    ``pos_frac``   code phase fraction, in 1/4096 of a sample
+0     23:12   ``pos``        sample position of chip 0 of the next symbol
+0     31:24   ``symbol``     symbol number of the next symbol
+1     15:0    ``phase``      carrier phase, in 1/65536 of a cycle
+1     30:16   ``pn_i``       short-code I state for the next symbol
+2     14:0    ``pn_q``       short-code Q state
+2     24:15   ``long_hi``    long-code state, bits 41:32
+3     31:0    ``long_lo``    long-code state, bits 31:0
+4     15:0    ``freq``       carrier frequency, signed, NCO steps per
+                             half-chip sample
+4     31:16   ``rate``       carrier frequency rate, signed
+5     15:0    ``code_rate``  code loop integrator, signed
+5     19:16   ``lock``       lock counter
+5     31:20   ``code_step``  code phase step per symbol, signed, in 1/4096
+                             of a sample
+6     5:0     ``user``       user
+6     7:6     ``finger``     finger of the user
+6     9:8     ``path``       antenna path
+6     15:10   ``walsh``      Walsh index
+6     25:16   ``mask_hi``    long-code mask, bits 41:32
+7     31:0    ``mask_lo``    long-code mask, bits 31:0
+===== ======= ============== =================================================
+
+Bits that the table does not name are 0. Words 0 to 3 belong to the engine,
+4 and 5 to the loop unit and 6 and 7 to the path manager. Only the path
+manager writes all eight, to start a finger, and only while the slot is free.
+
+Starting a finger
+-----------------
+
+For an accepted hit (see :doc:`interface` for the fields and the start
+position p0 and symbol number n0) the path manager writes:
+
+* word 0: ``pos_frac = phase_frac << 8``, ``pos = p0``, ``symbol = n0``;
+* word 1: ``phase = 0``, ``pn_i = PN_I_SEED``;
+* word 2: ``pn_q = PN_Q_SEED``, ``long_hi = LONG_SEED_HI``;
+* word 3: ``long_lo = LONG_SEED_LO``;
+* word 4: ``freq = sign_extend(doppler) * 64`` (16 bits), ``rate = 0``;
+* word 5: ``code_rate = 0``, ``lock = lock_initial``, ``code_step = 0``;
+* word 6: ``user``, ``finger``, ``path``, ``walsh = USER_WALSH[user]``,
+  ``mask_hi = LONG_MASK_HI``;
+* word 7: ``mask_lo = USER_MASK[user]``.
+
+The slot becomes active, and its ready position (below) is computed from p0.
+
+Despreading one symbol
+----------------------
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift right, which
+rounds towards minus infinity. ``x[n]`` is sample n of the finger's path, with
+its I and Q parts. ``parity`` is the XOR of all bits.
+
+Interpolation. The engine forms 129 interpolated samples at half-chip spacing,
+``y[j]`` for j = 0 to 128, at sample positions ``pos - 2 + 2j`` plus the
+fraction. With ``a = pos - 2 + 2j`` (modulo 4096) and ``f = pos_frac[11:8]``,
+each of I and Q is
+
+``y = x[a] + (((x[a+1] - x[a]) * f) >>> 4)``
+
+which stays within 8 bits. Samples ``pos - 2`` to ``pos + 255`` are used, that
+is, words ``(pos - 2) >> 1`` to ``(pos + 255) >> 1``.
+
+Carrier. The NCO phase of ``y[j]`` is ``theta[j] = phase + j * freq``
+(modulo 65536). With ``i = theta[j][15:10]``, the table gives
+``C[i] = floor(127 * cos(2 pi i / 64) + 0.5)`` and
+``S[i] = floor(127 * sin(2 pi i / 64) + 0.5)``, and the derotated sample is
+
+``z_i = (y_i * C + y_q * S) >>> 7``,  ``z_q = (y_q * C - y_i * S) >>> 7``.
+
+Codes. For chip c = 0 to 63 of the symbol, the code bits are taken from the
+states before the chip, and every state then steps once:
+
+* short code I: bit ``pn_i[14]``; step ``pn_i = {pn_i[13:0], pn_i[14] ^
+  pn_i[12] ^ pn_i[8] ^ pn_i[7] ^ pn_i[6] ^ pn_i[4]}``;
+* short code Q: bit ``pn_q[14]``; step ``pn_q = {pn_q[13:0], pn_q[14] ^
+  pn_q[11] ^ pn_q[10] ^ pn_q[9] ^ pn_q[5] ^ pn_q[4] ^ pn_q[3] ^ pn_q[2]}``;
+* long code: bit ``parity(long & mask)``, with the 42-bit state and mask; step
+  ``long = {long[40:0], XOR of long bits 41, 34, 32, 30, 26, 25, 24, 21, 20,
+  18, 17, 16, 15, 9, 6, 5, 4, 2, 1, 0}``;
+* Walsh: bit ``parity(walsh & c)``.
+
+Each bit b becomes a sign ``1 - 2b``: ``a_i``, ``a_q``, ``l`` and ``w``. At the
+start of a symbol whose ``symbol[1:0]`` is 0 (a frame start), the three states
+are first loaded from ``PN_I_SEED``, ``PN_Q_SEED`` and the long-code seed, so
+the codes of every user repeat every frame of four symbols.
+
+Despreading. A derotated sample z with the codes of chip c gives
+
+``d_i = a_i * z_i + a_q * z_q``,  ``d_q = a_i * z_q - a_q * z_i``,
+pilot ``(l * d_i, l * d_q)`` and traffic ``(w * l * d_i, w * l * d_q)``.
+
+Accumulation over the 64 chips, each part in 16 bits (no overflow can occur):
+
+* early ``E`` adds the pilot of ``y[2c]`` with the codes of chip c,
+* prompt ``P`` adds the pilot of ``y[2c+1]``,
+* late ``L`` adds the pilot of ``y[2c+2]``,
+* traffic ``T`` adds the traffic of ``y[2c+1]``.
+
+Context after the symbol (words 0 to 3, stored by the engine):
+
+* ``pos:pos_frac`` (24 bits) advances by ``256 * 4096 + code_step``, modulo
+  2^24;
+* ``symbol`` advances by 1, modulo 256;
+* ``phase`` advances by ``128 * freq``, modulo 65536;
+* the three code states are those after the 64 steps.
+
+Loop update
+-----------
+
+After each finger-symbol the loop unit computes, from E, P, L and words 4 and
+5 as the engine loaded them (``mag(v) = |v_i| + |v_q|``,
+``sign(v) = 1`` if v >= 0 and -1 otherwise, ``sat_n`` saturates to n bits):
+
+* ``e_carrier = sign(P_i) * P_q`` (17 bits);
+* ``rate' = sat16(rate + (e_carrier >>> kr))``;
+* ``freq' = sat16(freq + (rate' >>> 8) + (e_carrier >>> kf))``;
+* ``e_code = mag(E) - mag(L)`` (18 bits);
+* ``code_rate' = sat16(code_rate - (e_code >>> kci))``;
+* ``code_step' = sat12((code_rate' >>> 4) - (e_code >>> kcp))``;
+* ``lock' = min(lock + 1, 15)`` if ``mag(P) >= lock_threshold``, else
+  ``max(lock - 1, 0)``.
+
+It writes words 4 and 5 with the new values. If ``lock'`` is 0 the finger has
+lost lock: at this write-back the slot is freed and ``LOCK_LOSSES`` counts it.
+The gains are read from ``LOOP_GAINS`` when the update is computed.
+
+Slot states
+-----------
+
+The path manager keeps a state for each of the 256 slots in flops: free,
+active, in flight, parked, with two flags, retire pending and park pending.
+
+* free to active: a hit starts the finger.
+* active to in flight: the scheduler gives the finger to an engine.
+* in flight to active, parked or free: the loop write-back of that symbol.
+  It frees the slot if retire is pending or the lock was lost, parks it if
+  park is pending, and otherwise makes it active again. The flags clear.
+* active or parked to free: a retire command, at once.
+* active to parked: a park command, at once. Parked to active: unpark.
+* in flight: a retire or park command sets its flag.
+* A link restart frees every active and parked slot and sets retire pending on
+  every slot in flight.
+
+A finger is ready for symbol n+1 only after the loop update from symbol n has
+been written, so the loop delay is the same whatever the schedule. The engine
+stores words 0 to 3 before it hands its sums to the loop unit, and the context
+store serves its requests in the order granted, so when the slot becomes active
+again all its words are current.
+
+Scheduling
+----------
+
+The scheduler keeps, for each slot, its path and its ready position
+``(pos + 257) & ~1`` (12 bits), the sample position after the last word the
+next symbol needs. A slot is ready when it is active, dispatch is enabled and
+``(S[path] - ready) mod 4096 < 2048``. The scheduler scans the slots in turn,
+one a cycle, and puts every ready slot that is not yet queued at the tail of a
+256-entry ready queue. An engine whose shadow register is free takes the slot
+at the head of the queue, and the slot goes in flight. A queued slot that is no
+longer active when it reaches the head is dropped from the queue.
+
+Because every slot becomes ready exactly one symbol before its deadline, the
+queue order, which is the order of readiness within one scan of 256 cycles,
+is earliest-deadline-first within that scan.
+
+Combining
+---------
+
+For each finger-symbol the combiner takes T, P, the user and the symbol number
+n from the loop unit and forms the maximal-ratio contribution
+
+``c_i = sat16((T_i * P_i + T_q * P_q) >>> 12)``,
+``c_q = sat16((T_q * P_i - T_i * P_q) >>> 12)``.
+
+Each user has 16 deskew slots of one word each (I in bits 15:0, Q in bits
+31:16), slot ``n mod 16``, in the deskew memories at address
+``16 * user + (n mod 16)`` (address bit 9 chooses ``u_dsk1``). The combiner
+keeps, for each user, an active flag, the reference position R and the number
+``next`` of the next symbol to send (4 bits). A contribution for symbol n is
+added, with ``sat16`` on each part, if ``(n - next) mod 16 < 8``, and otherwise
+dropped as late.
+
+When a user becomes active (its first finger starts) the combiner clears its
+16 slots and sets ``next = 0``. It sends symbol ``next`` when
+``(S[0] - (R + 256 * next + 1088)) mod 4096 < 2048``: it reads and clears
+the slot, puts ``{user, next[1:0], sat12(a_i >>> 4), sat12(a_q >>> 4)}`` into
+the output queue (or drops it if the queue is full), and advances ``next``.
+The offset of 1088 samples covers 512 samples of skew between the fingers of
+a user, one symbol (256 samples) to despread after the symbol is complete, and
+the loop and combiner latency. A user becomes inactive, and sends no more, when
+all four of its slots are free.
+
+Clocks and clock gating
+-----------------------
+
+There are no generated or divided clocks. Chip, symbol and frame timing use
+enables and counts. Each engine, the loop unit, the combiner, the path
+manager with the scheduler, and the sample-buffer crossbar sit behind a unit
+clock gate, enabled while the unit has work. A parked engine, with no finger,
+stops its whole subtree. Synthesis adds leaf gates for register groups. The
+SRAM clock pins are on the register tree. ``scan_mode`` forces every gate on.
+
+Crossings
+---------
+
+The link FIFO has eight words of 34 bits (a word and its path) held in
+``sl_clk`` flops, with Gray write and read pointers, each passed through two
+flops into the other domain. A word is written on the same ``sl_clk`` edge as
+the write pointer advances, and the core reads it only when its synchronized
+copy of the pointer shows it, so the word has been stable for at least one
+``clk`` cycle.
+
+Each side also has an up flag, passed to the other side through two flops.
+A side drops its flag when it is reset, when the link side sees a framing
+error, or when it sees the other side's flag fall. A side that dropped its
+flag because of its own reset or framing error raises it again once it has
+seen the other side's flag low. A side that dropped it because the other side
+fell raises it again once it has seen the other side's flag rise again. Before
+raising its flag, a side clears its own pointer, which it does only while the
+other side's flag is low, so that the other side is not using it. The pointers
+themselves have no reset, and the flag synchronizers have none either, so that
+a reset of one side alone never moves a pointer that the other side is
+sampling. A side uses the other side's pointer only while both flags are up.
+
+The register crossing is a four-phase handshake. The front end holds the
+address, write flag and data in registers without reset and raises a request
+flag, which the core sees through two flops. The core performs the access and
+raises an acknowledge flag with the read data in registers that have no reset,
+which the front end sees through two flops. Held data crosses only while its
+flag says it is stable.
+
+Every reset is asserted asynchronously and released through a two-flop
+``reset_sync``, which ``scan_mode`` bypasses.
