@@ -1,0 +1,167 @@
+Design review
+=============
+
+The architecture was reviewed before design work by engineers who had only the
+requirements and the plan, and who looked for faults they could show with a
+worked case. A second review of the plan added cases 11 to 15. Each row below
+gives the failing case, its severity, what was changed, and the run or test
+that covers it. Bench runs are named by their plusarg (``+test=workload`` is
+the workload run). Rows whose run is marked *open* are not yet shown to pass,
+and the reason is given in ``signoff/pending`` or ``tb/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With one buffer per antenna path, 128 fingers on each of paths 0 and 1
+       are served by only four engines (about 170 finger-symbols a symbol),
+       and deadlines are missed after about six symbols.
+     - high
+     - Each path is spread over all four macros (word k of path p in macro
+       (k + p) mod 4). The grant limits engines per macro and cycle, not per
+       path, and a conflict costs one stall cycle.
+     - ``+test=workload`` with 128 fingers on each of two paths:
+       ``finger_chips_per_chip`` at least 256, and any read of an overwritten
+       word (``BUFFER_FAULTS``) fails the run.
+   * - 2
+     - An engine loads finger 17, the finger is retired 40 cycles later and a
+       hit restarts slot 17. At about 135 cycles the engine stores the old
+       words 0 to 3 over the new ones, and the loop unit writes old NCO words.
+     - high
+     - Slot states free, active, in flight, parked. The path manager writes a
+       context only while the slot is free. Retire and park take effect at the
+       next loop write-back when the slot is in flight, and a hit for a slot
+       that is not free is refused.
+     - ``+test=retire``: retire by command and by lock loss at every cycle
+       over a symbol, with a hit pending for the slot, and exact symbols from
+       the restarted finger.
+   * - 3
+     - The link capture fails setup at ss: 3% of 50.862 ns is 1.526 ns of the
+       2.0 ns window. With a 3.5 ns tree matched by the data, OCV costs 0.35
+       ns and a lane at +0.8 ns has -0.88 ns of slack.
+     - high
+     - A short ``sl_clk`` tree of about 1 ns in the link strip, and every lane
+       matched so that data minus clock at the capture flops is about -0.4 ns,
+       inside -0.8 to 0 ns at ss and ff.
+     - Sign-off timing of every ``sl_data`` and ``sl_frame`` capture, both
+       edges, at ss and ff with OCV, and the lane-skew script at both corners
+       (*open* until the tree is built).
+   * - 4
+     - The swap allowance was used up: the early-late window needs about 130
+       words a symbol, write stealing costs about 1.5 cycles and a swap that
+       starts when the engine is free costs about 5, which gives 8.45 cycles
+       against 7, or 253 finger-chips per chip.
+     - high
+     - The next context is loaded into the engine's shadow register during the
+       current symbol, link words wait up to three cycles for a free port, and
+       the budget is 3 words, 1 swap cycle and 3 stall cycles.
+     - ``+test=workload`` with every engine swapping in the same cycle:
+       ``finger_chips_per_chip`` at least 256.
+   * - 5
+     - The full-cycle budget left out skew, clock OCV and the scan mux. Six
+       full-adder levels (7.2 ns) fail by about 0.5 ns before any wire.
+     - medium
+     - A budget of 6.7 ns: five levels within a region, four plus a wire
+       between regions (see :doc:`plan`).
+     - Placed timing at ss with scan flops, clock gates, OCV and uncertainty;
+       worst paths between regions in ``runs/``.
+   * - 6
+     - The floorplan did not fit the 56% outline, the context rows blocked
+       port 1 of ``u_sbuf0`` and ``u_sbuf3``, and the die centre, where
+       ``clk`` was to enter, lies inside ``u_ctx5``.
+     - medium
+     - 40 um buffer channels, 30 um pin gaps, a 75 um channel between the
+       buffer column and each context row, ``clk`` between ``u_ctx4`` and
+       ``u_ctx5``. The floorplan script derives the smallest outline that
+       routes and holds it against the 56% outline.
+     - Trial synthesis and placement (``runs/``) and the floorplan check in
+       CI.
+   * - 7
+     - With both pointers at 5 (Gray 0111), ``sl_rst_n`` alone drops the write
+       pointer to 0000, and the core's synchronizer can catch 0101 or 0011 and
+       read 1 to 15 stale words.
+     - medium
+     - Pointers and the flag synchronizers have no reset. A side clears its
+       pointer only after the other side has stopped using it, and both start
+       again from empty (see :doc:`spec`, Crossings).
+     - ``+test=resets``: each reset alone and together, at the minimum length,
+       at stepped phases across a word's crossing, from a random start, with
+       exact symbols afterwards.
+   * - 8
+     - Fewer than six engines cannot carry the 256-finger workload: three to
+       five engines give limits of 128, 170 and 213.
+     - medium
+     - The finger limit is the lesser of 256 and floor(5760 x engines / 135),
+       six engines are built, and a hit beyond the limit is refused and
+       counted without holding ``srch_ready`` low.
+     - ``+test=workload`` at six engines and ``+test=limit``.
+   * - 9
+     - The pin-to-buffer count left out the ``sl_clk`` edge that writes the
+       FIFO and the FIFO read. Counted per cycle it is about 11 cycles, and one
+       more register stage on the ``sl_clk`` side would give about 16.
+     - medium
+     - The count is in :doc:`plan`, and no register stage is added on either
+       side of the crossing.
+     - ``FIGURE link_latency_cycles`` of ``+test=workload``, at most 14.
+   * - 10
+     - The symbol output budget was given as 5.4 ns. 40% outside leaves 5.42
+       ns, less 0.271 ns of uncertainty, which is 5.15 ns.
+     - low
+     - Figure corrected, and ``sym_`` outputs come from registers at the pins.
+     - Port timing in sign-off.
+   * - 11
+     - FIFO words carry a path but no sample number. After ``sl_rst_n`` alone
+       for 1,000 ``sl_clk`` cycles each path has lost 250 samples while its
+       write address stands still, so every running finger is 62.5 chips off
+       its samples, and a flush between paths leaves paths half a chip apart.
+     - high
+     - The epoch mark on the falling-edge bit of ``sl_frame`` fixes the sample
+       number. After any restart the link writes again from an epoch mark,
+       every path's word count restarts at 0, and every running finger is
+       retired.
+     - ``+test=resets`` and ``+test=frame``: restart counted, fingers freed,
+       exact symbols from fingers started afterwards.
+   * - 12
+     - The combiner had no rule for when a user's symbol is complete. Waiting
+       for every assigned finger hangs a user whose finger is retired, and a
+       finger that joins late adds its sum to a slot 16 symbols on.
+     - high
+     - Each user's symbol n is sent at a fixed sample position, R + 256 n +
+       1088, which covers 512 samples of skew and one symbol of processing.
+       Contributions carry n, and one for a symbol already sent is dropped and
+       counted.
+     - ``+test=workload`` (exact symbols, ``LATE_CONTRIBUTIONS`` 0) and
+       ``+test=retire`` (a user whose finger leaves keeps sending).
+   * - 13
+     - A retire for a parked finger waits for a write-back that never comes,
+       so the slot is never free again. Slots leak until hits can no longer
+       start fingers.
+     - medium
+     - A parked state, and retire and park acting at once unless the slot is
+       in flight, in which case they are pending flags applied at the
+       write-back. A slot is in flight from the scheduler's pick.
+     - ``+test=idle`` and ``+test=retire`` (retire of parked and waiting
+       fingers, ``FINGER_STATE`` read back).
+   * - 14
+     - ``rst_n`` alone during a register read clears the crossing while the
+       front end waits, so ``reg_ack`` never rises and the register bus hangs.
+     - medium
+     - The front end keeps an unanswered request through a core reset and
+       issues it again once the core is up. The outcome for reads and writes
+       is in :doc:`interface`.
+     - ``+test=resets``: core reset during a pending read and write.
+   * - 15
+     - Nothing said what happens when the decoder blocks the symbol output.
+       Stalling the engines lets the sample buffer overwrite unread samples
+       and every finger loses lock, and dropping silently loses data.
+     - medium
+     - The engines never wait for the output. A 32-entry output queue covers a
+       stall of about 2880 cycles at full rate, and beyond that whole new
+       symbols are dropped and counted in ``SYMBOLS_DROPPED``.
+     - ``+test=stall``.

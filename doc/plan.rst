@@ -1,0 +1,158 @@
+Uluru-RAKE physical plan
+========================
+
+This document gives the sizes and margins that the floorplan, the clock trees
+and the constraints are built from, and shows where each number comes from.
+The function is in :doc:`spec` and the ports in :doc:`interface`.
+
+Area and outline
+----------------
+
+The macros are fixed by the memories of the specification:
+
+=============================== ===== ================== ===========
+Macro                           Count Size (um)          Area (mm2)
+=============================== ===== ================== ===========
+sky130_sram_2kbyte_1rw1r_32x512_8 6   683.1 x 416.54     1.707
+sky130_sram_1kbyte_1rw1r_32x256_8 8   479.78 x 397.5     1.526
+Total                                                    3.233
+=============================== ===== ================== ===========
+
+Utilization is standard-cell area (taps included, fill and decap not) over the
+core area less the macro area. At the estimated 1.18 mm2 of cells and 56%
+utilization the core needs 1.18 / 0.56 + 3.233 = 5.34 mm2, which is a 3:2
+rectangle of about 2830 x 1887 um. The floorplan script computes this outline
+from the placed cell area of each trial, and also the smallest outline in which
+the macro arrangement below routes. It stops if the arrangement does not fit
+the 56% outline. The outline is frozen with the RTL.
+
+Floorplan
+---------
+
+The arrangement follows the data flow from west to east:
+
+* A 50 um link strip on the west edge holds the ``sl_`` pins at mid-height, the
+  capture flops within 50 um of them and the write side of the link FIFO.
+* The four sample buffers stand in one column east of the strip, with channels
+  of about 40 um at both ends and between them for the port registers. Port 0
+  pins face the strip and port 1 pins face the centre.
+* The context macros stand in two rows of four, ``u_ctx4`` to ``u_ctx7`` along
+  the north edge and ``u_ctx0`` to ``u_ctx3`` along the south edge, mirrored so
+  that their pins face the centre. Gaps of about 30 um between them let the
+  ``srch_`` and ``clk`` pins through on the north side and the ``reg_`` and
+  ``scan_`` pins on the south side. A channel of about 75 um separates each row
+  from the buffer column, so that port 1 of ``u_sbuf0`` and ``u_sbuf3`` reaches
+  the centre.
+* The centre band between the context rows holds the six engines in a 3 x 2
+  grid of region guides, one engine row next to each context row, so half of
+  every context bus is short. The sample crossbar sits on the west side of the
+  band next to the buffers, the scheduler and path manager in the north, the
+  register file in the south and the loop unit in the east.
+* The two deskew macros stand in a column at mid-height on the east side, with
+  the combiner and its output queue around them and the ``sym_`` pins on the
+  east edge.
+
+The die centre line falls inside ``u_ctx5``, so ``clk`` enters in the gap
+between ``u_ctx4`` and ``u_ctx5``, about 100 um west of the centre. Macros are
+placed R0 or MX (MY where a pin side needs it), never rotated, because their
+pins are on met4, which runs vertically. Signals route on met1 to met4.
+
+Timing budgets
+--------------
+
+A full-cycle path at ss with 5% OCV has about 6.7 ns for logic and wire:
+
+================================= ==========
+Item                              ns
+================================= ==========
+Period                            9.042
+Setup uncertainty (3%)            -0.271
+Skew                              -0.6
+OCV on unshared clock branches    -0.2
+Clock to Q                        -0.45
+Setup                             -0.2
+Scan mux                          -0.18
+Subtotal                          7.14
+Less 5% derate                    6.78
+================================= ==========
+
+At the slow corner a full adder or a mux4 takes about 1.2 ns, so five such
+levels fit inside one region, and four plus a wire of 1 to 2 mm between
+regions. The crossbar, the context bus and the paths from the engines to the
+loop unit and combiner are register to register with one such wire each.
+
+A read from a macro has the half cycle after the falling edge, 4.52 ns, less
+about 0.6 ns of access and the 10% derate of a macro that has only a typical
+view. Every read port therefore ends in a port register within about 100 um of
+its output pins.
+
+The searcher inputs leave 4.97 ns inside the block (55% of the period) less
+the uncertainty, and the symbol outputs 5.42 ns less 0.271 ns, which is 5.15
+ns. Both are registered at the pins. The register port has half of its 40 ns.
+
+Sample link window
+------------------
+
+Data is valid 2.0 ns before and after each ``sl_clk`` edge at the pins. The
+setup side of that window is small: 3% uncertainty of 50.862 ns is 1.526 ns,
+which leaves about 0.47 ns for flop setup, OCV and any skew between data and
+clock, while the hold side has about 1.95 ns. Each lane is therefore matched so
+that data minus clock arrival at its capture flops is about -0.4 ns, inside the
+-0.8 to 0 ns that keeps both checks met at ss and ff and inside the
+specification's plus or minus 0.8 ns. The ``sl_clk`` tree is short, about 1 ns
+of insertion against the 3.5 ns limit, so that its OCV stays small.
+
+Link latency
+------------
+
+The specification allows 14 ``clk`` cycles from the pins to the sample-buffer
+write of a word's second sample. Counted cycle by cycle:
+
+============================================================== ==========
+Step                                                           clk cycles
+============================================================== ==========
+Falling edge with the second Q to the ``sl_clk`` edge that      2.8
+writes the FIFO (half an ``sl_clk`` period)
+Write pointer through two flops, with the phase between clocks  up to 3
+FIFO read into the sample buffer                                1
+Wait for a free port 0                                          up to 3
+Buffer write                                                    1
+Total                                                           about 11
+============================================================== ==========
+
+One more register stage on the ``sl_clk`` side would add 5.6 cycles, so none is
+added on either side of the crossing.
+
+Engine budget
+-------------
+
+One engine produces one interpolated sample a cycle, so a symbol takes 128
+cycles and one symbol time (5760 cycles) holds 45 finger-symbols per engine.
+Six engines give 270 finger-symbols for 256 fingers. The 1792 cycles left over
+per symbol and engine allow 7 cycles per finger-symbol: up to 3 extra words for
+the interpolation and early-late window, 1 for the swap from the shadow
+register, and up to 3 grant stalls. That is 135 cycles, and the finger limit is
+floor(5760 x engines / 135), which is 256 for six engines.
+
+Clock trees
+-----------
+
+``clk`` enters near the middle of the north edge and runs as a trunk to the
+centre of the band, then as an H-tree to about eight regional taps, one for
+each engine, the crossbar, the loop unit with the combiner, and the path
+manager with the registers. A unit clock gate stands at each tap, so that a
+parked engine stops its whole subtree, and synthesis adds leaf gates for
+register groups. The SRAM clock pins hang on the register tree. The budget at
+ss is about 2.5 ns of trunk, 0.4 ns of unit gate and 1.2 ns of leaf tree against
+the 4.5 ns insertion limit, with skew within 0.6 ns. At least 90% of the flops
+sit behind a gate, and the idle standard-cell power (fingers parked, link
+running) must stay within 15% of the workload's.
+
+Power grid
+----------
+
+Cells are fed on met1 rails, with met4 vertical and met5 horizontal straps. The
+macro rings join the straps through a macro grid. The supply enters at pins on
+the strap ends at the die edges, and the static drop is measured from those
+pins with 4 mW for each 256x32 macro and 6 mW for each 512x32 macro. The limit
+is 2.5% on each rail.
