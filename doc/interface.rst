@@ -157,7 +157,8 @@ its symbol n once the sample position of path 0 reaches
 Symbols of one user therefore come out every 256 samples (5760 ``clk``
 cycles), and a symbol with no contribution is sent as zero. A contribution
 that arrives after its symbol was sent is dropped and counted in
-``LATE_CONTRIBUTIONS``.
+``LATE_CONTRIBUTIONS``. A user with no finger left, and every user at a link
+restart, becomes inactive and sends nothing until a new finger starts it.
 
 The symbols wait in a 32-entry output queue. The engines never wait for the
 output. With every user active, the queue covers a ``sym_ready`` stall of 32
@@ -320,7 +321,9 @@ at once. Each side clears its own pointer only once it has seen the other side
 stop, so that no pointer moves while the other side is using it, and both sides
 start again from empty. The core then counts the restart, sets the write
 position of every path to 0, frees every active or parked finger and marks
-every finger in flight retire pending. The link writes again from the next
+every finger in flight retire pending. Every user becomes inactive, and a
+contribution that arrives for an inactive user is dropped without being
+counted. The link writes again from the next
 epoch mark. Every word in the FIFO and every sample until that mark is lost.
 
 While ``rst_n`` is low, ``srch_ready`` and ``sym_valid`` are 0, and no register

@@ -293,7 +293,10 @@ the output queue (or drops it if the queue is full), and advances ``next``.
 The offset of 1088 samples covers 512 samples of skew between the fingers of
 a user, one symbol (256 samples) to despread after the symbol is complete, and
 the loop and combiner latency. A user becomes inactive, and sends no more, when
-all four of its slots are free.
+all four of its slots are free, and every user becomes inactive at a link
+restart, because the sample positions start again from 0. A contribution for
+an inactive user is dropped and not counted. If several send positions have
+passed at once, the symbols go out back to back.
 
 Clocks and clock gating
 -----------------------
