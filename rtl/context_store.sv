@@ -1,0 +1,256 @@
+// Context store of the 256 finger slots.
+//
+// Word w of slot f sits at address f of macro u_ctxw, and every access reads or
+// writes one slot across all eight macros in one cycle. Requests are captured
+// beside the arbiter, granted round-robin one per cycle, and the granted address
+// and data go straight to the macro pins, so accesses happen in grant order. A
+// load returns on the shared context bus three cycles after its grant, through a
+// port register beside each macro and the bus register.
+
+module context_store #(
+  parameter int NE = 6
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic [NE-1:0]        load_req,
+  input  logic [NE-1:0][7:0]   load_slot,
+  output logic [NE-1:0]        load_grant,
+  output logic [NE-1:0]        ctx_valid,
+  output logic [255:0]         ctx_data,
+
+  input  logic [NE-1:0]        store_req,
+  input  logic [NE-1:0][7:0]   store_slot,
+  input  logic [NE-1:0][127:0] store_data,
+  output logic [NE-1:0]        store_grant,
+
+  input  logic                 loop_req,
+  input  logic [7:0]           loop_slot,
+  input  logic [63:0]          loop_data,
+  output logic                 loop_grant,
+
+  input  logic                 start_req,
+  input  logic [7:0]           start_slot,
+  input  logic [255:0]         start_data,
+  output logic                 start_grant
+);
+
+  // Requesters: loads 0..NE-1, stores NE..2NE-1, loop 2NE, start 2NE+1
+  localparam int REQUESTERS = 2 * NE + 2;
+  localparam int LOOP_INDEX = 2 * NE;
+  localparam int START_INDEX = 2 * NE + 1;
+
+  logic [REQUESTERS-1:0] request;
+  logic [REQUESTERS-1:0] pending;
+  logic [REQUESTERS-1:0] priority_mask;
+  logic [REQUESTERS-1:0] upper_pending;
+  logic [REQUESTERS-1:0] candidates;
+  logic [REQUESTERS-1:0] grant;
+
+  logic                  access;
+  logic                  load_access;
+  logic                  store_access;
+  logic [7:0]            address;
+  logic [7:0][31:0]      write_word;
+  logic [7:0]            select;
+  logic [7:0]            write;
+
+  logic [7:0]            macro_csb;
+  logic [7:0]            macro_web;
+  logic [7:0][3:0]       macro_wmask;
+  logic [7:0][31:0]      macro_dout;
+  logic [7:0][31:0]      port_data;
+
+  logic [NE-1:0]         load_stage1;
+  logic [NE-1:0]         load_stage2;
+
+  assign request = {start_req, loop_req, store_req, load_req};
+
+  // Request capture
+  // A requester holds its request until granted, so the captured bit drops
+  // the cycle after its grant and a new request shows one cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else begin
+      pending <= request & ~grant;
+    end
+  end
+
+  // Round-robin grant
+  always_comb begin
+    upper_pending = pending & priority_mask;
+    candidates = (upper_pending != '0) ? upper_pending : pending;
+    grant = candidates & (~candidates + 1'b1);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      priority_mask <= '1;
+    end else if (grant != '0) begin
+      priority_mask <= ~((grant << 1) - 1'b1);
+    end
+  end
+
+  assign load_grant = grant[NE-1:0];
+  assign store_grant = grant[2*NE-1:NE];
+  assign loop_grant = grant[LOOP_INDEX];
+  assign start_grant = grant[START_INDEX];
+
+  assign access = (grant != '0);
+  assign load_access = (load_grant != '0);
+  assign store_access = (store_grant != '0);
+
+  // Address and write data steering
+  always_comb begin
+    address = '0;
+    for (int e = 0; e < NE; e++) begin
+      address = address | (load_slot[e] & {8{load_grant[e]}});
+      address = address | (store_slot[e] & {8{store_grant[e]}});
+    end
+    address = address | (loop_slot & {8{loop_grant}});
+    address = address | (start_slot & {8{start_grant}});
+  end
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      write_word[w] = start_data[32*w +: 32] & {32{start_grant}};
+    end
+    for (int w = 0; w < 4; w++) begin
+      for (int e = 0; e < NE; e++) begin
+        write_word[w] = write_word[w] | (store_data[e][32*w +: 32] & {32{store_grant[e]}});
+      end
+    end
+    write_word[4] = write_word[4] | (loop_data[31:0] & {32{loop_grant}});
+    write_word[5] = write_word[5] | (loop_data[63:32] & {32{loop_grant}});
+  end
+
+  // Macro selects
+  // A load reads all eight words. A write selects only the macros of its own
+  // words and enables all four byte lanes there.
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      select[w] = load_access | start_grant;
+    end
+    for (int w = 0; w < 4; w++) begin
+      select[w] = select[w] | store_access;
+    end
+    select[4] = select[4] | loop_grant;
+    select[5] = select[5] | loop_grant;
+    write = select & {8{access & ~load_access}};
+    for (int w = 0; w < 8; w++) begin
+      macro_csb[w] = ~select[w];
+      macro_web[w] = ~write[w];
+      macro_wmask[w] = {4{write[w]}};
+    end
+  end
+
+  // Macros
+  sram_256x32 u_ctx0 (
+    .clk    (clk),
+    .csb0   (macro_csb[0]),
+    .web0   (macro_web[0]),
+    .wmask0 (macro_wmask[0]),
+    .addr0  (address),
+    .din0   (write_word[0]),
+    .dout0  (macro_dout[0])
+  );
+
+  sram_256x32 u_ctx1 (
+    .clk    (clk),
+    .csb0   (macro_csb[1]),
+    .web0   (macro_web[1]),
+    .wmask0 (macro_wmask[1]),
+    .addr0  (address),
+    .din0   (write_word[1]),
+    .dout0  (macro_dout[1])
+  );
+
+  sram_256x32 u_ctx2 (
+    .clk    (clk),
+    .csb0   (macro_csb[2]),
+    .web0   (macro_web[2]),
+    .wmask0 (macro_wmask[2]),
+    .addr0  (address),
+    .din0   (write_word[2]),
+    .dout0  (macro_dout[2])
+  );
+
+  sram_256x32 u_ctx3 (
+    .clk    (clk),
+    .csb0   (macro_csb[3]),
+    .web0   (macro_web[3]),
+    .wmask0 (macro_wmask[3]),
+    .addr0  (address),
+    .din0   (write_word[3]),
+    .dout0  (macro_dout[3])
+  );
+
+  sram_256x32 u_ctx4 (
+    .clk    (clk),
+    .csb0   (macro_csb[4]),
+    .web0   (macro_web[4]),
+    .wmask0 (macro_wmask[4]),
+    .addr0  (address),
+    .din0   (write_word[4]),
+    .dout0  (macro_dout[4])
+  );
+
+  sram_256x32 u_ctx5 (
+    .clk    (clk),
+    .csb0   (macro_csb[5]),
+    .web0   (macro_web[5]),
+    .wmask0 (macro_wmask[5]),
+    .addr0  (address),
+    .din0   (write_word[5]),
+    .dout0  (macro_dout[5])
+  );
+
+  sram_256x32 u_ctx6 (
+    .clk    (clk),
+    .csb0   (macro_csb[6]),
+    .web0   (macro_web[6]),
+    .wmask0 (macro_wmask[6]),
+    .addr0  (address),
+    .din0   (write_word[6]),
+    .dout0  (macro_dout[6])
+  );
+
+  sram_256x32 u_ctx7 (
+    .clk    (clk),
+    .csb0   (macro_csb[7]),
+    .web0   (macro_web[7]),
+    .wmask0 (macro_wmask[7]),
+    .addr0  (address),
+    .din0   (write_word[7]),
+    .dout0  (macro_dout[7])
+  );
+
+  // Load pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_stage1 <= '0;
+      load_stage2 <= '0;
+      ctx_valid <= '0;
+    end else begin
+      load_stage1 <= load_grant;
+      load_stage2 <= load_stage1;
+      ctx_valid <= load_stage2;
+    end
+  end
+
+  // Port registers beside the macros
+  always_ff @(posedge clk) begin
+    if (load_stage1 != '0) begin
+      port_data <= macro_dout;
+    end
+  end
+
+  // Context bus
+  always_ff @(posedge clk) begin
+    if (load_stage2 != '0) begin
+      ctx_data <= port_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,421 @@
+// Loop update: carrier and code loops and the lock counter of each finger.
+//
+// Engine results are taken one at a time, round-robin. The update runs in
+// seven steps of about one adder each, then words 4 and 5 are written back through
+// the context store. The grant of that write is reported to the path manager
+// and the scheduler, and the traffic and prompt sums then go to the combiner
+// through a holding register, so the next result can start while the combiner
+// is still busy.
+
+module loop_update #(
+  parameter int NE = 6
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  output logic                 busy,
+
+  input  logic [NE-1:0]        result_valid,
+  output logic [NE-1:0]        result_ready,
+  input  logic [NE-1:0][7:0]   result_slot,
+  input  logic [NE-1:0][5:0]   result_user,
+  input  logic [NE-1:0][7:0]   result_symbol,
+  input  logic [NE-1:0][11:0]  result_ready_pos,
+  input  logic [NE-1:0][31:0]  result_word4,
+  input  logic [NE-1:0][31:0]  result_word5,
+  input  logic [NE-1:0][15:0]  early_i,
+  input  logic [NE-1:0][15:0]  early_q,
+  input  logic [NE-1:0][15:0]  prompt_i,
+  input  logic [NE-1:0][15:0]  prompt_q,
+  input  logic [NE-1:0][15:0]  late_i,
+  input  logic [NE-1:0][15:0]  late_q,
+  input  logic [NE-1:0][15:0]  traffic_i,
+  input  logic [NE-1:0][15:0]  traffic_q,
+
+  input  logic [3:0]           kf,
+  input  logic [3:0]           kr,
+  input  logic [3:0]           kcp,
+  input  logic [3:0]           kci,
+  input  logic [15:0]          lock_threshold,
+
+  output logic                 ctx_req,
+  output logic [7:0]           ctx_slot,
+  output logic [63:0]          ctx_data,
+  input  logic                 ctx_grant,
+
+  output logic                 writeback_valid,
+  output logic [7:0]           writeback_slot,
+  output logic                 writeback_lock_lost,
+  output logic [11:0]          writeback_ready,
+
+  output logic                 contrib_valid,
+  input  logic                 contrib_ready,
+  output logic [5:0]           contrib_user,
+  output logic [7:0]           contrib_symbol,
+  output logic [15:0]          contrib_traffic_i,
+  output logic [15:0]          contrib_traffic_q,
+  output logic [15:0]          contrib_prompt_i,
+  output logic [15:0]          contrib_prompt_q
+);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    OFFER,
+    STEP1,
+    STEP2,
+    STEP3,
+    STEP4,
+    STEP5,
+    STEP6,
+    STEP7,
+    WRITE,
+    HAND
+  } step_t;
+
+  step_t                state;
+
+  // Engine choice
+  logic [NE-1:0]        priority_mask;
+  logic [NE-1:0]        upper_valid;
+  logic [NE-1:0]        candidates;
+  logic [NE-1:0]        choice;
+
+  // Selected result
+  logic [7:0]           slot;
+  logic [5:0]           user;
+  logic [7:0]           symbol;
+  logic [11:0]          next_ready;
+  logic [15:0]          early_in_phase;
+  logic [15:0]          early_quadrature;
+  logic [15:0]          prompt_in_phase;
+  logic [15:0]          prompt_quadrature;
+  logic [15:0]          late_in_phase;
+  logic [15:0]          late_quadrature;
+  logic [15:0]          traffic_in_phase;
+  logic [15:0]          traffic_quadrature;
+  logic [31:0]          word4;
+  logic [31:0]          word5;
+
+  // Captured result
+  logic [7:0]           slot_q;
+  logic [5:0]           user_q;
+  logic [7:0]           symbol_q;
+  logic [11:0]          next_ready_q;
+  logic [15:0]          early_i_q;
+  logic [15:0]          early_q_q;
+  logic [15:0]          prompt_i_q;
+  logic [15:0]          prompt_q_q;
+  logic [15:0]          late_i_q;
+  logic [15:0]          late_q_q;
+  logic [15:0]          traffic_i_q;
+  logic [15:0]          traffic_q_q;
+  logic signed [15:0]   frequency;
+  logic signed [15:0]   rate;
+  logic signed [15:0]   code_rate;
+  logic [3:0]           lock;
+  logic [3:0]           kf_q;
+  logic [3:0]           kr_q;
+  logic [3:0]           kcp_q;
+  logic [3:0]           kci_q;
+  logic [15:0]          threshold_q;
+
+  // Loop arithmetic
+  logic [16:0]          magnitude_early;
+  logic [16:0]          magnitude_late;
+  logic [16:0]          magnitude_prompt;
+  logic signed [16:0]   carrier_error;
+  logic signed [17:0]   code_error;
+  logic signed [16:0]   carrier_for_rate;
+  logic signed [16:0]   carrier_for_frequency;
+  logic                 lock_hold;
+  logic signed [17:0]   rate_sum;
+  logic signed [17:0]   code_integral;
+  logic signed [17:0]   code_proportional;
+  logic [3:0]           lock_next;
+  logic signed [15:0]   rate_next;
+  logic signed [18:0]   code_rate_sum;
+  logic signed [18:0]   frequency_sum;
+  logic signed [15:0]   code_rate_next;
+  logic signed [15:0]   frequency_next;
+  logic signed [18:0]   code_step_sum;
+  logic [11:0]          code_step_next;
+
+  logic                 load_contribution;
+
+  function automatic logic [15:0] saturate16(input logic [18:0] value);
+    if (value[18:15] == 4'b0000 || value[18:15] == 4'b1111) begin
+      saturate16 = value[15:0];
+    end else if (value[18]) begin
+      saturate16 = 16'h8000;
+    end else begin
+      saturate16 = 16'h7FFF;
+    end
+  endfunction
+
+  function automatic logic [11:0] saturate12(input logic [18:0] value);
+    if (value[18:11] == 8'h00 || value[18:11] == 8'hFF) begin
+      saturate12 = value[11:0];
+    end else if (value[18]) begin
+      saturate12 = 12'h800;
+    end else begin
+      saturate12 = 12'h7FF;
+    end
+  endfunction
+
+  assign busy = (state != IDLE) | writeback_valid | contrib_valid | (result_valid != '0);
+
+  // Round-robin choice among the engines
+  always_comb begin
+    upper_valid = result_valid & priority_mask;
+    candidates = (upper_valid != '0) ? upper_valid : result_valid;
+    choice = candidates & (~candidates + 1'b1);
+  end
+
+  // Result steering
+  always_comb begin
+    slot = '0;
+    user = '0;
+    symbol = '0;
+    next_ready = '0;
+    word4 = '0;
+    word5 = '0;
+    early_in_phase = '0;
+    early_quadrature = '0;
+    prompt_in_phase = '0;
+    prompt_quadrature = '0;
+    late_in_phase = '0;
+    late_quadrature = '0;
+    traffic_in_phase = '0;
+    traffic_quadrature = '0;
+    for (int e = 0; e < NE; e++) begin
+      slot = slot | (result_slot[e] & {8{result_ready[e]}});
+      user = user | (result_user[e] & {6{result_ready[e]}});
+      symbol = symbol | (result_symbol[e] & {8{result_ready[e]}});
+      next_ready = next_ready | (result_ready_pos[e] & {12{result_ready[e]}});
+      word4 = word4 | (result_word4[e] & {32{result_ready[e]}});
+      word5 = word5 | (result_word5[e] & {32{result_ready[e]}});
+      early_in_phase = early_in_phase | (early_i[e] & {16{result_ready[e]}});
+      early_quadrature = early_quadrature | (early_q[e] & {16{result_ready[e]}});
+      prompt_in_phase = prompt_in_phase | (prompt_i[e] & {16{result_ready[e]}});
+      prompt_quadrature = prompt_quadrature | (prompt_q[e] & {16{result_ready[e]}});
+      late_in_phase = late_in_phase | (late_i[e] & {16{result_ready[e]}});
+      late_quadrature = late_quadrature | (late_q[e] & {16{result_ready[e]}});
+      traffic_in_phase = traffic_in_phase | (traffic_i[e] & {16{result_ready[e]}});
+      traffic_quadrature = traffic_quadrature | (traffic_q[e] & {16{result_ready[e]}});
+    end
+  end
+
+  // Sequence
+  // result_ready is offered from a register to the chosen engine, whose valid
+  // is held until the transfer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      result_ready <= '0;
+      priority_mask <= '1;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (result_valid != '0) begin
+            result_ready <= choice;
+            state <= OFFER;
+          end
+        end
+        OFFER: begin
+          result_ready <= '0;
+          priority_mask <= ~((result_ready << 1) - 1'b1);
+          state <= STEP1;
+        end
+        STEP1: state <= STEP2;
+        STEP2: state <= STEP3;
+        STEP3: state <= STEP4;
+        STEP4: state <= STEP5;
+        STEP5: state <= STEP6;
+        STEP6: state <= STEP7;
+        STEP7: state <= WRITE;
+        WRITE: begin
+          if (ctx_grant) begin
+            state <= load_contribution ? IDLE : HAND;
+          end
+        end
+        HAND: begin
+          if (load_contribution) begin
+            state <= IDLE;
+          end
+        end
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // Capture, with the gains of this cycle
+  always_ff @(posedge clk) begin
+    if (state == OFFER) begin
+      slot_q <= slot;
+      user_q <= user;
+      symbol_q <= symbol;
+      next_ready_q <= next_ready;
+      early_i_q <= early_in_phase;
+      early_q_q <= early_quadrature;
+      prompt_i_q <= prompt_in_phase;
+      prompt_q_q <= prompt_quadrature;
+      late_i_q <= late_in_phase;
+      late_q_q <= late_quadrature;
+      traffic_i_q <= traffic_in_phase;
+      traffic_q_q <= traffic_quadrature;
+      frequency <= word4[15:0];
+      rate <= word4[31:16];
+      code_rate <= word5[15:0];
+      lock <= word5[19:16];
+      kf_q <= kf;
+      kr_q <= kr;
+      kcp_q <= kcp;
+      kci_q <= kci;
+      threshold_q <= lock_threshold;
+    end
+  end
+
+  // Step 1: magnitudes and carrier error
+  // |a| + |b| is formed as (a ^ sa) + (b ^ sb) + sa + sb in one adder.
+  always_ff @(posedge clk) begin
+    if (state == STEP1) begin
+      magnitude_early <= {1'b0, early_i_q ^ {16{early_i_q[15]}}}
+                       + {1'b0, early_q_q ^ {16{early_q_q[15]}}}
+                       + {16'd0, early_i_q[15]}
+                       + {16'd0, early_q_q[15]};
+      magnitude_late <= {1'b0, late_i_q ^ {16{late_i_q[15]}}}
+                      + {1'b0, late_q_q ^ {16{late_q_q[15]}}}
+                      + {16'd0, late_i_q[15]}
+                      + {16'd0, late_q_q[15]};
+      magnitude_prompt <= {1'b0, prompt_i_q ^ {16{prompt_i_q[15]}}}
+                        + {1'b0, prompt_q_q ^ {16{prompt_q_q[15]}}}
+                        + {16'd0, prompt_i_q[15]}
+                        + {16'd0, prompt_q_q[15]};
+      carrier_error <= ({prompt_q_q[15], prompt_q_q} ^ {17{prompt_i_q[15]}})
+                     + {16'd0, prompt_i_q[15]};
+    end
+  end
+
+  // Step 2: code error, carrier gains, lock test
+  always_ff @(posedge clk) begin
+    if (state == STEP2) begin
+      code_error <= {1'b0, magnitude_early} - {1'b0, magnitude_late};
+      carrier_for_rate <= carrier_error >>> kr_q;
+      carrier_for_frequency <= carrier_error >>> kf_q;
+      lock_hold <= (magnitude_prompt >= {1'b0, threshold_q});
+    end
+  end
+
+  // Step 3: rate sum, code gains, lock counter
+  always_ff @(posedge clk) begin
+    if (state == STEP3) begin
+      rate_sum <= {{2{rate[15]}}, rate} + {carrier_for_rate[16], carrier_for_rate};
+      code_integral <= code_error >>> kci_q;
+      code_proportional <= code_error >>> kcp_q;
+      if (lock_hold) begin
+        lock_next <= (lock == 4'd15) ? 4'd15 : lock + 4'd1;
+      end else begin
+        lock_next <= (lock == 4'd0) ? 4'd0 : lock - 4'd1;
+      end
+    end
+  end
+
+  // Step 4: new rate, code integrator sum
+  always_ff @(posedge clk) begin
+    if (state == STEP4) begin
+      rate_next <= saturate16({rate_sum[17], rate_sum});
+      code_rate_sum <= {{3{code_rate[15]}}, code_rate} - {code_integral[17], code_integral};
+    end
+  end
+
+  // Step 5: frequency sum, new code integrator
+  always_ff @(posedge clk) begin
+    if (state == STEP5) begin
+      frequency_sum <= {{3{frequency[15]}}, frequency}
+                     + {{11{rate_next[15]}}, rate_next[15:8]}
+                     + {{2{carrier_for_frequency[16]}}, carrier_for_frequency};
+      code_rate_next <= saturate16(code_rate_sum);
+    end
+  end
+
+  // Step 6: new frequency, code step sum
+  always_ff @(posedge clk) begin
+    if (state == STEP6) begin
+      frequency_next <= saturate16(frequency_sum);
+      code_step_sum <= {{7{code_rate_next[15]}}, code_rate_next[15:4]}
+                     - {code_proportional[17], code_proportional};
+    end
+  end
+
+  // Step 7: new code step
+  // The other new words stay in their step registers until the grant, because
+  // the next result is taken only after it.
+  always_ff @(posedge clk) begin
+    if (state == STEP7) begin
+      code_step_next <= saturate12(code_step_sum);
+    end
+  end
+
+  assign ctx_data = {code_step_next, lock_next, code_rate_next, rate_next, frequency_next};
+
+  // Write-back request
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctx_req <= 1'b0;
+      ctx_slot <= '0;
+    end else begin
+      if (state == STEP7) begin
+        ctx_req <= 1'b1;
+        ctx_slot <= slot_q;
+      end else if (ctx_grant) begin
+        ctx_req <= 1'b0;
+      end
+    end
+  end
+
+  // Write-back report
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      writeback_valid <= 1'b0;
+      writeback_slot <= '0;
+      writeback_lock_lost <= 1'b0;
+      writeback_ready <= '0;
+    end else begin
+      writeback_valid <= (state == WRITE) & ctx_grant;
+      if (state == WRITE && ctx_grant) begin
+        writeback_slot <= slot_q;
+        writeback_lock_lost <= (lock_next == 4'd0);
+        writeback_ready <= next_ready_q;
+      end
+    end
+  end
+
+  // Contribution to the combiner
+  assign load_contribution = ((state == WRITE && ctx_grant) || state == HAND)
+                           && (!contrib_valid || contrib_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      contrib_valid <= 1'b0;
+      contrib_user <= '0;
+      contrib_symbol <= '0;
+      contrib_traffic_i <= '0;
+      contrib_traffic_q <= '0;
+      contrib_prompt_i <= '0;
+      contrib_prompt_q <= '0;
+    end else begin
+      if (contrib_valid && contrib_ready) begin
+        contrib_valid <= 1'b0;
+      end
+      if (load_contribution) begin
+        contrib_valid <= 1'b1;
+        contrib_user <= user_q;
+        contrib_symbol <= symbol_q;
+        contrib_traffic_i <= traffic_i_q;
+        contrib_traffic_q <= traffic_q_q;
+        contrib_prompt_i <= prompt_i_q;
+        contrib_prompt_q <= prompt_q_q;
+      end
+    end
+  end
+
+endmodule
