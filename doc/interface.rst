@@ -97,8 +97,8 @@ Searcher hits
 
 A hit is transferred on a ``clk`` edge where ``srch_valid`` and ``srch_ready``
 are both 1. ``srch_ready`` is 0 while the core is in reset and for the first
-cycles after it, and while the previous hit is being processed (at most four
-cycles). It never waits on a refusal: a hit that is refused is still taken.
+cycles after it, and while the previous hit is being processed (three cycles,
+and up to 16 while its context write waits for the context store). It never waits on a refusal: a hit that is refused is still taken.
 
 ========= ================= ==================================================
 Bits      Field             Meaning
@@ -181,7 +181,10 @@ fallen. A write takes effect in the core before ``reg_ack`` rises.
 If the core is reset (``rst_n``) while a request is pending, the front end keeps
 the request and issues it again once the core is out of reset. The host then
 sees one acknowledge, and the access has acted on the core after its reset. A
-read returns the value after the reset. If ``reg_rst_n`` is asserted during a
+read returns the value after the reset. A core reset that comes less than two
+``reg_clk`` cycles before ``reg_ack`` rises can fall after the access has
+acted: a write is then undone by the reset and a read returns the value from
+before it. This window is the latency of the acknowledge's synchronizer. If ``reg_rst_n`` is asserted during a
 request, ``reg_ack`` falls, and a write whose request had already reached the
 core may or may not take effect. Addresses that the map does not list read as
 0 and ignore writes.

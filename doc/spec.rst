@@ -287,7 +287,9 @@ dropped as late.
 
 When a user becomes active (its first finger starts) the combiner clears its
 16 slots and sets ``next = 0``. It sends symbol ``next`` when
-``(S[0] - (R + 256 * next + 1088)) mod 4096 < 2048``: it reads and clears
+``(S[0] - (R + 256 * next + 1088)) mod 4096 < 1024``. The window is a
+quarter of the range, because at a user's start the first send position can lie
+up to 2112 samples ahead of path 0. To send, it reads and clears
 the slot, puts ``{user, next[1:0], sat12(a_i >>> 4), sat12(a_q >>> 4)}`` into
 the output queue (or drops it if the queue is full), and advances ``next``.
 The offset of 1088 samples covers 512 samples of skew between the fingers of

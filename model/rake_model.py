@@ -476,6 +476,10 @@ def reached(position, target):
     return (position - target) & POSITION_MASK < 2048
 
 
+def release_due(position, target):
+    return (position - target) & POSITION_MASK < 1024
+
+
 # sample buffer placement
 def buffer_location(path, word):
     """(macro, address) of word index word of path."""
@@ -557,9 +561,9 @@ class Timing:
     command: tuple = (0.0, 24.0)
     restart: tuple = (0.0, 4.0)
     link_up: int = 32
-    dispatch_wait: float = 40.0
+    dispatch_wait: float = 50.0
     finger_latency: tuple = (23.0, 71.0)
-    release_scan: float = 12.0
+    release_scan: float = 16.0
     sustained: bool = False
 
 
@@ -983,7 +987,7 @@ class Core:
         for user_index, user in enumerate(self.users):
             if not user.active:
                 continue
-            while reached(position, release_target(user.reference, user.next)):
+            while release_due(position, release_target(user.reference, user.next)):
                 index = user.next
                 word = symbol_word(user_index, index, user.slots[index])
                 user.slots[index] = (0, 0)

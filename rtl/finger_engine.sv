@@ -441,7 +441,7 @@ module finger_engine #(
   assign busy = ~need_finger | (fingers != 2'd0);
 
   // checks
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       assert (rd_data_valid == data_expected)
         else $error("engine %0d: read data not 3 cycles after its grant", ENGINE_ID);
