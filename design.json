@@ -48,6 +48,8 @@
       "+test=workload",
       "+test=idle",
       "+test=resets",
+      "+test=resets +seed=2",
+      "+test=resets +seed=3",
       "+test=retire",
       "+test=limit",
       "+test=stall",

@@ -201,8 +201,8 @@ Address        Name               Access Reset        Fields
 0x001          ``CONFIG``         RO     see fields   7:0 ``NUM_ENGINES``, 16:8 hardware
                                                       finger limit
 0x002          ``CONTROL``        RW     0x3          0 ``dispatch_enable``, 1 ``hit_enable``
-0x003          ``FINGER_LIMIT``   RW     hw limit     8:0, a write above the hardware limit
-                                                      stores the hardware limit
+0x003          ``FINGER_LIMIT``   RW     hw limit     8:0, a written word above the hardware
+                                                      limit (taken whole) stores it
 0x004          ``LOOP_GAINS``     RW     0x0000C8EA   3:0 ``kf``, 7:4 ``kr``, 11:8 ``kcp``,
                                                       15:12 ``kci``
 0x005          ``LOCK_CONFIG``    RW     0x00080100   15:0 ``lock_threshold``,
@@ -237,7 +237,9 @@ Address        Name               Access Reset        Fields
                                          XOR u        mask
 ============== ================== ====== ============ ====================================
 
-RC marks a read-only counter that a write clears. The hardware finger limit is
+RC marks a read-only counter that a write clears. A restart caused by
+``rst_n`` is not counted in ``LINK_RESTARTS``, because the counter is reset
+with the core. The hardware finger limit is
 the lesser of 256 and ``floor(5760 * NUM_ENGINES / 135)``, which is 256 with
 six engines.
 
