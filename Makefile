@@ -1,0 +1,35 @@
+# Uluru-RAKE build
+
+SHELL := /bin/bash
+
+.PHONY: all model model-check bench lint signoff clean
+
+all: place
+
+include tools/tools.mk
+include flow/flow.mk
+include ci.mk
+
+# Reference model and generated test cases
+model:
+	python3 tests/cases/generate.py
+	python3 model/gen_tables.py
+
+model-check:
+	python3 tests/cases/generate.py --check
+	python3 model/gen_tables.py --check
+
+# Every bench run on the RTL, outside sign-off
+bench:
+	tb/run_bench.sh
+
+lint:
+	verilator --lint-only -Wall --top-module uluru_rake \
+	    $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') tb/models/*.v
+
+# Whole sign-off of the routed design
+signoff: route
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/uluru_rake
+
+clean:
+	rm -rf build/uluru_rake build/signoff build/tb_dev build/ci

@@ -1,0 +1,368 @@
+# Floorplan: outline, macros, pins, rows and taps
+
+source flow/setup.tcl
+
+read_verilog $build_dir/1_synth.v
+link_design $design
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach library [[ord::get_db] getLibs] {
+    set site [$library findSite $site_name]
+    if {$site ne "NULL"} {
+        break
+    }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+proc snap {value step} {
+    return [expr {round($value / $step) * $step}]
+}
+
+# The one macro instance whose name matches a pattern
+proc find_macro {pattern} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one macro matching $pattern, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+# Mean position of a master's pins whose names match a pattern, in um from
+# the master's origin
+proc pin_centroid {master pattern} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach mterm [$master getMTerms] {
+        if {![string match $pattern [$mterm getName]]} {
+            continue
+        }
+        set box [$mterm getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
+    }
+    if {$count == 0} {
+        error "[$master getName] has no pin matching $pattern"
+    }
+    return [list [um [expr {$sum_x / $count}]] [um [expr {$sum_y / $count}]]]
+}
+
+# Macros
+set sample_buffers {}
+foreach index {0 1 2 3} {
+    lappend sample_buffers [find_macro *u_sbuf$index*]
+}
+set contexts {}
+foreach index {0 1 2 3 4 5 6 7} {
+    lappend contexts [find_macro *u_ctx$index*]
+}
+set deskews [list [find_macro *u_dsk0*] [find_macro *u_dsk1*]]
+set macros [concat $sample_buffers $contexts $deskews]
+
+set buffer_master [[lindex $sample_buffers 0] getMaster]
+set context_master [[lindex $contexts 0] getMaster]
+set buffer_width [um [$buffer_master getWidth]]
+set buffer_height [um [$buffer_master getHeight]]
+set context_width [um [$context_master getWidth]]
+set context_height [um [$context_master getHeight]]
+
+# Cell area to be placed
+# Netlist cells, the growth of every flop into its scan twin, and a share
+# for repair; taps follow from the core.
+set netlist_area 0.0
+set scan_growth 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set netlist_area [expr {$netlist_area + $area}]
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+        set twin_master [[ord::get_db] findMaster $twin]
+        set twin_area [expr {[um [$twin_master getWidth]] * [um [$twin_master getHeight]]}]
+        set scan_growth [expr {$scan_growth + $twin_area - $area}]
+    }
+}
+set cell_area [expr {($netlist_area + $scan_growth) * (1.0 + $placement_growth)}]
+set tap_master_width [um [[[ord::get_db] findMaster $tap_master] getWidth]]
+set tap_share [expr {$tap_master_width / (2.0 * $tap_distance)}]
+
+# Outline at the target utilization
+set free_area [expr {$cell_area / ($target_utilization - $tap_share)}]
+set core_area [expr {$free_area + $macro_area}]
+# The die is a wide by one high, with the core a margin inside it:
+# (a h - 2 m) (h - 2 m) = core area, solved for the die height h.
+set margin $core_margin
+set a $die_aspect
+set height [expr {(2.0 * $margin * ($a + 1) + sqrt(4.0 * $margin ** 2 * ($a + 1) ** 2 - 4.0 * $a * (4.0 * $margin ** 2 - $core_area))) / (2.0 * $a)}]
+set target_core_width [expr {$a * $height - 2.0 * $margin}]
+set target_core_height [expr {$height - 2.0 * $margin}]
+
+# Smallest outline of the arrangement
+# West to east: link strip, buffer column, row channel, four context macros
+# with pin gaps, the last flush with the east edge. South to north, the
+# larger of the buffer column with its channels and the two context rows
+# around the deskew column.
+set deskew_master [[lindex $deskews 0] getMaster]
+set deskew_width [um [$deskew_master getWidth]]
+set deskew_height [um [$deskew_master getHeight]]
+set least_core_width [expr {$link_strip + $buffer_width + $row_channel + 4 * $context_width + 3 * $pin_gap}]
+set column_height [expr {4 * $buffer_height + 5 * $buffer_channel}]
+set band_height [expr {2 * $deskew_height + $deskew_gap + 2 * $band_margin}]
+set least_core_height [expr {max($column_height, 2 * $context_height + $band_height)}]
+
+puts [format "outline at %.0f%% utilization: core %.1f x %.1f um (cells %.0f um2, scan growth %.0f um2, macros %.0f um2)" \
+    [expr {100 * $target_utilization}] $target_core_width $target_core_height $cell_area $scan_growth $macro_area]
+puts [format "smallest outline of the arrangement: core %.1f x %.1f um" $least_core_width $least_core_height]
+
+if {[llength $frozen_die] == 2} {
+    lassign $frozen_die die_width die_height
+    set target_core_width [expr {$die_width - 2.0 * $margin}]
+    set target_core_height [expr {$die_height - 2.0 * $margin}]
+    puts [format "frozen outline: core %.1f x %.1f um" $target_core_width $target_core_height]
+}
+if {$least_core_width > $target_core_width || $least_core_height > $target_core_height} {
+    error [format "the macro arrangement does not fit the outline at %.0f%% utilization" [expr {100 * $target_utilization}]]
+}
+
+# Rows and sites
+# Rows start on the row grid of the die. The bottom margin is the first one
+# on that grid that puts the top edge of the south context row just above a
+# gcell line.
+set sites [expr {int(ceil($target_core_width / $site_width))}]
+set rows [expr {int(ceil($target_core_height / $row_height))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set core_left [expr {ceil($margin / $site_width) * $site_width}]
+set core_bottom {}
+for {set step [expr {int(ceil($margin / $row_height))}]} {$step < 40} {incr step} {
+    set bottom [expr {$step * $row_height}]
+    set above [expr {fmod($bottom + $context_height, $gcell_step)}]
+    if {$above >= [lindex $macro_top_range 0] && $above <= [lindex $macro_top_range 1]} {
+        set core_bottom $bottom
+        break
+    }
+}
+if {$core_bottom eq ""} {
+    error "no bottom margin puts the south context row on the gcell grid"
+}
+set core_right [expr {$core_left + $core_width}]
+set core_top [expr {$core_bottom + $core_height}]
+set die_width [expr {$core_right + $margin}]
+set die_height [expr {$core_top + $margin}]
+initialize_floorplan -site $site_name \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform_dir/make_tracks.tcl
+puts [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+
+# Spare room goes to the buffer channels and the row channel.
+set extra_width [expr {$core_width - $least_core_width}]
+set channel [expr {$buffer_channel + ($core_height - $column_height) / 5.0}]
+set wide_row_channel [expr {$row_channel + $extra_width}]
+
+# Orientation from the pins
+# Port 0 of a sample buffer faces the link strip (west), and port 0 of each
+# context macro faces the centre band. No MY is needed while the kit keeps
+# addr0 on the west side.
+lassign [pin_centroid $buffer_master addr0*] port0_x port0_y
+set buffer_orient [expr {$port0_x < $buffer_width / 2 ? "R0" : "MY"}]
+lassign [pin_centroid $context_master dout0*] port0_x port0_y
+set north_orient [expr {$port0_y < $context_height / 2 ? "R0" : "MX"}]
+set south_orient [expr {$north_orient eq "R0" ? "MX" : "R0"}]
+lassign [pin_centroid $deskew_master dout0*] port0_x port0_y
+set lower_deskew_orient [expr {$port0_y < $deskew_height / 2 ? "MX" : "R0"}]
+set upper_deskew_orient [expr {$lower_deskew_orient eq "R0" ? "MX" : "R0"}]
+
+# Top edge just above a gcell line
+proc align_top {bottom height} {
+    set top [expr {$bottom + $height}]
+    set offset [expr {([lindex $::macro_top_range 0] + [lindex $::macro_top_range 1]) / 2.0}]
+    set line [expr {round(($top - $offset) / $::gcell_step) * $::gcell_step}]
+    return [expr {$line + $offset - $height}]
+}
+
+proc place {inst x y orient} {
+    set x [snap $x $::site_width]
+    set y [snap $y 0.005]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+}
+
+# Sample buffer column
+set buffer_left [expr {$core_left + $link_strip}]
+set buffer_right [expr {$buffer_left + $buffer_width}]
+foreach inst $sample_buffers index {0 1 2 3} {
+    set y [expr {$core_bottom + $channel + $index * ($buffer_height + $channel)}]
+    place $inst $buffer_left [align_top $y $buffer_height] $buffer_orient
+}
+
+# Context rows, flush with the north, south and east core edges
+set row_west [expr {$buffer_right + $wide_row_channel}]
+foreach index {0 1 2 3} {
+    set x [expr {$row_west + $index * ($context_width + $pin_gap)}]
+    place [lindex $contexts $index] $x $core_bottom $south_orient
+    place [lindex $contexts [expr {$index + 4}]] $x [expr {$core_top - $context_height}] $north_orient
+}
+set south_row_top [expr {$core_bottom + $context_height}]
+set north_row_bottom [expr {$core_top - $context_height}]
+
+# Deskew column at mid-height on the east side
+set deskew_left [expr {$core_right - $deskew_east_channel - $deskew_width}]
+set middle [expr {($core_bottom + $core_top) / 2.0}]
+set lower_y [align_top [expr {$middle - $deskew_gap / 2.0 - $deskew_height}] $deskew_height]
+set upper_y [align_top [expr {$middle + $deskew_gap / 2.0}] $deskew_height]
+if {$lower_y < $south_row_top + $band_margin || $upper_y + $deskew_height > $north_row_bottom - $band_margin} {
+    error "the deskew column does not fit between the context rows"
+}
+place [lindex $deskews 0] $deskew_left $lower_y $lower_deskew_orient
+place [lindex $deskews 1] $deskew_left $upper_y $upper_deskew_orient
+
+foreach inst $macros {
+    set box [$inst getBBox]
+    puts [format "%-40s %-3s %8.2f %8.2f %8.2f %8.2f" [$inst getName] [$inst getOrient] \
+        [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# Channels
+# The pin gaps between context macros carry the north and south pins, so no
+# cell is placed there. Channels along the buffer column and the deskew pair
+# hold the port registers of the macros, and are only kept from filling up.
+proc blockage {x1 y1 x2 y2 {density 0}} {
+    set box [list [snap $x1 0.005] [snap $y1 0.005] [snap $x2 0.005] [snap $y2 0.005]]
+    if {$density > 0} {
+        create_blockage -region $box -max_density $density
+    } else {
+        create_blockage -region $box -soft
+    }
+}
+foreach index {0 1 2} {
+    set x [expr {$row_west + ($index + 1) * $context_width + $index * $pin_gap}]
+    blockage $x $core_bottom [expr {$x + $pin_gap}] $south_row_top
+    blockage $x $north_row_bottom [expr {$x + $pin_gap}] $core_top
+}
+foreach inst $sample_buffers {
+    set box [$inst getBBox]
+    set y [um [$box yMin]]
+    blockage $buffer_left [expr {$y - $channel + $macro_halo}] $buffer_right [expr {$y - $macro_halo}] 50
+}
+set box [[lindex $sample_buffers 3] getBBox]
+blockage $buffer_left [expr {[um [$box yMax]] + $macro_halo}] $buffer_right [expr {$core_top}] 50
+blockage $deskew_left [expr {$lower_y + $deskew_height + $macro_halo}] [expr {$deskew_left + $deskew_width}] [expr {$upper_y - $macro_halo}] 50
+blockage $buffer_right $core_bottom $row_west $south_row_top 50
+blockage $buffer_right $north_row_bottom $row_west $core_top 50
+
+# Engine regions
+# A 3 x 2 grid over the centre band, engines 0 to 2 against the south
+# context row and 3 to 5 against the north one, west to east. Each region
+# is sized to hold its engine after scan at the region density. Regions
+# are closed to other cells, so the rest of the band between the two engine
+# rows stays free for the crossbar on the west side, the scheduler and path
+# manager, the register file and the loop unit on the east side.
+set band_left $row_west
+set band_right [expr {$deskew_left - $band_margin}]
+set band_bottom [expr {$south_row_top + $band_margin}]
+set band_top [expr {$north_row_bottom - $band_margin}]
+set column_width [expr {($band_right - $band_left) / 3.0}]
+set region_width [expr {$column_width - $band_margin}]
+set engine 0
+foreach row {0 1} {
+    foreach column {0 1 2} {
+        set name engine_$engine
+        set prefix "gen_engine\[$engine\]."
+        set members {}
+        set area 0.0
+        foreach inst [$block getInsts] {
+            if {[string first $prefix [string map {\\ {}} [$inst getName]]] != 0} {
+                continue
+            }
+            lappend members $inst
+            set master [$inst getMaster]
+            set cell [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+            set twin [scan_twin [$master getName]]
+            if {$twin ne ""} {
+                set twin_master [[ord::get_db] findMaster $twin]
+                set cell [expr {[um [$twin_master getWidth]] * [um [$twin_master getHeight]]}]
+            }
+            set area [expr {$area + $cell}]
+        }
+        if {[llength $members] == 0} {
+            error "no cells found for engine $engine"
+        }
+        set area [expr {$area * (1.0 + $placement_growth)}]
+        set region_height [expr {$area / ($region_density * $region_width)}]
+        if {2 * $region_height > $band_top - $band_bottom} {
+            error [format "engine %d needs regions %.0f um high, the band has %.0f um" \
+                $engine $region_height [expr {$band_top - $band_bottom}]]
+        }
+        set x1 [expr {$band_left + $column * $column_width + $band_margin / 2}]
+        set y1 [expr {$row == 0 ? $band_bottom : $band_top - $region_height}]
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+            [expr {round(($x1 + $region_width) * $dbu)}] [expr {round(($y1 + $region_height) * $dbu)}]
+        set group [odb::dbGroup_create $region $name]
+        foreach inst $members {
+            $group addInst $inst
+        }
+        puts [format "region %s: %.0f x %.0f um at (%.0f, %.0f), %d cells, %.0f um2 with scan" \
+            $name $region_width $region_height $x1 $y1 [llength $members] $area]
+        incr engine
+    }
+}
+
+# Pins
+# Sample link at mid-height on the west edge, symbols at mid-height on the
+# east edge, searcher hits north, register and test ports south. The clock
+# and core reset come in through the gap between u_ctx4 and u_ctx5.
+proc edge_span {inst} {
+    set box [$inst getBBox]
+    return "[format %.2f [um [$box xMin]]]-[format %.2f [um [$box xMax]]]"
+}
+set ctx4_box [[lindex $contexts 4] getBBox]
+set ctx5_box [[lindex $contexts 5] getBBox]
+set ctx7_box [[lindex $contexts 7] getBBox]
+set ctx3_box [[lindex $contexts 3] getBBox]
+set mid_y [expr {$die_height / 2.0}]
+set_io_pin_constraint -pin_names {sl_clk sl_rst_n sl_data* sl_frame} \
+    -region left:[expr {$mid_y - $link_pin_span / 2}]-[expr {$mid_y + $link_pin_span / 2}]
+set_io_pin_constraint -pin_names {sym_valid sym_ready sym_data*} \
+    -region right:[expr {$mid_y - $symbol_pin_span / 2}]-[expr {$mid_y + $symbol_pin_span / 2}]
+set_io_pin_constraint -pin_names {clk rst_n} \
+    -region top:[um [$ctx4_box xMax]]-[um [$ctx5_box xMin]]
+set_io_pin_constraint -pin_names {srch_valid srch_ready srch_data*} \
+    -region top:$buffer_right-[um [$ctx7_box xMin]]
+set_io_pin_constraint -pin_names {reg_clk reg_rst_n reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata* scan_mode scan_en scan_in* scan_out*} \
+    -region bottom:$buffer_right-[um [$ctx3_box xMin]]
+set exclusions {}
+foreach index {0 1 2 3} {
+    lappend exclusions -exclude bottom:[edge_span [lindex $contexts $index]]
+    lappend exclusions -exclude top:[edge_span [lindex $contexts [expr {$index + 4}]]]
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$exclusions
+
+# Rows and taps
+# Macros are flush with the core edges or at least a channel away from them,
+# so no row piece beside a macro is too short for a tap.
+tapcell -distance $tap_distance -tapcell_master $tap_master \
+    -halo_width_x $halo_x -halo_width_y $halo_y
+
+save_stage 2_1_floorplan

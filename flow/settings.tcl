@@ -1,0 +1,85 @@
+# Layout settings for uluru_rake, by stage
+
+# The flow's make include exports the keep-out around macros and the routing
+# layers, which the floorplan check reads from there too.
+foreach name {MACRO_PLACE_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+    if {![info exists ::env($name)]} {
+        error "$name is not set; run the flow through make"
+    }
+}
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set macro_halo [expr {max($halo_x, $halo_y)}]
+set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Design and folders
+set design uluru_rake
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+set kit_dir [expr {[info exists ::env(KIT_DIR)] ? $::env(KIT_DIR) : "$build_dir/kit"}]
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set pdk_ref $::env(PDK_ROOT)/sky130A/libs.ref
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/func.sdc"}]
+
+# Libraries
+set site_name unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_master sky130_fd_sc_hd__conb_1
+set sram_256x32 sky130_sram_1kbyte_1rw1r_32x256_8
+set sram_512x32 sky130_sram_2kbyte_1rw1r_32x512_8
+set layout_dont_use {
+    sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlclkp_*
+    sky130_fd_sc_hd__*_16
+}
+
+# Floorplan: outline
+# Utilization is cell area with taps over core area less macro area.
+set target_utilization 0.56
+set die_aspect 1.5
+set core_margin 5.0
+# Growth of the cell area from the netlist to the placed design, beyond
+# scan flops and taps: port buffers, the scan_en tree and slew repair of
+# long nets. The first full-size placement added 13%.
+set placement_growth 0.13
+# Frozen outline {width height} in um; empty while the RTL is still moving,
+# so that the outline follows the netlist.
+set frozen_die {}
+
+# Floorplan: arrangement
+set link_strip 50.0
+set buffer_channel 40.0
+set row_channel 75.0
+set pin_gap 30.0
+set deskew_gap 60.0
+set deskew_east_channel 40.0
+set band_margin 20.0
+# Share of an engine region that the engine's cells fill after scan
+set region_density 0.6
+# Macro top edges sit just above a multiple of the gcell step; edges 2.5
+# to 3.6 um above one overflowed global routing on sky130.
+set gcell_step 6.9
+set macro_top_range {0.8 1.6}
+
+# Floorplan: pins
+set pin_layer_vertical met2
+set pin_layer_horizontal met3
+set link_pin_span 120.0
+set symbol_pin_span 200.0
+
+# Power grid
+set power_net vccd1
+set ground_net vssd1
+set rail_width 0.48
+set strap_width 1.6
+set met4_pitch 54.28
+set met5_pitch 54.4
+
+# Placement
+set place_density 0.65
+set tap_distance 14
+set scan_chain_count 16
+set core_scan_chains 13
+set clock_layers met3-met4
+# Global routing room for the congestion estimate, met1 to met4.
+set routing_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+# Flops that must not end a scan chain
+set sync_first_stage {*.stage1*}

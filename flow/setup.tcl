@@ -1,0 +1,41 @@
+# Libraries and technology, read by every layout stage
+
+source flow/settings.tcl
+
+read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+read_lef $kit_dir/$sram_256x32.lef
+read_lef $kit_dir/$sram_512x32.lef
+
+# Timing at the slow corner. The SRAMs have a typical view only, which the
+# SDC derates by 10%.
+read_liberty $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty $kit_dir/${sram_256x32}_TT_1p8V_25C.lib
+read_liberty $kit_dir/${sram_512x32}_TT_1p8V_25C.lib
+
+set_dont_use $layout_dont_use
+
+proc load_stage {name} {
+    global build_dir sdc_file platform_dir
+    read_db $build_dir/$name.odb
+    read_sdc $sdc_file
+    source $platform_dir/setRC.tcl
+}
+
+proc save_stage {name} {
+    global build_dir
+    write_db $build_dir/$name.odb
+    write_def $build_dir/$name.def
+}
+
+# Scan twin of a flop master, or "" where the library has none
+proc scan_twin {master_name} {
+    if {![regexp {^sky130_fd_sc_hd__(df[a-z]+_[0-9]+)$} $master_name -> base]} {
+        return ""
+    }
+    set twin sky130_fd_sc_hd__s$base
+    if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+        return ""
+    }
+    return $twin
+}
