@@ -441,6 +441,8 @@ module finger_engine #(
   assign busy = ~need_finger | (fingers != 2'd0);
 
   // checks
+  // The reset only qualifies these assertions, so sampling it here is harmless.
+  /* verilator lint_off SYNCASYNCNET */
   always @(posedge clk) begin
     if (rst_n) begin
       assert (rd_data_valid == data_expected)
