@@ -584,6 +584,29 @@ class Slot:
     park_pending: bool = False
     generation: int = 0
     writeback_window: tuple = (-1.0, -1.0)
+    dispatches: int = 0
+
+
+@dataclass
+class HitRecord:
+    slot: int
+    cycle: int
+    window: tuple
+    word: int
+    alone: bool
+    session: int
+
+
+@dataclass
+class CommandRecord:
+    slot: int
+    command: int
+    cycle: int
+    window: tuple
+    pending: tuple
+    dispatches: int
+    alone: bool
+    activation: int
 
 
 @dataclass
@@ -655,6 +678,7 @@ class Core:
         self.restart_windows = []
         self.hit_windows = []
         self.limit_decisions = []
+        self.retire_races = []
 
     # event queue
     def push(self, time, order, kind, *data):
@@ -672,11 +696,12 @@ class Core:
         cycle = self.sessions[session_index].words[path][index][0]
         return (cycle + 0.5 + self.timing.word_write[0], cycle + 0.5 + self.timing.word_write[1])
 
-    def position_range(self, path, window):
+    def position_range(self, path, window, session=None):
         """Lowest and highest write position of path over a time window."""
-        if self.session is None:
+        session = self.session_index if session is None else session
+        if session < 0:
             return 0, 0
-        lows, highs = self.write_times[self.session_index][path]
+        lows, highs = self.write_times[session][path]
         lowest = bisect.bisect_right(highs, window[0])
         highest = bisect.bisect_right(lows, window[1])
         return 2 * lowest, 2 * highest
@@ -793,6 +818,10 @@ class Core:
     def user_nonfree(self, user):
         return any(self.slots[slot].state != FREE for slot in self.user_slots(user))
 
+    def user_alone(self, user, slot):
+        """No slot of the user other than slot is taken."""
+        return all(self.slots[other].state == FREE for other in self.user_slots(user) if other != slot)
+
     def free_slot(self, slot, window):
         state = self.slots[slot]
         state.state = FREE
@@ -811,7 +840,8 @@ class Core:
         hit = Hit.from_word(data)
         slot = hit.slot
         registers = self.registers
-        self.hit_windows.append((slot, window))
+        self.hit_windows.append(HitRecord(slot, cycle, window, data, self.user_alone(hit.user, slot),
+                                          self.session_index))
 
         count = self.nonfree_count()
         if count >= registers.finger_limit - 1:
@@ -844,7 +874,8 @@ class Core:
             user.activation = self.activations
             user.slots = [(0, 0)] * DESKEW_SLOTS
             symbol = 0
-            self.activation_log.append((hit.user, self.activations, self.session_index, start, slot))
+            self.activation_log.append((hit.user, self.activations, self.session_index, start, slot,
+                                        hit.path, cycle))
         else:
             symbol = start_symbol(start, user.reference)
 
@@ -852,13 +883,17 @@ class Core:
         state = self.slots[slot]
         state.state = ACTIVE
         state.retire_pending = state.park_pending = False
+        state.dispatches = 0
         self.try_dispatch(time, slot, window)
 
     def on_command(self, time, cycle, value):
         window = (cycle + self.timing.command[0], cycle + self.timing.command[1])
         slot, command = self.registers.write(FINGER_COMMAND, value)
         state = self.slots[slot]
-        self.command_windows.append((slot, command, window, self.pending_window(slot)))
+        user = slot // FINGERS_PER_USER
+        self.command_windows.append(CommandRecord(slot, command, cycle, window, self.pending_window(slot),
+                                                  state.dispatches, self.user_alone(user, slot),
+                                                  self.users[user].activation))
 
         if command == RETIRE:
             if state.state in (ACTIVE, PARKED):
@@ -909,6 +944,7 @@ class Core:
         self.registers.count(FINGER_SYMBOLS)
 
         state.state = IN_FLIGHT
+        state.dispatches += 1
         writeback_window = (window[0] + timing.finger_latency[0], window[1] + timing.finger_latency[1])
         self.push(time + timing.finger_latency[0], 3, "writeback", slot, state.generation,
                   context, advanced, sums, writeback_window)
@@ -1017,22 +1053,27 @@ class Core:
 
     # hazards
     def check_hazards(self):
-        # An unpark leaves the finger running whether it meets it parked or in flight
-        # with park pending, so only retire and park can race with a dispatch.
-        for slot, command, window, pending in self.command_windows:
-            if command not in (RETIRE, PARK):
-                continue
-            windows = list(self.dispatch_windows[slot])
-            if pending is not None:
-                windows.append((pending[0], pending[1] + self.timing.dispatch_wait))
-            for dispatch in windows:
-                if overlaps(window, dispatch, 2.0):
-                    self.hazard(f"command for slot {slot} at cycle {window[0]:.0f} meets its "
-                                f"dispatch at {dispatch[0]:.0f} to {dispatch[1]:.0f}")
-
         releases = {}
         for user, activation, number, window in self.release_windows:
             releases.setdefault((user, activation), []).append((number, window))
+
+        # An unpark leaves the finger running whether it meets it parked or in flight
+        # with park pending, so only retire and park can race with a dispatch.
+        for record in self.command_windows:
+            if record.command not in (RETIRE, PARK):
+                continue
+            windows = list(self.dispatch_windows[record.slot])
+            if record.pending is not None:
+                windows.append((record.pending[0], record.pending[1] + self.timing.dispatch_wait))
+            for dispatch in windows:
+                if not overlaps(record.window, dispatch, 2.0):
+                    continue
+                if self.unseen_retire_race(record, dispatch, releases):
+                    self.retire_races.append((record.cycle, record.slot))
+                    continue
+                self.hazard(f"command for slot {record.slot} at cycle {record.window[0]:.0f} meets its "
+                            f"dispatch at {dispatch[0]:.0f} to {dispatch[1]:.0f}")
+
         for user, activation, number, window in self.contribution_windows:
             for released, release_window in releases.get((user, activation), []):
                 if released in (number, (number - 8) % DESKEW_SLOTS) and overlaps(window, release_window):
@@ -1048,8 +1089,8 @@ class Core:
         # events that leave a trace after it are checked against it.
         for restart, core_reset in self.restart_windows:
             busy = [w for *_, w in self.release_windows]
-            busy += [w for _, w in self.hit_windows]
-            busy += [w for _, _, w, _ in self.command_windows]
+            busy += [record.window for record in self.hit_windows]
+            busy += [record.window for record in self.command_windows]
             if not core_reset:
                 busy += [w for windows in self.dispatch_windows for w in windows]
                 busy += [w for *_, w in self.contribution_windows]
@@ -1059,14 +1100,63 @@ class Core:
                                 f"{window[0]:.0f} to {window[1]:.0f}")
                     break
 
-        for slot, window in self.hit_windows:
-            for free in self.free_windows[slot]:
-                if overlaps(window, free, 2.0):
-                    self.hazard(f"hit for slot {slot} at cycle {window[0]:.0f} meets the slot "
-                                f"becoming free")
+        for index, record in enumerate(self.hit_windows):
+            for free in self.free_windows[record.slot]:
+                if overlaps(record.window, free, 2.0) and not self.unseen_hit_race(index):
+                    self.hazard(f"hit for slot {record.slot} at cycle {record.window[0]:.0f} meets the "
+                                f"slot becoming free")
         for slot, window in self.limit_decisions:
             for other in range(SLOTS):
                 for free in self.free_windows[other]:
                     if other != slot and overlaps(window, free, 2.0):
                         self.hazard(f"hit for slot {slot} at cycle {window[0]:.0f} is at the "
                                     f"finger limit while slot {other} becomes free")
+
+    # Races whose outcome the case keeps out of sight. The generator builds them on
+    # purpose, and each check below accepts exactly the race it names.
+    def unseen_retire_race(self, record, dispatch, releases):
+        """A retire that meets the dispatch of a user's only finger frees it before or after
+        the symbol is despread. Either way the user goes inactive by the latest write-back
+        of the symbol, so the symbol is never sent if no release of the user falls before
+        then. Only FINGER_SYMBOLS can tell, so these races are listed for the testbench,
+        which counts the ones it sees despread."""
+        if record.command != RETIRE or not record.alone:
+            return False
+        user = record.slot // FINGERS_PER_USER
+        latest = dispatch[1] + self.timing.finger_latency[1]
+        for _, window in releases.get((user, record.activation), []):
+            if overlaps((record.window[0], latest), window, 2.0):
+                return False
+        return True
+
+    def unseen_hit_race(self, index):
+        """A hit that meets its slot becoming free is taken or refused. If the searcher
+        sends the same hit again after the slot is surely free, exactly one of the two
+        starts the finger, and both start it at the same position if the write position
+        stays clear of the phase between them. With no other finger of the user taken,
+        both start the user afresh at symbol 0. The counters are the same either way."""
+        first = self.hit_windows[index]
+        repeat = next((r for r in self.hit_windows[index + 1:] if r.slot == first.slot), None)
+        if repeat is None or repeat.word != first.word or repeat.session != first.session:
+            return False
+        if not (first.alone and repeat.alone) or repeat.window[0] <= first.window[1]:
+            return False
+
+        # A finger that the first hit starts is not written back within a symbol (1024
+        # sl_clk cycles), so nothing but a command can free it before the repeat.
+        span = (first.window[0], repeat.window[1])
+        if span[1] - span[0] >= SYMBOL_SAMPLES * PATHS:
+            return False
+        if any(overlaps(repeat.window, free, 2.0) for free in self.free_windows[first.slot]):
+            return False
+        if any(c.slot == first.slot and first.window[0] <= c.cycle <= repeat.window[1]
+               for c in self.command_windows):
+            return False
+
+        hit = Hit.from_word(first.word)
+        low, high = self.position_range(hit.path, span, first.session)
+        for position in (low, high):
+            distance = (hit.phase - position) % EPOCH_SAMPLES
+            if distance < 12 or distance > EPOCH_SAMPLES - 12:
+                return False
+        return start_position(hit.phase, low) == start_position(hit.phase, high)

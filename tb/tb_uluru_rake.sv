@@ -55,6 +55,7 @@ package tb_uluru_pkg;
   localparam int SYMBOLS_PER_USER_MAX = 1024;
   localparam int EXPECTED_MAX      = 64 * SYMBOLS_PER_USER_MAX;
   localparam int COUNTERS_MAX      = 1024;
+  localparam int SWEEP_MAX         = 1024;
   localparam int USERS = 64;
   localparam int SLOTS = 256;
 
@@ -182,10 +183,13 @@ module tb_uluru_rake;
   localparam real LINK_LATENCY_MAX = 14.0;
 
   // The resets case keeps these sl_clk cycles free of symbols, hits and
-  // commands, and the link locks again only at the epoch mark after them.
+  // commands, and the link locks again only at the epoch mark after them. Each
+  // epoch in the window gets one reset while words flow, at the same cycle of
+  // the epoch as the first.
   localparam int RESET_WINDOW_FIRST = 2256;
-  localparam int RESET_WINDOW_LAST = 3856;
+  localparam int RESET_WINDOW_LAST = 16144;
   localparam int RESET_EVENT_SPACING = 256;
+  localparam int RESET_EPOCHS = 4;
 
   // Inputs change this long after the rising edge of their clock and are
   // never written on the edge itself, because Verilator runs '<=' in an
@@ -305,12 +309,14 @@ module tb_uluru_rake;
   logic [63:0] expected_words [EXPECTED_MAX];
   logic [63:0] counter_words [COUNTERS_MAX];
   logic [31:0] minimum_words [USERS];
+  logic [63:0] sweep_words [SWEEP_MAX];
   int link_count = 0;
   int hit_count = 0;
   int register_count = 0;
   int command_count = 0;
   int expected_total = 0;
   int counter_count = 0;
+  int sweep_count = 0;
 
   // expected symbols per user
   logic [31:0] expected_symbol [USERS][SYMBOLS_PER_USER_MAX];
@@ -322,6 +328,8 @@ module tb_uluru_rake;
 
   // slot bookkeeping
   int slot_hit_cycle [SLOTS];
+  real slot_hit_ns [SLOTS];
+  real slot_command_ack_ns [SLOTS];
   int slot_command_cycle [SLOTS];
   int slot_command_done [SLOTS];
   logic [1:0] slot_command [SLOTS];
@@ -398,6 +406,7 @@ module tb_uluru_rake;
   bit word_pending = 0;
   frame_state_t frame = '0;
   bit frame_suspended = 0;
+  bit frame_restart = 0;
   int framing_errors_seen = 0;
 
   initial begin : link_driver
@@ -422,9 +431,12 @@ module tb_uluru_rake;
 
       word_done = 0;
       framing_error = 0;
-      if (frame_suspended) begin
+      // rst_n alone can be shorter than an sl_clk cycle, so a reset is also
+      // remembered until this cycle has seen it.
+      if (frame_suspended || frame_restart) begin
         frame.counting = 1'b0;
         frame.holdoff = 8'(FRAME_HOLDOFF);
+        frame_restart = 0;
       end else begin
         framing_error = frame_step(frame, line[16], line[17], word_done);
       end
@@ -514,6 +526,8 @@ module tb_uluru_rake;
     host_read = !write;
   endtask
 
+  real last_ack_ns = 0.0;
+
   // completed stays 0 when reg_rst_n cuts the access short
   task automatic host_wait_ack(output logic [31:0] read_data, output bit completed);
     int waited;
@@ -527,6 +541,7 @@ module tb_uluru_rake;
       if (reg_ack === 1'b1) begin
         completed = 1;
         read_data = reg_rdata;
+        last_ack_ns = $realtime;
         break;
       end
       waited++;
@@ -760,6 +775,7 @@ module tb_uluru_rake;
     #(DRIVE_DELAY);
     hits_taken++;
     slot_hit_cycle[data[31:24]] = link_rise_index;
+    slot_hit_ns[data[31:24]] = $realtime;
   endtask
 
   task automatic hits_process();
@@ -808,6 +824,7 @@ module tb_uluru_rake;
       #(clk_period * (i % 8));
       write_register(FINGER_COMMAND_ADDRESS, command_words[i][31:0]);
       slot = int'(command_words[i][7:0]);
+      slot_command_ack_ns[slot] = last_ack_ns;
       if (command_words[i][9:8] != 2'd0) begin
         slot_command[slot] = command_words[i][9:8];
         slot_command_cycle[slot] = int'(command_words[i][63:32]);
@@ -835,6 +852,7 @@ module tb_uluru_rake;
       reg_rst_n = 1'b0;
     if (mask[0] || mask[1]) begin
       frame_suspended = 1;
+      frame_restart = 1;
       last_restart_cycle = link_rise_index;
     end
   endtask
@@ -896,14 +914,17 @@ module tb_uluru_rake;
     repeat (4) @(posedge reg_clk);
   endtask
 
+  int core_reset_events = 0;
+
   // One reset in the middle of a run, with the accesses around it.
-  // The reset goes in a few clk cycles after the sl_clk edge that puts a word
-  // into the link FIFO, the step set by the event's index and the seed, so
-  // that resets land at different points of a word's crossing. A request
-  // raised just before rst_n must be kept and acknowledged once, after the
-  // reset. After reg_rst_n a read goes out in the first reg_clk cycle, and
+  // The reset goes in offset clk cycles after the sl_clk edge that puts a word
+  // into the link FIFO, so that resets land at different points of a word's
+  // crossing. An event that must meet the link up fails if no word comes. A
+  // request raised just before rst_n must be kept and acknowledged once, after
+  // the reset. After reg_rst_n a read goes out in the first reg_clk cycle, and
   // after rst_n a hit that waited on the port through the reset is taken.
-  task automatic reset_event(input int index, input int cycle, input logic [2:0] mask, input int held_finger);
+  task automatic reset_event(input int index, input int cycle, input logic [2:0] mask, input int held_finger,
+                             input int offset, input bit flowing);
     logic [31:0] restarts_before;
     logic [31:0] restarts_after;
     logic [31:0] active_after;
@@ -915,7 +936,6 @@ module tb_uluru_rake;
     bit pending;
     bit pending_write;
     bit completed;
-    int offset;
     int words_before;
     int asserted_cycle;
     int probes;
@@ -928,8 +948,11 @@ module tb_uluru_rake;
     probe_write = 32'h5EED_0000 | 32'(index);
     if (spare_user >= 0)
       write_register(probe_address, probe_before);
+    // rst_n alone meets a pending write and a pending read in turn
     pending = mask[0] || mask[2];
-    pending_write = (spare_user >= 0) && mask[0] && !mask[2] && (index % 2 == 0);
+    pending_write = (spare_user >= 0) && mask[0] && !mask[2] && (core_reset_events % 2 == 0);
+    if (mask[0] && !mask[2])
+      core_reset_events++;
     held_slot = (held_finger >= 0 && spare_user >= 0) ? 4 * spare_user + held_finger : -1;
 
     wait_link_cycle(cycle);
@@ -938,17 +961,18 @@ module tb_uluru_rake;
     for (int i = 0; i < 16 && words_completed == words_before; i++)
       @(negedge sl_clk);
     @(posedge sl_clk);
-    offset = int'((unsigned'(index) + seed) * 5 % 14);
     repeat (offset) @(posedge clk);
     if (pending)
       host_raise(pending_write, probe_address, probe_write);
     @(posedge clk);
     #(DRIVE_DELAY);
     asserted_cycle = link_rise_index;
-    if (words_completed == words_before)
+    if (words_completed == words_before) begin
       $display("reset %0d: rst_n %0d sl_rst_n %0d reg_rst_n %0d at %0.3f ns, sl_clk cycle %0d, no word on the link",
                index, mask[0], mask[1], mask[2], $realtime, asserted_cycle);
-    else
+      if (flowing)
+        report_error("resets", $sformatf("reset %0d found the link down", index));
+    end else
       $display("reset %0d: rst_n %0d sl_rst_n %0d reg_rst_n %0d at %0.3f ns, sl_clk cycle %0d, %0d clk cycles after a FIFO write edge",
                index, mask[0], mask[1], mask[2], $realtime, asserted_cycle, offset);
     assert_resets(mask);
@@ -1034,27 +1058,48 @@ module tb_uluru_rake;
     end
   endtask
 
-  // The schedule keeps a core reset last in the window, so that the counters
-  // of the case start from it, and frees the finger of every held hit with a
+  // Each epoch of the window gets a reset of the core or of the link alone while
+  // words flow, two of each kind, and the last is a core reset, so that the
+  // counters of the case start from it. The seed picks which of the first three
+  // resets the core and how many clk cycles after a FIFO write edge each goes
+  // in. Over the three seeds the link resets land 0, 2, 4, 7, 9 and 11 cycles
+  // after the edge and the core resets 1, 3, 5, 8, 10 and 12. The other resets
+  // go in while the link is down, and every held hit's finger is freed by a
   // later reset.
   task automatic resets_sequence();
-    logic [2:0] first;
-    logic [2:0] second;
+    logic [2:0] kind;
     int cycle;
-    first = (seed % 2 == 1) ? 3'b001 : 3'b010;
-    second = (seed % 2 == 1) ? 3'b010 : 3'b001;
-    cycle = RESET_WINDOW_FIRST + 16;
-    reset_event(0, cycle, first, first[0] ? 0 : -1);
-    reset_event(1, cycle + RESET_EVENT_SPACING, second, second[0] ? 1 : -1);
-    reset_event(2, cycle + 2 * RESET_EVENT_SPACING, 3'b100, -1);
-    reset_event(3, cycle + 3 * RESET_EVENT_SPACING, 3'b111, 2);
-    reset_event(4, cycle + 4 * RESET_EVENT_SPACING, 3'b110, -1);
-    reset_event(5, cycle + 5 * RESET_EVENT_SPACING, 3'b001, -1);
+    int held;
+    int core_resets;
+    int link_resets;
+    int offset;
+    core_resets = 0;
+    link_resets = 0;
+    for (int epoch = 0; epoch < RESET_EPOCHS; epoch++) begin
+      cycle = RESET_WINDOW_FIRST + 16 + epoch * SL_CYCLES_PER_EPOCH;
+      kind = (epoch == RESET_EPOCHS - 1 || epoch == int'((seed - 1) % 3)) ? 3'b001 : 3'b010;
+      if (kind[0]) begin
+        offset = (7 * core_resets + 2 * int'((seed - 1) % 3) + 1) % 14;
+        core_resets++;
+      end else begin
+        offset = (7 * link_resets + 2 * int'((seed - 1) % 3)) % 14;
+        link_resets++;
+      end
+      held = (kind[0] && epoch < RESET_EPOCHS - 1) ? epoch : -1;
+      reset_event(2 * epoch, cycle, kind, held, offset, 1);
+      case (epoch)
+        0: reset_event(1, cycle + RESET_EVENT_SPACING, 3'b100, -1, int'((1 + seed) * 5 % 14), 0);
+        1: reset_event(3, cycle + RESET_EVENT_SPACING, 3'b111, 3, int'((3 + seed) * 5 % 14), 0);
+        2: reset_event(5, cycle + RESET_EVENT_SPACING, 3'b110, -1, int'((5 + seed) * 5 % 14), 0);
+        default: ;
+      endcase
+    end
     if (link_rise_index > RESET_WINDOW_LAST)
       report_error("resets", $sformatf("the reset sequence ran past cycle %0d", RESET_WINDOW_LAST));
 
     // reg_rst_n alone once the fingers run again, which must leave them alone
-    reset_event(6, (RESET_WINDOW_LAST + link_count) / 2, 3'b100, -1);
+    reset_event(2 * RESET_EPOCHS, (RESET_WINDOW_LAST + link_count) / 2, 3'b100, -1,
+                int'((2 * RESET_EPOCHS + seed) * 5 % 14), 0);
   endtask
 
   // Stalls of sym_ready, placed by the bursts of symbols the case sends.
@@ -1151,6 +1196,176 @@ module tb_uluru_rake;
     end
   endtask
 
+  // retire and lock-loss sweep
+  // Each point of sweep.mem is a finger whose slot gets the same hit twice, 400
+  // sl_clk cycles apart, right after a retire command or around the write-back at
+  // which the finger loses lock. FINGER_STATE shows whether the command or the
+  // first hit came before the finger was loaded, while it was in flight or after
+  // its write-back. A finger is in flight for at least the 128 clk cycles of
+  // despreading, so reads of the state closer together than that see every
+  // flight. Where the model cannot tell whether a retired finger was loaded
+  // first, FINGER_SYMBOLS counts what the testbench sees here.
+  localparam int SWEEP_POLL_LEAD = 8;
+  localparam int SWEEP_POLL_STOP = 9;
+  localparam int SWEEP_PRE_READ = 8;
+  localparam int FLIGHT_MIN_CLK = 128;
+  localparam logic [3:0] SWEEP_RETIRE = 4'd1;
+  localparam logic [4:0] STATE_PENDING_RETIRE = 5'h0A;
+
+  int sweep_despread = 0;
+  int sweep_outcomes [2][3];
+  string sweep_labels [3] = '{"before the load", "in flight", "after the write-back"};
+  bit sweep_done = 0;
+
+  // The state was sampled between the rise of the request and the acknowledge.
+  task automatic state_read(input int slot, output logic [31:0] value, output real raised, output real acked);
+    bit completed;
+    host_acquire();
+    host_raise(0, FINGER_STATE_BASE + 12'(slot), '0);
+    raised = $realtime;
+    host_wait_ack(value, completed);
+    acked = $realtime;
+    host_drop(completed);
+    host_release();
+    if (!completed)
+      report_error("sweep", $sformatf("read of FINGER_STATE[%0d] did not complete", slot));
+  endtask
+
+  function automatic void sample_gap(int slot, real earlier, real later);
+    if (later - earlier >= real'(FLIGHT_MIN_CLK) * clk_period)
+      report_error("sweep", $sformatf("FINGER_STATE[%0d] went %0.0f ns unsampled, a flight could hide there",
+                   slot, later - earlier));
+  endfunction
+
+  task automatic wait_hit_taken(input int slot, input int cycle);
+    while (slot_hit_cycle[slot] < cycle)
+      @(posedge clk);
+  endtask
+
+  task automatic sweep_retire(input int index);
+    logic [31:0] state;
+    logic [3:0] expected;
+    real raised;
+    real acked;
+    real previous;
+    int hit_cycle;
+    int command_cycle;
+    int slot;
+    int offset;
+    int outcome;
+    int poll_cycle;
+    int flight_seen;
+    bit loaded;
+    bit seen_in_flight;
+    hit_cycle = int'(sweep_words[index][63:32]);
+    command_cycle = hit_cycle - int'(sweep_words[index][31:24]);
+    slot = int'(sweep_words[index][23:16]);
+    offset = int'($signed(sweep_words[index][15:8]));
+    expected = sweep_words[index][3:0];
+
+    // Polls run from before the symbol's last word is written up to the command.
+    // The last one starts on a fixed edge, as close to the command as the
+    // command's own access allows.
+    if (link_rise_index >= command_cycle - offset - SWEEP_POLL_LEAD)
+      report_error("sweep", $sformatf("slot %0d: the polls for the retire at cycle %0d start late", slot, command_cycle));
+    wait_link_cycle(command_cycle - offset - SWEEP_POLL_LEAD);
+    previous = $realtime;
+    seen_in_flight = 0;
+    flight_seen = -1;
+    while (link_rise_index < command_cycle - SWEEP_POLL_STOP) begin
+      if (link_rise_index >= command_cycle - 2 * SWEEP_POLL_STOP)
+        wait_link_cycle(command_cycle - SWEEP_POLL_STOP);
+      poll_cycle = link_rise_index;
+      state_read(slot, state, raised, acked);
+      sample_gap(slot, previous, acked);
+      previous = raised;
+      if (state[4:0] == 5'(STATE_IN_FLIGHT)) begin
+        if (!seen_in_flight)
+          flight_seen = poll_cycle;
+        seen_in_flight = 1;
+      end else if (state[4:0] != 5'(STATE_ACTIVE))
+        report_error("sweep", $sformatf("FINGER_STATE[%0d] reads 0x%0h before its retire", slot, state));
+    end
+
+    while (slot_command_done[slot] < command_cycle)
+      @(posedge clk);
+    wait_hit_taken(slot, hit_cycle);
+    if (slot_hit_ns[slot] <= slot_command_ack_ns[slot])
+      report_error("sweep", $sformatf("slot %0d: the hit went out before its retire was acknowledged", slot));
+    state_read(slot, state, raised, acked);
+    sample_gap(slot, previous, acked);
+
+    // Freed at once, the slot takes the hit and reads active. A retire that met
+    // the finger in flight leaves it retiring, and the hit is refused.
+    if (state[4:0] == 5'(STATE_ACTIVE)) begin
+      loaded = seen_in_flight;
+      outcome = seen_in_flight ? 2 : 0;
+    end else if (state[4:0] == STATE_PENDING_RETIRE || state[4:0] == 5'(STATE_FREE)) begin
+      loaded = 1;
+      outcome = 1;
+    end else begin
+      report_error("sweep", $sformatf("FINGER_STATE[%0d] reads 0x%0h after its retire and hit", slot, state));
+      return;
+    end
+    sweep_outcomes[0][outcome]++;
+    if (flight_seen >= 0)
+      $display("sweep: retire of slot %0d at cycle %0d, %0d after its last word: %s, seen in flight %0d cycles before",
+               slot, command_cycle, offset, sweep_labels[outcome], command_cycle - flight_seen);
+    else
+      $display("sweep: retire of slot %0d at cycle %0d, %0d after its last word: %s",
+               slot, command_cycle, offset, sweep_labels[outcome]);
+    if (expected == 4'd2)
+      sweep_despread += loaded;
+    else if (loaded != expected[0])
+      report_error("sweep", $sformatf("slot %0d: the retire at cycle %0d came %s the load, the model has it %s",
+                   slot, command_cycle, loaded ? "after" : "before", expected[0] ? "after" : "before"));
+  endtask
+
+  task automatic sweep_lock_loss(input int index);
+    logic [31:0] value;
+    logic [4:0] state_before;
+    logic [4:0] state_after;
+    real raised;
+    real acked;
+    int hit_cycle;
+    int slot;
+    int offset;
+    int outcome;
+    hit_cycle = int'(sweep_words[index][63:32]);
+    slot = int'(sweep_words[index][23:16]);
+    offset = int'($signed(sweep_words[index][15:8]));
+
+    if (link_rise_index >= hit_cycle - SWEEP_PRE_READ)
+      report_error("sweep", $sformatf("slot %0d: the read before the hit at cycle %0d starts late", slot, hit_cycle));
+    wait_link_cycle(hit_cycle - SWEEP_PRE_READ);
+    state_read(slot, value, raised, acked);
+    state_before = value[4:0];
+    wait_hit_taken(slot, hit_cycle);
+    state_read(slot, value, raised, acked);
+    state_after = value[4:0];
+
+    // A hit that finds the finger still running is refused. One that comes after
+    // the lock loss starts the finger again.
+    if (state_before == 5'(STATE_FREE) && state_after != 5'(STATE_ACTIVE))
+      report_error("sweep", $sformatf("slot %0d: the hit after the lock loss was not taken (state 0x%0h)",
+                   slot, state_after));
+    if (state_after == 5'(STATE_ACTIVE) && state_before == 5'(STATE_ACTIVE))
+      outcome = 0;
+    else if (state_after == 5'(STATE_ACTIVE)
+             && (state_before == 5'(STATE_FREE) || state_before == 5'(STATE_IN_FLIGHT)))
+      outcome = 2;
+    else if (state_after == 5'(STATE_IN_FLIGHT) || state_after == 5'(STATE_FREE))
+      outcome = 1;
+    else begin
+      report_error("sweep", $sformatf("FINGER_STATE[%0d] reads 0x%0h, then 0x%0h around its hit",
+                   slot, state_before, state_after));
+      return;
+    end
+    sweep_outcomes[1][outcome]++;
+    $display("sweep: hit for slot %0d at cycle %0d, %0d after the last word of its lock loss: %s",
+             slot, hit_cycle, offset, sweep_labels[outcome]);
+  endtask
+
   // sustained throughput over whole symbols
   task automatic workload_window();
     logic [31:0] start_count;
@@ -1237,6 +1452,7 @@ module tb_uluru_rake;
       3: $readmemh(path, command_words, 0, count - 1);
       4: $readmemh(path, expected_words, 0, count - 1);
       5: $readmemh(path, counter_words, 0, count - 1);
+      6: $readmemh(path, sweep_words, 0, count - 1);
       default: $readmemh(path, minimum_words);
     endcase
   endtask
@@ -1264,6 +1480,7 @@ module tb_uluru_rake;
     command_count = case_count(3, COMMANDS_MAX, "commands.mem");
     expected_total = case_count(4, EXPECTED_MAX, "expected.mem");
     counter_count = case_count(5, COUNTERS_MAX, "counters.mem");
+    sweep_count = case_count(6, SWEEP_MAX, "sweep.mem");
 
     if (link_count > 0)
       load_file({folder, "link.mem"}, link_count, 0);
@@ -1277,7 +1494,9 @@ module tb_uluru_rake;
       load_file({folder, "expected.mem"}, expected_total, 4);
     if (counter_count > 0)
       load_file({folder, "counters.mem"}, counter_count, 5);
-    load_file({folder, "minimum.mem"}, USERS, 6);
+    if (sweep_count > 0)
+      load_file({folder, "sweep.mem"}, sweep_count, 6);
+    load_file({folder, "minimum.mem"}, USERS, 7);
     if (link_count == 0)
       report_error("case", "link.mem is empty");
     if (error_count > 0)
@@ -1332,9 +1551,9 @@ module tb_uluru_rake;
       if (!user_seen[u] && expected_count[u] == 0)
         spare_user = u;
 
-    $display("case %s: %0d link cycles, %0d hits, %0d register writes, %0d commands, %0d expected symbols, %0d counters, %0d framing errors",
+    $display("case %s: %0d link cycles, %0d hits, %0d register writes, %0d commands, %0d expected symbols, %0d counters, %0d sweep points, %0d framing errors",
              test_name, link_count, hit_count, register_count, command_count, expected_total, counter_count,
-             framing_error_cycles.size());
+             sweep_count, framing_error_cycles.size());
   endtask
 
   // end of a case run
@@ -1349,7 +1568,8 @@ module tb_uluru_rake;
     int state;
 
     // The case files assume sym_ready stays high, so the symbols that the
-    // stall run dropped move from SYMBOLS_SENT to SYMBOLS_DROPPED.
+    // stall run dropped move from SYMBOLS_SENT to SYMBOLS_DROPPED. FINGER_SYMBOLS
+    // leaves out the retires of the sweep that the model could not place.
     for (int i = 0; i < counter_count; i++) begin
       address = counter_words[i][43:32];
       expected = counter_words[i][31:0];
@@ -1357,6 +1577,8 @@ module tb_uluru_rake;
         expected = expected - 32'(symbols_skipped);
       if (address == SYMBOLS_DROPPED_ADDRESS)
         expected = expected + 32'(symbols_skipped);
+      if (address == FINGER_SYMBOLS_ADDRESS)
+        expected = expected + 32'(sweep_despread);
       read_register(address, value);
       if (value !== expected)
         report_error("counters", $sformatf("%s reads %0d (0x%08h), expected %0d (0x%08h)",
@@ -1434,6 +1656,17 @@ module tb_uluru_rake;
     if (test_name == "stall" && (stalls_with_drops == 0 || stalls_without_drops == 0))
       report_error("stall", "the stall sequence did not run");
 
+    if (sweep_count > 0) begin
+      $display("retire sweep: %0d before the load, %0d in flight, %0d after the write-back, %0d despread in races",
+               sweep_outcomes[0][0], sweep_outcomes[0][1], sweep_outcomes[0][2], sweep_despread);
+      $display("lock-loss sweep: %0d before the load, %0d in flight, %0d after the lock loss",
+               sweep_outcomes[1][0], sweep_outcomes[1][1], sweep_outcomes[1][2]);
+      foreach (sweep_outcomes[kind, outcome])
+        if (sweep_outcomes[kind][outcome] == 0)
+          report_error("sweep", $sformatf("the %s sweep did not cross a whole finger-symbol",
+                       (kind == 0) ? "retire" : "lock-loss"));
+    end
+
     if (!hits_done || hits_taken < hit_count)
       report_error("searcher port", $sformatf("%0d of %0d hits were taken", hits_taken, hit_count));
     if (!commands_done)
@@ -1452,7 +1685,7 @@ module tb_uluru_rake;
     // let the link come up before cycle 0
     repeat (LINK_SETTLE) @(posedge sl_clk);
     link_go = 1;
-    wait (hits_done && commands_done && frame_checks_done && sequence_done && link_done);
+    wait (hits_done && commands_done && frame_checks_done && sequence_done && sweep_done && link_done);
     repeat (DRAIN_CYCLES) @(posedge clk);
     end_checks();
   endtask
@@ -1475,6 +1708,17 @@ module tb_uluru_rake;
     wait (link_go);
     frame_checks_process();
     frame_checks_done = 1;
+  end
+
+  initial begin : sweeper
+    wait (link_go);
+    for (int i = 0; i < sweep_count; i++) begin
+      if (sweep_words[i][7:4] == SWEEP_RETIRE)
+        sweep_retire(i);
+      else
+        sweep_lock_loss(i);
+    end
+    sweep_done = 1;
   end
 
   initial begin : sequencer
@@ -1803,6 +2047,8 @@ module tb_uluru_rake;
     ready_random = (test_name != "stall");
     foreach (slot_hit_cycle[s]) begin
       slot_hit_cycle[s] = -1;
+      slot_hit_ns[s] = 0.0;
+      slot_command_ack_ns[s] = 0.0;
       slot_command_cycle[s] = -1;
       slot_command_done[s] = -1;
       slot_command[s] = 2'd0;

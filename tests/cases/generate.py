@@ -53,6 +53,9 @@ class Scenario:
     corrupt_cycles: list = field(default_factory=list)
     core_resets: list = field(default_factory=list)
     signal: str = "strong"
+    samples: list = None
+    echoes: list = field(default_factory=list)
+    sweep: list = field(default_factory=list)
 
     def __post_init__(self):
         self.rng = random.Random("uluru-rake-" + self.name)
@@ -75,21 +78,32 @@ class Scenario:
         self.fingers.append(Finger(user, finger, component, signal))
         return self.fingers[-1]
 
-    def hit(self, cycle, finger):
+    def hit_of(self, finger):
         start = finger.component.start(self.users[finger.user].origin)
         doppler = max(-128, min(127, round(finger.component.freq / 64)))
-        hit = rm.Hit(finger.user, finger.finger, finger.component.path,
-                     (start >> 4) % rm.EPOCH_SAMPLES, start & 15, doppler)
-        self.hits.append((cycle, hit.word()))
+        return rm.Hit(finger.user, finger.finger, finger.component.path,
+                      (start >> 4) % rm.EPOCH_SAMPLES, start & 15, doppler)
+
+    def hit(self, cycle, finger):
+        self.hits.append((cycle, self.hit_of(finger).word()))
 
     def command(self, cycle, slot, command):
         self.commands.append((cycle, slot | command << 8))
 
     # stimulus
+    def synthesize(self, end_sample):
+        """Samples of every path up to end_sample, with each component once however many
+        fingers listen to it."""
+        components = [f.component for f in self.fingers if f.signal] + self.echoes
+        components = list({id(c): c for c in components}.values())
+        self.samples = synthesize(self.users, components, FIRST_SAMPLE, end_sample - FIRST_SAMPLE,
+                                  self.noise, self.rng)
+
     def build(self):
         count = self.end_sample - FIRST_SAMPLE
-        components = [f.component for f in self.fingers if f.signal]
-        samples = synthesize(self.users, components, FIRST_SAMPLE, count, self.noise, self.rng)
+        if self.samples is None:
+            self.synthesize(self.end_sample)
+        samples = [path[:count] for path in self.samples]
         link = frame_link(samples, FIRST_SAMPLE, set(self.corrupt_cycles))
 
         # One more group with valid framing gives the last words their write edge. Its
@@ -261,9 +275,203 @@ def retire():
     # a hit for a decoy while it runs is refused, and taken again once lock is lost
     scenario.hit(between_symbols(300, 0, 3), decoy_5)
     scenario.hit(between_symbols(300, 2, 3), decoy_5)
+    retire_sweep(scenario)
     scenario.commands.sort()
     scenario.hits.sort()
     return scenario
+
+
+# retire sweep
+# The sweep users all hear one transmitter, user 7, which reaches paths 1 and 2 over
+# eight echoes, and they take over its codes. So 56 single-finger users add only eight
+# components of interference. User 15 is left out because its slot 60 takes the retire
+# of a free slot above. Echo frames start 160 samples apart, so that the symbols of the
+# eight echoes start 32 samples apart and a restart waits at most 160 samples.
+SWEEP_SOURCE = 7
+SWEEP_USERS = tuple(user for user in range(7, 64) if user != 15)
+ECHO_PHASES = tuple((37 + 160 * index) % rm.EPOCH_SAMPLES for index in range(8))
+SWEEP_SIGNAL_END = FIRST_EPOCH + 9600
+RETIRE_BY_COMMAND, LOCK_LOSS = 1, 2
+LOCK_LOSS_POINTS = 50
+RETIRE_POINTS = 100
+FIRST_OFFSET = -4
+DECOY_START = 50
+COMMAND_TO_HIT = 8
+REPEAT_AFTER = 400
+RESTART_MARGIN = 16
+
+# The testbench reads FINGER_STATE of one point at a time: twice around a lock-loss hit,
+# and for a retire from the symbol's last word up to the command and once after the hit.
+LOCK_LOSS_SPACING = 40
+RETIRE_SPACING = 128
+
+
+def ready_cycle(position, path):
+    """sl_clk cycle of the last word that the symbol at position needs."""
+    ready = (position + 257) & ~1
+    return cycle_of(FIRST_EPOCH + ready - 1, path)
+
+
+def position_at(cycle):
+    return (cycle - cycle_of(FIRST_EPOCH)) // 4
+
+
+class Track:
+    """Positions of a finger's symbols, from the model's own arithmetic on the signal,
+    because the code loop moves a symbol by a sample now and then."""
+
+    def __init__(self, scenario, record, start):
+        self.scenario = scenario
+        self.start = start
+        self.path = record.component.path
+        self.context = rm.start_context(scenario.hit_of(record), start & rm.POSITION_MASK, 0,
+                                        scenario.registers)
+        self.position = start << 12 | self.context.pos_frac
+        self.positions = []
+
+    def ready(self, number):
+        while len(self.positions) <= number:
+            self.advance()
+        return ready_cycle(self.positions[number], self.path)
+
+    def advance(self):
+        registers = self.scenario.registers
+        first = self.position >> 12
+        self.positions.append(first)
+        offset = FIRST_EPOCH + first - FIRST_SAMPLE
+        samples = self.scenario.samples[self.path][offset - 2:offset + 256]
+        seeds = (registers.pn_i_seed, registers.pn_q_seed, registers.long_seed)
+        sums, advanced = rm.despread(self.context, samples, seeds)
+        updated = rm.loop_update(self.context, sums, registers)
+        self.position += 256 * 4096 + self.context.code_step
+        advanced.freq, advanced.rate = updated.freq, updated.rate
+        advanced.code_rate, advanced.code_step, advanced.lock = (
+            updated.code_rate, updated.code_step, updated.lock)
+        self.context = advanced
+
+
+@dataclass
+class SweepPoint:
+    kind: int
+    cycle: int
+    repeat: int
+    slot: int
+    offset: int
+    gap: int
+    symbol: int
+    restart: int
+    expected: int = 0
+
+
+class Sweep:
+    def __init__(self, scenario):
+        self.scenario = scenario
+        self.busy = [cycle for cycle, _ in scenario.commands] + [cycle for cycle, _ in scenario.hits]
+        self.first_hits = []
+        self.records = {}
+        self.running = {}
+
+    def clear(self, cycle, margin):
+        return all(abs(cycle - other) > margin for other in self.busy + self.first_hits)
+
+    def hit(self, cycle, record):
+        while not self.clear(cycle, 4):
+            cycle += 1
+        self.busy.append(cycle)
+        self.scenario.hit(cycle, record)
+        return cycle
+
+    def start(self, user, earliest):
+        """Starts user's finger at the first echo frame from position earliest on."""
+        start, echo = min((phase + rm.EPOCH_SAMPLES * -(-(earliest - phase) // rm.EPOCH_SAMPLES), echo)
+                          for echo, phase in enumerate(ECHO_PHASES))
+        if (user, echo) not in self.records:
+            self.records[user, echo] = Finger(user, 0, self.scenario.echoes[echo])
+            self.scenario.fingers.append(self.records[user, echo])
+        record = self.records[user, echo]
+        self.running[user] = Track(self.scenario, record, start)
+        return start, record
+
+    def point(self, kind, user, first_hit, offset, gap, symbol):
+        """The same hit twice, REPEAT_AFTER apart, to start the user's finger again."""
+        self.first_hits.append(first_hit)
+        repeat = first_hit + REPEAT_AFTER
+        while not self.clear(repeat, 4):
+            repeat += 1
+        self.busy.append(repeat)
+        start, record = self.start(user, position_at(repeat + 3) + RESTART_MARGIN)
+        word = self.scenario.hit_of(record).word()
+        self.scenario.hits += [(first_hit, word), (repeat, word)]
+        self.scenario.sweep.append(SweepPoint(kind, first_hit, repeat, 4 * user, offset, gap, symbol,
+                                              start))
+
+    def lock_losses(self, users):
+        """A finger on path 3, where nothing is sent, loses lock at its second write-back,
+        and the first hit steps over that symbol."""
+        ready = DECOY_START + 2 * rm.SYMBOL_SAMPLES
+        for index, user in enumerate(users):
+            offset = FIRST_OFFSET + 2 * index
+            while not self.clear(cycle_of(FIRST_EPOCH + ready - 1, 3) + offset, 24):
+                ready += 2
+            start = ready - 2 * rm.SYMBOL_SAMPLES
+            decoy = Finger(user, 0, Component(user, 3, 16 * start + self.scenario.rng.randint(0, 15),
+                                              0, 0, 0, 0), signal=False)
+            self.scenario.fingers.append(decoy)
+            self.hit(cycle_of(FIRST_EPOCH + start - 40, 3), decoy)
+            self.point(LOCK_LOSS, user, cycle_of(FIRST_EPOCH + ready - 1, 3) + offset, offset, 0, 1)
+            ready += LOCK_LOSS_SPACING // 4
+
+    def retires(self, earliest):
+        """The command steps over a symbol of a finger that has sent its first symbol,
+        from before the symbol's last word to after its write-back."""
+        for index in range(RETIRE_POINTS):
+            offset = FIRST_OFFSET + index
+            while True:
+                candidates = []
+                for user, track in self.running.items():
+                    number = 4
+                    while track.ready(number) + offset < earliest:
+                        number += 1
+                    candidates.append((track.ready(number) + offset, user, number))
+                command, user, number = min(candidates)
+                if self.clear(command, 12) and self.clear(command + COMMAND_TO_HIT, 8):
+                    break
+                earliest = command + 1
+            self.scenario.command(command, 4 * user, rm.RETIRE)
+            self.busy.append(command)
+            self.point(RETIRE_BY_COMMAND, user, command + COMMAND_TO_HIT, offset, COMMAND_TO_HIT, number)
+            earliest = command + RETIRE_SPACING
+
+
+def retire_sweep(scenario):
+    rng = scenario.rng
+    registers = scenario.registers
+    scenario.user(SWEEP_SOURCE, FIRST_EPOCH)
+    for user in SWEEP_USERS[1:]:
+        scenario.write(rm.USER_MASK + user, registers.user_mask[SWEEP_SOURCE])
+        scenario.write(rm.USER_WALSH + user, registers.user_walsh[SWEEP_SOURCE])
+        scenario.users[user] = scenario.users[SWEEP_SOURCE]
+
+    # Echoes on carriers of their own keep their interference from adding up coherently
+    # over a symbol.
+    for index, phase in enumerate(ECHO_PHASES):
+        pilot = rng.randint(180, 240)
+        scenario.echoes.append(Component(SWEEP_SOURCE, 1 + index % 2, 16 * phase + rng.randint(0, 15),
+                                         pilot, pilot * 2 // 3, rng.randint(-2560, 2560),
+                                         rng.getrandbits(32)))
+    scenario.synthesize(SWEEP_SIGNAL_END)
+
+    sweep = Sweep(scenario)
+    sweep.lock_losses(SWEEP_USERS[:LOCK_LOSS_POINTS])
+    for index, user in enumerate(SWEEP_USERS[LOCK_LOSS_POINTS:]):
+        start, record = sweep.start(user, 40 + 24 * index)
+        sweep.hit(cycle_of(FIRST_EPOCH + start - 40, record.component.path), record)
+    sweep.retires(scenario.sweep[-1].cycle + LOCK_LOSS_SPACING)
+
+    # every finger started last sends two symbols
+    end = FIRST_EPOCH + max(track.start for track in sweep.running.values()) + rm.RELEASE_OFFSET + 320
+    scenario.end_sample = max(scenario.end_sample, end + (end & 1))
+    assert scenario.end_sample <= SWEEP_SIGNAL_END, "the sweep runs past its signal"
 
 
 def stall():
@@ -318,18 +526,25 @@ def frame():
     return scenario
 
 
+# The testbench puts one reset of the core or of the link alone into each of these
+# epochs while words flow, and the link locks again at the next epoch mark each time.
+RESET_EPOCHS = 4
+
+
 def resets():
-    second = FIRST_EPOCH + rm.EPOCH_SAMPLES
-    scenario = Scenario("resets", second + 1220, light_timing(16))
+    last = FIRST_EPOCH + RESET_EPOCHS * rm.EPOCH_SAMPLES
+    scenario = Scenario("resets", last + 1220, light_timing(16))
     fingers, _ = directed_users(scenario, (1, 2, 3), 40, spacing=8, delays=(0, 12, 40, 70))
     hit_all(scenario, fingers, cycle_of(FIRST_EPOCH) + 24)
 
-    # the testbench resets the core somewhere in this window
-    scenario.core_resets.append((cycle_of(FIRST_EPOCH + 500), cycle_of(FIRST_EPOCH + 900)))
+    # The testbench resets somewhere in this window and ends with a core reset, which
+    # the model stands for by one reset over the whole window.
+    scenario.core_resets.append((cycle_of(FIRST_EPOCH + 500),
+                                 cycle_of(last - rm.EPOCH_SAMPLES + 900)))
     extra, _ = directed_users(scenario, (6,), 64, paths=(3, 2, 1, 0))
     later = dict(fingers)
     later.update(extra)
-    hit_all(scenario, later, cycle_of(second) + 24)
+    hit_all(scenario, later, cycle_of(last) + 24)
     return scenario
 
 
@@ -350,16 +565,42 @@ def mem_text(lines):
     return "\n".join([HEADER] + lines) + "\n"
 
 
+def sweep_outcomes(scenario):
+    """Marks each retire of the sweep with whether its symbol is despread before it (0 no,
+    1 yes, 2 the model cannot tell). Returns the finger-symbols that the model counted
+    for the races, which FINGER_SYMBOLS leaves to the testbench."""
+    core = scenario.core
+    commands = {(record.cycle, record.slot): record for record in core.command_windows}
+    races = set(core.retire_races)
+    counted = 0
+    for point in scenario.sweep:
+        if point.kind != RETIRE_BY_COMMAND:
+            continue
+        key = (point.cycle - point.gap, point.slot)
+        despread = commands[key].dispatches > point.symbol
+        point.expected = 2 if key in races else int(despread)
+        counted += despread and key in races
+    return counted
+
+
 def case_files(scenario):
     core = scenario.core
+    unseen = sweep_outcomes(scenario)
     expected = []
     minimum = []
     for user, symbols in enumerate(core.symbols_by_user()):
         for index, symbol in enumerate(symbols):
             expected.append(f"{user << 58 | index << 48 | symbol.word:016x}")
         minimum.append(f"{len(symbols):08x}")
-    counters = [f"{address << 32 | core.read_register(address):016x}"
-                for address in rm.TIMING_FREE_COUNTERS]
+    counters = []
+    for address in rm.TIMING_FREE_COUNTERS:
+        value = core.read_register(address) - (unseen if address == rm.FINGER_SYMBOLS else 0)
+        counters.append(f"{address << 32 | value:016x}")
+    sweep = []
+    for point in scenario.sweep:
+        word = (point.cycle << 32 | point.gap << 24 | point.slot << 16 | (point.offset & 0xFF) << 8
+                | point.kind << 4 | point.expected)
+        sweep.append(f"{word:016x}")
     files = {
         "link.mem": [f"{word:05x}" for word in scenario.link],
         "hits.mem": [f"{cycle << 32 | data:016x}" for cycle, data in scenario.stimulus.hits],
@@ -368,8 +609,10 @@ def case_files(scenario):
         "expected.mem": expected,
         "counters.mem": counters,
         "minimum.mem": minimum,
+        "sweep.mem": sweep,
     }
-    order = ("link.mem", "hits.mem", "regs.mem", "commands.mem", "expected.mem", "counters.mem")
+    order = ("link.mem", "hits.mem", "regs.mem", "commands.mem", "expected.mem", "counters.mem",
+             "sweep.mem")
     files["count.mem"] = [f"{len(files[name]):08x}" for name in order]
     return {name: mem_text(lines) for name, lines in files.items()}
 
@@ -451,18 +694,27 @@ def test_despreading():
         context = advanced
 
 
+def signal_keys(scenario):
+    """Fingers on a real signal by slot and path. A slot can also hold a decoy on a path
+    where nothing is sent."""
+    keys = {}
+    for finger in scenario.fingers:
+        if finger.signal:
+            keys.setdefault((4 * finger.user + finger.finger, finger.component.path), []).append(finger)
+    return keys
+
+
 def signal_statistics(scenario):
     """Prompt against early and late energy of every finger on a real signal, and how
     many combined symbols carry the data signs."""
     core = scenario.core
-    signal_slots = {4 * f.user + f.finger: f for f in scenario.fingers if f.signal}
+    keys = signal_keys(scenario)
     energy = {}
-    threshold = None
     lowest_prompt, lowest_lock = None, 15
     for record in core.finger_symbols:
-        if record.slot not in signal_slots:
+        if (record.slot, record.path) not in keys:
             continue
-        totals = energy.setdefault(record.slot, [0, 0, 0])
+        totals = energy.setdefault((record.slot, record.path), [0, 0, 0])
         totals[0] += record.sums.prompt[0] ** 2 + record.sums.prompt[1] ** 2
         totals[1] += record.sums.early[0] ** 2 + record.sums.early[1] ** 2
         totals[2] += record.sums.late[0] ** 2 + record.sums.late[1] ** 2
@@ -475,13 +727,21 @@ def signal_statistics(scenario):
     aggregate = sums[0] / max(1, max(sums[1], sums[2]))
 
     agree = total = 0
-    for user, activation, session, start, slot in core.activation_log:
-        finger = signal_slots.get(slot)
-        if finger is None or scenario.registers.user_walsh[user] == 0:
+    for user, activation, session, start, slot, path, cycle in core.activation_log:
+        if scenario.registers.user_walsh[user] == 0:
             continue
         origin = scenario.users[user].origin
-        first_sample = FIRST_SAMPLE + core.sessions[session].lock_cycle // 4
-        frame = (first_sample + start - (finger.component.start(origin) >> 4)) // rm.EPOCH_SAMPLES
+        lock_cycle = core.sessions[session].lock_cycle
+        first_sample = FIRST_SAMPLE + lock_cycle // 4
+        # Positions count modulo 4096, and a run can be longer.
+        written = (cycle - lock_cycle) // 4
+        start = written + ((start - written) & rm.POSITION_MASK)
+        offsets = [first_sample + start - (f.component.start(origin) >> 4)
+                   for f in keys.get((slot, path), [])]
+        offsets = [offset for offset in offsets if offset % rm.EPOCH_SAMPLES == 0]
+        if not offsets:
+            continue
+        frame = offsets[0] // rm.EPOCH_SAMPLES
         sent = [s for s in core.sent if s.user == user and s.activation == activation]
         for index, symbol in enumerate(sent):
             value_i = rm.wrap(symbol.word >> 12, 12)
@@ -505,9 +765,8 @@ def self_test(scenario, report):
     ratios, aggregate, agree, total, lowest_prompt, lowest_lock = signal_statistics(scenario)
     decoys = sum(1 for f in scenario.fingers if not f.signal)
     losses = sum(1 for r in core.finger_symbols if r.lock == 0)
-    signal_losses = sum(1 for r in core.finger_symbols
-                        if r.lock == 0 and all(f.signal for f in scenario.fingers
-                                               if 4 * f.user + f.finger == r.slot))
+    keys = signal_keys(scenario)
+    signal_losses = sum(1 for r in core.finger_symbols if r.lock == 0 and (r.slot, r.path) in keys)
     require(signal_losses == 0, f"{scenario.name}: a finger on a real signal lost lock")
     if decoys:
         require(losses > 0, f"{scenario.name}: the decoys kept lock")
@@ -527,10 +786,23 @@ def self_test(scenario, report):
         require(all(s.word & 0xFFFFFF == 0 for s in core.sent),
                 f"{scenario.name}: a parked user sent a symbol that is not zero")
 
+    # Every sweep point starts its finger again where it was placed, and every lock loss
+    # comes at the symbol the point steps over.
+    starts = {(entry[0], entry[3], entry[6]) for entry in core.activation_log}
+    for point in scenario.sweep:
+        position = point.restart & rm.POSITION_MASK
+        user = point.slot // rm.FINGERS_PER_USER
+        require((user, position, point.cycle) in starts or (user, position, point.repeat) in starts,
+                f"{scenario.name}: the hits at cycle {point.cycle} did not start slot {point.slot} "
+                f"again at position {point.restart}")
+        if point.kind == LOCK_LOSS:
+            require(any(r.slot == point.slot and r.path == 3 and r.lock == 0 and r.time < point.repeat
+                        and r.context.symbol == point.symbol for r in core.finger_symbols),
+                    f"{scenario.name}: slot {point.slot} did not lose lock at symbol {point.symbol}")
+
     threshold = core.registers.lock_threshold
-    signal_slots = {4 * f.user + f.finger for f in scenario.fingers if f.signal}
     below = sum(1 for r in core.finger_symbols
-                if r.slot in signal_slots and rm.magnitude(r.sums.prompt) < threshold)
+                if (r.slot, r.path) in keys and rm.magnitude(r.sums.prompt) < threshold)
     report.append((scenario.name, len(scenario.link), core, ratios, aggregate, agree, total,
                    lowest_prompt, lowest_lock, threshold, below))
 
