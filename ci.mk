@@ -11,9 +11,9 @@ FLOORPLAN_RULES := utilization outline macros halo pin_sides routing_layers scan
 
 ci: ci-function ci-early ci-floorplan check-floorplan-test
 
-# Lock, design.json and every testbench run on the RTL
+# Lock, design.json, every testbench run on the RTL, coverage and mutants
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # The flow at full size, as far as it goes
 ci-flow:
