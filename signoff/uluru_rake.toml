@@ -4,10 +4,14 @@ design = "design.json"
 # about 110,000 cells and 14 macros in one level
 patience = 2
 
+# A run can be pointed at a frozen copy of the layout with -D layout=FOLDER.
+[vars]
+layout = "build/uluru_rake"
+
 [files]
-synth = "build/uluru_rake/1_synth.v"
-def = "build/uluru_rake/6_final.def"
-gds = "build/uluru_rake/6_final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -17,11 +21,15 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The layout was made with run-time copies of the SRAM LEFs that carry
+# antenna gate areas on their inputs.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/uluru_rake/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/uluru_rake/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [power]
 workload = "test=workload"
