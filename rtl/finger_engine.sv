@@ -241,6 +241,19 @@ module finger_engine #(
   logic [14:0] final_pn_q;
   logic [41:0] final_long;
 
+  // Local copy of the seeds
+  // The seeds come from the register file across the die, so they are
+  // registered beside the engine to give that wire a cycle of its own.
+  logic [14:0] seed_pn_i;
+  logic [14:0] seed_pn_q;
+  logic [41:0] seed_long;
+
+  always_ff @(posedge clk) begin
+    seed_pn_i <= pn_i_seed;
+    seed_pn_q <= pn_q_seed;
+    seed_long <= long_seed;
+  end
+
   finger_engine_code_generator u_code_generator (
     .clk(clk),
     .load(take),
@@ -250,9 +263,9 @@ module finger_engine #(
     .start_long(shadow_long),
     .start_mask(shadow_mask),
     .start_walsh(shadow_walsh),
-    .pn_i_seed(pn_i_seed),
-    .pn_q_seed(pn_q_seed),
-    .long_seed(long_seed),
+    .pn_i_seed(seed_pn_i),
+    .pn_q_seed(seed_pn_q),
+    .long_seed(seed_long),
     .sample_valid(product_valid),
     .sample_first(product_first),
     .sign_a_i(sign_a_i),
