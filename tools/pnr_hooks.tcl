@@ -1,0 +1,23 @@
+# Layout steps that laypnr runs with commands or options of its own. The
+# layout scripts call these procedures, so that another place-and-route tool
+# needs only its own copy of this file (PNR_HOOKS in tools.mk).
+
+# Trial global route of a placed design, on a copy; 1 if it routes clean
+proc trial_route {report_file} {
+    return [check_routability -allow_congestion -report_file $report_file]
+}
+
+# Clock trees of all clocks in one call. Leaf gates named in leaf_gates drive
+# their registers directly; no clock gate is ever copied.
+proc build_clock_trees {buffers root_buffer max_skew max_slew leaf_gates} {
+    set_cts_config -leaf_gates $leaf_gates
+    clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer \
+        -max_skew $max_skew -max_slew $max_slew -apply_ndr root_only -no_gate_clones
+}
+
+# Detailed route within a wall time in seconds. laypnr's router also cures
+# antennas at its end, and rests on its own once a route stops gaining.
+proc route_in_detail {time_limit drc_file} {
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -droute_time_limit $time_limit -output_drc $drc_file
+}
