@@ -27,9 +27,9 @@ lint:
 	verilator --lint-only -Wall --top-module uluru_rake \
 	    $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') tb/models/*.v
 
-# Whole sign-off of the routed design
-signoff: route
+# Whole sign-off of the final layout
+signoff: final
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/uluru_rake
 
 clean:
-	rm -rf build/uluru_rake build/signoff build/tb_dev build/ci
+	rm -rf build/uluru_rake build/signoff build/tb_dev build/ci build/equiv

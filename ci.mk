@@ -1,15 +1,35 @@
 # Continuous integration, included by the top Makefile
 
 SIGNOFF_CONFIG := signoff/uluru_rake.toml
-CI_FLOW_TARGET ?= place
-CI_LAYOUT ?= build/uluru_rake/3_place.def
+CI_FLOW_TARGET ?= route
+CI_LAYOUT ?= $(BUILD_DIR)/5_route.def
+# The floorplan check holds the placed design to the outline's utilization;
+# the trees and repairs after placement add about seven points to it.
+CI_PLACED_LAYOUT ?= $(BUILD_DIR)/3_place.def
 FLOORPLAN_CHECK := openroad -no_init -exit scripts/check_floorplan.tcl
 FLOORPLAN_BAD := tests/cases/floorplan_bad
 FLOORPLAN_RULES := utilization outline macros halo pin_sides routing_layers scan_chains
 
-.PHONY: ci ci-function ci-flow ci-early ci-floorplan check-floorplan-test
+# Database that each flow target ends on
+CI_STAGE_synth := 1_synth
+CI_STAGE_floorplan := 2_3_pdn
+CI_STAGE_place := 3_place
+CI_STAGE_cts := 4_cts
+CI_STAGE_grt := 5_grt
+CI_STAGE_route := 5_route
+CI_STAGE_eco := 5_eco
+CI_STAGE_final := 6_final
 
-ci: ci-function ci-early ci-floorplan check-floorplan-test
+EQUIV_NETLIST ?= $(BUILD_DIR)/$(CI_STAGE_$(CI_FLOW_TARGET)).v
+EQUIV_INPUTS = $(BUILD_DIR)/rtl.f $(KIT_DIR)/views.sum $(BUILD_DIR)/1_synth.v
+EQUIV_ARGS = $(BUILD_DIR)/rtl.f $(KIT_DIR) $(BUILD_DIR)/synth_hints
+EQUIV_DIR := build/equiv
+EQUIV_BAD := tests/cases/equiv_bad
+
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan check-floorplan-test
+.PHONY: ci-equiv equiv check-equiv-test
+
+ci: ci-function ci-early ci-floorplan check-floorplan-test ci-equiv
 
 # Lock, design.json, every testbench run on the RTL, coverage and mutants
 ci-function:
@@ -19,12 +39,12 @@ ci-function:
 ci-flow:
 	$(MAKE) $(CI_FLOW_TARGET)
 
-# Both modes' constraints and the taps, on the placed layout
+# Both modes' constraints and the taps, on the routed layout
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_LAYOUT) --out build/signoff/ci-early
 
 ci-floorplan: ci-flow
-	DEF=$(CI_LAYOUT) FLOW_CONFIG=flow/flow.mk PENDING=signoff/pending $(FLOORPLAN_CHECK)
+	DEF=$(CI_PLACED_LAYOUT) FLOW_CONFIG=flow/flow.mk PENDING=signoff/pending $(FLOORPLAN_CHECK)
 
 # The floorplan check must reject the broken case on every one of its rules.
 check-floorplan-test:
@@ -38,3 +58,28 @@ check-floorplan-test:
 	done
 	@grep "^FLOORPLAN FAIL" build/ci/floorplan_bad.log
 	@echo "floorplan check rejects the broken case on all $(words $(FLOORPLAN_RULES)) rules"
+
+# Equivalence of the last netlist of the CI flow with the RTL
+ci-equiv: ci-flow
+	$(MAKE) equiv check-equiv-test
+
+$(BUILD_DIR)/%.v: $(BUILD_DIR)/%.odb scripts/write_netlist.tcl
+	@mkdir -p $(LOG_DIR)
+	NETLIST_DB=$< NETLIST_FILE=$@ $(PNR) scripts/write_netlist.tcl > $(LOG_DIR)/$*_netlist.log 2>&1
+
+equiv: $(EQUIV_NETLIST) $(EQUIV_INPUTS)
+	$(EQUIV) $(EQUIV_NETLIST) $(EQUIV_ARGS) $(EQUIV_DIR)/proof
+
+# The check must find the inverted reg_ack buffer, and find it as a
+# difference rather than give up on it.
+check-equiv-test: $(EQUIV_NETLIST) $(EQUIV_INPUTS)
+	@mkdir -p $(EQUIV_DIR)
+	@sed -f $(EQUIV_BAD)/invert.sed $(EQUIV_NETLIST) > $(EQUIV_DIR)/broken.v
+	@if cmp -s $(EQUIV_NETLIST) $(EQUIV_DIR)/broken.v; then \
+	    echo "$(EQUIV_BAD)/invert.sed found no buffer on reg_ack in $(EQUIV_NETLIST)"; exit 1; fi
+	@status=0; $(EQUIV) $(EQUIV_DIR)/broken.v $(EQUIV_ARGS) $(EQUIV_DIR)/broken || status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	    echo "equivalence check passed the broken netlist $(EQUIV_DIR)/broken.v"; exit 1; fi; \
+	if [ $$status -ne 1 ]; then \
+	    echo "equivalence check gave no answer on the broken netlist $(EQUIV_DIR)/broken.v"; exit 1; fi
+	@echo "equivalence check finds the inverted reg_ack buffer in the broken netlist"

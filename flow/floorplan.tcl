@@ -329,6 +329,25 @@ foreach row {0 1} {
     }
 }
 
+# Link region
+# Every register of sl_clk stays in the link strip beside the link pins, so
+# that the sl_clk tree is short and the lanes reach their capture flops in
+# about the same time. The region is open to other cells.
+set link_middle [expr {($core_bottom + $core_top) / 2.0}]
+set link_bottom [expr {$link_middle - $link_region_height / 2}]
+set link_region [odb::dbRegion_create $block link]
+$link_region setRegionType INCLUSIVE
+odb::dbBox_create $link_region [expr {round($core_left * $dbu)}] [expr {round($link_bottom * $dbu)}] \
+    [expr {round($buffer_left * $dbu)}] [expr {round(($link_bottom + $link_region_height) * $dbu)}]
+set link_group [odb::dbGroup_create $link_region link]
+set link_flops 0
+foreach cell [all_registers -clock sl_clk -cells] {
+    $link_group addInst [sta::sta_to_db_inst $cell]
+    incr link_flops
+}
+puts [format "region link: %.0f x %.0f um at (%.0f, %.0f), %d registers of sl_clk" \
+    [expr {$buffer_left - $core_left}] $link_region_height $core_left $link_bottom $link_flops]
+
 # Pins
 # Sample link at mid-height on the west edge, symbols at mid-height on the
 # east edge, searcher hits north, register and test ports south. The clock

@@ -13,13 +13,17 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export BUILD_DIR KIT_DIR SDC_FILE
 
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl
+# Wall time of one detailed route, in seconds, after which the router stops
+# with what it has
+export ROUTE_TIME_LIMIT ?= 3600
+
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(PNR_HOOKS)
 FLOW_ENV = $(MACRO_PLACE_HALO) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(THREADS)
 SRAM_VIEWS := $(foreach macro,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8, \
     $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(macro)_TT_1p8V_25C.lib \
     $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(macro).lef)
 
-.PHONY: synth floorplan place place-report image FORCE
+.PHONY: synth floorplan place place-report image cts grt route eco final routed-image FORCE
 FORCE:
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -27,6 +31,12 @@ floorplan: $(BUILD_DIR)/2_3_pdn.odb
 place: $(BUILD_DIR)/3_place.odb
 place-report: $(BUILD_DIR)/3_place_report.rpt
 image: doc/figures/placed.png
+cts: $(BUILD_DIR)/4_cts.odb
+grt: $(BUILD_DIR)/5_grt.odb
+route: $(BUILD_DIR)/5_route.odb
+eco: $(BUILD_DIR)/5_eco.odb
+final: $(BUILD_DIR)/6_final.gds
+routed-image: doc/figures/routed.png
 
 # A stage's .inputs file holds the sums of everything the stage reads, and
 # is rewritten only when they change. Stages depend on these files, so a
@@ -106,6 +116,63 @@ $(BUILD_DIR)/3_place_report.inputs: $(BUILD_DIR)/3_place.odb FORCE
 $(BUILD_DIR)/3_place_report.rpt: $(BUILD_DIR)/3_place_report.inputs
 	$(call run_stage,3_place_report,$(PNR) flow/report_place.tcl)
 
+# Clock trees and repair behind them
+$(BUILD_DIR)/4_cts.inputs: $(BUILD_DIR)/3_place.odb FORCE
+	$(call record_inputs,$< flow/cts.tcl flow/report_stage.tcl flow/report_link.tcl $(FLOW_COMMON) $(SDC_FILE),$(PNR_VERSION) $(FLOW_ENV))
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.inputs
+	$(call run_stage,4_cts,$(PNR) flow/cts.tcl)
+
+# Global routing, repair on its wires, antennas
+$(BUILD_DIR)/5_grt.inputs: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call record_inputs,$< flow/global_route.tcl flow/report_stage.tcl $(FLOW_COMMON) $(SDC_FILE),$(PNR_VERSION) $(FLOW_ENV))
+
+$(BUILD_DIR)/5_grt.odb: $(BUILD_DIR)/5_grt.inputs
+	$(call run_stage,5_grt,$(PNR) flow/global_route.tcl)
+
+# Detailed routing and fill
+$(BUILD_DIR)/5_route.inputs: $(BUILD_DIR)/5_grt.odb FORCE
+	$(call record_inputs,$< flow/route.tcl flow/report_stage.tcl $(FLOW_COMMON) $(SDC_FILE),$(PNR_VERSION) $(FLOW_ENV) $(ROUTE_TIME_LIMIT))
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.inputs
+	$(call run_stage,5_route,$(PNR) flow/route.tcl)
+
+# ECO round on the routed design, timed on sign-off's parasitics where
+# ECO_SPEF_DIR names them. The final stage streams the database that
+# FINAL_SOURCE names, the routed one unless an ECO is taken.
+FINAL_SOURCE ?= 5_route
+export ECO_SPEF_DIR ?=
+
+$(BUILD_DIR)/5_eco.inputs: $(BUILD_DIR)/5_route.odb FORCE
+	$(call record_inputs,$< flow/eco.tcl flow/report_stage.tcl $(FLOW_COMMON) $(SDC_FILE) $(wildcard $(ECO_SPEF_DIR)/*.spef),$(PNR_VERSION) $(FLOW_ENV) $(ROUTE_TIME_LIMIT) $(ECO_SPEF_DIR))
+
+$(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco.inputs
+	$(call run_stage,5_eco,$(PNR) flow/eco.tcl)
+
+# Final database, DEF, netlist and GDS
+# The GDS is streamed from the DEF by KLayout, with the cells' and the SRAMs'
+# own GDS merged in.
+CELL_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(foreach macro,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8, \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
+
+$(BUILD_DIR)/6_final.inputs: $(BUILD_DIR)/$(FINAL_SOURCE).odb FORCE
+	$(call record_inputs,$< flow/final.tcl flow/report_stage.tcl flow/report_link.tcl $(FLOW_COMMON) $(SDC_FILE),$(PNR_VERSION) $(FLOW_ENV) $(FINAL_SOURCE))
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.inputs
+	$(call run_stage,6_final,FINAL_SOURCE=$(FINAL_SOURCE) $(PNR) flow/final.tcl)
+
+$(BUILD_DIR)/gds.inputs: $(BUILD_DIR)/6_final.odb FORCE
+	$(call record_inputs,$(BUILD_DIR)/6_final.def flow/stream_gds.py $(CELL_GDS) $(SRAM_GDS))
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/gds.inputs
+	$(call run_stage,6_gds,klayout -zz -r flow/stream_gds.py \
+	    -rd def_file=$(BUILD_DIR)/6_final.def -rd out=$@ -rd kit_dir=$(KIT_DIR) \
+	    -rd tech_lef=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	    -rd cell_lef=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	    -rd layer_map=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	    -rd gds_files="$(CELL_GDS) $(SRAM_GDS)")
+
 # Picture of the placed design, drawn by OpenROAD and cut down to a small
 # PNG for the documents
 $(BUILD_DIR)/image.inputs: $(BUILD_DIR)/3_place.odb FORCE
@@ -117,3 +184,14 @@ doc/figures/placed.png: $(BUILD_DIR)/image.inputs
 	    openroad -no_init -exit flow/image.tcl > $(LOG_DIR)/image.log 2>&1
 	magick $(BUILD_DIR)/placed_full.png -resize 1200x -colors 64 -strip \
 	    -set comment "Generated by make image from $(BUILD_DIR)/3_place.def" $@
+
+# Picture of the routed design, kept under 300 KB
+$(BUILD_DIR)/routed_image.inputs: $(BUILD_DIR)/6_final.odb FORCE
+	$(call record_inputs,$(BUILD_DIR)/6_final.def flow/image.tcl flow/settings.tcl)
+
+doc/figures/routed.png: $(BUILD_DIR)/routed_image.inputs
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD_DIR)/6_final.def IMAGE_FILE=$(BUILD_DIR)/routed_full.png \
+	    openroad -no_init -exit flow/image.tcl > $(LOG_DIR)/routed_image.log 2>&1
+	magick $(BUILD_DIR)/routed_full.png -resize 1000x -colors 32 -strip \
+	    -set comment "Generated by make routed-image from $(BUILD_DIR)/6_final.def" $@

@@ -4,9 +4,6 @@ source flow/setup.tcl
 load_stage 2_3_pdn
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $routing_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
 
 # First placement, for the scan chains
 global_placement -density $place_density
@@ -19,7 +16,11 @@ buffer_ports
 # Timing weights the nets, but the placer's own repair is kept out: run while
 # cells are still spread, it buffered every long net and grew the cell area
 # by a third. repair_design below works on the finished placement.
-global_placement -density $place_density -incremental -timing_driven -routability_driven \
+# Routability mode is off. It swelled the cells of the path manager and let
+# the rest of the die pack to 85%, which moved the crowding rather than
+# removing it. Without it the placer still makes room for wires, up to 5%
+# over the target density.
+global_placement -density $place_density -incremental -timing_driven \
     -keep_resize_below_overflow 0
 estimate_parasitics -placement
 

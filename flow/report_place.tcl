@@ -95,7 +95,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $routing_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set routable [check_routability -allow_congestion -report_file $build_dir/3_place_congestion.rpt]
+set routable [trial_route $build_dir/3_place_congestion.rpt]
 set crowded_area 0.0
 set crowded_places 0
 set violations 0

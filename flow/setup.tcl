@@ -1,17 +1,23 @@
 # Libraries and technology, read by every layout stage
 
 source flow/settings.tcl
+source $::env(PNR_HOOKS)
 
 read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 read_lef $kit_dir/$sram_256x32.lef
 read_lef $kit_dir/$sram_512x32.lef
 
-# Timing at the slow corner. The SRAMs have a typical view only, which the
-# SDC derates by 10%.
-read_liberty $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty $kit_dir/${sram_256x32}_TT_1p8V_25C.lib
-read_liberty $kit_dir/${sram_512x32}_TT_1p8V_25C.lib
+# Timing corners
+# Setup is met at the slow corner and hold at both. The SRAMs have a typical
+# view only, which the SDC derates by 10%, so it stands in at both corners.
+define_corners slow fast
+read_liberty -corner slow $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner fast $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+foreach corner {slow fast} {
+    read_liberty -corner $corner $kit_dir/${sram_256x32}_TT_1p8V_25C.lib
+    read_liberty -corner $corner $kit_dir/${sram_512x32}_TT_1p8V_25C.lib
+}
 
 set_dont_use $layout_dont_use
 

@@ -1,0 +1,17 @@
+run,date,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,router_violations,cell_area_um2,record
+first_placement,2026-12-23,place,-0.162,-2.869,,29% of die over 100%,,1307781,first_placement.rst
+place2,2026-12-23,place,-0.162,-2.869,,30% of die over 100%,,1315584,placement_congestion.rst
+strip_trial,2026-12-23,place,-0.164,-2.912,,31% of die over 100%,,1318622,placement_congestion.rst
+cts1,2026-12-23,cts,-3.571,-366.0,,,,1549047,clock_trees.rst
+cts2,2026-12-23,cts,-1.099,-64.598,0.019,,,1524417,clock_trees.rst
+link_region,2026-12-23,cts,-0.212,-1.259,0.101,,,1529745,clock_trees.rst
+grt1,2026-12-23,grt,-6.333,-5488.423,-0.178,82% of die over 100%,,1922536,first_route.rst
+route2,2026-12-23,route,-3.293,-721.079,-0.357,32% of die over 100%,321103,1525856,first_route.rst
+route3,2026-12-23,final,-1.685,-575.062,-0.225,32% of die over 100%,364209,1531605,first_route.rst
+route3_signoff,2026-12-23,signoff slack and electrical,-1.764,-354.5,-0.222,,,,first_route.rst
+route4_place,2026-12-24,place,-0.164,-2.912,,31% of die over 100%,,1319766,placement_congestion.rst
+route4_cts,2026-12-24,cts,-0.096,-0.110,0.100,,,1526861,second_route.rst
+route4,2026-12-24,final,-2.011,-637.432,-0.210,31% of die over 100%,338063,1528430,second_route.rst
+route4_eco,2026-12-24,eco,-8.889,-1765.247,0.027,,450849,1550821,second_route.rst
+region80_trial,2026-12-24,place,-0.893,-4.853,,30% of die over 100%,,1318343,placement_congestion.rst
+route5,2026-12-24,final,-2.019,-635.792,-0.221,31% of die over 100%,356462,1528476,second_route.rst

@@ -57,8 +57,10 @@ The test command is
     make ci
 
 which runs the function checks of sign-off, the flow at full size as far as
-it goes, the early sign-off on the placed layout and the floorplan and scan
-rule check. Other targets: `make model` (regenerate the test cases),
+it goes, the early sign-off on the placed layout, the floorplan and scan
+rule check, and the equivalence check of the flow's last netlist against the
+RTL (`make equiv`, with its broken case in `make check-equiv-test`). Only a
+proof passes. Other targets: `make model` (regenerate the test cases),
 `make bench` (every bench run in the simulator, outside sign-off),
 `make synth floorplan place place-report image`, and `make signoff`.
 
