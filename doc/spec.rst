@@ -322,15 +322,20 @@ copy of the pointer shows it, so the word has been stable for at least one
 
 Each side also has an up flag, passed to the other side through two flops.
 A side drops its flag when it is reset, when the link side sees a framing
-error, or when it sees the other side's flag fall. A side that dropped its
-flag because of its own reset or framing error raises it again once it has
-seen the other side's flag low. A side that dropped it because the other side
-fell raises it again once it has seen the other side's flag rise again. Before
-raising its flag, a side clears its own pointer, which it does only while the
-other side's flag is low, so that the other side is not using it. The pointers
-themselves have no reset, and the flag synchronizers have none either, so that
-a reset of one side alone never moves a pointer that the other side is
-sampling. A side uses the other side's pointer only while both flags are up.
+error, or when it sees the other side's flag fall while both were up. A side
+that followed the other one down clears its own pointer at once, because the
+other side has already stopped using it, and raises its flag again once it
+sees the other flag back up. A side that went down by its own reset or
+framing error waits a fixed time (8 ``sl_clk`` cycles on the link side, 64
+``clk`` cycles on the core side) that covers the other side seeing the fall
+and answering, then clears its pointer and raises its flag a cycle later. A
+rule of the form "raise once the other flag has been seen low" would deadlock
+when both sides are reset together, and could mistake a short pulse still in
+a synchronizer for an answer, so the wait is fixed. A side that has raised its
+flag does not count the other flag's low level as a fall until it has seen it
+up. The pointers and the flag synchronizers have no reset, so a reset of one
+side alone never moves a pointer that the other side is sampling. A side uses
+the other side's pointer only while both flags are up.
 
 The register crossing is a four-phase handshake. The front end holds the
 address, write flag and data in registers without reset and raises a request

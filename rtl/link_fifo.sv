@@ -1,10 +1,8 @@
-// Link FIFO from the sl_clk domain into the core: eight words held in sl_clk
-// flops, with Gray write and read pointers that cross through two flops. Each
-// side has an up flag, and a side uses the other side's pointer only while
-// both flags are up. A reset or a framing error drops a flag, the other side
-// follows it down, and each side clears its own pointer only while the other
-// side cannot be looking at it, so a reset of one side alone never moves a
-// pointer that the other side is sampling.
+// Link FIFO from the sl_clk domain into the core. Eight words sit in sl_clk
+// flops, and the Gray write and read pointers cross through two flops each.
+// Each side has an up flag and uses the other side's pointer only while both
+// flags are up. The restart handshake on the flags lets either side be reset
+// alone without moving a pointer that the other side is sampling.
 module link_fifo #(
   // Cycles a side keeps its flag down after its own reset or framing error.
   // They must cover the other side's answer to the fall (four of its cycles)
@@ -55,7 +53,14 @@ module link_fifo #(
     .q   (read_gray_seen)
   );
 
-  // link handshake
+  // Restart handshake, the same on both sides. A side that is reset or sees a
+  // framing error drops its flag and waits out its guard, by which time the
+  // other side has followed it down. It then clears its pointer and raises
+  // the flag one cycle later. A side that sees the other flag fall while both
+  // were up drops its own flag and clears its pointer at once, and raises the
+  // flag again when it sees the other flag back up. A side whose flag is up
+  // but has not yet seen the other side up does not count the other flag's
+  // low level as a fall.
   logic                        link_running;
   logic                        link_follow;
   logic [LINK_GUARD_WIDTH-1:0] link_guard;
@@ -144,7 +149,7 @@ module link_fifo #(
     .q   (write_gray_seen)
   );
 
-  // core handshake
+  // core handshake, as on the link side
   logic                        core_running;
   logic                        core_follow;
   logic [CORE_GUARD_WIDTH-1:0] core_guard;
@@ -158,6 +163,8 @@ module link_fifo #(
   assign core_clear = core_drop || (!core_flag && (core_follow ? !link_flag_seen : core_guard >= CORE_GUARD_WIDTH'(CORE_GUARD)));
   assign core_raise = !core_flag && (core_follow ? link_flag_seen : core_guard == CORE_GUARD_WIDTH'(CORE_GUARD + 1));
 
+  // A restart pulses when the core follows the link side down. A core reset
+  // gives no pulse, because it clears everything that the pulse would.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_flag <= 1'b0;

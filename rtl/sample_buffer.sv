@@ -1,11 +1,11 @@
 // Sample buffer: four 512x32 macros hold the last 512 words of each antenna
-// path, word k of path p in macro (k + p) mod 4 at address 128 p + k / 4.
-// Words from the link FIFO wait in one register for a free port 0 of their
-// macro and take it by force in their fourth cycle. Every cycle the grant
-// gives the two ports of each macro to at most two requesting engines and
-// steers their addresses to the macro. A port register beside each macro
-// takes the read data, and the crossbar hands it to the engine three cycles
-// after the grant.
+// path, word k of path p in macro (k + p) mod 4 at address 128 p + k / 4. A
+// word from the link FIFO waits in one register for port 0 of its macro and
+// takes it by force in its fourth cycle. Each cycle the grant gives the two
+// ports of every macro to at most two requesting engines and steers their
+// addresses to the macro. Read data passes a port register beside the macro
+// and the crossbar register, and reaches the engine three cycles after the
+// grant.
 module sample_buffer #(
   parameter int NUM_ENGINES = 6
 ) (
@@ -364,24 +364,26 @@ module sample_buffer #(
     end
   end
 
-  // Several engines can fault in one cycle, so faults queue and leave one a cycle.
-  logic [4:0] fault_backlog;
-  logic [4:0] fault_total;
+  // Several engines can fault in one cycle, so faults queue and leave one a
+  // cycle. The queue covers every engine faulting for a whole symbol, as
+  // after a link restart.
+  logic [9:0] fault_backlog;
+  logic [9:0] fault_total;
 
   always_comb begin
     fault_total = fault_backlog;
     for (int e = 0; e < NE; e++)
-      if (fault_hit[e] && fault_total != 5'd31)
-        fault_total = fault_total + 5'd1;
+      if (fault_hit[e] && fault_total != 10'h3FF)
+        fault_total = fault_total + 10'd1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fault <= 1'b0;
-      fault_backlog <= 5'd0;
+      fault_backlog <= 10'd0;
     end else begin
-      fault <= fault_total != 5'd0;
-      fault_backlog <= fault_total == 5'd0 ? 5'd0 : fault_total - 5'd1;
+      fault <= fault_total != 10'd0;
+      fault_backlog <= fault_total == 10'd0 ? 10'd0 : fault_total - 10'd1;
     end
   end
 

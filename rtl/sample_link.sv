@@ -1,10 +1,10 @@
-// Sample link receiver. The pins are captured at both edges of sl_clk (I and
+// Sample link receiver. The pins are captured on both edges of sl_clk (I and
 // the group mark on the rising edge, Q and the epoch mark on the falling
-// edge), and every rising edge then sees one whole sample. After a reset, a
+// edge), so that every rising edge sees one whole sample. After a reset, a
 // framing error, or while the FIFO is down, the receiver hunts for a sample
-// with both frame bits set, which is path 0 of sample 0. From there it counts
-// paths and samples, checks the frame bits against the count, and packs two
-// samples of a path into one word for the FIFO.
+// with both frame bits set and counts paths and samples from there. It checks
+// the frame bits against the count and packs two samples of a path into one
+// word, which goes into the FIFO on the rising edge after its last Q.
 module sample_link (
   input  logic        sl_clk,
   input  logic        sl_rst_n,
