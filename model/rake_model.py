@@ -1071,6 +1071,8 @@ class Core:
                 if self.unseen_retire_race(record, dispatch, releases):
                     self.retire_races.append((record.cycle, record.slot))
                     continue
+                if self.unseen_park_race(record, releases):
+                    continue
                 self.hazard(f"command for slot {record.slot} at cycle {record.window[0]:.0f} meets its "
                             f"dispatch at {dispatch[0]:.0f} to {dispatch[1]:.0f}")
 
@@ -1128,6 +1130,25 @@ class Core:
             if overlaps((record.window[0], latest), window, 2.0):
                 return False
         return True
+
+    def unseen_park_race(self, record, releases):
+        """A park that meets a dispatch and is undone by an unpark of the same slot within
+        half a symbol only moves that finger-symbol: it is despread before the park, or
+        after the unpark. The contribution lands in the same deskew slot either way if
+        no symbol of the user is released from the park until the latest write-back after
+        the unpark. Only FINGER_STATE can tell, which the testbench reads after the park."""
+        if record.command != PARK:
+            return False
+        later = [c for c in self.command_windows if c.slot == record.slot and c.cycle > record.cycle]
+        if not later or later[0].command != UNPARK:
+            return False
+        unpark = later[0]
+        if unpark.cycle - record.cycle >= SYMBOL_SAMPLES * PATHS // 2:
+            return False
+        latest = unpark.window[1] + self.timing.dispatch_wait + self.timing.finger_latency[1]
+        user = record.slot // FINGERS_PER_USER
+        return not any(overlaps((record.window[0], latest), window, 2.0)
+                       for _, window in releases.get((user, record.activation), []))
 
     def unseen_hit_race(self, index):
         """A hit that meets its slot becoming free is taken or refused. If the searcher

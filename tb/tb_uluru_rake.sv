@@ -182,6 +182,16 @@ module tb_uluru_rake;
   localparam int PARKED_SILENCE = 4 * 1408;
   localparam real LINK_LATENCY_MAX = 14.0;
 
+  // A link word reaches the core about 11 clk cycles after the one before, so it
+  // finds the write register free. It is popped in the cycle it comes into view
+  // (count 1), waits at most three cycles for port 0 and takes the port in the
+  // fourth, which LINK_WAIT_MAX counts as 5.
+  localparam int LINK_WAIT_LIMIT = 5;
+
+  // A park is read back only when the next command is at least this many sl_clk
+  // cycles away, which skips the closely spaced parks of the idle run.
+  localparam int PARK_READ_ROOM = 16;
+
   // The resets case keeps these sl_clk cycles free of symbols, hits and
   // commands, and the link locks again only at the epoch mark after them. Each
   // epoch in the window gets one reset while words flow, at the same cycle of
@@ -332,6 +342,7 @@ module tb_uluru_rake;
   real slot_command_ack_ns [SLOTS];
   int slot_command_cycle [SLOTS];
   int slot_command_done [SLOTS];
+  int slot_park_done [SLOTS];
   logic [1:0] slot_command [SLOTS];
   int last_restart_cycle = -1;
   int spare_user = -1;
@@ -808,8 +819,8 @@ module tb_uluru_rake;
         if (slot_hit_cycle[slot] < 0)
           continue;
         any = 1;
-        if (!(slot_command[slot] == COMMAND_PARK && slot_command_done[slot] >= slot_hit_cycle[slot]
-              && slot_command_done[slot] < slot_hit_cycle[slot] + PARK_BEFORE_READY))
+        if (!(slot_park_done[slot] >= slot_hit_cycle[slot]
+              && slot_park_done[slot] < slot_hit_cycle[slot] + PARK_BEFORE_READY))
           user_silent[user] = 0;
       end
       if (!any)
@@ -817,19 +828,44 @@ module tb_uluru_rake;
     end
   endfunction
 
+  // After a park the slot is free, parked, or in flight with the park pending.
+  // Where the park met the finger in flight, that is all that shows it.
+  int parks_read = 0;
+  int parks_in_flight = 0;
+
+  task automatic park_read(input int slot);
+    logic [31:0] value;
+    read_register(FINGER_STATE_BASE + 12'(slot), value);
+    parks_read++;
+    if (value[2:0] == STATE_IN_FLIGHT && value[4])
+      parks_in_flight++;
+    else if (value[2:0] == STATE_ACTIVE || value[2:0] == STATE_IN_FLIGHT)
+      report_error("park", $sformatf("FINGER_STATE[%0d] reads 0x%0h after its park", slot, value));
+    $display("park of slot %0d at cycle %0d reads 0x%0h", slot, link_rise_index, value);
+  endtask
+
   task automatic commands_process();
     int slot;
+    logic [1:0] code;
     for (int i = 0; i < command_count; i++) begin
       wait_link_cycle(int'(command_words[i][63:32]));
       #(clk_period * (i % 8));
       write_register(FINGER_COMMAND_ADDRESS, command_words[i][31:0]);
       slot = int'(command_words[i][7:0]);
+      code = command_words[i][9:8];
       slot_command_ack_ns[slot] = last_ack_ns;
-      if (command_words[i][9:8] != 2'd0) begin
-        slot_command[slot] = command_words[i][9:8];
+      if (code != 2'd0) begin
+        slot_command[slot] = code;
         slot_command_cycle[slot] = int'(command_words[i][63:32]);
         slot_command_done[slot] = link_rise_index;
       end
+      if (code == COMMAND_PARK && slot_park_done[slot] < slot_hit_cycle[slot])
+        slot_park_done[slot] = link_rise_index;
+      else if (code == COMMAND_UNPARK)
+        slot_park_done[slot] = -1;
+      if (code == COMMAND_PARK
+          && (i + 1 == command_count || int'(command_words[i + 1][63:32]) >= link_rise_index + PARK_READ_ROOM))
+        park_read(slot);
       last_command_done = link_rise_index;
       if (test_name == "idle")
         update_silent_users();
@@ -1595,6 +1631,11 @@ module tb_uluru_rake;
     if (value != 32'(symbols_skipped))
       report_error("symbols", $sformatf("SYMBOLS_DROPPED reads %0d, %0d symbols were missing", value, symbols_skipped));
 
+    read_register(LINK_WAIT_MAX_ADDRESS, value);
+    if (value > LINK_WAIT_LIMIT)
+      report_error("link wait", $sformatf("LINK_WAIT_MAX reads %0d, a word waits at most %0d cycles",
+                   value, LINK_WAIT_LIMIT));
+
     read_register(FINGER_LIMIT_ADDRESS, limit);
     read_register(ACTIVE_FINGERS_ADDRESS, value);
     if (value > limit)
@@ -1655,6 +1696,11 @@ module tb_uluru_rake;
 
     if (test_name == "stall" && (stalls_with_drops == 0 || stalls_without_drops == 0))
       report_error("stall", "the stall sequence did not run");
+
+    if (parks_read > 0)
+      $display("%0d parks read back, %0d of them in flight with the park pending", parks_read, parks_in_flight);
+    if (test_name == "retire" && parks_in_flight == 0)
+      report_error("park", "no park met its finger in flight");
 
     if (sweep_count > 0) begin
       $display("retire sweep: %0d before the load, %0d in flight, %0d after the write-back, %0d despread in races",
@@ -2051,6 +2097,7 @@ module tb_uluru_rake;
       slot_command_ack_ns[s] = 0.0;
       slot_command_cycle[s] = -1;
       slot_command_done[s] = -1;
+      slot_park_done[s] = -1;
       slot_command[s] = 2'd0;
     end
     foreach (received_count[u]) begin

@@ -166,6 +166,10 @@ def workload():
 
 
 # idle
+IDLE_RETIRED = (3, 255)
+IDLE_RETIRE_SPACING = 200
+
+
 def idle():
     scenario = Scenario("idle", FIRST_EPOCH + 1664, light_timing(256, command_latency=600.0))
     rng = scenario.rng
@@ -184,6 +188,12 @@ def idle():
             scenario.hit(cycle, record)
             scenario.command(cycle + 4, 4 * user + finger, rm.PARK)
             cycle += COMMAND_SPACING
+
+    # With every finger parked the path manager's clock stops between events, and
+    # FINGER_STATE must still read back a freed slot among parked ones.
+    for slot in IDLE_RETIRED:
+        cycle += IDLE_RETIRE_SPACING
+        scenario.command(cycle, slot, rm.RETIRE)
     scenario.signal = "parked"
     return scenario
 
@@ -238,6 +248,9 @@ def limit():
 def retire():
     scenario = Scenario("retire", FIRST_EPOCH + 1700, light_timing(18))
     scenario.write(rm.LOCK_CONFIG, 0x00020100)
+
+    # kcp 0, so that an error in an early or late sum moves the finger
+    scenario.write(rm.LOOP_GAINS, 0xC0EA)
     fingers, starts = directed_users(scenario, (1, 2, 3, 4), 40, paths=(0, 0, 1, 2),
                                      delays=(0, 30, 70, 120))
 
@@ -276,6 +289,7 @@ def retire():
     scenario.hit(between_symbols(300, 0, 3), decoy_5)
     scenario.hit(between_symbols(300, 2, 3), decoy_5)
     retire_sweep(scenario)
+    park_pairs(scenario, [(fingers[1][3], first_symbol(1, 3)), (fingers[4][3], first_symbol(4, 3))])
     scenario.commands.sort()
     scenario.hits.sort()
     return scenario
@@ -474,6 +488,36 @@ def retire_sweep(scenario):
     assert scenario.end_sample <= SWEEP_SIGNAL_END, "the sweep runs past its signal"
 
 
+# park pairs
+# Each pair parks a finger near the dispatch of one of its symbols and unparks it
+# PARK_HOLD cycles later, so that some of the parks meet the finger in flight. The
+# symbol is despread either way before its user sends it, and the testbench reads
+# FINGER_STATE after each park. Finger 3 lies 120 samples behind finger 0, so its
+# user's next release comes about 800 cycles after the symbol's last word.
+PARK_OFFSETS = (0, 6, 12, 18, 24, 30, 36, 42)
+PARK_HOLD = 128
+PARK_SPACING = 256
+PARK_TAIL = 1024
+
+
+def park_pairs(scenario, records):
+    earliest = scenario.sweep[-1].repeat + PARK_SPACING
+    tracks = [(4 * record.user + record.finger, Track(scenario, record, start)) for record, start in records]
+    for index, offset in enumerate(PARK_OFFSETS):
+        slot, track = tracks[index % len(tracks)]
+        number = 0
+        while track.ready(number) + offset < earliest:
+            number += 1
+        park = track.ready(number) + offset
+        scenario.command(park, slot, rm.PARK)
+        scenario.command(park + PARK_HOLD, slot, rm.UNPARK)
+        earliest = park + PARK_SPACING
+
+    end = position_at(park + PARK_HOLD + PARK_TAIL) + FIRST_EPOCH
+    scenario.end_sample = max(scenario.end_sample, end + (end & 1))
+    assert scenario.end_sample <= SWEEP_SIGNAL_END, "the park pairs run past the signal"
+
+
 def stall():
     scenario = Scenario("stall", FIRST_EPOCH + 1700, light_timing(16), signal="loaded")
     rng = scenario.rng
@@ -492,10 +536,10 @@ def stall():
 
 
 def regs():
-    scenario = Scenario("regs", FIRST_EPOCH + 1700, light_timing(16))
+    scenario = Scenario("regs", FIRST_EPOCH + 1956, light_timing(17))
     scenario.write(rm.CONTROL, 0x3)
     scenario.write(rm.FINGER_LIMIT, 0x1FF)
-    scenario.write(rm.LOOP_GAINS, 0x9586)
+    scenario.write(rm.LOOP_GAINS, 0x9186)
     scenario.write(rm.LOCK_CONFIG, 0x00050190)
     scenario.write(rm.PN_I_SEED, 0x4A5B)
     scenario.write(rm.PN_Q_SEED, 0x1234)
@@ -506,7 +550,12 @@ def regs():
         scenario.write(rm.USER_WALSH + user, walsh)
         scenario.write(rm.USER_MASK + user, scenario.rng.getrandbits(32))
     fingers, _ = directed_users(scenario, (1, 2, 3, 4), 40, residual=60)
-    hit_all(scenario, fingers, cycle_of(FIRST_EPOCH) + 24)
+    cycle = hit_all(scenario, fingers, cycle_of(FIRST_EPOCH) + 24)
+
+    # A finger strong enough that its late sum lies between 2048 and 4095 in magnitude,
+    # which takes bit 11 of the loop unit's magnitudes.
+    scenario.user(5, FIRST_EPOCH + 60)
+    scenario.hit(cycle, scenario.finger(5, 0, 1, 16 * 5 + 7, 720, 240, 900))
     return scenario
 
 
