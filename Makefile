@@ -9,6 +9,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include ci.mk
+include scripts/checks.mk
 
 # Reference model and generated test cases
 model:
@@ -29,7 +30,8 @@ lint:
 
 # Whole sign-off of the final layout
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/uluru_rake
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/uluru_rake; \
+	status=$$?; $(MAKE) own-checks || status=1; exit $$status
 
 clean:
 	rm -rf build/uluru_rake build/signoff build/tb_dev build/ci build/equiv
