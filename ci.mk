@@ -1,8 +1,8 @@
 # Continuous integration, included by the top Makefile
 
 SIGNOFF_CONFIG := signoff/uluru_rake.toml
-CI_FLOW_TARGET ?= route
-CI_LAYOUT ?= $(BUILD_DIR)/5_route.def
+CI_FLOW_TARGET ?= final
+CI_LAYOUT ?= $(BUILD_DIR)/6_final.def
 # The floorplan check holds the placed design to the outline's utilization;
 # the trees and repairs after placement add about seven points to it.
 CI_PLACED_LAYOUT ?= $(BUILD_DIR)/3_place.def
@@ -27,9 +27,9 @@ EQUIV_DIR := build/equiv
 EQUIV_BAD := tests/cases/equiv_bad
 
 .PHONY: ci ci-function ci-flow ci-early ci-floorplan check-floorplan-test
-.PHONY: ci-equiv equiv check-equiv-test
+.PHONY: ci-equiv equiv check-equiv-test ci-layout
 
-ci: ci-function ci-early ci-floorplan check-floorplan-test ci-equiv
+ci: ci-function ci-early ci-layout ci-floorplan check-floorplan-test ci-equiv
 
 # Lock, design.json, every testbench run on the RTL, coverage and mutants
 ci-function:
@@ -42,6 +42,12 @@ ci-flow:
 # Both modes' constraints and the taps, on the routed layout
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_LAYOUT) --out build/signoff/ci-early
+
+# Unconstrained endpoints, unmatched constraints, illegal macros, open
+# supplies, unrouted nets, router violations and negative slack on the final
+# layout, each failing unless signoff/pending lists it
+ci-layout: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,constrained,sdc,slack --out build/signoff/ci-layout
 
 ci-floorplan: ci-flow
 	DEF=$(CI_PLACED_LAYOUT) FLOW_CONFIG=flow/flow.mk PENDING=signoff/pending $(FLOORPLAN_CHECK)
