@@ -165,3 +165,15 @@ and the reason is given in ``signoff/pending`` or ``tb/pending``.
        stall of about 2880 cycles at full rate, and beyond that whole new
        symbols are dropped and counted in ``SYMBOLS_DROPPED``.
      - ``+test=stall``.
+   * - 16
+     - The macros take 3.23 mm2 of the 5.64 mm2 core and block met1 to met4
+       over almost all of their area, so every signal of about 135,000 cells
+       runs in 2.4 mm2 on four layers. After placement the global route asks
+       for 87% of all met1 to met4 capacity, and about 31% of the die is over
+       capacity, worst where the 256-slot tables of the path manager and
+       scheduler sit.
+     - high
+     - None yet. The candidates are the slot tables in a smaller form or in
+       memory, or a larger die than the 56% outline. Signals on met5 are
+       ruled out by the specification's layer limit.
+     - ``runs/first_signoff.rst`` and ``runs/second_route.rst`` (*open*).

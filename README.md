@@ -7,48 +7,58 @@ maximal-ratio-combined symbol per user every 64 chips. It is one flat level,
 `uluru_rake`, on sky130hd at 110.592 MHz, with 14 SRAM macros, and has a
 functional and a scan shift mode.
 
-![Placed design](doc/figures/placed.png)
+![Routed design](doc/figures/routed.png)
 
-The design is **not signed off**. The RTL, its testbench and the flow through
-placement are in place. The clock trees, routing, GDS and the whole sign-off
-run are open (see Status).
+The design is **not signed off**. It is built at full size from RTL to a
+routed database and a GDS, but the layout does not route clean: global
+routing on met1 to met4 is about 31% of the die over capacity, because the
+SRAMs block those layers over most of their area. Every check that needs a
+clean route fails for that reason. The whole sign-off run on that layout
+passes the function, logic, grid, IR and power checks.
 
 ## Targets and results
 
-Figures come from commit `d4d1f7b` unless a row says otherwise. The bench
-figures are from `signoff run --only lock,design,bench,coverage,mutants` on
-the RTL, and the layout figures from the placement run recorded in
-[runs/first_placement.rst](runs/first_placement.rst).
-
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 110.592 MHz (9.042 ns) | core paths +0.46 ns; link captures -0.162 ns before the tree | placement, ss, 5% OCV, ideal clocks |
-| Placed instances | about 88,000 (estimate) | 86,681 synthesized cells; 108,384 placed cells and 31,383 taps | synthesis, placement |
-| Utilization | 56% | 56.1% | placement |
-| Outline | 3:2, about 5.5 mm2 | 2919.6 x 1952.5 um die (5.70 mm2) | floorplan |
-| Finger-chips per chip | at least 256 | 256.00 | bench, workload |
-| Pin to sample-buffer write | at most 14 cycles | 9.81 cycles | bench, workload |
-| Flops behind a clock gate | at least 90% | 97.6% | synthesis |
-| Idle standard-cell power | at most 15% of full load | not measured yet | |
-| Core clock insertion and skew | 4.5 ns, 0.6 ns | not measured yet (no tree) | |
-| `sl_clk` insertion | 3.5 ns | not measured yet (no tree) | |
-| Lane skew, data minus clock | within 0.8 ns at ss and ff | not measured yet (no tree) | |
-| Static IR drop | 2.5% per rail | not measured yet | |
-| Setup and hold, ss and ff, both modes | no negative slack | not measured yet (no tree) | |
-| Coverage | 90% lines and branches | passed | sign-off, coverage |
-| Sign-off | SIGNOFF PASS | not run whole | |
+| Core clock, setup at ss | 110.592 MHz (9.042 ns) | -0.096 ns after the clock tree; -1.76 ns routed | cts of route4; whole sign-off run1 |
+| Hold at ss and ff | no negative slack | -0.222 ns at ss, -0.102 ns at ff (4 to 13 scan inputs) | run1 |
+| Placed instances | about 88,000 (estimate) | 87,062 synthesized cells; 136,779 routed cells and 31,617 taps | run1 |
+| Utilization | 56% | 56.4% placed | own check, route3 placement |
+| Outline | 3:2, about 5.5 mm2 | 2919.6 x 1952.5 um die (5.71 mm2) | floorplan |
+| Finger-chips per chip | at least 256 | 256.00 | bench workload, run1 |
+| Pin to sample-buffer write | at most 14 cycles | 9.81 cycles | bench workload, run1 |
+| Core clock insertion, skew | 4.5 ns, 0.6 ns | 6.37 ns and 1.75 ns at ss (miss); 2.16 ns and 0.50 ns at ff | own check, route3 |
+| `sl_clk` insertion | 3.5 ns | 1.16 ns at ss | own check, route3 |
+| Lane skew, data minus clock | within 0.8 ns, aim -0.4 ns | -0.608 to -0.240 ns at ss, -0.245 to -0.120 ns at ff | own check, route3 |
+| Idle standard-cell power | at most 15% of full load | 16.3% (miss) | own check, route3 |
+| Flops behind a clock gate | at least 90% | 97.6% | own check, route3 |
+| Static IR drop | 2.5% per rail | 0.89% | run1 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | passed | run1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, drc, lvs, antenna, slack, electrical, clocks, rtl, record | run1 |
+
+run1 is the whole sign-off run recorded in
+[runs/first_signoff.rst](runs/first_signoff.rst), on the layout route3
+([runs/first_route.rst](runs/first_route.rst)), which was built from the RTL
+and flow scripts before their commits `266ed97` and `2eaac7c`. The committed
+scripts give route5, with the figures in [runs/second_route.rst](runs/second_route.rst).
+The other runs are in [runs/runs.csv](runs/runs.csv). The SRAMs have only a
+typical timing view, so every figure that includes them is an estimate with
+a 10% derate.
 
 ## Status
 
 Closed: specification, interface and design review ([doc/](doc/)), reference
 model and generated test cases, the full RTL at six engines, the testbench
-(ten runs, all passing on the RTL), constraints for both modes, synthesis, the
-designed floorplan, power grid, scan insertion and placement.
+(ten runs, all passing on the RTL and on both netlists), coverage and
+mutants, constraints for both modes, synthesis, the designed floorplan, power
+grid, scan insertion and placement, clock trees, and the equivalence of the
+flow's netlist with the RTL.
 
-Open: clock trees, routing, GDS, the project's own checks on the final layout
-(lane skew, clocks, idle ratio, scan shift, four-state simulation), the whole
-sign-off run, and mutants. Every miss stands in `signoff/pending` with its
-figure.
+Open, each with its figure in `signoff/pending`: routing closure and all that
+follows it (DRC, LVS, antennas, slew, setup and hold after routing), clock
+insertion and skew at ss, port skew and clock-pin slew, the idle power ratio,
+and a clean-checkout `make signoff`. The RTL is not frozen, because closing
+the routing may need the slot tables in a smaller form.
 
 ## Building and testing
 
@@ -56,8 +66,10 @@ The test command is
 
     make ci
 
-which runs the function checks of sign-off, the flow at full size as far as
-it goes, the early sign-off on the placed layout, the floorplan and scan
+which runs the function checks of sign-off (bench, coverage, mutants), the
+flow at full size to the final layout, the early sign-off and the layout,
+constraint and slack checks of sign-off on it (failing on anything that
+`signoff/pending` does not list), the floorplan and scan
 rule check, and the equivalence check of the flow's last netlist against the
 RTL (`make equiv`, with its broken case in `make check-equiv-test`). Only a
 proof passes. Other targets: `make model` (regenerate the test cases),
