@@ -81,3 +81,15 @@ The project's own checks ran on the same layout (clocks fail at ss with 6.37
 ns of insertion, the idle ratio fails at 16.3%, the rest pass; see the
 README). The clean-checkout ``make signoff`` has not been run yet: this run
 used the shared build folder.
+
+CI flow from a clean checkout
+-----------------------------
+
+``make ci`` from a fresh clone of the repository, with the committed scripts,
+ran the function checks (bench, coverage and mutants pass), the flow to the
+final layout, the early sign-off, the layout checks against
+``signoff/pending`` (routing and slack OPEN, the rest PASS), the floorplan
+check and the equivalence proof of ``6_final.v`` (exit 0 in 39 s, and the
+broken netlist rejected). Its layout has setup -4.23 ns at ss on 880
+endpoints, worst inside the register file's read path, and 2,145 nets with
+antenna violations after routing.

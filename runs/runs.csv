@@ -16,3 +16,4 @@ route4_eco,2026-12-24,eco,-8.889,-1765.247,0.027,,450849,1550821,second_route.rs
 region80_trial,2026-12-24,place,-0.893,-4.853,,30% of die over 100%,,1318343,placement_congestion.rst
 route5,2026-12-24,final,-2.019,-635.792,-0.221,31% of die over 100%,356462,1528476,second_route.rst
 run1_signoff,2026-12-24,signoff (whole),-1.764,-354.5,-0.222,31% of die over 100%,6000+,1531605,first_signoff.rst
+ci_clean,2026-12-24,final (CI flow from a clean checkout),-4.230,-492.5,-0.134,,,1496100,first_signoff.rst
