@@ -27,6 +27,7 @@ module combiner
   input  logic [5:0]  user_start_id,
   input  logic [11:0] user_start_reference,
   input  logic [63:0] user_active,
+  input  logic        link_restart,
 
   input  logic [10:0] path0_word_count,
 
@@ -418,23 +419,34 @@ module combiner
   end
 
   // table updates
+  // Sample positions start again from 0 at a link restart, so every user stops
+  // sending, including one whose slot clear is still under way.
+  logic clear_void;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= '0;
       clear_pending <= '0;
+      clear_void <= 1'b0;
     end else begin
       if (scan_deactivate) begin
         active[check_user] <= 1'b0;
       end
-      if (sequence_state == SEQUENCE_CLEAR && clear_count == 4'd15 && !clear_pending[operation_user]) begin
+      if (sequence_state == SEQUENCE_CLEAR && clear_count == 4'd15 && !clear_pending[operation_user] && !clear_void) begin
         active[operation_user] <= 1'b1;
       end
       if (start_clear) begin
         clear_pending[check_user] <= 1'b0;
+        clear_void <= 1'b0;
       end
       if (user_start) begin
         active[user_start_id] <= 1'b0;
         clear_pending[user_start_id] <= 1'b1;
+      end
+      if (link_restart) begin
+        active <= '0;
+        clear_pending <= '0;
+        clear_void <= 1'b1;
       end
     end
   end

@@ -489,6 +489,7 @@ module uluru_rake #(
     .user_start_id        (user_start_id),
     .user_start_reference (user_start_reference),
     .user_active          (user_active),
+    .link_restart         (link_restart),
     .path0_word_count     (word_count[0]),
     .sym_valid            (sym_valid),
     .sym_data             (sym_data),
