@@ -1,11 +1,12 @@
 // Loop update: carrier and code loops and the lock counter of each finger.
 //
-// Engine results are taken one at a time, round-robin. The update runs in
-// seven steps of about one adder each, then words 4 and 5 are written back through
-// the context store. The grant of that write is reported to the path manager
-// and the scheduler, and the traffic and prompt sums then go to the combiner
-// through a holding register, so the next result can start while the combiner
-// is still busy.
+// Each engine row (the south engines 0 to NE/2-1 and the north ones above)
+// passes its results through a holding register of its own, and the loop takes
+// one result at a time from the two rows, round-robin at both levels. The
+// update runs in seven steps of about one adder each, then words 4 and 5 are
+// written back through the context store. The traffic and prompt sums then go
+// to the combiner through a holding register, so the next result can start
+// while the combiner is still busy.
 
 module loop_update #(
   parameter int NE = 6
@@ -71,13 +72,27 @@ module loop_update #(
     HAND
   } step_t;
 
+  // Result fields that the loop reads. Bits 31:20 of word 5 (code_step) are
+  // recomputed, not read, so they stop at the port.
+  localparam int SOUTH = NE / 2;
+  localparam int RESULT_BITS = 8 + 6 + 8 + 12 + 32 + 20 + 8 * 16;
+
   step_t                state;
 
-  // Engine choice
-  logic [NE-1:0]        priority_mask;
-  logic [NE-1:0]        upper_valid;
-  logic [NE-1:0]        candidates;
-  logic [NE-1:0]        choice;
+  // Row stages
+  logic [NE-1:0][RESULT_BITS-1:0] engine_result;
+  logic [1:0]           row_held;
+  logic [1:0]           row_filling;
+  logic [1:0][RESULT_BITS-1:0] row_result;
+
+  // Row choice
+  logic [1:0]           priority_mask;
+  logic [1:0]           row_pending;
+  logic [1:0]           upper_pending;
+  logic [1:0]           candidates;
+  logic [1:0]           choice;
+  logic [1:0]           row_take;
+  logic [RESULT_BITS-1:0] selected;
 
   // Selected result
   logic [7:0]           slot;
@@ -93,7 +108,7 @@ module loop_update #(
   logic [15:0]          traffic_in_phase;
   logic [15:0]          traffic_quadrature;
   logic [31:0]          word4;
-  logic [31:0]          word5;
+  logic [19:0]          word5;
 
   // Captured result
   logic [7:0]           slot_q;
@@ -161,68 +176,114 @@ module loop_update #(
     end
   endfunction
 
-  assign busy = (state != IDLE) | writeback_valid | contrib_valid | (result_valid != '0);
+  assign busy = (state != IDLE) | writeback_valid | contrib_valid | (result_valid != '0) | (row_held != '0);
 
-  // Round-robin choice among the engines
+  // Packed results
   always_comb begin
-    upper_valid = result_valid & priority_mask;
-    candidates = (upper_valid != '0) ? upper_valid : result_valid;
+    for (int e = 0; e < NE; e++) begin
+      engine_result[e] = {result_slot[e], result_user[e], result_symbol[e], result_ready_pos[e],
+                          result_word4[e], result_word5[e][19:0],
+                          early_i[e], early_q[e], prompt_i[e], prompt_q[e],
+                          late_i[e], late_q[e], traffic_i[e], traffic_q[e]};
+    end
+  end
+
+  // Row stages
+  // A row offers result_ready from a register to its round-robin winner, whose
+  // valid is held until the transfer, while the row's holding register is empty
+  // or being taken by the loop. The register loads in the offer cycle. With an
+  // odd NE the north row has the extra engine.
+  for (genvar row = 0; row < 2; row++) begin : gen_row
+    localparam int FIRST = (row == 0) ? 0 : SOUTH;
+    localparam int COUNT = (row == 0) ? SOUTH : NE - SOUTH;
+
+    logic [COUNT-1:0]       valid;
+    logic [COUNT-1:0]       row_mask;
+    logic [COUNT-1:0]       upper_valid;
+    logic [COUNT-1:0]       row_candidates;
+    logic [COUNT-1:0]       row_choice;
+    logic [COUNT-1:0]       offer;
+    logic [RESULT_BITS-1:0] steered;
+    logic                   free;
+
+    assign valid = result_valid[FIRST +: COUNT];
+    assign result_ready[FIRST +: COUNT] = offer;
+    assign row_filling[row] = offer != '0;
+    assign free = !row_filling[row] && (!row_held[row] || row_take[row]);
+
+    always_comb begin
+      upper_valid = valid & row_mask;
+      row_candidates = (upper_valid != '0) ? upper_valid : valid;
+      row_choice = row_candidates & (~row_candidates + 1'b1);
+    end
+
+    always_comb begin
+      steered = '0;
+      for (int k = 0; k < COUNT; k++) begin
+        steered = steered | (engine_result[FIRST + k] & {RESULT_BITS{offer[k]}});
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        offer <= '0;
+        row_mask <= '1;
+        row_held[row] <= 1'b0;
+      end else begin
+        offer <= (free && valid != '0) ? row_choice : '0;
+        if (row_filling[row]) begin
+          row_mask <= ~((offer << 1) - 1'b1);
+        end
+        row_held[row] <= row_filling[row] || (row_held[row] && !row_take[row]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (row_filling[row]) begin
+        row_result[row] <= steered;
+      end
+    end
+  end
+
+  // Round-robin choice between the rows
+  // A row that is loading its register in this cycle already counts, because
+  // the loop reads the register only in the next one.
+  always_comb begin
+    row_pending = row_held | row_filling;
+    upper_pending = row_pending & priority_mask;
+    candidates = (upper_pending != '0) ? upper_pending : row_pending;
     choice = candidates & (~candidates + 1'b1);
   end
 
   // Result steering
   always_comb begin
-    slot = '0;
-    user = '0;
-    symbol = '0;
-    next_ready = '0;
-    word4 = '0;
-    word5 = '0;
-    early_in_phase = '0;
-    early_quadrature = '0;
-    prompt_in_phase = '0;
-    prompt_quadrature = '0;
-    late_in_phase = '0;
-    late_quadrature = '0;
-    traffic_in_phase = '0;
-    traffic_quadrature = '0;
-    for (int e = 0; e < NE; e++) begin
-      slot = slot | (result_slot[e] & {8{result_ready[e]}});
-      user = user | (result_user[e] & {6{result_ready[e]}});
-      symbol = symbol | (result_symbol[e] & {8{result_ready[e]}});
-      next_ready = next_ready | (result_ready_pos[e] & {12{result_ready[e]}});
-      word4 = word4 | (result_word4[e] & {32{result_ready[e]}});
-      word5 = word5 | (result_word5[e] & {32{result_ready[e]}});
-      early_in_phase = early_in_phase | (early_i[e] & {16{result_ready[e]}});
-      early_quadrature = early_quadrature | (early_q[e] & {16{result_ready[e]}});
-      prompt_in_phase = prompt_in_phase | (prompt_i[e] & {16{result_ready[e]}});
-      prompt_quadrature = prompt_quadrature | (prompt_q[e] & {16{result_ready[e]}});
-      late_in_phase = late_in_phase | (late_i[e] & {16{result_ready[e]}});
-      late_quadrature = late_quadrature | (late_q[e] & {16{result_ready[e]}});
-      traffic_in_phase = traffic_in_phase | (traffic_i[e] & {16{result_ready[e]}});
-      traffic_quadrature = traffic_quadrature | (traffic_q[e] & {16{result_ready[e]}});
+    selected = '0;
+    for (int row = 0; row < 2; row++) begin
+      selected = selected | (row_result[row] & {RESULT_BITS{row_take[row]}});
     end
+    {slot, user, symbol, next_ready, word4, word5,
+     early_in_phase, early_quadrature, prompt_in_phase, prompt_quadrature,
+     late_in_phase, late_quadrature, traffic_in_phase, traffic_quadrature} = selected;
   end
 
   // Sequence
-  // result_ready is offered from a register to the chosen engine, whose valid
-  // is held until the transfer.
+  // row_take is set only in OFFER, when the chosen row's register is read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      result_ready <= '0;
+      row_take <= '0;
       priority_mask <= '1;
     end else begin
       case (state)
         IDLE: begin
-          if (result_valid != '0) begin
-            result_ready <= choice;
+          if (row_pending != '0) begin
+            row_take <= choice;
             state <= OFFER;
           end
         end
         OFFER: begin
-          result_ready <= '0;
-          priority_mask <= ~((result_ready << 1) - 1'b1);
+          row_take <= '0;
+          priority_mask <= ~((row_take << 1) - 1'b1);
           state <= STEP1;
         end
         STEP1: state <= STEP2;
