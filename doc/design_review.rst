@@ -175,5 +175,8 @@ and the reason is given in ``signoff/pending`` or ``tb/pending``.
      - high
      - None yet. The candidates are the slot tables in a smaller form or in
        memory, or a larger die than the 56% outline. Signals on met5 are
-       ruled out by the specification's layer limit.
+       ruled out by the specification's layer limit. The loop unit now takes
+       engine results through one register per engine row, so one result's
+       wires instead of three run from each row into the loop unit's column.
+       The layout has not been run again since.
      - ``runs/first_signoff.rst`` and ``runs/second_route.rst`` (*open*).

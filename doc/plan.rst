@@ -10,13 +10,13 @@ Area and outline
 
 The macros are fixed by the memories of the specification:
 
-=============================== ===== ================== ===========
-Macro                           Count Size (um)          Area (mm2)
-=============================== ===== ================== ===========
-sky130_sram_2kbyte_1rw1r_32x512_8 6   683.1 x 416.54     1.707
-sky130_sram_1kbyte_1rw1r_32x256_8 8   479.78 x 397.5     1.526
-Total                                                    3.233
-=============================== ===== ================== ===========
+================================= ===== ================== ===========
+Macro                             Count Size (um)          Area (mm2)
+================================= ===== ================== ===========
+sky130_sram_2kbyte_1rw1r_32x512_8 6     683.1 x 416.54     1.707
+sky130_sram_1kbyte_1rw1r_32x256_8 8     479.78 x 397.5     1.526
+Total                                                      3.233
+================================= ===== ================== ===========
 
 Utilization is standard-cell area (taps included, fill and decap not) over the
 core area less the macro area. At the estimated 1.18 mm2 of cells and 56%
@@ -47,7 +47,10 @@ The arrangement follows the data flow from west to east:
   grid of region guides, one engine row next to each context row, so half of
   every context bus is short. The sample crossbar sits on the west side of the
   band next to the buffers, the scheduler and path manager in the north, the
-  register file in the south and the loop unit in the east.
+  register file in the south and the loop unit in the east. The loop unit
+  takes each engine row's results through a register of its own, which the
+  placer can keep beside that row, so one result's worth of wires (215) runs
+  from each row to the loop unit rather than one for every engine.
 * The two deskew macros stand in a column at mid-height on the east side, with
   the combiner and its output queue around them and the ``sym_`` pins on the
   east edge.
@@ -78,8 +81,9 @@ Less 5% derate                    6.78
 
 At the slow corner a full adder or a mux4 takes about 1.2 ns, so five such
 levels fit inside one region, and four plus a wire of 1 to 2 mm between
-regions. The crossbar, the context bus and the paths from the engines to the
-loop unit and combiner are register to register with one such wire each.
+regions. The crossbar, the context bus, the result paths from the engines
+through the row registers to the loop unit, and the path on to the combiner
+are register to register with one such wire each.
 
 A read from a macro has the half cycle after the falling edge, 4.52 ns, less
 about 0.6 ns of access and the 10% derate of a macro that has only a typical
@@ -122,6 +126,42 @@ Total                                                           about 11
 
 One more register stage on the ``sl_clk`` side would add 5.6 cycles, so none is
 added on either side of the crossing.
+
+Release offset
+--------------
+
+The combiner sends symbol n of a user when path 0 reaches ``R + 256 n + 1088``.
+For the latest finger that a user may have, the offset is spent as follows:
+
+============================================================= ==========
+Step                                                          samples
+============================================================= ==========
+Start of the finger's symbol after the reference position R   up to 512
+Symbol complete in the buffer (ready position ``pos + 257``)  257
+Despreading, within one symbol of readiness                   256
+Path 0 ahead of the finger's path by one word                 up to 2
+Left for the loop unit and the combiner                       61
+Total                                                         1088
+============================================================= ==========
+
+A sample is 22.5 ``clk`` cycles, so 61 samples are 1372 cycles. The worst case
+after despreading needs about a third of that:
+
+================================================================ ==========
+Step                                                             clk cycles
+================================================================ ==========
+Scheduler scan until the ready slot is queued                    up to 256
+Engine store of words 0 to 3 ahead of ``result_valid``           up to 14
+Row register of the loop unit                                    1
+Loop unit: five results ahead and its own, up to 23 cycles each  up to 138
+Combiner: multiply, a slot clear ahead, read-modify-write        about 30
+Total                                                            about 440
+================================================================ ==========
+
+A loop update takes 10 cycles and waits up to 13 more for the context store.
+No engine finishes a second finger-symbol while five results pass through the
+loop unit, so no more than five can be ahead of a result. The count leaves
+about 930 cycles to spare.
 
 Engine budget
 -------------

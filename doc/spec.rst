@@ -29,28 +29,28 @@ combiner. The combiner adds the fingers of each user into deskew slots and
 sends the symbol out on the east edge at a fixed time. The path manager starts
 fingers from searcher hits and retires them on command or lock loss.
 
-======================= ================== ==========================================
-Unit                    Clock              Content
-======================= ================== ==========================================
-``sample_link``         ``sl_clk``         DDR capture, framing, word packing, FIFO
-                                           write side
-``link_fifo``           ``sl_clk``/``clk`` 8-word asynchronous FIFO, restart handshake
-``sample_buffer``       ``clk``            four 512x32 SRAMs, write placement, read
-                                           grant, read crossbar
-``finger_scheduler``    ``clk``            readiness of every slot, ready queue,
-                                           hand-over to the engines
-``finger_engine`` (x6)  ``clk``            interpolation, carrier NCO and
-                                           derotation, despreading, accumulation
-``context_store``       ``clk``            eight 256x32 SRAMs, access arbiter,
-                                           256-bit context bus
-``loop_update``         ``clk``            carrier and code loops, lock counter,
-                                           write-back
-``combiner``            ``clk``            two 512x32 deskew SRAMs, maximal-ratio
-                                           combining, release timer, output queue
-``path_manager``        ``clk``            slot table, user table, hits, commands
+======================= =================== ==========================================
+Unit                    Clock               Content
+======================= =================== ==========================================
+``sample_link``         ``sl_clk``          DDR capture, framing, word packing, FIFO
+                                            write side
+``link_fifo``           ``sl_clk``/``clk``  8-word asynchronous FIFO, restart handshake
+``sample_buffer``       ``clk``             four 512x32 SRAMs, write placement, read
+                                            grant, read crossbar
+``finger_scheduler``    ``clk``             readiness of every slot, ready queue,
+                                            hand-over to the engines
+``finger_engine`` (x6)  ``clk``             interpolation, carrier NCO and
+                                            derotation, despreading, accumulation
+``context_store``       ``clk``             eight 256x32 SRAMs, access arbiter,
+                                            256-bit context bus
+``loop_update``         ``clk``             row registers, carrier and code loops,
+                                            lock counter, write-back
+``combiner``            ``clk``             two 512x32 deskew SRAMs, maximal-ratio
+                                            combining, release timer, output queue
+``path_manager``        ``clk``             slot table, user table, hits, commands
 ``register_port``       ``reg_clk``/``clk`` four-phase front end, crossing, register
-                                           file
-======================= ================== ==========================================
+                                            file
+======================= =================== ==========================================
 
 Sizing
 ------
@@ -229,6 +229,17 @@ It writes words 4 and 5 with the new values. If ``lock'`` is 0 the finger has
 lost lock: at this write-back the slot is freed and ``LOCK_LOSSES`` counts it.
 The gains are read from ``LOOP_GAINS`` when the update is computed.
 
+The results reach the loop unit through one holding register for each engine
+row. The south row has engines 0 to ``NUM_ENGINES / 2 - 1`` and the north row
+the others, so the north row has the extra engine when the count is odd. A row
+register takes a result from its own engines, round-robin, whenever it is
+empty or being emptied, and the loop unit takes one result at a time from the
+two row registers, again round-robin. Each result is updated on its own, so
+the order changes no loop word. When its row register is free, an engine hands
+its result over in the cycle after it raises ``result_valid``, and an idle
+loop unit takes it from the row register in the next cycle. The write-back
+request follows eight cycles later.
+
 Slot states
 -----------
 
@@ -294,11 +305,12 @@ the slot, puts ``{user, next[1:0], sat12(a_i >>> 4), sat12(a_q >>> 4)}`` into
 the output queue (or drops it if the queue is full), and advances ``next``.
 The offset of 1088 samples covers 512 samples of skew between the fingers of
 a user, one symbol (256 samples) to despread after the symbol is complete, and
-the loop and combiner latency. A user becomes inactive, and sends no more, when
-all four of its slots are free, and every user becomes inactive at a link
-restart, because the sample positions start again from 0. A contribution for
-an inactive user is dropped and not counted. If several send positions have
-passed at once, the symbols go out back to back.
+the loop and combiner latency, as counted in :doc:`plan` (Release offset). A
+user becomes inactive, and sends no more, when all four of its slots are free,
+and every user becomes inactive at a link restart, because the sample
+positions start again from 0. A contribution for an inactive user is dropped
+and not counted. If several send positions have passed at once, the symbols go
+out back to back.
 
 Clocks and clock gating
 -----------------------
