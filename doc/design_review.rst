@@ -147,7 +147,8 @@ and the reason is given in ``signoff/pending`` or ``tb/pending``.
        in flight, in which case they are pending flags applied at the
        write-back. A slot is in flight from the scheduler's pick.
      - ``+test=idle`` and ``+test=retire`` (retire of parked and waiting
-       fingers, ``FINGER_STATE`` read back).
+       fingers, parks that meet fingers in flight on three slots,
+       ``FINGER_STATE`` read back).
    * - 14
      - ``rst_n`` alone during a register read clears the crossing while the
        front end waits, so ``reg_ack`` never rises and the register bus hangs.

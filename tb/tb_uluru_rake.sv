@@ -192,6 +192,10 @@ module tb_uluru_rake;
   // cycles away, which skips the closely spaced parks of the idle run.
   localparam int PARK_READ_ROOM = 16;
 
+  // A slot whose parks are read back this often is one of the park series of the
+  // retire run, which must each meet the finger in flight at least once.
+  localparam int PARK_SERIES_MIN = 4;
+
   // The resets case keeps these sl_clk cycles free of symbols, hits and
   // commands, and the link locks again only at the epoch mark after them. Each
   // epoch in the window gets one reset while words flow, at the same cycle of
@@ -832,13 +836,18 @@ module tb_uluru_rake;
   // Where the park met the finger in flight, that is all that shows it.
   int parks_read = 0;
   int parks_in_flight = 0;
+  int slot_parks_read [SLOTS];
+  int slot_parks_in_flight [SLOTS];
 
   task automatic park_read(input int slot);
     logic [31:0] value;
     read_register(FINGER_STATE_BASE + 12'(slot), value);
     parks_read++;
-    if (value[2:0] == STATE_IN_FLIGHT && value[4])
+    slot_parks_read[slot]++;
+    if (value[2:0] == STATE_IN_FLIGHT && value[4]) begin
       parks_in_flight++;
+      slot_parks_in_flight[slot]++;
+    end
     else if (value[2:0] == STATE_ACTIVE || value[2:0] == STATE_IN_FLIGHT)
       report_error("park", $sformatf("FINGER_STATE[%0d] reads 0x%0h after its park", slot, value));
     $display("park of slot %0d at cycle %0d reads 0x%0h", slot, link_rise_index, value);
@@ -1701,6 +1710,10 @@ module tb_uluru_rake;
       $display("%0d parks read back, %0d of them in flight with the park pending", parks_read, parks_in_flight);
     if (test_name == "retire" && parks_in_flight == 0)
       report_error("park", "no park met its finger in flight");
+    foreach (slot_parks_read[slot])
+      if (test_name == "retire" && slot_parks_read[slot] >= PARK_SERIES_MIN && slot_parks_in_flight[slot] == 0)
+        report_error("park", $sformatf("none of the %0d parks of slot %0d met its finger in flight",
+                     slot_parks_read[slot], slot));
 
     if (sweep_count > 0) begin
       $display("retire sweep: %0d before the load, %0d in flight, %0d after the write-back, %0d despread in races",
@@ -2099,6 +2112,8 @@ module tb_uluru_rake;
       slot_command_done[s] = -1;
       slot_park_done[s] = -1;
       slot_command[s] = 2'd0;
+      slot_parks_read[s] = 0;
+      slot_parks_in_flight[s] = 0;
     end
     foreach (received_count[u]) begin
       received_count[u] = 0;

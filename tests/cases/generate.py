@@ -289,7 +289,14 @@ def retire():
     scenario.hit(between_symbols(300, 0, 3), decoy_5)
     scenario.hit(between_symbols(300, 2, 3), decoy_5)
     retire_sweep(scenario)
-    park_pairs(scenario, [(fingers[1][3], first_symbol(1, 3)), (fingers[4][3], first_symbol(4, 3))])
+    # Slot 5 lies too close before its user's releases for a park in flight to stay out of
+    # sight, so it moves to the echo of finger 3 for a park series of its own.
+    earliest = scenario.sweep[-1].repeat + PARK_SPACING
+    moved, start = move_finger(scenario, fingers[1][1], first_symbol(1, 1) + rm.EPOCH_SAMPLES,
+                               fingers[1][3].component, earliest)
+    earliest = park_pairs(scenario, [(fingers[1][3], first_symbol(1, 3)), (fingers[4][3], first_symbol(4, 3))],
+                          PARK_OFFSETS, earliest)
+    park_pairs(scenario, [(moved, start)], MOVED_PARK_OFFSETS, earliest)
     scenario.commands.sort()
     scenario.hits.sort()
     return scenario
@@ -495,15 +502,37 @@ def retire_sweep(scenario):
 # FINGER_STATE after each park. Finger 3 lies 120 samples behind finger 0, so its
 # user's next release comes about 800 cycles after the symbol's last word.
 PARK_OFFSETS = (0, 6, 12, 18, 24, 30, 36, 42)
+MOVED_PARK_OFFSETS = (18, 24, 30, 36, 42)
 PARK_HOLD = 128
 PARK_SPACING = 256
 PARK_TAIL = 1024
+MOVE_RETIRE_AFTER = rm.SYMBOL_SAMPLES * rm.PATHS // 2
+MOVE_HIT_AFTER = 40
 
 
-def park_pairs(scenario, records):
-    earliest = scenario.sweep[-1].repeat + PARK_SPACING
+def move_finger(scenario, record, start, component, earliest):
+    """Retires the finger of record, which started at start, halfway between two of its
+    dispatches from cycle earliest on, and starts its slot again on component. Returns
+    the new finger and the position of its first symbol."""
+    track = Track(scenario, record, start)
+    number = 0
+    while track.ready(number) + MOVE_RETIRE_AFTER < earliest:
+        number += 1
+    retire = track.ready(number) + MOVE_RETIRE_AFTER
+    scenario.command(retire, 4 * record.user + record.finger, rm.RETIRE)
+
+    moved = Finger(record.user, record.finger, component)
+    scenario.fingers.append(moved)
+    scenario.hit(retire + MOVE_HIT_AFTER, moved)
+    written = position_at(retire + MOVE_HIT_AFTER)
+    return moved, written + (scenario.hit_of(moved).phase - written) % rm.EPOCH_SAMPLES
+
+
+def park_pairs(scenario, records, offsets, earliest):
+    """Parks the fingers of records in turn from cycle earliest on, one for each offset, and
+    returns the earliest cycle for the next park."""
     tracks = [(4 * record.user + record.finger, Track(scenario, record, start)) for record, start in records]
-    for index, offset in enumerate(PARK_OFFSETS):
+    for index, offset in enumerate(offsets):
         slot, track = tracks[index % len(tracks)]
         number = 0
         while track.ready(number) + offset < earliest:
@@ -516,6 +545,7 @@ def park_pairs(scenario, records):
     end = position_at(park + PARK_HOLD + PARK_TAIL) + FIRST_EPOCH
     scenario.end_sample = max(scenario.end_sample, end + (end & 1))
     assert scenario.end_sample <= SWEEP_SIGNAL_END, "the park pairs run past the signal"
+    return earliest
 
 
 def stall():
