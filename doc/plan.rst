@@ -94,6 +94,18 @@ The searcher inputs leave 4.97 ns inside the block (55% of the period) less
 the uncertainty, and the symbol outputs 5.42 ns less 0.271 ns, which is 5.15
 ns. Both are registered at the pins. The register port has half of its 40 ns.
 
+A register read in the core takes two cycles from the address to the read
+value. ``request_address`` is loaded on the edge that leaves ``ACCESS_IDLE`` and
+``read_hold`` on the edge that leaves ``ACCESS_SELECT``, two edges later, so the
+path between them, through the long select over the user tables, may be timed
+over two cycles. An assertion in the register file checks in every simulation of
+the RTL that the address does not change on the edge into ``ACCESS_SELECT``.
+Only paths that start at ``request_address`` and end at ``read_hold`` get two
+cycles. The group selects are loaded on the edge into ``ACCESS_SELECT``, the
+counters and the slot state from the path manager can change on any edge, and
+``request_address`` itself feeds the slot-state read and the write decode one
+cycle after its load, so all of these keep one cycle.
+
 Sample link window
 ------------------
 

@@ -441,4 +441,15 @@ module register_file
     end
   end
 
+  // checks
+  // The path from request_address to read_hold is timed over two cycles. That
+  // holds only while the address stays put over the edge into ACCESS_SELECT,
+  // between its load on leaving ACCESS_IDLE and the read_hold load. The reset
+  // only qualifies the assertion, so sampling it here is harmless.
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   access_state == ACCESS_SELECT |-> $stable(request_address))
+    else $error("register file: request_address changed on the edge into ACCESS_SELECT");
+  /* verilator lint_on SYNCASYNCNET */
+
 endmodule

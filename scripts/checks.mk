@@ -19,6 +19,7 @@ TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 OWN_CHECKS := check-utilization check-fourstate check-scan check-lanes check-clocks check-power
 
 .PHONY: own-checks check-tests check-activity $(OWN_CHECKS) $(addsuffix -test,$(OWN_CHECKS))
+.PHONY: check-multicycle-test
 
 # $(call verdict,TARGET): the last command of a check's recipe, which keeps its exit status
 # for own-checks and passes it on
@@ -191,3 +192,21 @@ check-scan-test:
 	    || { echo "scan check did not fail on chains 3 and 9 alone, see $(TEST_DIR)/scan.log"; exit 1; }
 	@grep -m1 -E '^(FAIL|[A-Z]+ FAIL)' $(TEST_DIR)/scan.out
 	@echo "scan check rejects chains 3 (scan enable tied low) and 9 (closed clock gate) of $(CASES)/scan_bad"
+
+# The bench's run must stop on the register file's read-path assertion, and on
+# nothing before it, when request_address moves on the edge into ACCESS_SELECT.
+MULTICYCLE_LOG := $(TEST_DIR)/multicycle/logs/test=regs.log
+MULTICYCLE_MESSAGE := register file: request_address changed on the edge into ACCESS_SELECT
+
+check-multicycle-test:
+	@mkdir -p $(TEST_DIR)
+	@rm -f $(MULTICYCLE_LOG)
+	@if BENCH_BUILD=$(TEST_DIR)/multicycle BENCH_EXTRA=$(CASES)/multicycle_bad/deposit.sv \
+	    tb/run_bench.sh +test=regs > $(TEST_DIR)/multicycle.out 2>&1; then \
+	    echo "bench passed $(CASES)/multicycle_bad, see $(MULTICYCLE_LOG)"; exit 1; fi
+	@[ -r $(MULTICYCLE_LOG) ] \
+	    || { echo "bench for $(CASES)/multicycle_bad did not build, see $(TEST_DIR)/multicycle/logs/build.log"; exit 1; }
+	@grep -m1 -E '%Error|ERROR|BENCH FAIL' $(MULTICYCLE_LOG) | grep -q 'Assertion failed.*$(MULTICYCLE_MESSAGE)' \
+	    || { echo "bench did not stop on the read-path assertion first, see $(MULTICYCLE_LOG)"; exit 1; }
+	@grep -m1 'Assertion failed' $(MULTICYCLE_LOG)
+	@echo "read-path assertion rejects the request address moved into ACCESS_SELECT by $(CASES)/multicycle_bad"

@@ -72,7 +72,8 @@ constraint and slack checks of sign-off on it (failing on anything that
 `signoff/pending` does not list), the floorplan and scan
 rule check, and the equivalence check of the flow's last netlist against the
 RTL (`make equiv`, with its broken case in `make check-equiv-test`). Only a
-proof passes. Other targets: `make model` (regenerate the test cases),
+proof passes. It also runs `make check-multicycle-test`, in which the bench must
+stop on the register file's read-path assertion. Other targets: `make model` (regenerate the test cases),
 `make bench` (every bench run in the simulator, outside sign-off),
 `make synth floorplan place place-report image`, and `make signoff`.
 
