@@ -77,6 +77,16 @@ set register_outputs [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$register -max [expr {0.50 * $register_period}] $register_outputs
 set_output_delay {*}$register -min 0.0 $register_outputs
 
+# Register file read
+# The request address loads on the edge that leaves ACCESS_IDLE and read_hold on the edge that
+# leaves ACCESS_SELECT, two states later, so the read mux over the user tables has two cycles. The
+# register file asserts in every RTL simulation that the address holds into ACCESS_SELECT. Only
+# these start and end points get the exception; every other input of read_hold is one cycle.
+set request_address [get_cells u_register_port.u_register_file.request_address*]
+set read_hold [get_cells u_register_port.u_register_file.read_hold*]
+set_multicycle_path -setup 2 -from $request_address -to $read_hold
+set_multicycle_path -hold 1 -from $request_address -to $read_hold
+
 # Scan ports (south)
 # Chains 0 to 12 run on clk, 13 and 14 on the rising and falling edges of sl_clk, and 15 on reg_clk.
 set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12}
