@@ -7,6 +7,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_stage.sv",
     "rtl/sample_link.sv",
     "rtl/link_fifo.sv",
     "rtl/sample_buffer.sv",

@@ -1,8 +1,9 @@
-// Uluru-RAKE top level. It holds the reset synchronizers, one clock gate for
-// each engine, the loop unit, the combiner, the path manager with the
-// scheduler and the sample-buffer crossbar, and the units themselves. Each
-// gate is opened by its unit's own busy signal or by the events that wake the
-// unit, and scan_mode forces every gate on.
+// Uluru-RAKE top level. It holds the reset synchronizers, a core reset
+// register for each unit, one clock gate for each engine, the loop unit, the
+// combiner, the path manager with the scheduler and the sample-buffer
+// crossbar, and the units themselves. Each gate is opened by its unit's own
+// busy signal or by the events that wake the unit, and scan_mode forces every
+// gate on.
 module uluru_rake #(
   parameter int NUM_ENGINES = 6,
   parameter int SCAN_CHAINS = 16
@@ -72,6 +73,84 @@ module uluru_rake #(
     .rst_n_in  (reg_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (register_rst_n)
+  );
+
+  // Core reset registers
+  // The synchronized core reset cannot reach every clear across the die
+  // within one cycle, so each unit takes it through a register of its own,
+  // placed among its loads. All of them release on the same clk edge. The
+  // engines' registers stand in the engine loop below.
+  logic top_rst_n;
+  logic fifo_rst_n;
+  logic buffer_rst_n;
+  logic context_rst_n;
+  logic loop_rst_n;
+  logic combiner_rst_n;
+  logic path_rst_n;
+  logic scheduler_rst_n;
+  logic port_rst_n;
+
+  reset_stage u_top_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (top_rst_n)
+  );
+
+  reset_stage u_link_fifo_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (fifo_rst_n)
+  );
+
+  reset_stage u_sample_buffer_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (buffer_rst_n)
+  );
+
+  reset_stage u_context_store_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (context_rst_n)
+  );
+
+  reset_stage u_loop_update_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (loop_rst_n)
+  );
+
+  reset_stage u_combiner_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (combiner_rst_n)
+  );
+
+  reset_stage u_path_manager_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (path_rst_n)
+  );
+
+  reset_stage u_finger_scheduler_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (scheduler_rst_n)
+  );
+
+  reset_stage u_register_port_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (port_rst_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -237,8 +316,8 @@ module uluru_rake #(
                    || lock_loss
                    || state_read_enable;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge top_rst_n) begin
+    if (!top_rst_n) begin
       path_event_delay <= 2'b00;
     end else begin
       path_event_delay <= {path_event_delay[0], path_event};
@@ -248,8 +327,8 @@ module uluru_rake #(
   assign path_enable = path_event || (|path_event_delay) || !srch_ready || (|slot_active);
 
   // Read data reaches the crossbar registers two edges after the grant edge.
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge top_rst_n) begin
+    if (!top_rst_n) begin
       crossbar_delay <= 2'b00;
     end else begin
       crossbar_delay <= {crossbar_delay[0], |sample_read_valid};
@@ -308,7 +387,7 @@ module uluru_rake #(
     .sl_clk      (sl_clk),
     .sl_rst_n    (link_rst_n),
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (fifo_rst_n),
     .wr_valid    (link_word_valid),
     .wr_word     (link_word),
     .wr_up       (link_up),
@@ -325,7 +404,7 @@ module uluru_rake #(
 
   sample_buffer #(.NUM_ENGINES(NE)) u_sample_buffer (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (buffer_rst_n),
     .crossbar_clk    (crossbar_clk),
     .fifo_valid      (fifo_valid),
     .fifo_word       (fifo_word),
@@ -350,6 +429,15 @@ module uluru_rake #(
 
   for (genvar e = 0; e < NUM_ENGINES; e++) begin : gen_engine
     logic engine_clk;
+    logic engine_rst_n;
+
+    // on clk, because the engine's own clock is stopped while it is parked
+    reset_stage u_engine_reset (
+      .clk       (clk),
+      .rst_n_in  (core_rst_n),
+      .scan_mode (scan_mode),
+      .rst_n_out (engine_rst_n)
+    );
 
     // a parked engine is woken by its assignment
     clock_gate u_engine_gate (
@@ -361,7 +449,7 @@ module uluru_rake #(
 
     finger_engine #(.ENGINE_ID(e)) u_engine (
       .clk              (engine_clk),
-      .rst_n            (core_rst_n),
+      .rst_n            (engine_rst_n),
       .busy             (engine_busy[e]),
       .need_finger      (need_finger[e]),
       .assign_valid     (assign_valid[e]),
@@ -410,7 +498,7 @@ module uluru_rake #(
 
   context_store #(.NE(NE)) u_context_store (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (context_rst_n),
     .load_req    (load_req),
     .load_slot   (load_slot),
     .load_grant  (load_grant),
@@ -432,7 +520,7 @@ module uluru_rake #(
 
   loop_update #(.NE(NE)) u_loop_update (
     .clk                 (loop_clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (loop_rst_n),
     .busy                (loop_busy),
     .result_valid        (result_valid),
     .result_ready        (result_ready),
@@ -475,7 +563,7 @@ module uluru_rake #(
 
   combiner u_combiner (
     .clk                  (combiner_clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (combiner_rst_n),
     .busy                 (combiner_busy),
     .contrib_valid        (contrib_valid),
     .contrib_ready        (contrib_ready),
@@ -507,7 +595,7 @@ module uluru_rake #(
   // on the first edge after, so the core needs no further up condition here.
   path_manager u_path_manager (
     .clk                  (path_clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (path_rst_n),
     .link_restart         (link_restart),
     .srch_valid           (srch_valid),
     .srch_data            (srch_data),
@@ -557,7 +645,7 @@ module uluru_rake #(
 
   finger_scheduler #(.NE(NE)) u_finger_scheduler (
     .clk             (path_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (scheduler_rst_n),
     .dispatch_enable (dispatch_enable),
     .slot_active     (slot_active),
     .word_count      (word_count),
@@ -589,7 +677,7 @@ module uluru_rake #(
     .reg_ack           (reg_ack),
     .reg_rdata         (reg_rdata),
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (port_rst_n),
     .dispatch_enable   (dispatch_enable),
     .hit_enable        (hit_enable),
     .finger_limit      (finger_limit),
