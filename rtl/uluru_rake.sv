@@ -91,66 +91,75 @@ module uluru_rake #(
   logic port_rst_n;
 
   reset_stage u_top_reset (
-    .clk       (clk),
-    .rst_n_in  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (top_rst_n)
+    .clk          (clk),
+    .rst_n_in     (rst_n),
+    .rst_n_synced (core_rst_n),
+    .scan_mode    (scan_mode),
+    .rst_n_out    (top_rst_n)
   );
 
   reset_stage u_link_fifo_reset (
-    .clk       (clk),
-    .rst_n_in  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (fifo_rst_n)
+    .clk          (clk),
+    .rst_n_in     (rst_n),
+    .rst_n_synced (core_rst_n),
+    .scan_mode    (scan_mode),
+    .rst_n_out    (fifo_rst_n)
   );
 
   reset_stage u_sample_buffer_reset (
-    .clk       (clk),
-    .rst_n_in  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (buffer_rst_n)
+    .clk          (clk),
+    .rst_n_in     (rst_n),
+    .rst_n_synced (core_rst_n),
+    .scan_mode    (scan_mode),
+    .rst_n_out    (buffer_rst_n)
   );
 
   reset_stage u_context_store_reset (
-    .clk       (clk),
-    .rst_n_in  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (context_rst_n)
+    .clk          (clk),
+    .rst_n_in     (rst_n),
+    .rst_n_synced (core_rst_n),
+    .scan_mode    (scan_mode),
+    .rst_n_out    (context_rst_n)
   );
 
   reset_stage u_loop_update_reset (
-    .clk       (clk),
-    .rst_n_in  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (loop_rst_n)
+    .clk          (clk),
+    .rst_n_in     (rst_n),
+    .rst_n_synced (core_rst_n),
+    .scan_mode    (scan_mode),
+    .rst_n_out    (loop_rst_n)
   );
 
   reset_stage u_combiner_reset (
-    .clk       (clk),
-    .rst_n_in  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (combiner_rst_n)
+    .clk          (clk),
+    .rst_n_in     (rst_n),
+    .rst_n_synced (core_rst_n),
+    .scan_mode    (scan_mode),
+    .rst_n_out    (combiner_rst_n)
   );
 
   reset_stage u_path_manager_reset (
-    .clk       (clk),
-    .rst_n_in  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (path_rst_n)
+    .clk          (clk),
+    .rst_n_in     (rst_n),
+    .rst_n_synced (core_rst_n),
+    .scan_mode    (scan_mode),
+    .rst_n_out    (path_rst_n)
   );
 
   reset_stage u_finger_scheduler_reset (
-    .clk       (clk),
-    .rst_n_in  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (scheduler_rst_n)
+    .clk          (clk),
+    .rst_n_in     (rst_n),
+    .rst_n_synced (core_rst_n),
+    .scan_mode    (scan_mode),
+    .rst_n_out    (scheduler_rst_n)
   );
 
   reset_stage u_register_port_reset (
-    .clk       (clk),
-    .rst_n_in  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (port_rst_n)
+    .clk          (clk),
+    .rst_n_in     (rst_n),
+    .rst_n_synced (core_rst_n),
+    .scan_mode    (scan_mode),
+    .rst_n_out    (port_rst_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -433,10 +442,11 @@ module uluru_rake #(
 
     // on clk, because the engine's own clock is stopped while it is parked
     reset_stage u_engine_reset (
-      .clk       (clk),
-      .rst_n_in  (core_rst_n),
-      .scan_mode (scan_mode),
-      .rst_n_out (engine_rst_n)
+      .clk          (clk),
+      .rst_n_in     (rst_n),
+      .rst_n_synced (core_rst_n),
+      .scan_mode    (scan_mode),
+      .rst_n_out    (engine_rst_n)
     );
 
     // a parked engine is woken by its assignment
