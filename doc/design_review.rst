@@ -181,3 +181,13 @@ and the reason is given in ``signoff/pending`` or ``tb/pending``.
        wires instead of three run from each row into the loop unit's column.
        The layout has not been run again since.
      - ``runs/first_signoff.rst`` and ``runs/second_route.rst`` (*open*).
+   * - 17
+     - The synchronized core reset clears about 6,070 flops over the whole die
+       through one tree. In the first routed layout recovery at ss failed by
+       1.17 ns on 275 endpoints.
+     - high
+     - One reset register at each unit, placed among its flops, cleared by
+       ``rst_n`` and fed the synchronizer's output as data. Every unit leaves
+       reset on the same ``clk`` edge, one edge after the synchronizer.
+     - Sign-off recovery timing at ss (*open* until the layout is redone), and
+       ``+test=resets`` for the behaviour around the release.

@@ -299,7 +299,10 @@ Resets
 ------
 
 Each of the three resets is asserted asynchronously and released through a
-two-stage synchronizer on its own clock. Each must be held low for at least 4
+two-stage synchronizer on its own clock. The core reset then passes through one
+more register at each unit, so the whole core leaves reset together on the
+third ``clk`` edge after ``rst_n`` rises, one edge later than the link and
+register sides on their own clocks. Each reset must be held low for at least 4
 cycles of its own clock, with that clock running. Any two or all three may be
 asserted together.
 

@@ -200,6 +200,37 @@ the 4.5 ns insertion limit, with skew within 0.6 ns. At least 90% of the flops
 sit behind a gate, and the idle standard-cell power (fingers parked, link
 running) must stay within 15% of the workload's.
 
+Reset tree
+----------
+
+The core reset clears about 6,070 flops. In the first routed layout one tree
+from ``u_core_reset`` fed all of them, and recovery at ss failed by 1.17 ns on
+275 of the 6,127 endpoints. A tree of that size cannot cross a 2.9 x 1.95 mm
+die and fan out within one period. Each unit therefore has its own reset
+register, which is placed among its flops and drives only that unit's clears.
+The synchronizer's output goes to the 15 registers as data, with a whole cycle
+to cross the die. The clears under each register, counted in the synthesized
+netlist, are:
+
+================================ ========================= ======
+Register                         Unit                      Clears
+================================ ========================= ======
+``u_register_port_reset``        register file (core side)  2,911
+``u_path_manager_reset``         path manager               1,453
+``u_finger_scheduler_reset``     scheduler                    612
+``u_combiner_reset``             combiner                     206
+``u_sample_buffer_reset``        sample buffer                151
+``u_loop_update_reset``          loop unit                    122
+``gen_engine[e].u_engine_reset`` each engine                   92
+``u_context_store_reset``        context store                 46
+``u_link_fifo_reset``            link FIFO (core side)         12
+``u_top_reset``                  gate enables at the top        4
+================================ ========================= ======
+
+The largest tree is under half of the old one. The path manager and the
+scheduler keep trees that span most of the die, because their flops lie there
+too, but together they carry a third of the clears.
+
 Power grid
 ----------
 

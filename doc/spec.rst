@@ -357,4 +357,13 @@ which the front end sees through two flops. Held data crosses only while its
 flag says it is stable.
 
 Every reset is asserted asynchronously and released through a two-flop
-``reset_sync``, which ``scan_mode`` bypasses.
+``reset_sync``. The core reset then passes through one more register at each
+unit (``reset_stage``), placed among that unit's flops, because a single tree
+from the synchronizer cannot reach every clear across the die within a cycle.
+Each of these registers is cleared by ``rst_n`` itself and takes the
+synchronizer's output as data, so it acts as a third synchronizer stage. The
+engines, the scheduler, the path manager, the loop unit, the combiner, the
+context store, the sample buffer, the core sides of the link FIFO and of the
+register port, and the top's own flops each have one. They all release on the
+same ``clk`` edge, one edge after the synchronizer. ``scan_mode`` bypasses the
+synchronizers and these registers alike.
