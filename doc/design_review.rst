@@ -168,19 +168,20 @@ and the reason is given in ``signoff/pending`` or ``tb/pending``.
      - ``+test=stall``.
    * - 16
      - The macros take 3.23 mm2 of the 5.64 mm2 core and block met1 to met4
-       over almost all of their area, so every signal of about 135,000 cells
-       runs in 2.4 mm2 on four layers. After placement the global route asks
-       for 87% of all met1 to met4 capacity, and about 31% of the die is over
-       capacity, worst where the 256-slot tables of the path manager and
-       scheduler sit.
+       over almost all of their area, so every signal runs in the 2.4 mm2
+       between them on four layers. The design asks for about 6 m of wire
+       per mm2 of cells, and at the 56% outline the global route was a third
+       of the die over capacity. Outline trials show that it needs roughly a
+       quarter less wire per mm2 of cells to route there.
      - high
-     - None yet. The candidates are the slot tables in a smaller form or in
-       memory, or a larger die than the 56% outline. Signals on met5 are
-       ruled out by the specification's layer limit. The loop unit now takes
-       engine results through one register per engine row, so one result's
-       wires instead of three run from each row into the loop unit's column.
-       The layout has not been run again since.
-     - ``runs/first_signoff.rst`` and ``runs/second_route.rst`` (*open*).
+     - The loop unit takes each engine row's results through a register of
+       its own, and the placement density is 0.57. Together they cut the
+       tracks over 115% from 117,000 to 76,000, but 28% of the die is still
+       over capacity. Closing it needs an architectural change of the slot
+       tables and the buses between units, or a change of the
+       specification's outline or layer limits; signals on met5 are ruled
+       out by the layer limit.
+     - ``runs/routing_capacity.rst`` (*open*).
    * - 17
      - The synchronized core reset clears about 6,070 flops over the whole die
        through one tree. In the first routed layout recovery at ss failed by

@@ -164,10 +164,18 @@ for {set step [expr {int(ceil($margin / $row_height))}]} {$step < 40} {incr step
 if {$core_bottom eq ""} {
     error "no bottom margin puts the south context row on the gcell grid"
 }
+# A frozen outline keeps its die exactly, with as many sites and rows as fit.
+if {[llength $frozen_die] == 2} {
+    lassign $frozen_die frozen_width frozen_height
+    set sites [expr {int(($frozen_width - $margin - $core_left) / $site_width + 1e-6)}]
+    set rows [expr {int(($frozen_height - $margin - $core_bottom) / $row_height + 1e-6)}]
+    set core_width [expr {$sites * $site_width}]
+    set core_height [expr {$rows * $row_height}]
+}
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
-set die_width [expr {$core_right + $margin}]
-set die_height [expr {$core_top + $margin}]
+set die_width [expr {[llength $frozen_die] == 2 ? $frozen_width : $core_right + $margin}]
+set die_height [expr {[llength $frozen_die] == 2 ? $frozen_height : $core_top + $margin}]
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_left $core_bottom $core_right $core_top]

@@ -40,9 +40,10 @@ set core_margin 5.0
 # scan flops and taps: port buffers, the scan_en tree and slew repair of
 # long nets. The first full-size placement added 13%.
 set placement_growth 0.13
-# Frozen outline {width height} in um; empty while the RTL is still moving,
-# so that the outline follows the netlist.
-set frozen_die {}
+# Frozen outline {width height} in um, fixed at RTL freeze from the netlist
+# of that commit at 56%: 1,402,732 um2 of placed cells with taps and
+# 3,232,931 um2 of macros.
+set frozen_die {2946.70 1971.56}
 
 # Floorplan: arrangement
 set link_strip 50.0
@@ -80,7 +81,10 @@ set met4_pitch 54.28
 set met5_pitch 54.4
 
 # Placement
-set place_density 0.60
+# Just above the utilization, so that the placer spreads the cells over the
+# whole free area instead of packing the band and leaving the channels to the
+# wires. At 0.60 the global route had 92,000 tracks over 115%, at 0.57 76,000.
+set place_density 0.57
 set tap_distance 14
 set scan_chain_count 16
 set core_scan_chains 13

@@ -17,3 +17,10 @@ region80_trial,2026-12-24,place,-0.893,-4.853,,30% of die over 100%,,1318343,pla
 route5,2026-12-24,final,-2.019,-635.792,-0.221,31% of die over 100%,356462,1528476,second_route.rst
 run1_signoff,2026-12-24,signoff (whole),-1.764,-354.5,-0.222,31% of die over 100%,6000+,1531605,first_signoff.rst
 ci_clean,2026-12-24,final (CI flow from a clean checkout),-4.230,-492.5,-0.134,,,1496100,first_signoff.rst
+base56,2026-12-24,grt,-1.662,-434.090,-0.047,33% of die over 100%,,1524307,routing_capacity.rst
+gap55,2026-12-24,grt,-3.569,-798.397,-0.176,35% of die over 100%,,1522181,routing_capacity.rst
+u48,2026-12-24,grt,-3.251,-278.970,-0.280,27% of die over 100%,,1520980,routing_capacity.rst
+u42,2026-12-24,grt,-2.539,-1051.398,-0.049,17% of die over 100%,,1539993,routing_capacity.rst
+u42d45,2026-12-24,grt,-1.370,-116.399,-0.089,14% of die over 100%,,1603495,routing_capacity.rst
+loop,2026-12-24,grt,-2.081,-632.828,-0.516,28% of die over 100%,,1519635,routing_capacity.rst
+loopd57,2026-12-24,grt,-1.912,-588.828,-0.218,28% of die over 100%,,1546387,routing_capacity.rst
