@@ -7,7 +7,7 @@ worked case. A second review of the plan added cases 11 to 15. Each row below
 gives the failing case, its severity, what was changed, and the run or test
 that covers it. Bench runs are named by their plusarg (``+test=workload`` is
 the workload run). Rows whose run is marked *open* are not yet shown to pass,
-and the reason is given in ``signoff/pending`` or ``tb/pending``.
+and the reason is given in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1

@@ -194,48 +194,48 @@ their fields. Counters count up to ``0xFFFFFFFF`` and stay there. A write of
 any value clears a counter, and an event in the same cycle as the clearing
 write is lost.
 
-============== ================== ====== ============ ====================================
-Address        Name               Access Reset        Fields
-============== ================== ====== ============ ====================================
-0x000          ``ID``             RO     0x52414B45   constant
-0x001          ``CONFIG``         RO     see fields   7:0 ``NUM_ENGINES``, 16:8 hardware
-                                                      finger limit
-0x002          ``CONTROL``        RW     0x3          0 ``dispatch_enable``, 1 ``hit_enable``
-0x003          ``FINGER_LIMIT``   RW     hw limit     8:0, a written word above the hardware
-                                                      limit (taken whole) stores it
-0x004          ``LOOP_GAINS``     RW     0x0000C8EA   3:0 ``kf``, 7:4 ``kr``, 11:8 ``kcp``,
-                                                      15:12 ``kci``
-0x005          ``LOCK_CONFIG``    RW     0x00080100   15:0 ``lock_threshold``,
-                                                      19:16 ``lock_initial``
-0x006          ``PN_I_SEED``      RW     0x00000001   14:0
-0x007          ``PN_Q_SEED``      RW     0x00000001   14:0
-0x008          ``LONG_SEED_LO``   RW     0x00000001   31:0, bits 31:0 of the long-code seed
-0x009          ``LONG_SEED_HI``   RW     0x00000000   9:0, bits 41:32
-0x00A          ``LONG_MASK_HI``   RW     0x00000318   9:0, bits 41:32 of every user's mask
-0x010          ``FINGER_COMMAND`` WO     -            7:0 slot, 9:8 command (1 retire,
-                                                      2 park, 3 unpark, 0 none); reads 0
-0x020          ``HITS_ACCEPTED``  RC     0            counter
-0x021          ``HITS_REFUSED_LIMIT`` RC 0            counter
-0x022          ``HITS_REFUSED_BUSY`` RC  0            counter
-0x023          ``FINGER_SYMBOLS`` RC     0            finger-symbols despread
-0x024          ``LOCK_LOSSES``    RC     0            counter
-0x025          ``LATE_CONTRIBUTIONS`` RC 0            counter
-0x026          ``SYMBOLS_SENT``   RC     0            symbols put into the output queue
-0x027          ``SYMBOLS_DROPPED`` RC    0            counter
-0x028          ``LINK_RESTARTS``  RC     0            counter
-0x029          ``BUFFER_FAULTS``  RC     0            reads of a sample-buffer word that was
-                                                      overwritten or not yet written
-0x02A          ``LINK_WAIT_MAX``  RC     0            15:0 largest number of ``clk`` cycles
-                                                      from a word becoming visible in the
-                                                      core to its buffer write
-0x02B          ``ACTIVE_FINGERS`` RO     0            8:0 slots that are not free
-0x100 + s      ``FINGER_STATE``   RO     0            2:0 state (0 free, 1 active,
-                                                      2 in flight, 3 parked), 3 retire
-                                                      pending, 4 park pending
-0x200 + u      ``USER_WALSH``     RW     u            5:0 Walsh index of user u
-0x240 + u      ``USER_MASK``      RW     0x2AAAAAAA   31:0 bits 31:0 of user u's long-code
-                                         XOR u        mask
-============== ================== ====== ============ ====================================
+============== ======================== ====== ============ ================================================
+Address        Name                     Access Reset        Fields
+============== ======================== ====== ============ ================================================
+0x000          ``ID``                   RO     0x52414B45   constant
+0x001          ``CONFIG``               RO     see fields   7:0 ``NUM_ENGINES``, 16:8 hardware
+                                                            finger limit
+0x002          ``CONTROL``              RW     0x3          0 ``dispatch_enable``, 1 ``hit_enable``
+0x003          ``FINGER_LIMIT``         RW     hw limit     8:0, a written word above the hardware
+                                                            limit (taken whole) stores it
+0x004          ``LOOP_GAINS``           RW     0x0000C8EA   3:0 ``kf``, 7:4 ``kr``, 11:8 ``kcp``,
+                                                            15:12 ``kci``
+0x005          ``LOCK_CONFIG``          RW     0x00080100   15:0 ``lock_threshold``,
+                                                            19:16 ``lock_initial``
+0x006          ``PN_I_SEED``            RW     0x00000001   14:0
+0x007          ``PN_Q_SEED``            RW     0x00000001   14:0
+0x008          ``LONG_SEED_LO``         RW     0x00000001   31:0, bits 31:0 of the long-code seed
+0x009          ``LONG_SEED_HI``         RW     0x00000000   9:0, bits 41:32
+0x00A          ``LONG_MASK_HI``         RW     0x00000318   9:0, bits 41:32 of every user's mask
+0x010          ``FINGER_COMMAND``       WO     -            7:0 slot, 9:8 command (1 retire,
+                                                            2 park, 3 unpark, 0 none); reads 0
+0x020          ``HITS_ACCEPTED``        RC     0            counter
+0x021          ``HITS_REFUSED_LIMIT``   RC     0            counter
+0x022          ``HITS_REFUSED_BUSY``    RC     0            counter
+0x023          ``FINGER_SYMBOLS``       RC     0            finger-symbols despread
+0x024          ``LOCK_LOSSES``          RC     0            counter
+0x025          ``LATE_CONTRIBUTIONS``   RC     0            counter
+0x026          ``SYMBOLS_SENT``         RC     0            symbols put into the output queue
+0x027          ``SYMBOLS_DROPPED``      RC     0            counter
+0x028          ``LINK_RESTARTS``        RC     0            counter
+0x029          ``BUFFER_FAULTS``        RC     0            reads of a sample-buffer word that was
+                                                            overwritten or not yet written
+0x02A          ``LINK_WAIT_MAX``        RC     0            15:0 largest number of ``clk`` cycles
+                                                            from a word becoming visible in the
+                                                            core to its buffer write
+0x02B          ``ACTIVE_FINGERS``       RO     0            8:0 slots that are not free
+0x100 + s      ``FINGER_STATE``         RO     0            2:0 state (0 free, 1 active,
+                                                            2 in flight, 3 parked), 3 retire
+                                                            pending, 4 park pending
+0x200 + u      ``USER_WALSH``           RW     u            5:0 Walsh index of user u
+0x240 + u      ``USER_MASK``            RW     0x2AAAAAAA   31:0 bits 31:0 of user u's long-code
+                                               XOR u        mask
+============== ======================== ====== ============ ================================================
 
 RC marks a read-only counter that a write clears. A restart caused by
 ``rst_n`` is not counted in ``LINK_RESTARTS``, because the counter is reset
