@@ -120,6 +120,17 @@ foreach {port clock} $reset_ports {
 }
 set_input_delay 0 -clock clk [get_ports scan_mode]
 
+# The register file's read multicycle, for synthesis only
+# gatesyn takes no register under a path exception as the source of a clock
+# gate's enable, and with this multicycle in place it gated none of the
+# register file's tables (85.9% of the flops behind a gate instead of 97.4%).
+# Synthesis times the read in one cycle; layout and sign-off keep the
+# exception.
+set request_address [get_cells u_register_port.u_register_file.request_address*]
+set read_hold [get_cells u_register_port.u_register_file.read_hold*]
+unset_path_exceptions -setup -from $request_address -to $read_hold
+unset_path_exceptions -hold -from $request_address -to $read_hold
+
 # The unit gates are instantiated through the clock_gate wrapper, and some
 # are enabled all the time in one mode or another; only dont_touch keeps
 # those.
