@@ -190,5 +190,6 @@ and the reason is given in ``signoff/pending``.
      - One reset register at each unit, placed among its flops, cleared by
        ``rst_n`` and fed the synchronizer's output as data. Every unit leaves
        reset on the same ``clk`` edge, one edge after the synchronizer.
-     - Sign-off recovery timing at ss (*open* until the layout is redone), and
+     - Sign-off recovery timing at ss: -0.114 ns on 22 endpoints in
+       ``runs/second_signoff.rst`` (*open*, from -1.17 ns), and
        ``+test=resets`` for the behaviour around the release.

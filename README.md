@@ -9,56 +9,94 @@ functional and a scan shift mode.
 
 ![Routed design](doc/figures/routed.png)
 
-The design is **not signed off**. It is built at full size from RTL to a
-routed database and a GDS, but the layout does not route clean: global
-routing on met1 to met4 is about 31% of the die over capacity, because the
-SRAMs block those layers over most of their area. Every check that needs a
-clean route fails for that reason. The whole sign-off run on that layout
-passes the function, logic, grid, IR and power checks.
+The design is **not signed off**. Its RTL is frozen, and `make signoff` has
+run from a clean checkout through the GDS and the whole sign-off in both
+modes, but the layout does not route clean: global routing on met1 to met4
+is about a quarter of the die over capacity, because the SRAMs block those
+layers over most of their area and the design asks for more wire per mm2 of
+cells than the 56% outline leaves room for. Every check that needs a clean
+route fails for that reason, and each stands in `signoff/pending` with its
+figure.
+
+## RTL freeze
+
+The RTL is frozen at commit `d896016` (92,484 synthesized cells, 25,626
+registers). At freeze the placed standard-cell area is 1,402,732 um2 (taps
+included, fill and decap not) and the macro area 3,232,931 um2, and the 3:2
+outline at 56% utilization is a die of 2946.70 x 1971.56 um (5.810 mm2) with
+a core of 2936.64 x 1955.68 um; the placed design reads 55.9%. The floorplan
+keeps that die (`frozen_die` in `flow/settings.tcl`). A later fix of the
+synthesis script (commit `79370cc`, no RTL change) gates the register file's
+tables again and brings the placed cell area to 1,379,136 um2, 54.9% of the
+same die. From here on an RTL
+change needs a reason from a report, a review or a failing test, written in
+its commit.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss | 110.592 MHz (9.042 ns) | -0.096 ns after the clock tree; -1.76 ns routed | cts of route4; whole sign-off run1 |
-| Hold at ss and ff | no negative slack | -0.222 ns at ss, -0.102 ns at ff (4 to 13 scan inputs) | run1 |
-| Placed instances | about 88,000 (estimate) | 87,062 synthesized cells; 136,779 routed cells and 31,617 taps | run1 |
-| Utilization | 56% | 56.4% placed | own check, route3 placement |
-| Outline | 3:2, about 5.5 mm2 | 2919.6 x 1952.5 um die (5.71 mm2) | floorplan |
-| Finger-chips per chip | at least 256 | 256.00 | bench workload, run1 |
-| Pin to sample-buffer write | at most 14 cycles | 9.81 cycles | bench workload, run1 |
-| Core clock insertion, skew | 4.5 ns, 0.6 ns | 6.37 ns and 1.75 ns at ss (miss); 2.16 ns and 0.50 ns at ff | own check, route3 |
-| `sl_clk` insertion | 3.5 ns | 1.16 ns at ss | own check, route3 |
-| Lane skew, data minus clock | within 0.8 ns, aim -0.4 ns | -0.608 to -0.240 ns at ss, -0.245 to -0.120 ns at ff | own check, route3 |
-| Idle standard-cell power | at most 15% of full load | 16.3% (miss) | own check, route3 |
-| Flops behind a clock gate | at least 90% | 97.6% | own check, route3 |
-| Static IR drop | 2.5% per rail | 0.89% | run1 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | passed | run1 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, drc, lvs, antenna, slack, electrical, clocks, rtl, record | run1 |
+| Core clock, setup at ss | 110.592 MHz (9.042 ns) | -1.885 ns routed (miss; routing detours) | signoff2 |
+| Recovery at ss | no negative slack | -0.114 ns on 22 endpoints (was -1.17 ns) | signoff2 |
+| Hold at ss and ff | no negative slack | -0.213 ns at ss, -0.105 ns at ff (miss) | signoff2 |
+| Placed instances | about 88,000 (estimate) | 92,484 synthesized cells; 141,459 routed cells and 32,717 taps | signoff2 |
+| Utilization | 56% | 55.9% placed | own check, signoff2 |
+| Outline | 3:2, about 5.5 mm2 | 2946.70 x 1971.56 um die (5.81 mm2), frozen | floorplan |
+| Finger-chips per chip | at least 256 | 256.00 | bench workload, signoff2 |
+| Pin to sample-buffer write | at most 14 cycles | 9.81 cycles | bench workload, signoff2 |
+| Core clock insertion, skew | 4.5 ns, 0.6 ns | 8.15 ns and 2.73 ns at ss (miss); 2.81 ns and 0.86 ns at ff (miss) | own check, signoff2 |
+| `sl_clk` insertion | 3.5 ns | 1.47 ns at ss | own check, signoff2 |
+| Lane skew, data minus clock | within 0.8 ns, aim -0.4 ns | -0.887 to -0.490 ns at ss (miss), -0.330 to -0.200 ns at ff | own check, signoff2 |
+| Idle standard-cell power | at most 15% of full load | 16.1% (miss); 25.8% in signoff2, before synthesis gated the register file again | own check, ci2 |
+| Flops behind a clock gate | at least 90% | 97.4%; 85.9% in signoff2 | own check, ci2 |
+| Static IR drop | 2.5% per rail | 1.03% | signoff2 |
+| Power at the workload | (no limit) | 280.1 mW, 138.8 mW of it in the SRAMs | signoff2 |
+| Coverage | 90% of lines and branches | 98.4% and 96.77% | signoff2 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | signoff2 |
+| Routing | clean on met1 to met4 | 26% of the die over capacity; 41,026 rule markers (miss) | signoff2 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: open routing, antenna, drc, lvs, slack, clocks, electrical, record; rtl failed only on a stale pending row, since removed | signoff2 |
 
-run1 is the whole sign-off run recorded in
-[runs/first_signoff.rst](runs/first_signoff.rst), on the layout route3
-([runs/first_route.rst](runs/first_route.rst)), which was built from the RTL
-and flow scripts before their commits `266ed97` and `2eaac7c`. The committed
-scripts give route5, with the figures in [runs/second_route.rst](runs/second_route.rst).
-The other runs are in [runs/runs.csv](runs/runs.csv). The SRAMs have only a
-typical timing view, so every figure that includes them is an estimate with
-a 10% derate.
+signoff2 is `make signoff` from a clean checkout of commit `d896016`,
+recorded in [runs/second_signoff.rst](runs/second_signoff.rst); the first
+whole run is in [runs/first_signoff.rst](runs/first_signoff.rst). The trials
+that measured the routing capacity are in
+[runs/routing_capacity.rst](runs/routing_capacity.rst), and every run is in
+[runs/runs.csv](runs/runs.csv). The SRAMs have only a typical timing view,
+so every figure that includes them is an estimate with a 10% derate. In a
+flat design flat timing is sign-off's own, so the project runs no timing of
+its own beside it. ci2 is the CI flow (`make -j3 ci`, which passed in 28 minutes) from a clean
+checkout of commit `4237814`, with the project's own checks run on its final
+layout; the pictures in `doc/figures/` are of that layout.
 
 ## Status
 
 Closed: specification, interface and design review ([doc/](doc/)), reference
-model and generated test cases, the full RTL at six engines, the testbench
-(ten runs, all passing on the RTL and on both netlists), coverage and
-mutants, constraints for both modes, synthesis, the designed floorplan, power
-grid, scan insertion and placement, clock trees, and the equivalence of the
-flow's netlist with the RTL.
+model and generated test cases, the RTL at six engines (frozen), the
+testbench (ten runs, passing on the RTL and on both netlists), coverage and
+mutants, constraints for both modes, synthesis, the frozen floorplan, power
+grid and IR drop, scan insertion and the scan shift check, placement, clock
+trees, equivalence of the flow's netlist with the RTL, the four-state check,
+and a clean-checkout `make signoff` through the GDS and the whole sign-off.
 
 Open, each with its figure in `signoff/pending`: routing closure and all that
-follows it (DRC, LVS, antennas, slew, setup and hold after routing), clock
-insertion and skew at ss, port skew and clock-pin slew, the idle power ratio,
-and a clean-checkout `make signoff`. The RTL is not frozen, because closing
-the routing may need the slot tables in a smaller form.
+follows it (DRC, LVS, antennas, slew and capacitance, setup, hold and
+recovery after routing), clock insertion and skew, port skew and clock-pin
+slew, lane skew at ss, the idle power ratio, and the record of sign-off
+figures.
+Closing the routing inside the 56% outline needs about a quarter less wire
+per mm2 of cells: an architectural change of the slot tables and the buses
+between units, or a change of the specification's outline or layer limits
+(row 16 of the design review).
+
+Known weaknesses: three mutants survive in the sign-off draw. Two hold a
+clock gate's enable on (`path_event` stuck at 1, and a redundant term of the
+loop unit's busy flag) and change only power. The third loads the
+interpolator's `sample_q` on every edge instead of only with `valid[3]`; the
+derotator reads it only on the edge after `valid[3]`, when both versions hold
+the same value, so we find it unobservable, but sign-off's own proof of that
+timed out. The equivalence proofs
+hold in function mode only, and the layout-to-RTL comparison rests 176 of its
+77,726 compare points on random simulation.
 
 ## Building and testing
 
@@ -75,7 +113,8 @@ RTL (`make equiv`, with its broken case in `make check-equiv-test`). Only a
 proof passes. It also runs `make check-multicycle-test`, in which the bench must
 stop on the register file's read-path assertion. Other targets: `make model` (regenerate the test cases),
 `make bench` (every bench run in the simulator, outside sign-off),
-`make synth floorplan place place-report image`, and `make signoff`.
+`make synth floorplan place place-report image wire-report`, and `make signoff`
+(the whole sign-off and the project's own checks, outside CI).
 
 The build needs the sky130A PDK in `$PDK_ROOT`, OpenROAD, Verilator, KLayout
 and the `signoff` command, which is the project's sign-off and is installed
