@@ -24,7 +24,12 @@ utilization the core needs 1.18 / 0.56 + 3.233 = 5.34 mm2, which is a 3:2
 rectangle of about 2830 x 1887 um. The floorplan script computes this outline
 from the placed cell area of each trial, and also the smallest outline in which
 the macro arrangement below routes. It stops if the arrangement does not fit
-the 56% outline. The outline is frozen with the RTL.
+the 56% outline. The outline is frozen with the RTL. At the freeze the placed
+cells took 1.403 mm2 with their taps, so the core needs 1.403 / 0.56 + 3.233
+= 5.74 mm2, and the die is 2946.70 x 1971.56 um with a core of 2936.64 x
+1955.68 um. Note that the smallest outline of the arrangement only bounds the
+macros and channels: at 56% the arrangement fits, but it does not route (see
+row 16 of :doc:`design_review`).
 
 Floorplan
 ---------
