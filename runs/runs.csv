@@ -26,3 +26,4 @@ loop,2026-12-24,grt,-2.081,-632.828,-0.516,28% of die over 100%,,1519635,routing
 loopd57,2026-12-24,grt,-1.912,-588.828,-0.218,28% of die over 100%,,1546387,routing_capacity.rst
 signoff2,2026-12-24,signoff (whole; clean checkout of d896016),-1.885,-489.5,-0.213,26% of die over 100%,41026,1580236,second_signoff.rst
 ci2,2026-12-24,final (CI flow from a clean checkout of 4237814),-2.234,-531.6,-0.260,26% of die over 100%,44481,1538165,second_signoff.rst
+signoff3,2026-12-24,signoff (whole; clean checkout of 473dbad),-2.234,-531.6,-0.260,26% of die over 100%,44481,1538165,second_signoff.rst

@@ -92,22 +92,44 @@ After the fix
 
 Run ``ci2`` is the CI flow (``make -j3 ci``) from a clean checkout of commit
 ``4237814``, which has the synthesis fix; it passed in 1,696 s, every layout
-miss being one that ``signoff/pending`` lists. We then ran the project's own
-checks on its final layout:
+miss being one that ``signoff/pending`` lists. Run ``signoff3`` is ``make
+signoff`` again from a clean checkout, of commit ``473dbad`` (documents
+changed since ``4237814``, nothing that the build reads). Its final DEF is the
+same file as that of ``ci2``, byte for byte, and it took 3,751 s in all:
 
-=========================== ================================================== ========
-Check                       Figure                                             Verdict
-=========================== ================================================== ========
-Utilization                 54.9% (1,379,136 um2 of cells in the frozen die)   pass
-Idle power, gated flops     16.1% of full load (22.8 of 141.7 mW), 97.4% gated fail
-Lane skew, ss               -1.006 to -0.580 ns, 16 paths beyond -0.8 ns       fail
-Clocks, ss                  clk insertion 7.700 ns, skew 2.466 ns              fail
-=========================== ================================================== ========
+.. code-block:: none
 
-Its sign-off layout checks read setup -2.234 ns at ss (context store
-arbiter to an SRAM address), hold -0.260 ns, no recovery miss, and 44,481
-rule markers from the router. The whole sign-off was not run again on this
-commit.
+   SIGNOFF OPEN uluru_rake (not signed off): 21 passed; open: routing, antenna,
+   drc, lvs, slack, clocks, electrical, record; not applicable: lock, frozen,
+   rebuilt, levels, faults
+
+Every miss is now on the pending list, and ``rtl`` passes. Against
+``signoff2``:
+
+=========================== ====================================== ======================================
+Figure                      signoff2                               signoff3
+=========================== ====================================== ======================================
+Synthesized cells           92,484                                 89,190
+Flops behind a clock gate   85.9%                                  97.4%
+Placed cells with taps      1,402,732 um2 (55.9%)                  1,379,136 um2 (54.9%)
+Global route over capacity  26% (62,582 tracks over 115%)          26% (73,931 tracks over 115%)
+Router rule markers         41,026                                 44,481
+Setup at ss                 -1.885 ns, 1,004 endpoints             -2.234 ns, 1,036 endpoints
+Recovery at ss              -0.114 ns, 22 endpoints                met
+Hold at ss, ff              -0.213, -0.105 ns                      -0.260, -0.139 ns
+Slew over 0.5 ns at ss      6,883 pins                             7,569 pins
+Antenna                     1,987 nets                             2,021 nets
+Power at the workload       280.1 mW                               263.6 mW
+IR drop                     1.03%                                  0.94%
+Idle power (own check)      25.8%                                  16.1%
+Lane skew at ss             -0.887 to -0.490 ns                    -1.006 to -0.580 ns
+clk insertion, skew at ss   8.148, 2.732 ns                        7.700, 2.466 ns
+=========================== ====================================== ======================================
+
+The own checks of ``signoff3`` ran on the same DEF as those of ``ci2`` and
+gave the same figures. The slew misses are worst
+at the test enables of the engines' clock gates, a net that repair does not
+reach while it is off on the overflowing route.
 
 Not run here: a record of the figures (``--record``), since the layout does
 not route.

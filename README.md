@@ -36,37 +36,39 @@ its commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss | 110.592 MHz (9.042 ns) | -1.885 ns routed (miss; routing detours) | signoff2 |
-| Recovery at ss | no negative slack | -0.114 ns on 22 endpoints (was -1.17 ns) | signoff2 |
-| Hold at ss and ff | no negative slack | -0.213 ns at ss, -0.105 ns at ff (miss) | signoff2 |
-| Placed instances | about 88,000 (estimate) | 92,484 synthesized cells; 141,459 routed cells and 32,717 taps | signoff2 |
-| Utilization | 56% | 55.9% placed | own check, signoff2 |
+| Core clock, setup at ss | 110.592 MHz (9.042 ns) | -2.234 ns routed (miss; routing detours) | signoff3 |
+| Recovery at ss | no negative slack | met (was -1.17 ns before the unit reset registers) | signoff3 |
+| Hold at ss and ff | no negative slack | -0.260 ns at ss, -0.139 ns at ff (miss) | signoff3 |
+| Placed instances | about 88,000 (estimate) | 89,190 synthesized cells; 137,305 routed cells and 32,717 taps | signoff3 |
+| Utilization | 56% | 55.9% placed at freeze; 54.9% after the synthesis fix | own check, signoff2 and signoff3 |
 | Outline | 3:2, about 5.5 mm2 | 2946.70 x 1971.56 um die (5.81 mm2), frozen | floorplan |
-| Finger-chips per chip | at least 256 | 256.00 | bench workload, signoff2 |
-| Pin to sample-buffer write | at most 14 cycles | 9.81 cycles | bench workload, signoff2 |
-| Core clock insertion, skew | 4.5 ns, 0.6 ns | 8.15 ns and 2.73 ns at ss (miss); 2.81 ns and 0.86 ns at ff (miss) | own check, signoff2 |
-| `sl_clk` insertion | 3.5 ns | 1.47 ns at ss | own check, signoff2 |
-| Lane skew, data minus clock | within 0.8 ns, aim -0.4 ns | -0.887 to -0.490 ns at ss (miss), -0.330 to -0.200 ns at ff | own check, signoff2 |
-| Idle standard-cell power | at most 15% of full load | 16.1% (miss); 25.8% in signoff2, before synthesis gated the register file again | own check, ci2 |
-| Flops behind a clock gate | at least 90% | 97.4%; 85.9% in signoff2 | own check, ci2 |
-| Static IR drop | 2.5% per rail | 1.03% | signoff2 |
-| Power at the workload | (no limit) | 280.1 mW, 138.8 mW of it in the SRAMs | signoff2 |
-| Coverage | 90% of lines and branches | 98.4% and 96.77% | signoff2 |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | signoff2 |
-| Routing | clean on met1 to met4 | 26% of the die over capacity; 41,026 rule markers (miss) | signoff2 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: open routing, antenna, drc, lvs, slack, clocks, electrical, record; rtl failed only on a stale pending row, since removed | signoff2 |
+| Finger-chips per chip | at least 256 | 256.00 | bench workload, signoff3 |
+| Pin to sample-buffer write | at most 14 cycles | 9.81 cycles | bench workload, signoff3 |
+| Core clock insertion, skew | 4.5 ns, 0.6 ns | 7.70 ns and 2.47 ns at ss (miss); 2.67 ns and 0.82 ns at ff (miss) | own check, signoff3 |
+| `sl_clk` insertion | 3.5 ns | 1.54 ns at ss | own check, signoff3 |
+| Lane skew, data minus clock | within 0.8 ns, aim -0.4 ns | -1.006 to -0.580 ns at ss (miss), -0.395 to -0.250 ns at ff | own check, signoff3 |
+| Idle standard-cell power | at most 15% of full load | 16.1% (miss) | own check, signoff3 |
+| Flops behind a clock gate | at least 90% | 97.4% | own check, signoff3 |
+| Static IR drop | 2.5% per rail | 0.94% | signoff3 |
+| Power at the workload | (no limit) | 263.6 mW, 138.8 mW of it in the SRAMs | signoff3 |
+| Coverage | 90% of lines and branches | 98.4% and 96.77% | signoff3 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | signoff3 |
+| Routing | clean on met1 to met4 | 26% of the die over capacity; 44,481 rule markers (miss) | signoff3 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: routing, antenna, drc, lvs, slack, clocks, electrical, record | signoff3 |
 
-signoff2 is `make signoff` from a clean checkout of commit `d896016`,
-recorded in [runs/second_signoff.rst](runs/second_signoff.rst); the first
-whole run is in [runs/first_signoff.rst](runs/first_signoff.rst). The trials
-that measured the routing capacity are in
+signoff2 is `make signoff` from a clean checkout of the freeze commit
+`d896016`, and signoff3 the same from a clean checkout of commit `473dbad`,
+after a fix of the synthesis script; both are recorded in
+[runs/second_signoff.rst](runs/second_signoff.rst), and the first whole run
+is in [runs/first_signoff.rst](runs/first_signoff.rst). ci2 is the CI flow
+(`make -j3 ci`, which passed in 28 minutes) from a clean checkout of commit
+`4237814`, whose final layout is the same file as signoff3's; the pictures
+in `doc/figures/` are of that layout. The trials that measured the routing capacity are in
 [runs/routing_capacity.rst](runs/routing_capacity.rst), and every run is in
 [runs/runs.csv](runs/runs.csv). The SRAMs have only a typical timing view,
 so every figure that includes them is an estimate with a 10% derate. In a
 flat design flat timing is sign-off's own, so the project runs no timing of
-its own beside it. ci2 is the CI flow (`make -j3 ci`, which passed in 28 minutes) from a clean
-checkout of commit `4237814`, with the project's own checks run on its final
-layout; the pictures in `doc/figures/` are of that layout.
+its own beside it.
 
 ## Status
 
@@ -76,7 +78,8 @@ testbench (ten runs, passing on the RTL and on both netlists), coverage and
 mutants, constraints for both modes, synthesis, the frozen floorplan, power
 grid and IR drop, scan insertion and the scan shift check, placement, clock
 trees, equivalence of the flow's netlist with the RTL, the four-state check,
-and a clean-checkout `make signoff` through the GDS and the whole sign-off.
+and a clean-checkout `make signoff` through the GDS and the whole sign-off,
+whose every miss is listed (SIGNOFF OPEN).
 
 Open, each with its figure in `signoff/pending`: routing closure and all that
 follows it (DRC, LVS, antennas, slew and capacitance, setup, hold and
@@ -95,8 +98,8 @@ interpolator's `sample_q` on every edge instead of only with `valid[3]`; the
 derotator reads it only on the edge after `valid[3]`, when both versions hold
 the same value, so we find it unobservable, but sign-off's own proof of that
 timed out. The equivalence proofs
-hold in function mode only, and the layout-to-RTL comparison rests 176 of its
-77,726 compare points on random simulation.
+hold in function mode only, and the layout-to-RTL comparison rests 179 of its
+77,741 compare points on random simulation (signoff3).
 
 ## Building and testing
 
