@@ -56,8 +56,9 @@ proc half_perimeter {net} {
         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $::dbu}]
 }
 
-# Units of the first registers reached downstream
-proc forward {net} {
+# Units of the first registers reached downstream (forward 1) or upstream
+# (forward 0)
+proc reach {net forward} {
     set units {}
     set front [list $net]
     set seen [dict create]
@@ -65,7 +66,8 @@ proc forward {net} {
         set next {}
         foreach current $front {
             foreach iterm [$current getITerms] {
-                if {[$iterm isOutputSignal]} {
+                # sinks going forward, drivers going back
+                if {[$iterm isOutputSignal] == $forward} {
                     continue
                 }
                 set inst [$iterm getInst]
@@ -80,46 +82,11 @@ proc forward {net} {
                     }
                     continue
                 }
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend next [$output getNet]
-                    }
-                }
-            }
-            if {[llength [$current getBTerms]]} {
-                lappend units port
-            }
-        }
-        set front $next
-        if {[llength $units] > 0} {
-            break
-        }
-    }
-    return $units
-}
-
-# Units of the first registers reached upstream
-proc backward {net} {
-    set units {}
-    set front [list $net]
-    for {set level 0} {$level < 8 && [llength $front] > 0} {incr level} {
-        set next {}
-        foreach current $front {
-            foreach iterm [$current getITerms] {
-                if {![$iterm isOutputSignal]} {
-                    continue
-                }
-                set inst [$iterm getInst]
-                if {[is_register $inst]} {
-                    set name [unit [$inst getName]]
-                    if {$name ne ""} {
-                        lappend units $name
-                    }
-                    continue
-                }
-                foreach input [$inst getITerms] {
-                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                        lappend next [$input getNet]
+                # signal pins only: a supply pin would lead onto the grid
+                foreach other [$inst getITerms] {
+                    set onward [expr {$forward ? [$other isOutputSignal] : [$other isInputSignal]}]
+                    if {$onward && [$other getNet] ne "NULL"} {
+                        lappend next [$other getNet]
                     }
                 }
             }
@@ -139,7 +106,7 @@ proc key {net} {
     if {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]} {
         return clock
     }
-    set units [lsort -unique [concat [backward $net] [forward $net]]]
+    set units [lsort -unique [concat [reach $net 0] [reach $net 1]]]
     if {[llength $units] == 0} {
         return other
     }
