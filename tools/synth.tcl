@@ -128,6 +128,9 @@ set_input_delay 0 -clock clk [get_ports scan_mode]
 # exception.
 set request_address [get_cells u_register_port.u_register_file.request_address*]
 set read_hold [get_cells u_register_port.u_register_file.read_hold*]
+if {[llength $request_address] == 0 || [llength $read_hold] == 0} {
+    error "the register file's read multicycle names no register; update synth.tcl with the SDC"
+}
 unset_path_exceptions -setup -from $request_address -to $read_hold
 unset_path_exceptions -hold -from $request_address -to $read_hold
 
