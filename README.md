@@ -68,7 +68,9 @@ in `doc/figures/` are of that layout. The trials that measured the routing capac
 [runs/runs.csv](runs/runs.csv). The SRAMs have only a typical timing view,
 so every figure that includes them is an estimate with a 10% derate. In a
 flat design flat timing is sign-off's own, so the project runs no timing of
-its own beside it.
+its own beside it. The commits after `473dbad` change only the wire
+report's script and add a guard to the synthesis script; synthesis from the
+last commit gives the same netlist file as signoff3's.
 
 ## Status
 
