@@ -279,62 +279,72 @@ blockage $buffer_right $core_bottom $row_west $south_row_top 50
 blockage $buffer_right $north_row_bottom $row_west $core_top 50
 
 # Engine regions
-# A 3 x 2 grid over the centre band, engines 0 to 2 against the south
-# context row and 3 to 5 against the north one, west to east. Each region
-# is sized to hold its engine after scan at the region density. Regions
-# are closed to other cells, so the rest of the band between the two engine
-# rows stays free for the crossbar on the west side, the scheduler and path
-# manager, the register file and the loop unit on the east side.
+# Two rows over the centre band: engines 0 to NE/2-1 against the south
+# context row and the others against the north one, west to east, so the
+# north row has the extra engine when the count is odd. Each region is sized
+# to hold its engine after scan at the region density. Regions are closed to
+# other cells, so the rest of the band between the two engine rows stays free
+# for the crossbar on the west side, the scheduler and path manager, the
+# register file and the loop unit on the east side.
+set engine_count 0
+foreach inst [$block getInsts] {
+    if {[regexp {^gen_engine\[([0-9]+)\]} [string map {\\ {}} [$inst getName]] -> index]} {
+        set engine_count [expr {max($engine_count, $index + 1)}]
+    }
+}
+if {$engine_count == 0} {
+    error "no engine cells found"
+}
+set south_engines [expr {$engine_count / 2}]
 set band_left $row_west
 set band_right [expr {$deskew_left - $band_margin}]
 set band_bottom [expr {$south_row_top + $band_margin}]
 set band_top [expr {$north_row_bottom - $band_margin}]
-set column_width [expr {($band_right - $band_left) / 3.0}]
-set region_width [expr {$column_width - $band_margin}]
-set engine 0
-foreach row {0 1} {
-    foreach column {0 1 2} {
-        set name engine_$engine
-        set prefix "gen_engine\[$engine\]."
-        set members {}
-        set area 0.0
-        foreach inst [$block getInsts] {
-            if {[string first $prefix [string map {\\ {}} [$inst getName]]] != 0} {
-                continue
-            }
-            lappend members $inst
-            set master [$inst getMaster]
-            set cell [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-            set twin [scan_twin [$master getName]]
-            if {$twin ne ""} {
-                set twin_master [[ord::get_db] findMaster $twin]
-                set cell [expr {[um [$twin_master getWidth]] * [um [$twin_master getHeight]]}]
-            }
-            set area [expr {$area + $cell}]
+for {set engine 0} {$engine < $engine_count} {incr engine} {
+    set row [expr {$engine < $south_engines ? 0 : 1}]
+    set columns [expr {$row == 0 ? $south_engines : $engine_count - $south_engines}]
+    set column [expr {$row == 0 ? $engine : $engine - $south_engines}]
+    set column_width [expr {($band_right - $band_left) / double($columns)}]
+    set region_width [expr {$column_width - $band_margin}]
+    set name engine_$engine
+    set prefix "gen_engine\[$engine\]."
+    set members {}
+    set area 0.0
+    foreach inst [$block getInsts] {
+        if {[string first $prefix [string map {\\ {}} [$inst getName]]] != 0} {
+            continue
         }
-        if {[llength $members] == 0} {
-            error "no cells found for engine $engine"
+        lappend members $inst
+        set master [$inst getMaster]
+        set cell [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        set twin [scan_twin [$master getName]]
+        if {$twin ne ""} {
+            set twin_master [[ord::get_db] findMaster $twin]
+            set cell [expr {[um [$twin_master getWidth]] * [um [$twin_master getHeight]]}]
         }
-        set area [expr {$area * (1.0 + $placement_growth)}]
-        set region_height [expr {$area / ($region_density * $region_width)}]
-        if {2 * $region_height > $band_top - $band_bottom} {
-            error [format "engine %d needs regions %.0f um high, the band has %.0f um" \
-                $engine $region_height [expr {$band_top - $band_bottom}]]
-        }
-        set x1 [expr {$band_left + $column * $column_width + $band_margin / 2}]
-        set y1 [expr {$row == 0 ? $band_bottom : $band_top - $region_height}]
-        set region [odb::dbRegion_create $block $name]
-        $region setRegionType INCLUSIVE
-        odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-            [expr {round(($x1 + $region_width) * $dbu)}] [expr {round(($y1 + $region_height) * $dbu)}]
-        set group [odb::dbGroup_create $region $name]
-        foreach inst $members {
-            $group addInst $inst
-        }
-        puts [format "region %s: %.0f x %.0f um at (%.0f, %.0f), %d cells, %.0f um2 with scan" \
-            $name $region_width $region_height $x1 $y1 [llength $members] $area]
-        incr engine
+        set area [expr {$area + $cell}]
     }
+    if {[llength $members] == 0} {
+        error "no cells found for engine $engine"
+    }
+    set area [expr {$area * (1.0 + $placement_growth)}]
+    set region_height [expr {$area / ($region_density * $region_width)}]
+    if {2 * $region_height > $band_top - $band_bottom} {
+        error [format "engine %d needs regions %.0f um high, the band has %.0f um" \
+            $engine $region_height [expr {$band_top - $band_bottom}]]
+    }
+    set x1 [expr {$band_left + $column * $column_width + $band_margin / 2}]
+    set y1 [expr {$row == 0 ? $band_bottom : $band_top - $region_height}]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round(($x1 + $region_width) * $dbu)}] [expr {round(($y1 + $region_height) * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts [format "region %s: %.0f x %.0f um at (%.0f, %.0f), %d cells, %.0f um2 with scan" \
+        $name $region_width $region_height $x1 $y1 [llength $members] $area]
 }
 
 # Link region
