@@ -25,8 +25,9 @@ module path_manager (
   input  logic [41:0]        long_seed,
   input  logic [9:0]         long_mask_hi,
   input  logic [3:0]         lock_initial,
-  input  logic [63:0][5:0]   user_walsh,
-  input  logic [63:0][31:0]  user_mask,
+  output logic [5:0]         user_read_id,
+  input  logic [5:0]         user_read_walsh,
+  input  logic [31:0]        user_read_mask,
   input  logic [3:0][10:0]   word_count,
 
   output logic               start_req,
@@ -393,6 +394,10 @@ module path_manager (
   // Only the fields are held, so that no register holds a constant or a copy.
   assign start_stall = accepted & start_req & ~start_grant;
 
+  // The user's Walsh index and mask come from the register file's tables
+  // through a combinational select there, in the same cycle as the index.
+  assign user_read_id = hit_user;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_req <= 1'b0;
@@ -426,8 +431,8 @@ module path_manager (
       start_doppler <= hit_doppler;
       start_lock <= lock_initial;
       start_mask_hi <= long_mask_hi;
-      start_walsh <= user_walsh[hit_user];
-      start_mask <= user_mask[hit_user];
+      start_walsh <= user_read_walsh;
+      start_mask <= user_read_mask;
     end
   end
 

@@ -35,11 +35,14 @@ module register_file
   output logic [14:0]       pn_q_seed,
   output logic [41:0]       long_seed,
   output logic [9:0]        long_mask_hi,
-  output logic [63:0][5:0]  user_walsh,
-  output logic [63:0][31:0] user_mask,
   output logic              command_valid,
   output logic [7:0]        command_slot,
   output logic [1:0]        command,
+
+  // user table read
+  input  logic [5:0]        user_read_id,
+  output logic [5:0]        user_read_walsh,
+  output logic [31:0]       user_read_mask,
 
   // status
   input  logic              hit_accepted,
@@ -267,7 +270,10 @@ module register_file
     end
   end
 
-  // user table
+  // user tables
+  logic [63:0][5:0]  user_walsh;
+  logic [63:0][31:0] user_mask;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int user = 0; user < USERS; user++) begin
@@ -283,6 +289,11 @@ module register_file
       end
     end
   end
+
+  // Start read of the path manager. The select is combinational and its result
+  // is registered there, so only one entry leaves this unit.
+  assign user_read_walsh = user_walsh[user_read_id];
+  assign user_read_mask = user_mask[user_read_id];
 
   // finger command pulse
   always_ff @(posedge clk or negedge rst_n) begin

@@ -287,8 +287,9 @@ module uluru_rake #(
   logic [14:0]       pn_q_seed;
   logic [41:0]       long_seed;
   logic [9:0]        long_mask_hi;
-  logic [63:0][5:0]  user_walsh;
-  logic [63:0][31:0] user_mask;
+  logic [5:0]        user_read_id;
+  logic [5:0]        user_read_walsh;
+  logic [31:0]       user_read_mask;
   logic              command_valid;
   logic [7:0]        command_slot;
   logic [1:0]        command;
@@ -618,8 +619,9 @@ module uluru_rake #(
     .long_seed            (long_seed),
     .long_mask_hi         (long_mask_hi),
     .lock_initial         (lock_initial),
-    .user_walsh           (user_walsh),
-    .user_mask            (user_mask),
+    .user_read_id         (user_read_id),
+    .user_read_walsh      (user_read_walsh),
+    .user_read_mask       (user_read_mask),
     .word_count           (word_count),
     .start_req            (start_req),
     .start_slot           (start_slot),
@@ -701,11 +703,12 @@ module uluru_rake #(
     .pn_q_seed         (pn_q_seed),
     .long_seed         (long_seed),
     .long_mask_hi      (long_mask_hi),
-    .user_walsh        (user_walsh),
-    .user_mask         (user_mask),
     .command_valid     (command_valid),
     .command_slot      (command_slot),
     .command           (command),
+    .user_read_id      (user_read_id),
+    .user_read_walsh   (user_read_walsh),
+    .user_read_mask    (user_read_mask),
     .hit_accepted      (hit_accepted),
     .hit_refused_limit (hit_refused_limit),
     .hit_refused_busy  (hit_refused_busy),
