@@ -52,10 +52,16 @@ The arrangement follows the data flow from west to east:
   grid of region guides, one engine row next to each context row, so half of
   every context bus is short. The sample crossbar sits on the west side of the
   band next to the buffers, the scheduler and path manager in the north, the
-  register file in the south and the loop unit in the east. The loop unit
-  takes each engine row's results through a register of its own, which the
-  placer can keep beside that row, so one result's worth of wires (215) runs
-  from each row to the loop unit rather than one for every engine.
+  register file in the south and the loop unit in the east. The path manager
+  reads a starting finger's Walsh index and mask through a read port of the
+  register file, which has 44 wires (the user index out, the entry back) in
+  place of the 2,432 outputs of the two tables. Note that synthesis flattens
+  the design and gives the select's cells no unit name, so the netlist is the
+  same as with the select inside the path manager, and only the placer decides
+  on which side of the band the select lies. The loop unit takes each engine
+  row's results through a register of its own, which the placer can keep
+  beside that row, so one result's worth of wires (215) runs from each row to
+  the loop unit rather than one for every engine.
 * The two deskew macros stand in a column at mid-height on the east side, with
   the combiner and its output queue around them and the ``sym_`` pins on the
   east edge.
@@ -110,6 +116,16 @@ cycles. The group selects are loaded on the edge into ``ACCESS_SELECT``, the
 counters and the slot state from the path manager can change on any edge, and
 ``request_address`` itself feeds the slot-state read and the write decode one
 cycle after its load, so all of these keep one cycle.
+
+The start read of the user tables is timed in one cycle. It runs from the
+path manager's hit register through the 64-way select over the tables, three
+mux4 levels, into ``start_walsh`` and ``start_mask``, and it crosses the band
+once or twice, depending on where the select is placed. The hit register is
+loaded on the searcher transfer and holds until after the edge that loads the
+start registers, three edges later, so the paths from it could take a
+multicycle exception if the layout needs one. The tables themselves can
+change on any edge, so that exception would cover only paths that start at the
+hit register.
 
 Sample link window
 ------------------

@@ -47,9 +47,10 @@ Unit                    Clock               Content
                                             lock counter, write-back
 ``combiner``            ``clk``             two 512x32 deskew SRAMs, maximal-ratio
                                             combining, release timer, output queue
-``path_manager``        ``clk``             slot table, user table, hits, commands
+``path_manager``        ``clk``             slot table, user references, hits,
+                                            commands
 ``register_port``       ``reg_clk``/``clk`` four-phase front end, crossing, register
-                                            file
+                                            file with the user tables
 ======================= =================== ==========================================
 
 Sizing
@@ -147,6 +148,11 @@ position p0 and symbol number n0) the path manager writes:
 * word 7: ``mask_lo = USER_MASK[user]``.
 
 The slot becomes active, and its ready position (below) is computed from p0.
+
+``USER_WALSH`` and ``USER_MASK`` are held in the register file, which has a
+read port on them for the start. The path manager drives the port with the
+hit's user and loads the returned Walsh index and mask into its start
+registers in the same cycle as the other fields of words 6 and 7.
 
 Despreading one symbol
 ----------------------
