@@ -2,10 +2,11 @@
 //
 // Word w of slot f sits at address f of macro u_ctxw, and every access reads or
 // writes one slot across all eight macros in one cycle. Requests are captured
-// beside the arbiter, granted round-robin one per cycle, and the granted address
-// and data go straight to the macro pins, so accesses happen in grant order. A
-// load returns on the shared context bus three cycles after its grant, through a
-// port register beside each macro and the bus register.
+// beside the arbiter and granted round-robin one per cycle. The granted access is
+// registered once more beside each macro row and reaches the macros one cycle
+// after its grant, so accesses still happen in grant order. A load returns on the
+// shared context bus four cycles after its grant, through a port register beside
+// each macro and the bus register.
 
 module context_store #(
   parameter int NE = 6
@@ -55,14 +56,22 @@ module context_store #(
   logic [7:0]            select;
   logic [7:0]            write;
 
+  logic [1:0][7:0]       row_address;
+  logic [7:0]            row_select;
+  logic [7:0]            row_write;
+  logic [7:0][31:0]      row_write_word;
+
+  logic [7:0][7:0]       macro_address;
   logic [7:0]            macro_csb;
   logic [7:0]            macro_web;
   logic [7:0][3:0]       macro_wmask;
+  logic [7:0][31:0]      macro_din;
   logic [7:0][31:0]      macro_dout;
   logic [7:0][31:0]      port_data;
 
   logic [NE-1:0]         load_stage1;
   logic [NE-1:0]         load_stage2;
+  logic [NE-1:0]         load_stage3;
 
   assign request = {start_req, loop_req, store_req, load_req};
 
@@ -138,10 +147,43 @@ module context_store #(
     select[4] = select[4] | loop_grant;
     select[5] = select[5] | loop_grant;
     write = select & {8{access & ~load_access}};
+  end
+
+  // Access registers beside the macro rows
+  // One group stands beside the south row (words 0 to 3) and one beside the
+  // north row (words 4 to 7), so the arbiter's wires end in a register and each
+  // row's pins are driven from beside it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_select <= '0;
+      row_write <= '0;
+    end else begin
+      row_select <= select;
+      row_write <= write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 2; row++) begin
+      if (select[4*row +: 4] != '0) begin
+        row_address[row] <= address;
+      end
+    end
     for (int w = 0; w < 8; w++) begin
-      macro_csb[w] = ~select[w];
-      macro_web[w] = ~write[w];
-      macro_wmask[w] = {4{write[w]}};
+      if (write[w]) begin
+        row_write_word[w] <= write_word[w];
+      end
+    end
+  end
+
+  // Macro pins
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      macro_address[w] = row_address[w / 4];
+      macro_csb[w] = ~row_select[w];
+      macro_web[w] = ~row_write[w];
+      macro_wmask[w] = {4{row_write[w]}};
+      macro_din[w] = row_write_word[w];
     end
   end
 
@@ -151,8 +193,8 @@ module context_store #(
     .csb0   (macro_csb[0]),
     .web0   (macro_web[0]),
     .wmask0 (macro_wmask[0]),
-    .addr0  (address),
-    .din0   (write_word[0]),
+    .addr0  (macro_address[0]),
+    .din0   (macro_din[0]),
     .dout0  (macro_dout[0])
   );
 
@@ -161,8 +203,8 @@ module context_store #(
     .csb0   (macro_csb[1]),
     .web0   (macro_web[1]),
     .wmask0 (macro_wmask[1]),
-    .addr0  (address),
-    .din0   (write_word[1]),
+    .addr0  (macro_address[1]),
+    .din0   (macro_din[1]),
     .dout0  (macro_dout[1])
   );
 
@@ -171,8 +213,8 @@ module context_store #(
     .csb0   (macro_csb[2]),
     .web0   (macro_web[2]),
     .wmask0 (macro_wmask[2]),
-    .addr0  (address),
-    .din0   (write_word[2]),
+    .addr0  (macro_address[2]),
+    .din0   (macro_din[2]),
     .dout0  (macro_dout[2])
   );
 
@@ -181,8 +223,8 @@ module context_store #(
     .csb0   (macro_csb[3]),
     .web0   (macro_web[3]),
     .wmask0 (macro_wmask[3]),
-    .addr0  (address),
-    .din0   (write_word[3]),
+    .addr0  (macro_address[3]),
+    .din0   (macro_din[3]),
     .dout0  (macro_dout[3])
   );
 
@@ -191,8 +233,8 @@ module context_store #(
     .csb0   (macro_csb[4]),
     .web0   (macro_web[4]),
     .wmask0 (macro_wmask[4]),
-    .addr0  (address),
-    .din0   (write_word[4]),
+    .addr0  (macro_address[4]),
+    .din0   (macro_din[4]),
     .dout0  (macro_dout[4])
   );
 
@@ -201,8 +243,8 @@ module context_store #(
     .csb0   (macro_csb[5]),
     .web0   (macro_web[5]),
     .wmask0 (macro_wmask[5]),
-    .addr0  (address),
-    .din0   (write_word[5]),
+    .addr0  (macro_address[5]),
+    .din0   (macro_din[5]),
     .dout0  (macro_dout[5])
   );
 
@@ -211,8 +253,8 @@ module context_store #(
     .csb0   (macro_csb[6]),
     .web0   (macro_web[6]),
     .wmask0 (macro_wmask[6]),
-    .addr0  (address),
-    .din0   (write_word[6]),
+    .addr0  (macro_address[6]),
+    .din0   (macro_din[6]),
     .dout0  (macro_dout[6])
   );
 
@@ -221,8 +263,8 @@ module context_store #(
     .csb0   (macro_csb[7]),
     .web0   (macro_web[7]),
     .wmask0 (macro_wmask[7]),
-    .addr0  (address),
-    .din0   (write_word[7]),
+    .addr0  (macro_address[7]),
+    .din0   (macro_din[7]),
     .dout0  (macro_dout[7])
   );
 
@@ -231,24 +273,26 @@ module context_store #(
     if (!rst_n) begin
       load_stage1 <= '0;
       load_stage2 <= '0;
+      load_stage3 <= '0;
       ctx_valid <= '0;
     end else begin
       load_stage1 <= load_grant;
       load_stage2 <= load_stage1;
-      ctx_valid <= load_stage2;
+      load_stage3 <= load_stage2;
+      ctx_valid <= load_stage3;
     end
   end
 
   // Port registers beside the macros
   always_ff @(posedge clk) begin
-    if (load_stage1 != '0) begin
+    if (load_stage2 != '0) begin
       port_data <= macro_dout;
     end
   end
 
   // Context bus
   always_ff @(posedge clk) begin
-    if (load_stage2 != '0) begin
+    if (load_stage3 != '0) begin
       ctx_data <= port_data;
     end
   end
