@@ -1,8 +1,10 @@
 // Context store of the 256 finger slots.
 //
 // Word w of slot f sits at address f of macro u_ctxw, and every access reads or
-// writes one slot across all eight macros in one cycle. Requests are captured
-// beside the arbiter and granted round-robin one per cycle. The granted access is
+// writes one slot across all eight macros in one cycle. Each engine row passes
+// its stores through a holding register of its own, round-robin, and the
+// engine's store_grant follows the arbiter's grant of its held store. Requests
+// are captured beside the arbiter and granted round-robin one per cycle. The granted access is
 // registered once more beside each macro row and reaches the macros one cycle
 // after its grant, so accesses still happen in grant order. A load returns on the
 // shared context bus four cycles after its grant, through a port register beside
@@ -36,10 +38,13 @@ module context_store #(
   output logic                 start_grant
 );
 
-  // Requesters: loads 0..NE-1, stores NE..2NE-1, loop 2NE, start 2NE+1
-  localparam int REQUESTERS = 2 * NE + 2;
-  localparam int LOOP_INDEX = 2 * NE;
-  localparam int START_INDEX = 2 * NE + 1;
+  // Requesters: loads 0..NE-1, south and north store rows NE and NE+1, loop
+  // NE+2, start NE+3
+  localparam int SOUTH = NE / 2;
+  localparam int REQUESTERS = NE + 4;
+  localparam int STORE_INDEX = NE;
+  localparam int LOOP_INDEX = NE + 2;
+  localparam int START_INDEX = NE + 3;
 
   logic [REQUESTERS-1:0] request;
   logic [REQUESTERS-1:0] pending;
@@ -47,6 +52,11 @@ module context_store #(
   logic [REQUESTERS-1:0] upper_pending;
   logic [REQUESTERS-1:0] candidates;
   logic [REQUESTERS-1:0] grant;
+
+  logic [1:0]            row_store_held;
+  logic [1:0][7:0]       row_store_slot;
+  logic [1:0][127:0]     row_store_data;
+  logic [1:0]            row_store_grant;
 
   logic                  access;
   logic                  load_access;
@@ -73,7 +83,73 @@ module context_store #(
   logic [NE-1:0]         load_stage2;
   logic [NE-1:0]         load_stage3;
 
-  assign request = {start_req, loop_req, store_req, load_req};
+  // Store rows
+  // A row takes one engine's store at a time while its register is empty and
+  // returns store_grant to that engine the cycle after the arbiter grants the
+  // held store. The engine holds store_req until then, so its own request is
+  // masked while held and in the grant cycle. With an odd NE the north row has
+  // the extra engine.
+  for (genvar row = 0; row < 2; row++) begin : gen_store_row
+    localparam int FIRST = (row == 0) ? 0 : SOUTH;
+    localparam int COUNT = (row == 0) ? SOUTH : NE - SOUTH;
+
+    logic [COUNT-1:0] valid;
+    logic [COUNT-1:0] owner;
+    logic [COUNT-1:0] released;
+    logic [COUNT-1:0] row_mask;
+    logic [COUNT-1:0] upper_valid;
+    logic [COUNT-1:0] row_candidates;
+    logic [COUNT-1:0] row_choice;
+    logic             take;
+    logic [7:0]       steered_slot;
+    logic [127:0]     steered_data;
+
+    assign valid = store_req[FIRST +: COUNT] & ~(owner & {COUNT{row_store_held[row]}}) & ~released;
+    assign take = !row_store_held[row] && valid != '0;
+    assign store_grant[FIRST +: COUNT] = released;
+
+    always_comb begin
+      upper_valid = valid & row_mask;
+      row_candidates = (upper_valid != '0) ? upper_valid : valid;
+      row_choice = row_candidates & (~row_candidates + 1'b1);
+    end
+
+    always_comb begin
+      steered_slot = '0;
+      steered_data = '0;
+      for (int k = 0; k < COUNT; k++) begin
+        steered_slot = steered_slot | (store_slot[FIRST + k] & {8{row_choice[k]}});
+        steered_data = steered_data | (store_data[FIRST + k] & {128{row_choice[k]}});
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        row_store_held[row] <= 1'b0;
+        owner <= '0;
+        released <= '0;
+        row_mask <= '1;
+      end else begin
+        if (take) begin
+          row_store_held[row] <= 1'b1;
+          owner <= row_choice;
+          row_mask <= ~((row_choice << 1) - 1'b1);
+        end else if (row_store_grant[row]) begin
+          row_store_held[row] <= 1'b0;
+        end
+        released <= row_store_grant[row] ? owner : '0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (take) begin
+        row_store_slot[row] <= steered_slot;
+        row_store_data[row] <= steered_data;
+      end
+    end
+  end
+
+  assign request = {start_req, loop_req, row_store_held, load_req};
 
   // Request capture
   // A requester holds its request until granted, so the captured bit drops
@@ -102,20 +178,22 @@ module context_store #(
   end
 
   assign load_grant = grant[NE-1:0];
-  assign store_grant = grant[2*NE-1:NE];
+  assign row_store_grant = grant[STORE_INDEX +: 2];
   assign loop_grant = grant[LOOP_INDEX];
   assign start_grant = grant[START_INDEX];
 
   assign access = (grant != '0);
   assign load_access = (load_grant != '0);
-  assign store_access = (store_grant != '0);
+  assign store_access = (row_store_grant != '0);
 
   // Address and write data steering
   always_comb begin
     address = '0;
     for (int e = 0; e < NE; e++) begin
       address = address | (load_slot[e] & {8{load_grant[e]}});
-      address = address | (store_slot[e] & {8{store_grant[e]}});
+    end
+    for (int row = 0; row < 2; row++) begin
+      address = address | (row_store_slot[row] & {8{row_store_grant[row]}});
     end
     address = address | (loop_slot & {8{loop_grant}});
     address = address | (start_slot & {8{start_grant}});
@@ -126,8 +204,8 @@ module context_store #(
       write_word[w] = start_data[32*w +: 32] & {32{start_grant}};
     end
     for (int w = 0; w < 4; w++) begin
-      for (int e = 0; e < NE; e++) begin
-        write_word[w] = write_word[w] | (store_data[e][32*w +: 32] & {32{store_grant[e]}});
+      for (int row = 0; row < 2; row++) begin
+        write_word[w] = write_word[w] | (row_store_data[row][32*w +: 32] & {32{row_store_grant[row]}});
       end
     end
     write_word[4] = write_word[4] | (loop_data[31:0] & {32{loop_grant}});
@@ -296,5 +374,22 @@ module context_store #(
       ctx_data <= port_data;
     end
   end
+
+  // checks
+  // An engine hands its result to the loop unit only after its store is
+  // granted, so no other access may reach a slot whose store still waits in a
+  // row register. The reset only qualifies the assertion, so sampling it here
+  // is harmless.
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int row = 0; row < 2; row++) begin
+        assert (!(row_store_held[row] && access && !row_store_grant[row] && address == row_store_slot[row]))
+          else $error("context store: slot %0d accessed while its store waits in row register %0d",
+                      row_store_slot[row], row);
+      end
+    end
+  end
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
