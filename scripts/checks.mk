@@ -19,7 +19,7 @@ TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 OWN_CHECKS := check-utilization check-fourstate check-scan check-lanes check-clocks check-power
 
 .PHONY: own-checks check-tests check-activity $(OWN_CHECKS) $(addsuffix -test,$(OWN_CHECKS))
-.PHONY: check-multicycle-test
+.PHONY: check-multicycle-test check-store-order-test
 
 # $(call verdict,TARGET): the last command of a check's recipe, which keeps its exit status
 # for own-checks and passes it on
@@ -210,3 +210,21 @@ check-multicycle-test:
 	    || { echo "bench did not stop on the read-path assertion first, see $(MULTICYCLE_LOG)"; exit 1; }
 	@grep -m1 'Assertion failed' $(MULTICYCLE_LOG)
 	@echo "read-path assertion rejects the request address moved into ACCESS_SELECT by $(CASES)/multicycle_bad"
+
+# The bench's run must stop on the context store's ordering assertion, and on
+# nothing before it, when a write-back overtakes a store held in a row register.
+STORE_ORDER_LOG := $(TEST_DIR)/store_order/logs/test=workload.log
+STORE_ORDER_MESSAGE := context store: slot [0-9]+ accessed while its store waits in row register 0
+
+check-store-order-test:
+	@mkdir -p $(TEST_DIR)
+	@rm -f $(STORE_ORDER_LOG)
+	@if BENCH_BUILD=$(TEST_DIR)/store_order BENCH_EXTRA=$(CASES)/store_order_bad/deposit.sv \
+	    tb/run_bench.sh +test=workload > $(TEST_DIR)/store_order.out 2>&1; then \
+	    echo "bench passed $(CASES)/store_order_bad, see $(STORE_ORDER_LOG)"; exit 1; fi
+	@[ -r $(STORE_ORDER_LOG) ] \
+	    || { echo "bench for $(CASES)/store_order_bad did not build, see $(TEST_DIR)/store_order/logs/build.log"; exit 1; }
+	@grep -m1 -E '%Error|ERROR|BENCH FAIL' $(STORE_ORDER_LOG) | grep -qE 'Assertion failed.*$(STORE_ORDER_MESSAGE)' \
+	    || { echo "bench did not stop on the store-order assertion first, see $(STORE_ORDER_LOG)"; exit 1; }
+	@grep -m1 'Assertion failed' $(STORE_ORDER_LOG)
+	@echo "store-order assertion rejects the write-back granted ahead of the held store of $(CASES)/store_order_bad"

@@ -1,0 +1,29 @@
+// Broken case of the context store's ordering assertion: the south store row
+// returns store_grant to its engine when it takes the first store, and keeps
+// that store from the arbiter from then on, so the loop unit's write-back of
+// the slot is granted ahead of it.
+module store_order_deposit (
+  input logic       clk,
+  input logic       take,
+  input logic [2:0] choice
+);
+
+  logic [2:0] engine;
+
+  initial begin
+    do @(negedge clk); while (take !== 1'b1);
+    engine = choice;
+    force tb_uluru_rake.dut.u_context_store.request[6] = 1'b0;
+    force tb_uluru_rake.dut.u_context_store.store_grant[2:0] = engine;
+    @(posedge clk);
+    #1;
+    release tb_uluru_rake.dut.u_context_store.store_grant[2:0];
+  end
+
+endmodule
+
+bind context_store store_order_deposit u_deposit (
+  .clk    (clk),
+  .take   (gen_store_row[0].take),
+  .choice (gen_store_row[0].row_choice)
+);
