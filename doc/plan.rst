@@ -50,18 +50,23 @@ The arrangement follows the data flow from west to east:
   the centre.
 * The centre band between the context rows holds the six engines in a 3 x 2
   grid of region guides, one engine row next to each context row, so half of
-  every context bus is short. The sample crossbar sits on the west side of the
-  band next to the buffers, the scheduler and path manager in the north, the
-  register file in the south and the loop unit in the east. The path manager
-  reads a starting finger's Walsh index and mask through a read port of the
-  register file, which has 44 wires (the user index out, the entry back) in
-  place of the 2,432 outputs of the two tables. Note that synthesis flattens
-  the design and gives the select's cells no unit name, so the netlist is the
-  same as with the select inside the path manager, and only the placer decides
-  on which side of the band the select lies. The loop unit takes each engine
-  row's results through a register of its own, which the placer can keep
-  beside that row, so one result's worth of wires (215) runs from each row to
-  the loop unit rather than one for every engine.
+  every context bus is short. Each engine row passes its stores through a
+  register of its own, so one store bus of 136 wires (slot and words 0 to 3)
+  leaves each row rather than one for every engine. The granted access goes
+  to a register group beside each context row, which drives that row's macro
+  pins, so the wires from the arbiter to the far row end in a register. The
+  256-bit load bus still reaches all six engines. The sample crossbar sits on
+  the west side of the band next to the buffers, the scheduler and path
+  manager in the north, the register file in the south and the loop unit in
+  the east. The path manager reads a starting finger's Walsh index and mask
+  through a read port of the register file, which has 44 wires (the user
+  index out, the entry back) in place of the 2,432 outputs of the two tables.
+  Note that synthesis flattens the design and gives the select's cells no unit
+  name, so the netlist is the same as with the select inside the path manager,
+  and only the placer decides on which side of the band the select lies. The
+  loop unit takes each engine row's results through a register of its own,
+  which the placer can keep beside that row, so one result's worth of wires
+  (215) runs from each row to the loop unit rather than one for every engine.
 * The two deskew macros stand in a column at mid-height on the east side, with
   the combiner and its output queue around them and the ``sym_`` pins on the
   east edge.
@@ -94,7 +99,12 @@ At the slow corner a full adder or a mux4 takes about 1.2 ns, so five such
 levels fit inside one region, and four plus a wire of 1 to 2 mm between
 regions. The crossbar, the context bus, the result paths from the engines
 through the row registers to the loop unit, and the path on to the combiner
-are register to register with one such wire each.
+are register to register with one such wire each. So are the stores from the
+engines to their row registers, and the context store's grant, which passes
+from the request registers through the arbiter and the address and data
+steering to the access registers beside each macro row. Before those access
+registers the grant drove the macro pins of both rows directly, about 1.2 mm
+apart, and was the worst setup path of the routed layout (-2.2 ns at ss).
 
 A read from a macro has the half cycle after the falling edge, 4.52 ns, less
 about 0.6 ns of access and the 10% derate of a macro that has only a typical
@@ -184,17 +194,22 @@ after despreading needs about a third of that:
 Step                                                             clk cycles
 ================================================================ ==========
 Scheduler scan until the ready slot is queued                    up to 256
-Engine store of words 0 to 3 ahead of ``result_valid``           up to 14
+Engine store of words 0 to 3 ahead of ``result_valid``           up to 38
 Row register of the loop unit                                    1
-Loop unit: five results ahead and its own, up to 23 cycles each  up to 138
+Loop unit: five results ahead and its own, up to 19 cycles each  up to 114
 Combiner: multiply, a slot clear ahead, read-modify-write        about 30
 Total                                                            about 440
 ================================================================ ==========
 
-A loop update takes 10 cycles and waits up to 13 more for the context store.
-No engine finishes a second finger-symbol while five results pass through the
-loop unit, so no more than five can be ahead of a result. The count leaves
-about 930 cycles to spare.
+A loop update takes 10 cycles and waits up to 9 more for the context store,
+whose arbiter has ten requesters. No engine finishes a second finger-symbol
+while five results pass through the loop unit, so no more than five can be
+ahead of a result. An engine's store can wait behind the stores of the two
+other engines of its row, each of which holds the row register for up to 12
+cycles (the take, the request capture, up to nine other grants and its own).
+Its own store then takes up to 12 cycles more, ``store_grant`` follows a cycle
+later, and ``result_valid`` rises on the next edge. The count leaves about 930
+cycles to spare.
 
 Engine budget
 -------------
@@ -206,6 +221,14 @@ per symbol and engine allow 7 cycles per finger-symbol: up to 3 extra words for
 the interpolation and early-late window, 1 for the swap from the shadow
 register, and up to 3 grant stalls. That is 135 cycles, and the finger limit is
 floor(5760 x engines / 135), which is 256 for six engines.
+
+The swap stays at one cycle only while the next context is in the shadow
+register before the current finger's last read. The engine asks for its next
+finger when the current one's first sample leaves the table stage, a few cycles
+after its start. The load then waits up to 9 cycles for the context store and
+returns 4 cycles after its grant, so it completes within about 20 cycles of
+the assignment, against at least 128 cycles of reads. The access registers
+added one of those cycles.
 
 Clock trees
 -----------
@@ -243,14 +266,17 @@ Register                         Unit                      Clears
 ``u_sample_buffer_reset``        sample buffer                151
 ``u_loop_update_reset``          loop unit                    122
 ``gen_engine[e].u_engine_reset`` each engine                   92
-``u_context_store_reset``        context store                 46
+``u_context_store_reset``        context store                 80
 ``u_link_fifo_reset``            link FIFO (core side)         12
 ``u_top_reset``                  gate enables at the top        4
 ================================ ========================= ======
 
-The largest tree is under half of the old one. The path manager and the
-scheduler keep trees that span most of the die, because their flops lie there
-too, but together they carry a third of the clears.
+The context store's count is taken from the RTL after the store row registers
+and the access registers were added (34 more clears) and has not yet been
+recounted in a synthesized netlist. The largest tree is under half of the old
+one. The path manager and the scheduler keep trees that span most of the die,
+because their flops lie there too, but together they carry a third of the
+clears.
 
 Power grid
 ----------

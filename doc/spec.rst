@@ -41,7 +41,8 @@ Unit                    Clock               Content
                                             hand-over to the engines
 ``finger_engine`` (x6)  ``clk``             interpolation, carrier NCO and
                                             derotation, despreading, accumulation
-``context_store``       ``clk``             eight 256x32 SRAMs, access arbiter,
+``context_store``       ``clk``             eight 256x32 SRAMs, store row registers,
+                                            access arbiter, access registers,
                                             256-bit context bus
 ``loop_update``         ``clk``             row registers, carrier and code loops,
                                             lock counter, write-back
@@ -130,6 +131,40 @@ Word  Bits    Field          Meaning
 Bits that the table does not name are 0. Words 0 to 3 belong to the engine,
 4 and 5 to the loop unit and 6 and 7 to the path manager. Only the path
 manager writes all eight, to start a finger, and only while the slot is free.
+
+Context store
+-------------
+
+Every access reads or writes one slot across all eight macros. A load reads
+all eight words, an engine's store writes words 0 to 3, a loop write-back
+words 4 and 5, and a finger start all eight. The requesters are the load port
+of each engine, one store register for each engine row, the loop unit and the
+path manager. Each holds its request until it is granted. The arbiter captures
+the requests in a register and grants one of them a cycle, round-robin.
+
+The stores pass through one holding register for each engine row, with the
+rows as in the loop unit (south engines 0 to ``NUM_ENGINES / 2 - 1``, north the
+others). A row register takes one engine's store (slot and words 0 to 3) at a
+time, round-robin among the row's engines, whenever it is empty, and requests
+the arbiter. The engine's ``store_grant`` is raised in the cycle after the
+arbiter grants the held store, not when the row register takes it, so an
+engine counts its store as done only once it has its place in grant order. The
+row register is free again in the cycle after the grant.
+
+The granted address, selects, write enables and write data are registered once
+more, in one group beside the south macros (words 0 to 3) and one beside the
+north macros (words 4 to 7), and these registers drive the macro pins. Every
+access therefore reaches the macros one cycle after its grant, and accesses
+reach the macros in grant order. A load's data comes back on the context bus
+four cycles after the grant: the access register, the macro, a port register
+beside each macro and the bus register each take a cycle. The bus carries all
+256 bits at once to every engine, with a valid flag for the engine whose load
+it is.
+
+For example, a store taken from an idle row in cycle t is requested from the
+arbiter in cycle t + 1, granted at the earliest in cycle t + 2, written into the
+south macros at the end of cycle t + 3, and returned to the engine as
+``store_grant`` in cycle t + 3.
 
 Starting a finger
 -----------------
@@ -265,9 +300,12 @@ active, in flight, parked, with two flags, retire pending and park pending.
 
 A finger is ready for symbol n+1 only after the loop update from symbol n has
 been written, so the loop delay is the same whatever the schedule. The engine
-stores words 0 to 3 before it hands its sums to the loop unit, and the context
-store serves its requests in the order granted, so when the slot becomes active
-again all its words are current.
+hands its sums to the loop unit only after the arbiter has granted its store of
+words 0 to 3, and the context store serves its requests in the order granted.
+The write-back of words 4 and 5 is therefore granted after the store, and when
+the slot becomes active again all its words are current. An assertion in the
+context store checks in every simulation of the RTL that no other access of a
+slot is granted while that slot's store waits in a row register.
 
 Scheduling
 ----------
