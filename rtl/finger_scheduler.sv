@@ -13,7 +13,6 @@ module finger_scheduler #(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               dispatch_enable,
-  input  logic [255:0]       slot_active,
   input  logic [3:0][10:0]   word_count,
 
   input  logic               set_valid,
@@ -24,6 +23,11 @@ module finger_scheduler #(
   input  logic               update_valid,
   input  logic [7:0]         update_slot,
   input  logic [11:0]        update_ready,
+
+  output logic [7:0]         check_slot,
+  input  logic               check_active,
+  output logic [7:0]         head_slot,
+  input  logic               head_active,
 
   input  logic [NE-1:0]      need_finger,
   output logic [NE-1:0]      assign_valid,
@@ -45,7 +49,6 @@ module finger_scheduler #(
   logic [11:0]    write_position;
   logic [11:0]    distance;
   logic           check_valid;
-  logic [7:0]     check_slot;
   logic           check_ready;
   logic           enqueue;
 
@@ -55,7 +58,6 @@ module finger_scheduler #(
   logic [7:0]     read_pointer;
   logic [8:0]     memory_count;
   logic           head_valid;
-  logic [7:0]     head_slot;
   logic           head_live;
   logic           head_free;
   logic           from_memory;
@@ -126,11 +128,11 @@ module finger_scheduler #(
   assign enqueue = check_valid
                  & check_ready
                  & dispatch_enable
-                 & slot_active[check_slot]
+                 & check_active
                  & ~queued[check_slot];
 
   // Head of the queue
-  assign head_live = slot_active[head_slot] & ~stale[head_slot];
+  assign head_live = head_active & ~stale[head_slot];
   assign drop = head_valid & ~head_live;
 
   assign eligible = need_seen & ~handed & ~assign_valid;

@@ -51,7 +51,11 @@ module path_manager (
   input  logic [7:0]         command_slot,
   input  logic [1:0]         command,
 
-  output logic [255:0]       slot_active,
+  input  logic [7:0]         check_slot,
+  output logic               check_active,
+  input  logic [7:0]         head_slot,
+  output logic               head_active,
+  output logic               any_active,
 
   output logic               user_start,
   output logic [5:0]         user_start_id,
@@ -85,6 +89,7 @@ module path_manager (
   logic [255:0]     retire_pending;
   logic [255:0]     park_pending;
   logic [255:0]     written;
+  logic [255:0]     slot_active;
   logic [1:0]       next_state [256];
   logic [255:0]     next_retire;
   logic [255:0]     next_park;
@@ -268,6 +273,11 @@ module path_manager (
       slot_active[f] = (slot_state[f] == ACTIVE) & written[f];
     end
   end
+
+  // Active reads for the scheduler
+  assign check_active = slot_active[check_slot];
+  assign head_active = slot_active[head_slot];
+  assign any_active = (slot_active != '0);
 
   // Users with a slot that is not free
   always_ff @(posedge clk or negedge rst_n) begin

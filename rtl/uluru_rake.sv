@@ -251,7 +251,11 @@ module uluru_rake #(
   logic [11:0]   set_ready;
   logic          pick_valid;
   logic [7:0]    pick_slot;
-  logic [255:0]  slot_active;
+  logic [7:0]    check_slot;
+  logic          check_active;
+  logic [7:0]    head_slot;
+  logic          head_active;
+  logic          any_active;
   logic          user_start;
   logic [5:0]    user_start_id;
   logic [11:0]   user_start_reference;
@@ -334,7 +338,7 @@ module uluru_rake #(
     end
   end
 
-  assign path_enable = path_event || (|path_event_delay) || !srch_ready || (|slot_active);
+  assign path_enable = path_event || (|path_event_delay) || !srch_ready || any_active;
 
   // Read data reaches the crossbar registers two edges after the grant edge.
   always_ff @(posedge clk or negedge top_rst_n) begin
@@ -639,7 +643,11 @@ module uluru_rake #(
     .command_valid        (command_valid),
     .command_slot         (command_slot),
     .command              (command),
-    .slot_active          (slot_active),
+    .check_slot           (check_slot),
+    .check_active         (check_active),
+    .head_slot            (head_slot),
+    .head_active          (head_active),
+    .any_active           (any_active),
     .user_start           (user_start),
     .user_start_id        (user_start_id),
     .user_start_reference (user_start_reference),
@@ -659,7 +667,10 @@ module uluru_rake #(
     .clk             (path_clk),
     .rst_n           (scheduler_rst_n),
     .dispatch_enable (dispatch_enable),
-    .slot_active     (slot_active),
+    .check_slot      (check_slot),
+    .check_active    (check_active),
+    .head_slot       (head_slot),
+    .head_active     (head_active),
     .word_count      (word_count),
     .set_valid       (set_valid),
     .set_slot        (set_slot),
