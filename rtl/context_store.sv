@@ -35,7 +35,16 @@ module context_store #(
   input  logic                 start_req,
   input  logic [7:0]           start_slot,
   input  logic [255:0]         start_data,
-  output logic                 start_grant
+  output logic                 start_grant,
+
+  input  logic                 scan_enable,
+  input  logic [7:0]           scan_slot,
+  output logic                 scan_valid,
+  output logic [11:0]          scan_pos,
+  output logic [1:0]           scan_path,
+
+  output logic                 write_valid,
+  output logic [7:0]           write_slot
 );
 
   // Requesters: loads 0..NE-1, south and north store rows NE and NE+1, loop
@@ -82,6 +91,12 @@ module context_store #(
   logic [NE-1:0]         load_stage1;
   logic [NE-1:0]         load_stage2;
   logic [NE-1:0]         load_stage3;
+
+  // the scan keeps only pos and path
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0]           scan_word0;
+  logic [31:0]           scan_word6;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Store rows
   // A row takes one engine's store at a time while its register is empty and
@@ -266,6 +281,9 @@ module context_store #(
   end
 
   // Macros
+  // Only u_ctx0 and u_ctx6 serve the scan on port 1, so the other read ports
+  // are held deselected and left open.
+  /* verilator lint_off PINCONNECTEMPTY */
   sram_256x32 u_ctx0 (
     .clk    (clk),
     .csb0   (macro_csb[0]),
@@ -273,7 +291,10 @@ module context_store #(
     .wmask0 (macro_wmask[0]),
     .addr0  (macro_address[0]),
     .din0   (macro_din[0]),
-    .dout0  (macro_dout[0])
+    .dout0  (macro_dout[0]),
+    .csb1   (~scan_enable),
+    .addr1  (scan_slot),
+    .dout1  (scan_word0)
   );
 
   sram_256x32 u_ctx1 (
@@ -283,7 +304,10 @@ module context_store #(
     .wmask0 (macro_wmask[1]),
     .addr0  (macro_address[1]),
     .din0   (macro_din[1]),
-    .dout0  (macro_dout[1])
+    .dout0  (macro_dout[1]),
+    .csb1   (1'b1),
+    .addr1  (8'd0),
+    .dout1  ()
   );
 
   sram_256x32 u_ctx2 (
@@ -293,7 +317,10 @@ module context_store #(
     .wmask0 (macro_wmask[2]),
     .addr0  (macro_address[2]),
     .din0   (macro_din[2]),
-    .dout0  (macro_dout[2])
+    .dout0  (macro_dout[2]),
+    .csb1   (1'b1),
+    .addr1  (8'd0),
+    .dout1  ()
   );
 
   sram_256x32 u_ctx3 (
@@ -303,7 +330,10 @@ module context_store #(
     .wmask0 (macro_wmask[3]),
     .addr0  (macro_address[3]),
     .din0   (macro_din[3]),
-    .dout0  (macro_dout[3])
+    .dout0  (macro_dout[3]),
+    .csb1   (1'b1),
+    .addr1  (8'd0),
+    .dout1  ()
   );
 
   sram_256x32 u_ctx4 (
@@ -313,7 +343,10 @@ module context_store #(
     .wmask0 (macro_wmask[4]),
     .addr0  (macro_address[4]),
     .din0   (macro_din[4]),
-    .dout0  (macro_dout[4])
+    .dout0  (macro_dout[4]),
+    .csb1   (1'b1),
+    .addr1  (8'd0),
+    .dout1  ()
   );
 
   sram_256x32 u_ctx5 (
@@ -323,7 +356,10 @@ module context_store #(
     .wmask0 (macro_wmask[5]),
     .addr0  (macro_address[5]),
     .din0   (macro_din[5]),
-    .dout0  (macro_dout[5])
+    .dout0  (macro_dout[5]),
+    .csb1   (1'b1),
+    .addr1  (8'd0),
+    .dout1  ()
   );
 
   sram_256x32 u_ctx6 (
@@ -333,7 +369,10 @@ module context_store #(
     .wmask0 (macro_wmask[6]),
     .addr0  (macro_address[6]),
     .din0   (macro_din[6]),
-    .dout0  (macro_dout[6])
+    .dout0  (macro_dout[6]),
+    .csb1   (~scan_enable),
+    .addr1  (scan_slot),
+    .dout1  (scan_word6)
   );
 
   sram_256x32 u_ctx7 (
@@ -343,8 +382,12 @@ module context_store #(
     .wmask0 (macro_wmask[7]),
     .addr0  (macro_address[7]),
     .din0   (macro_din[7]),
-    .dout0  (macro_dout[7])
+    .dout0  (macro_dout[7]),
+    .csb1   (1'b1),
+    .addr1  (8'd0),
+    .dout1  ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Load pipeline
   always_ff @(posedge clk or negedge rst_n) begin
@@ -391,5 +434,39 @@ module context_store #(
     end
   end
   /* verilator lint_on SYNCASYNCNET */
+
+  // Scan read port
+  // The macros read only at edges where the scheduler's clock runs, and the
+  // port registers load on the edge after each read. A pause of that clock
+  // leaves them one read ahead of the scheduler's pipeline, so scan_valid is
+  // low at the first scheduler edge after a pause and the scheduler drops
+  // that result.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_valid <= 1'b0;
+    end else begin
+      scan_valid <= scan_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_valid) begin
+      scan_pos <= scan_word0[23:12];
+      scan_path <= scan_word6[9:8];
+    end
+  end
+
+  // Write report
+  // Taken from the pin signals, so that it marks the edge at which a macro
+  // writes, whatever stands in front of the pins.
+  always_comb begin
+    write_valid = 1'b0;
+    for (int w = 0; w < 8; w++) begin
+      write_valid = write_valid | (~macro_csb[w] & ~macro_web[w]);
+    end
+  end
+
+  // Every write goes to the south row, the north row or both at one address.
+  assign write_slot = ((macro_csb[3:0] | macro_web[3:0]) != 4'hf) ? macro_address[0] : macro_address[4];
 
 endmodule
