@@ -1,9 +1,10 @@
 // Finger scheduler: readiness of every slot, the ready queue and the hand-over.
 //
-// A scan visits one slot a cycle and compares its ready position with the
-// write position of its path. An active slot whose symbol is complete joins the
-// tail of a 256-entry queue, at most once. The head goes to an engine that asks
-// for a finger, or is dropped if the slot is no longer active. A slot that is
+// A scan reads one slot a cycle from the context store, its position from word
+// 0 and its path from word 6, and compares the ready position with the write
+// position of the path. An active slot whose symbol is complete joins the tail
+// of a 256-entry queue, at most once. The head goes to an engine that asks for
+// a finger, or is dropped if the slot is no longer active. A slot that is
 // started again while its old entry waits is marked stale, and that entry is
 // dropped too, because its readiness was judged on the old position.
 
@@ -15,14 +16,13 @@ module finger_scheduler #(
   input  logic               dispatch_enable,
   input  logic [3:0][10:0]   word_count,
 
-  input  logic               set_valid,
-  input  logic [7:0]         set_slot,
-  input  logic [1:0]         set_path,
-  input  logic [11:0]        set_ready,
+  output logic [7:0]         scan_slot,
+  input  logic               scan_valid,
+  input  logic [11:0]        scan_pos,
+  input  logic [1:0]         scan_path,
 
-  input  logic               update_valid,
-  input  logic [7:0]         update_slot,
-  input  logic [11:0]        update_ready,
+  input  logic               write_valid,
+  input  logic [7:0]         write_slot,
 
   output logic [7:0]         check_slot,
   input  logic               check_active,
@@ -37,20 +37,27 @@ module finger_scheduler #(
   output logic [7:0]         pick_slot
 );
 
-  // Slot tables
-  logic [11:0]    ready_position [256];
-  logic [1:0]     slot_path [256];
-
   // Scan pipeline
-  logic [7:0]     scan_slot;
   logic [7:0]     read_slot;
-  logic [11:0]    read_ready;
-  logic [1:0]     read_path;
+  logic           read_void;
+  logic [7:0]     data_slot;
+  logic           data_void;
+  logic [7:0]     position_slot;
+  logic           position_void;
+  logic [11:0]    position;
+  logic [1:0]     path;
+  logic [11:0]    ready_position;
   logic [11:0]    write_position;
   logic [11:0]    distance;
   logic           check_valid;
   logic           check_ready;
   logic           enqueue;
+
+  // Context writes
+  logic           seen_valid;
+  logic [7:0]     seen_slot;
+  logic           check_written;
+  logic           head_written;
 
   // Queue
   logic [7:0]     queue_slot [256];
@@ -74,44 +81,54 @@ module finger_scheduler #(
   logic [NE-1:0]  chosen;
   logic           hand_over;
 
-  // Table writes
-  always_ff @(posedge clk) begin
-    if (set_valid) begin
-      ready_position[set_slot] <= set_ready;
-      slot_path[set_slot] <= set_path;
-    end
-    if (update_valid) begin
-      ready_position[update_slot] <= update_ready;
+  // Context writes
+  // The top opens this clock with write_valid, so every write edge is one of
+  // its edges. seen_valid and seen_slot hold the write of the last edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen_valid <= 1'b0;
+      seen_slot <= '0;
+    end else begin
+      seen_valid <= write_valid;
+      seen_slot <= write_slot;
     end
   end
 
-  // Scan read, with the table write of the same cycle passed through
+  // Scan
+  // The macros take scan_slot at edge k, the port registers take the words at
+  // k+1, the position comes in at k+2, readiness is registered at k+3 and the
+  // slot is queued at k+4. A result is void if its slot is written at any edge
+  // from k to k+4, because its words may be old or, at k itself, undefined.
+  // It is also void after a pause of the clock (scan_valid low) and after reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_slot <= '0;
       read_slot <= '0;
-      read_ready <= '0;
-      read_path <= '0;
+      read_void <= 1'b1;
+      data_slot <= '0;
+      data_void <= 1'b1;
+      position_slot <= '0;
+      position_void <= 1'b1;
     end else begin
       scan_slot <= scan_slot + 1'b1;
       read_slot <= scan_slot;
-      read_ready <= ready_position[scan_slot];
-      read_path <= slot_path[scan_slot];
-      if (set_valid && set_slot == scan_slot) begin
-        read_ready <= set_ready;
-        read_path <= set_path;
-      end
-      if (update_valid && update_slot == scan_slot) begin
-        read_ready <= update_ready;
-      end
+      read_void <= 1'b0;
+      data_slot <= read_slot;
+      data_void <= read_void || (seen_valid && seen_slot == read_slot);
+      position_slot <= data_slot;
+      position_void <= data_void || (seen_valid && seen_slot == data_slot) || !scan_valid;
     end
   end
 
+  always_ff @(posedge clk) begin
+    position <= scan_pos;
+    path <= scan_path;
+  end
+
   // Readiness
-  // A write to the slot while its entry sits here would make the result stale,
-  // so the entry is dropped and the slot waits for the next scan.
-  assign write_position = {word_count[read_path], 1'b0};
-  assign distance = write_position - read_ready;
+  assign ready_position = (position + 12'd257) & ~12'd1;
+  assign write_position = {word_count[path], 1'b0};
+  assign distance = write_position - ready_position;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -119,20 +136,31 @@ module finger_scheduler #(
       check_slot <= '0;
       check_ready <= 1'b0;
     end else begin
-      check_valid <= ~(set_valid && set_slot == read_slot) & ~(update_valid && update_slot == read_slot);
-      check_slot <= read_slot;
+      check_valid <= !position_void && !(seen_valid && seen_slot == position_slot);
+      check_slot <= position_slot;
       check_ready <= (distance < 12'd2048);
     end
   end
 
+  // Writes at k+3 and at k+4, the decision edge itself
+  // The second term is needed once registers stand in front of the macro pins,
+  // because a started slot then becomes active one edge before its start write.
+  assign check_written = (seen_valid && seen_slot == check_slot)
+                       || (write_valid && write_slot == check_slot);
+
   assign enqueue = check_valid
+                 & ~check_written
                  & check_ready
                  & dispatch_enable
                  & check_active
                  & ~queued[check_slot];
 
   // Head of the queue
-  assign head_live = head_active & ~stale[head_slot];
+  // A start write to a queued slot marks its entry stale one edge later. The
+  // write terms cover that edge and the one before it.
+  assign head_written = (seen_valid && seen_slot == head_slot)
+                      || (write_valid && write_slot == head_slot);
+  assign head_live = head_active & ~stale[head_slot] & ~head_written;
   assign drop = head_valid & ~head_live;
 
   assign eligible = need_seen & ~handed & ~assign_valid;
@@ -198,7 +226,7 @@ module finger_scheduler #(
           if (enqueue && check_slot == 8'(f)) begin
             queued[f] <= 1'b1;
           end
-          if (set_valid && set_slot == 8'(f) && queued[f]) begin
+          if (seen_valid && seen_slot == 8'(f) && queued[f]) begin
             stale[f] <= 1'b1;
           end
         end
@@ -225,5 +253,19 @@ module finger_scheduler #(
       end
     end
   end
+
+  // checks
+  // The result of a queued slot was read four edges before the decision, so
+  // no write from that edge to this one may name the slot. The reset only
+  // qualifies the assertion, so sampling it here is harmless.
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   enqueue |-> !((write_valid && write_slot == check_slot)
+                              || ($past(write_valid, 1) && $past(write_slot, 1) == check_slot)
+                              || ($past(write_valid, 2) && $past(write_slot, 2) == check_slot)
+                              || ($past(write_valid, 3) && $past(write_slot, 3) == check_slot)
+                              || ($past(write_valid, 4) && $past(write_slot, 4) == check_slot)))
+    else $error("scheduler: slot %0d queued on a read that a write to it overtook", check_slot);
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

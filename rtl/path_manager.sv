@@ -35,11 +35,6 @@ module path_manager (
   output logic [255:0]       start_data,
   input  logic               start_grant,
 
-  output logic               set_valid,
-  output logic [7:0]         set_slot,
-  output logic [1:0]         set_path,
-  output logic [11:0]        set_ready,
-
   input  logic               pick_valid,
   input  logic [7:0]         pick_slot,
 
@@ -141,7 +136,6 @@ module path_manager (
   logic [5:0]       start_walsh;
   logic [31:0]      start_mask;
   logic [1:0]       start_path;
-  logic [10:0]      start_ready_half;
 
   // User references
   logic [11:0]      user_reference [64];
@@ -413,10 +407,7 @@ module path_manager (
       start_req <= 1'b0;
       start_slot <= '0;
       start_path <= '0;
-      start_ready_half <= '0;
-      set_valid <= 1'b0;
     end else begin
-      set_valid <= 1'b0;
       if (start_grant) begin
         start_req <= 1'b0;
       end
@@ -424,8 +415,6 @@ module path_manager (
         start_req <= 1'b1;
         start_slot <= hit_slot;
         start_path <= hit_path;
-        start_ready_half <= 11'((start_position + 12'd257) >> 1);
-        set_valid <= 1'b1;
       end
     end
   end
@@ -454,10 +443,6 @@ module path_manager (
   assign start_data[191:160] = {12'd0, start_lock, 16'd0};
   assign start_data[223:192] = {6'd0, start_mask_hi, start_walsh, start_path, start_slot[1:0], start_slot[7:2]};
   assign start_data[255:224] = start_mask;
-
-  assign set_slot = start_slot;
-  assign set_path = start_path;
-  assign set_ready = {start_ready_half, 1'b0};
 
   // Slot counts
   // Frees reach the count one cycle late, which only errs towards refusing a

@@ -245,10 +245,12 @@ module uluru_rake #(
   logic [7:0]    start_slot;
   logic [255:0]  start_data;
   logic          start_grant;
-  logic          set_valid;
-  logic [7:0]    set_slot;
-  logic [1:0]    set_path;
-  logic [11:0]   set_ready;
+  logic [7:0]    scan_slot;
+  logic          scan_valid;
+  logic [11:0]   scan_pos;
+  logic [1:0]    scan_path;
+  logic          write_valid;
+  logic [7:0]    write_slot;
   logic          pick_valid;
   logic [7:0]    pick_slot;
   logic [7:0]    check_slot;
@@ -314,7 +316,8 @@ module uluru_rake #(
 
   // The path manager and the scheduler register what follows from an event
   // (user flags, counts, frees) one or two cycles later, so their gate stays
-  // open for two cycles after the last event.
+  // open for two cycles after the last event. Every context write opens it
+  // too, because the scheduler must see each write at an edge of its own.
   assign path_event = srch_valid
                    || link_restart
                    || command_valid
@@ -322,7 +325,7 @@ module uluru_rake #(
                    || pick_valid
                    || (|assign_valid)
                    || start_req
-                   || set_valid
+                   || write_valid
                    || user_start
                    || hit_accepted
                    || hit_refused_limit
@@ -530,7 +533,14 @@ module uluru_rake #(
     .start_req   (start_req),
     .start_slot  (start_slot),
     .start_data  (start_data),
-    .start_grant (start_grant)
+    .start_grant (start_grant),
+    .scan_enable (path_enable),
+    .scan_slot   (scan_slot),
+    .scan_valid  (scan_valid),
+    .scan_pos    (scan_pos),
+    .scan_path   (scan_path),
+    .write_valid (write_valid),
+    .write_slot  (write_slot)
   );
 
   loop_update #(.NE(NE)) u_loop_update (
@@ -631,10 +641,6 @@ module uluru_rake #(
     .start_slot           (start_slot),
     .start_data           (start_data),
     .start_grant          (start_grant),
-    .set_valid            (set_valid),
-    .set_slot             (set_slot),
-    .set_path             (set_path),
-    .set_ready            (set_ready),
     .pick_valid           (pick_valid),
     .pick_slot            (pick_slot),
     .writeback_valid      (writeback_valid),
@@ -672,13 +678,12 @@ module uluru_rake #(
     .head_slot       (head_slot),
     .head_active     (head_active),
     .word_count      (word_count),
-    .set_valid       (set_valid),
-    .set_slot        (set_slot),
-    .set_path        (set_path),
-    .set_ready       (set_ready),
-    .update_valid    (writeback_valid),
-    .update_slot     (writeback_slot),
-    .update_ready    (writeback_ready),
+    .scan_slot       (scan_slot),
+    .scan_valid      (scan_valid),
+    .scan_pos        (scan_pos),
+    .scan_path       (scan_path),
+    .write_valid     (write_valid),
+    .write_slot      (write_slot),
     .need_finger     (need_finger),
     .assign_valid    (assign_valid),
     .assign_slot     (assign_slot),
