@@ -66,7 +66,7 @@ The arrangement follows the data flow from west to east:
   and only the placer decides on which side of the band the select lies. The
   loop unit takes each engine row's results through a register of its own,
   which the placer can keep beside that row, so one result's worth of wires
-  (215) runs from each row to the loop unit rather than one for every engine.
+  (203) runs from each row to the loop unit rather than one for every engine.
 * The two deskew macros stand in a column at mid-height on the east side, with
   the combiner and its output queue around them and the ``sym_`` pins on the
   east edge.

@@ -42,7 +42,6 @@ module finger_engine #(
   output logic [7:0]   result_slot,
   output logic [5:0]   result_user,
   output logic [7:0]   result_symbol,
-  output logic [11:0]  result_ready_pos,
   output logic [31:0]  result_word4,
   output logic [31:0]  result_word5,
   output logic [15:0]  early_i,
@@ -412,14 +411,12 @@ module finger_engine #(
   logic [14:0] next_pn_i;
   logic [14:0] next_pn_q;
   logic [41:0] next_long;
-  logic [10:0] ready_half;
 
   assign store_data = {next_long[31:0],
                        7'd0, next_long[41:32], next_pn_q,
                        1'b0, next_pn_i, next_phase,
                        next_symbol, next_position};
   assign result_slot = store_slot;
-  assign result_ready_pos = {ready_half, 1'b0};
 
   always_ff @(posedge clk) begin
     if (capture_code) begin
@@ -431,7 +428,6 @@ module finger_engine #(
       next_long <= final_long;
       result_user <= record_user;
       result_symbol <= record_symbol;
-      ready_half <= record_position[23:13] + 11'd128 + {10'd0, record_position[12]};
       result_word4 <= record_word4;
       result_word5 <= record_word5;
     end

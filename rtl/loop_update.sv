@@ -20,7 +20,6 @@ module loop_update #(
   input  logic [NE-1:0][7:0]   result_slot,
   input  logic [NE-1:0][5:0]   result_user,
   input  logic [NE-1:0][7:0]   result_symbol,
-  input  logic [NE-1:0][11:0]  result_ready_pos,
   input  logic [NE-1:0][31:0]  result_word4,
   input  logic [NE-1:0][31:0]  result_word5,
   input  logic [NE-1:0][15:0]  early_i,
@@ -46,7 +45,6 @@ module loop_update #(
   output logic                 writeback_valid,
   output logic [7:0]           writeback_slot,
   output logic                 writeback_lock_lost,
-  output logic [11:0]          writeback_ready,
 
   output logic                 contrib_valid,
   input  logic                 contrib_ready,
@@ -75,7 +73,7 @@ module loop_update #(
   // Result fields that the loop reads. Bits 31:20 of word 5 (code_step) are
   // recomputed, not read, so they stop at the port.
   localparam int SOUTH = NE / 2;
-  localparam int RESULT_BITS = 8 + 6 + 8 + 12 + 32 + 20 + 8 * 16;
+  localparam int RESULT_BITS = 8 + 6 + 8 + 32 + 20 + 8 * 16;
 
   step_t                state;
 
@@ -98,7 +96,6 @@ module loop_update #(
   logic [7:0]           slot;
   logic [5:0]           user;
   logic [7:0]           symbol;
-  logic [11:0]          next_ready;
   logic [15:0]          early_in_phase;
   logic [15:0]          early_quadrature;
   logic [15:0]          prompt_in_phase;
@@ -114,7 +111,6 @@ module loop_update #(
   logic [7:0]           slot_q;
   logic [5:0]           user_q;
   logic [7:0]           symbol_q;
-  logic [11:0]          next_ready_q;
   logic [15:0]          early_i_q;
   logic [15:0]          early_q_q;
   logic [15:0]          prompt_i_q;
@@ -181,7 +177,7 @@ module loop_update #(
   // Packed results
   always_comb begin
     for (int e = 0; e < NE; e++) begin
-      engine_result[e] = {result_slot[e], result_user[e], result_symbol[e], result_ready_pos[e],
+      engine_result[e] = {result_slot[e], result_user[e], result_symbol[e],
                           result_word4[e], result_word5[e][19:0],
                           early_i[e], early_q[e], prompt_i[e], prompt_q[e],
                           late_i[e], late_q[e], traffic_i[e], traffic_q[e]};
@@ -261,7 +257,7 @@ module loop_update #(
     for (int row = 0; row < 2; row++) begin
       selected = selected | (row_result[row] & {RESULT_BITS{row_take[row]}});
     end
-    {slot, user, symbol, next_ready, word4, word5,
+    {slot, user, symbol, word4, word5,
      early_in_phase, early_quadrature, prompt_in_phase, prompt_quadrature,
      late_in_phase, late_quadrature, traffic_in_phase, traffic_quadrature} = selected;
   end
@@ -314,7 +310,6 @@ module loop_update #(
       slot_q <= slot;
       user_q <= user;
       symbol_q <= symbol;
-      next_ready_q <= next_ready;
       early_i_q <= early_in_phase;
       early_q_q <= early_quadrature;
       prompt_i_q <= prompt_in_phase;
@@ -439,13 +434,11 @@ module loop_update #(
       writeback_valid <= 1'b0;
       writeback_slot <= '0;
       writeback_lock_lost <= 1'b0;
-      writeback_ready <= '0;
     end else begin
       writeback_valid <= (state == WRITE) & ctx_grant;
       if (state == WRITE && ctx_grant) begin
         writeback_slot <= slot_q;
         writeback_lock_lost <= (lock_next == 4'd0);
-        writeback_ready <= next_ready_q;
       end
     end
   end

@@ -208,7 +208,6 @@ module uluru_rake #(
   logic [NE-1:0][7:0]   result_slot;
   logic [NE-1:0][5:0]   result_user;
   logic [NE-1:0][7:0]   result_symbol;
-  logic [NE-1:0][11:0]  result_ready_pos;
   logic [NE-1:0][31:0]  result_word4;
   logic [NE-1:0][31:0]  result_word5;
   logic [NE-1:0][15:0]  early_i;
@@ -230,7 +229,6 @@ module uluru_rake #(
   logic         writeback_valid;
   logic [7:0]   writeback_slot;
   logic         writeback_lock_lost;
-  logic [11:0]  writeback_ready;
   logic         contrib_valid;
   logic         contrib_ready;
   logic [5:0]   contrib_user;
@@ -495,7 +493,6 @@ module uluru_rake #(
       .result_slot      (result_slot[e]),
       .result_user      (result_user[e]),
       .result_symbol    (result_symbol[e]),
-      .result_ready_pos (result_ready_pos[e]),
       .result_word4     (result_word4[e]),
       .result_word5     (result_word5[e]),
       .early_i          (early_i[e]),
@@ -552,7 +549,6 @@ module uluru_rake #(
     .result_slot         (result_slot),
     .result_user         (result_user),
     .result_symbol       (result_symbol),
-    .result_ready_pos    (result_ready_pos),
     .result_word4        (result_word4),
     .result_word5        (result_word5),
     .early_i             (early_i),
@@ -575,7 +571,6 @@ module uluru_rake #(
     .writeback_valid     (writeback_valid),
     .writeback_slot      (writeback_slot),
     .writeback_lock_lost (writeback_lock_lost),
-    .writeback_ready     (writeback_ready),
     .contrib_valid       (contrib_valid),
     .contrib_ready       (contrib_ready),
     .contrib_user        (contrib_user),
