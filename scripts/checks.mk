@@ -19,7 +19,7 @@ TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 OWN_CHECKS := check-utilization check-fourstate check-scan check-lanes check-clocks check-power
 
 .PHONY: own-checks check-tests check-activity $(OWN_CHECKS) $(addsuffix -test,$(OWN_CHECKS))
-.PHONY: check-multicycle-test check-store-order-test
+.PHONY: check-multicycle-test check-store-order-test check-scan-hazard-test
 
 # $(call verdict,TARGET): the last command of a check's recipe, which keeps its exit status
 # for own-checks and passes it on
@@ -228,3 +228,21 @@ check-store-order-test:
 	    || { echo "bench did not stop on the store-order assertion first, see $(STORE_ORDER_LOG)"; exit 1; }
 	@grep -m1 'Assertion failed' $(STORE_ORDER_LOG)
 	@echo "store-order assertion rejects the write-back granted ahead of the held store of $(CASES)/store_order_bad"
+
+# The bench's run must stop on the scheduler's scan assertion, and on nothing
+# before it, when the scheduler is kept from seeing the context writes.
+SCAN_HAZARD_LOG := $(TEST_DIR)/scan_hazard/logs/test=idle.log
+SCAN_HAZARD_MESSAGE := scheduler: slot [0-9]* queued on a read that a write to it overtook
+
+check-scan-hazard-test:
+	@mkdir -p $(TEST_DIR)
+	@rm -f $(SCAN_HAZARD_LOG)
+	@if BENCH_BUILD=$(TEST_DIR)/scan_hazard BENCH_EXTRA=$(CASES)/scan_hazard_bad/deposit.sv \
+	    tb/run_bench.sh +test=idle > $(TEST_DIR)/scan_hazard.out 2>&1; then \
+	    echo "bench passed $(CASES)/scan_hazard_bad, see $(SCAN_HAZARD_LOG)"; exit 1; fi
+	@[ -r $(SCAN_HAZARD_LOG) ] \
+	    || { echo "bench for $(CASES)/scan_hazard_bad did not build, see $(TEST_DIR)/scan_hazard/logs/build.log"; exit 1; }
+	@grep -m1 -E '%Error|ERROR|BENCH FAIL' $(SCAN_HAZARD_LOG) | grep -q 'Assertion failed.*$(SCAN_HAZARD_MESSAGE)' \
+	    || { echo "bench did not stop on the scan assertion first, see $(SCAN_HAZARD_LOG)"; exit 1; }
+	@grep -m1 'Assertion failed' $(SCAN_HAZARD_LOG)
+	@echo "scan assertion rejects the scheduler that $(CASES)/scan_hazard_bad keeps from seeing context writes"

@@ -116,8 +116,9 @@ constraint and slack checks of sign-off on it (failing on anything that
 rule check, and the equivalence check of the flow's last netlist against the
 RTL (`make equiv`, with its broken case in `make check-equiv-test`). Only a
 proof passes. It also runs `make check-multicycle-test`, in which the bench must
-stop on the register file's read-path assertion, and `make check-store-order-test`,
-in which it must stop on the context store's ordering assertion. Other targets: `make model` (regenerate the test cases),
+stop on the register file's read-path assertion, `make check-store-order-test`,
+in which it must stop on the context store's ordering assertion, and `make check-scan-hazard-test`, in
+which it must stop on the scheduler's scan assertion. Other targets: `make model` (regenerate the test cases),
 `make bench` (every bench run in the simulator, outside sign-off),
 `make synth floorplan place place-report image wire-report`, and `make signoff`
 (the whole sign-off and the project's own checks, outside CI).
