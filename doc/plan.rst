@@ -67,6 +67,12 @@ The arrangement follows the data flow from west to east:
   loop unit takes each engine row's results through a register of its own,
   which the placer can keep beside that row, so one result's worth of wires
   (203) runs from each row to the loop unit rather than one for every engine.
+* Port 1 of ``u_ctx0`` and ``u_ctx6`` carries the scheduler's scan: eight
+  address bits in, and 12 bits of ``pos`` and two of ``path`` out through a
+  port register beside each macro. These pins lie on the side that faces the
+  die edge, with only the core margin beyond it, so the port registers belong
+  in the row channel west of ``u_ctx0`` and in the pin gap beside ``u_ctx6``,
+  and the wires run along the macro to them. This has not been laid out yet.
 * The two deskew macros stand in a column at mid-height on the east side, with
   the combiner and its output queue around them and the ``sym_`` pins on the
   east edge.
@@ -193,7 +199,7 @@ after despreading needs about a third of that:
 ================================================================ ==========
 Step                                                             clk cycles
 ================================================================ ==========
-Scheduler scan until the ready slot is queued                    up to 256
+Scheduler scan until the ready slot is queued                    up to 260
 Engine store of words 0 to 3 ahead of ``result_valid``           up to 38
 Row register of the loop unit                                    1
 Loop unit: five results ahead and its own, up to 19 cycles each  up to 114

@@ -43,7 +43,7 @@ Unit                    Clock               Content
                                             derotation, despreading, accumulation
 ``context_store``       ``clk``             eight 256x32 SRAMs, store row registers,
                                             access arbiter, access registers,
-                                            256-bit context bus
+                                            256-bit context bus, scan read port
 ``loop_update``         ``clk``             row registers, carrier and code loops,
                                             lock counter, write-back
 ``combiner``            ``clk``             two 512x32 deskew SRAMs, maximal-ratio
@@ -166,6 +166,16 @@ arbiter in cycle t + 1, granted at the earliest in cycle t + 2, written into the
 south macros at the end of cycle t + 3, and returned to the engine as
 ``store_grant`` in cycle t + 3.
 
+All accesses above use port 0 of the macros. Port 1 of ``u_ctx0`` and
+``u_ctx6`` serves the scheduler's scan (see Scheduling). Both read the slot
+that ``scan_slot`` names at every edge where the scheduler's clock runs, and a
+port register beside each macro keeps ``pos`` and ``path`` on the next edge.
+A read at the edge of a port-0 write to the same address returns an undefined
+word. The context store reports every port-0 write to the scheduler as
+``write_valid`` and ``write_slot``, taken from the select, write enable and
+address at the macro pins. The read ports of the other six macros are
+deselected.
+
 Starting a finger
 -----------------
 
@@ -182,7 +192,7 @@ position p0 and symbol number n0) the path manager writes:
   ``mask_hi = LONG_MASK_HI``;
 * word 7: ``mask_lo = USER_MASK[user]``.
 
-The slot becomes active, and its ready position (below) is computed from p0.
+The slot becomes active once these words have been written.
 
 ``USER_WALSH`` and ``USER_MASK`` are held in the register file, which has a
 read port on them for the start. The path manager drives the port with the
@@ -298,6 +308,11 @@ active, in flight, parked, with two flags, retire pending and park pending.
 * A link restart frees every active and parked slot and sets retire pending on
   every slot in flight.
 
+A started slot counts as active only from the edge of its start write on. The
+scheduler reads the active bit of two slots a cycle, the one it may queue and
+the head of its queue, through read ports of the path manager, and the
+path manager's clock gate takes the OR of all 256 bits.
+
 A finger is ready for symbol n+1 only after the loop update from symbol n has
 been written, so the loop delay is the same whatever the schedule. The engine
 hands its sums to the loop unit only after the arbiter has granted its store of
@@ -310,18 +325,88 @@ slot is granted while that slot's store waits in a row register.
 Scheduling
 ----------
 
-The scheduler keeps, for each slot, its path and its ready position
-``(pos + 257) & ~1`` (12 bits), the sample position after the last word the
-next symbol needs. A slot is ready when it is active, dispatch is enabled and
-``(S[path] - ready) mod 4096 < 2048``. The scheduler scans the slots in turn,
-one a cycle, and puts every ready slot that is not yet queued at the tail of a
-256-entry ready queue. An engine whose shadow register is free takes the slot
-at the head of the queue, and the slot goes in flight. A queued slot that is no
-longer active when it reaches the head is dropped from the queue.
+The scheduler keeps no copy of the slots. A scan visits the slots in turn, one
+a cycle, and reads each slot's ``pos`` (word 0) and ``path`` (word 6) from
+port 1 of the context macros. Its ready position ``(pos + 257) & ~1`` (12 bits)
+is the sample position after the last word the next symbol needs. A slot is
+ready when it is active, dispatch is enabled and
+``(S[path] - ready) mod 4096 < 2048``. The scheduler puts every ready slot that
+is not yet queued at the tail of a 256-entry ready queue. An engine whose
+shadow register is free takes the slot at the head of the queue, and the slot
+goes in flight. A queued slot that is no longer active when it reaches the head
+is dropped from the queue.
 
 Because every slot becomes ready exactly one symbol before its deadline, the
 queue order, which is the order of readiness within one scan of 256 cycles,
 is earliest-deadline-first within that scan.
+
+The scan of slot f takes five edges of the scheduler's clock:
+
+====== ================================================================
+Edge   Step
+====== ================================================================
+k      ``u_ctx0`` and ``u_ctx6`` take ``scan_slot`` = f and read,
+       and ``scan_slot`` moves on to f + 1
+k+1    the port registers beside the macros take ``pos`` and ``path``
+k+2    the scheduler registers ``pos`` and ``path``
+k+3    the scheduler registers the readiness test
+k+4    f joins the queue if the result is valid, the slot is ready and
+       active, dispatch is enabled and f is not queued
+====== ================================================================
+
+The macros read only at edges where the scheduler's clock runs, and the port
+registers load on the ``clk`` edge after each read. If the clock stops after
+edge k, the port registers still take the read of edge k, so at the first edge
+after the pause they are one read ahead. The context store shows this with
+``scan_valid`` low, and that result is dropped.
+
+A result is void, and its slot waits for the next pass, if ``write_valid``
+names the slot at any edge from k to k+4. A write at edge k makes the read
+undefined, and a later one makes the words old. The scheduler registers
+``write_valid`` and ``write_slot`` once, which covers the writes at k to k+3,
+and takes the write at k+4, the decision edge, directly. Every context write
+also opens the scheduler's clock gate, so every write edge is an edge of that
+clock and no write goes unseen during a pause.
+
+Why a result that survives is current. Port 0 writes the slots in three ways.
+The start write of the path manager sets words 0 to 7, the store of an engine
+sets words 0 to 3, and the loop write-back sets words 4 and 5, which the scan
+does not read. A slot is queued only if it is active at the decision, and
+neither a start nor a store can fall into the window of a slot that is active
+then:
+
+* A slot is free until it is started, and becomes active only with its start
+  write. A start write from k to k+4 voids the result, and one before k is in
+  the words read at k.
+* An engine stores word 0 while the slot is in flight. The slot becomes active
+  again only through the loop write-back of that symbol, which follows the
+  store by at least 13 cycles: ``result_valid`` rises on the edge after the
+  store's grant, the row register offers the result one edge later and is
+  loaded on the next, the loop unit captures it on the edge after that, runs
+  seven steps, raises its request on the eleventh edge after the grant, and
+  the arbiter can grant it on the thirteenth. The path manager makes the slot
+  active on the edge after that grant. A store at k or later therefore leaves
+  the slot inactive up to edge k+14, well after the decision at k+4.
+
+So the drop rule only ever acts on start writes, which is where the stale
+words of the slot's previous finger would be read. The bench reaches that case,
+in ``idle`` and ``retire``, for example. If registers are later put in front of
+the macro pins, the write edge moves one edge after the grant, and a started
+slot becomes active one edge before its start write. The rule is on the edge
+of the write at the pins, and it covers the decision edge, so it holds either
+way. The store margin stays 13 cycles, because the store and the write-back
+move alike.
+
+A queued slot is not in flight, so the only write it can meet is the start
+write of a new finger after a retire. Such a write marks the waiting entry
+stale on the next edge, and the head of the queue is not live while a write at
+the current or the previous edge names its slot. A stale entry is dropped when
+it reaches the head.
+
+An assertion in the scheduler checks in every simulation of the RTL that no
+slot is queued while a write from its read edge up to the decision edge names
+it. It does not compare the ready position with an independent copy of the
+slot's position, because the scheduler no longer has one.
 
 Combining
 ---------
@@ -362,7 +447,8 @@ Clocks and clock gating
 There are no generated or divided clocks. Chip, symbol and frame timing use
 enables and counts. Each engine, the loop unit, the combiner, the path
 manager with the scheduler, and the sample-buffer crossbar sit behind a unit
-clock gate, enabled while the unit has work. A parked engine, with no finger,
+clock gate, enabled while the unit has work. The gate of the path manager and
+the scheduler also opens at every context write. A parked engine, with no finger,
 stops its whole subtree. Synthesis adds leaf gates for register groups. The
 SRAM clock pins are on the register tree. ``scan_mode`` forces every gate on.
 
