@@ -23,3 +23,6 @@ GATE_SIM = tools/gatesim.sh
 # 1 a difference, 2 no answer or no run.
 EQUIV = tools/equiv.sh
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+# Hand-off views, one timing corner a session, so two threads serve
+HANDOFF_PNR = laypnr -exit -no_splash -threads 2
