@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include ci.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 # Reference model and generated test cases
 model:

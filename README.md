@@ -120,8 +120,15 @@ stop on the register file's read-path assertion, `make check-store-order-test`,
 in which it must stop on the context store's ordering assertion, and `make check-scan-hazard-test`, in
 which it must stop on the scheduler's scan assertion. Other targets: `make model` (regenerate the test cases),
 `make bench` (every bench run in the simulator, outside sign-off),
-`make synth floorplan place place-report image wire-report`, and `make signoff`
-(the whole sign-off and the project's own checks, outside CI).
+`make synth floorplan place place-report image wire-report`, `make signoff`
+(the whole sign-off and the project's own checks, outside CI), and
+`make handoff`, which writes the views for integration (GDS, LEF, Liberty at
+ss, tt and ff, netlists, SPEF and both modes' SDC) from the final database
+into `build/uluru_rake/handoff/` without starting any flow stage.
+`make handoff-check` checks those views against the layout and the flow's
+constraints, and `make handoff-check-test` shows each of its checks failing
+on a broken case. [doc/integration.rst](doc/integration.rst) describes the
+views and the block's integration.
 
 The build needs the sky130A PDK in `$PDK_ROOT`, OpenROAD, Verilator, KLayout
 and the `signoff` command, which is the project's sign-off and is installed
@@ -136,4 +143,5 @@ a link to a cache.
 - [doc/interface.rst](doc/interface.rst): ports, registers and conflicting requests
 - [doc/plan.rst](doc/plan.rst): floorplan, clocking and budgets
 - [doc/design_review.rst](doc/design_review.rst): review findings and their tests
+- [doc/integration.rst](doc/integration.rst): pins, clocks, resets, budgets, scan and supplies for the top level
 - [runs/](runs/): run records
