@@ -1,4 +1,4 @@
-# Hand-off views of the routed design, included by the top Makefile
+# Hand-off views of the routed design and their checks, included by the top Makefile
 # after scripts/checks.mk
 #
 # The views are made from whatever final database the build folder holds, and never
@@ -6,20 +6,29 @@
 
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_WORK := $(BUILD_DIR)/handoff_work
+HANDOFF_CHECK_DIR := $(HANDOFF_WORK)/checks
+HANDOFF_TEST_DIR := $(HANDOFF_WORK)/tests
 FINAL_ODB := $(BUILD_DIR)/6_final.odb
 FINAL_GDS := $(BUILD_DIR)/6_final.gds
 HANDOFF_SPEF_DIR := $(CHECK_DIR)/parasitics
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
+# Corners at which each mode's constraints are compared with the flow's; setup binds at
+# ss and hold at ss and ff.
+HANDOFF_SDC_CORNERS ?= ss ff
+HANDOFF_PYTHON ?= $(PYTHON_EXE)
+HANDOFF_STA := sta -no_init -no_splash -exit
+HANDOFF_BAD := tests/cases/handoff_bad
 
 HANDOFF_SPEFS := $(HANDOFF_DIR)/uluru_rake.max.spef $(HANDOFF_DIR)/uluru_rake.nom.spef $(HANDOFF_DIR)/uluru_rake.min.spef
 HANDOFF_VIEWS := $(HANDOFF_DIR)/uluru_rake.gds $(HANDOFF_DIR)/uluru_rake.lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/uluru_rake_$(corner).lib) \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/uluru_rake.$(mode).sdc) $(HANDOFF_SPEFS)
+HANDOFF_CHECKS := check-handoff-layout check-handoff-model check-handoff-sdc
 
 HANDOFF_ENV = FINAL_ODB=$(FINAL_ODB) SPEF_DIR=$(HANDOFF_SPEF_DIR) KIT_DIR=$(KIT_DIR)
 
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-views handoff-check handoff-check-test $(HANDOFF_CHECKS) $(addsuffix -test,$(HANDOFF_CHECKS))
 
 # Parasitics first, through the checks' own extraction, then the views
 handoff:
@@ -65,3 +74,126 @@ $(HANDOFF_DIR)/uluru_rake_%.lib: $(HANDOFF_DIR)/uluru_rake.func.sdc $(HANDOFF_SP
     $(HANDOFF_WORK)/final.inputs flow/handoff_model.tcl flow/handoff_load.tcl
 	$(call run_stage,handoff_model_$*,$(HANDOFF_ENV) CORNERS=$* SDC=$< \
 	    MODEL_SDC=$(HANDOFF_WORK)/model_$*.sdc LIB_OUT=$@ $(HANDOFF_PNR) flow/handoff_model.tcl)
+
+# Checks
+# Each runs even when another fails, one timing session at a time.
+handoff-check: handoff
+	@rm -rf $(HANDOFF_CHECK_DIR)/verdicts
+	-@$(MAKE) --no-print-directory -k -f $(TOP_MAKEFILE) $(HANDOFF_CHECKS)
+	@failed=""; \
+	for check in $(HANDOFF_CHECKS); do \
+	    [ "$$(cat $(HANDOFF_CHECK_DIR)/verdicts/$$check 2>/dev/null)" = 0 ] || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "HANDOFF CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "HANDOFF CHECKS PASS: $(HANDOFF_CHECKS)"
+
+handoff_verdict = mkdir -p $(HANDOFF_CHECK_DIR)/verdicts; echo $$status > $(HANDOFF_CHECK_DIR)/verdicts/$(1); exit $$status
+
+# $(call check_model,NAME,CORNER,LIBERTY,FOLDER): the routed design's port slacks, then
+# the model's against them
+check_model = DEF=$(FINAL_DEF) SPEF=$(HANDOFF_SPEF_DIR)/$(2).spef CORNER=$(2) SDC=$(HANDOFF_DIR)/uluru_rake.func.sdc \
+	    ROLE=block ARCS=$(4)/arcs_$(2).txt $(RUN_CHECK) $(1)/block $(4)/block_$(2).log 900 \
+	    $(CHECK_OPENROAD) scripts/check_handoff_model.tcl \
+	&& LIBERTY=$(3) NETLIST=$(HANDOFF_DIR)/uluru_rake.v CORNER=$(2) SDC=$(HANDOFF_DIR)/uluru_rake.func.sdc \
+	    ROLE=model ARCS=$(4)/arcs_$(2).txt WORK_DIR=$(4) $(RUN_CHECK) $(1) $(4)/model_$(2).log 300 \
+	    $(HANDOFF_STA) scripts/check_handoff_model.tcl
+
+# $(call check_sdc,NAME,MODE,CORNER,SDC,FOLDER): the flow's constraints, then the hand-off file
+check_sdc = DEF=$(FINAL_DEF) SPEF=$(HANDOFF_SPEF_DIR)/$(3).spef CORNER=$(3) MODE=$(2) \
+	    ROLE=flow SLACKS=$(5)/flow_$(2)_$(3).txt $(RUN_CHECK) $(1)/flow $(5)/flow_$(2)_$(3).log 900 \
+	    $(CHECK_OPENROAD) scripts/check_handoff_sdc.tcl \
+	&& NETLIST=$(HANDOFF_DIR)/uluru_rake.v SPEF=$(HANDOFF_SPEF_DIR)/$(3).spef CORNER=$(3) MODE=$(2) SDC=$(4) \
+	    ROLE=handoff SLACKS=$(5)/flow_$(2)_$(3).txt $(RUN_CHECK) $(1) $(5)/handoff_$(2)_$(3).log 900 \
+	    $(HANDOFF_STA) scripts/check_handoff_sdc.tcl
+
+# LEF and GDS: die size, pin names and pin shapes
+check-handoff-layout:
+	@status=0; \
+	$(RUN_CHECK) handoff/layout $(HANDOFF_CHECK_DIR)/layout.log 300 $(HANDOFF_PYTHON) scripts/check_handoff_layout.py \
+	    $(HANDOFF_DIR)/uluru_rake.lef $(HANDOFF_DIR)/uluru_rake.gds || status=1; \
+	$(call handoff_verdict,$@)
+
+# Each corner's model: it loads in the timer, and its port slacks follow the routed design's
+check-handoff-model:
+	@status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    $(call check_model,model/$${corner},$${corner},$(HANDOFF_DIR)/uluru_rake_$${corner}.lib,$(HANDOFF_CHECK_DIR)/model) \
+	    || status=1; \
+	done; \
+	$(call handoff_verdict,$@)
+
+# Each mode's constraints on the netlist and SPEF: the slacks of the flow's own
+check-handoff-sdc:
+	@status=0; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_SDC_CORNERS); do \
+	    $(call check_sdc,sdc/$${mode}/$${corner},$${mode},$${corner},$(HANDOFF_DIR)/uluru_rake.$${mode}.sdc,$(HANDOFF_CHECK_DIR)/sdc) \
+	    || status=1; \
+	done; done; \
+	$(call handoff_verdict,$@)
+
+# Broken cases
+# Each check must reject its case and name the fault that the case holds.
+handoff-check-test:
+	@failed=""; \
+	for check in $(addsuffix -test,$(HANDOFF_CHECKS)); do \
+	    $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "HANDOFF CHECK TESTS FAIL:$$failed"; exit 1; fi; \
+	echo "HANDOFF CHECK TESTS PASS: every hand-off check rejects its broken case"
+
+check-handoff-layout-test:
+	@mkdir -p $(HANDOFF_TEST_DIR)
+	@sed -f $(HANDOFF_BAD)/abstract.sed $(HANDOFF_DIR)/uluru_rake.lef > $(HANDOFF_TEST_DIR)/abstract.lef
+	@if $(RUN_CHECK) handoff/layout_bad $(HANDOFF_TEST_DIR)/layout.log 300 $(HANDOFF_PYTHON) scripts/check_handoff_layout.py \
+	    $(HANDOFF_TEST_DIR)/abstract.lef $(HANDOFF_DIR)/uluru_rake.gds > $(HANDOFF_TEST_DIR)/layout.out; then \
+	    echo "layout check passed $(HANDOFF_BAD)/abstract.sed, see $(HANDOFF_TEST_DIR)/layout.log"; exit 1; fi
+	@for fault in "die size 2956.700 x 1971.560 um in the LEF" "pins only in the LEF (1): reg_acknowledge" \
+	    "pins only in the GDS (1): reg_ack" "other shapes or layers in the GDS (1): clk"; do \
+	    grep -qF "$$fault" $(HANDOFF_TEST_DIR)/layout.log \
+	    || { echo "layout check missed '$$fault', see $(HANDOFF_TEST_DIR)/layout.log"; exit 1; }; \
+	done
+	@echo "layout check rejects $(HANDOFF_BAD)/abstract.sed on the die size, the renamed reg_ack and the moved clk"
+
+# The slow model timed as the fast one, as when several corners share a session, and a
+# model written with the driving cells, whose clock-port driver shifts every output arc
+check-handoff-model-test:
+	@mkdir -p $(HANDOFF_TEST_DIR)/model
+	@if $(call check_model,model_bad/ss_as_ff,ff,$(HANDOFF_DIR)/uluru_rake_ss.lib,$(HANDOFF_TEST_DIR)/model) \
+	    > $(HANDOFF_TEST_DIR)/model/ss_as_ff.out; then \
+	    echo "model check passed the ss model at ff, see $(HANDOFF_TEST_DIR)/model/model_ff.log"; exit 1; fi
+	@grep -q '^FAIL model/ff: .* faults: .*output' $(HANDOFF_TEST_DIR)/model/model_ff.log \
+	    || { echo "model check did not fail on the ss model's arcs at ff, see $(HANDOFF_TEST_DIR)/model/model_ff.log"; exit 1; }
+	$(call run_stage,handoff_driver_model,$(HANDOFF_ENV) CORNERS=ss SDC=$(HANDOFF_DIR)/uluru_rake.func.sdc \
+	    MODEL_SDC=$(HANDOFF_TEST_DIR)/driver_model.sdc LIB_OUT=$(HANDOFF_TEST_DIR)/driver_model.lib \
+	    $(HANDOFF_PNR) $(HANDOFF_BAD)/driver_model.tcl)
+	@if $(call check_model,model_bad/driver,ss,$(HANDOFF_TEST_DIR)/driver_model.lib,$(HANDOFF_TEST_DIR)/model) \
+	    > $(HANDOFF_TEST_DIR)/model/driver.out; then \
+	    echo "model check passed the model with driving cells, see $(HANDOFF_TEST_DIR)/model/model_ss.log"; exit 1; fi
+	@grep -q '^FAIL model/ss: .* faults: output' $(HANDOFF_TEST_DIR)/model/model_ss.log \
+	    || { echo "model check did not fail on the output arcs of the model with driving cells, see $(HANDOFF_TEST_DIR)/model/model_ss.log"; exit 1; }
+	@grep -m1 '^FAIL model/ff' $(HANDOFF_TEST_DIR)/model/model_ff.log
+	@grep -m1 '^FAIL model/ss' $(HANDOFF_TEST_DIR)/model/model_ss.log
+	@echo "model check rejects the ss model at ff and the model written with driving cells"
+
+# Constraints that still need the sign-off installation, and constraints whose port delays
+# lost their reference pins
+check-handoff-sdc-test:
+	@mkdir -p $(HANDOFF_TEST_DIR)/sdc
+	@{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF_DIR)/uluru_rake.func.sdc; } > $(HANDOFF_TEST_DIR)/sourcing.sdc
+	@sed -f $(HANDOFF_BAD)/unreferenced.sed $(HANDOFF_DIR)/uluru_rake.func.sdc > $(HANDOFF_TEST_DIR)/unreferenced.sdc
+	@if cmp -s $(HANDOFF_DIR)/uluru_rake.func.sdc $(HANDOFF_TEST_DIR)/unreferenced.sdc; then \
+	    echo "$(HANDOFF_BAD)/unreferenced.sed found no reference pin"; exit 1; fi
+	@if $(call check_sdc,sdc_bad/sourcing,func,ss,$(HANDOFF_TEST_DIR)/sourcing.sdc,$(HANDOFF_TEST_DIR)/sdc) \
+	    > $(HANDOFF_TEST_DIR)/sdc/sourcing.out; then \
+	    echo "constraint check passed $(HANDOFF_TEST_DIR)/sourcing.sdc"; exit 1; fi
+	@grep -q '^FAIL sdc/func/ss: .*sourcing.sdc calls source' $(HANDOFF_TEST_DIR)/sdc/handoff_func_ss.log \
+	    || { echo "constraint check did not name the source line, see $(HANDOFF_TEST_DIR)/sdc/handoff_func_ss.log"; exit 1; }
+	@grep -m1 '^FAIL sdc/func/ss' $(HANDOFF_TEST_DIR)/sdc/handoff_func_ss.log
+	@if $(call check_sdc,sdc_bad/unreferenced,func,ss,$(HANDOFF_TEST_DIR)/unreferenced.sdc,$(HANDOFF_TEST_DIR)/sdc) \
+	    > $(HANDOFF_TEST_DIR)/sdc/unreferenced.out; then \
+	    echo "constraint check passed $(HANDOFF_TEST_DIR)/unreferenced.sdc"; exit 1; fi
+	@grep -q '^FAIL sdc/func/ss: .*faults: .*inputs setup' $(HANDOFF_TEST_DIR)/sdc/handoff_func_ss.log \
+	    && grep -q '^FAIL sdc/func/ss: .*faults: .*outputs setup' $(HANDOFF_TEST_DIR)/sdc/handoff_func_ss.log \
+	    || { echo "constraint check did not fail on the port paths, see $(HANDOFF_TEST_DIR)/sdc/handoff_func_ss.log"; exit 1; }
+	@grep -m1 '^FAIL sdc/func/ss' $(HANDOFF_TEST_DIR)/sdc/handoff_func_ss.log
+	@echo "constraint check rejects a file that sources the sign-off installation and one whose port delays lost their reference pins"
