@@ -17,6 +17,13 @@ write_sdc -digits 6 $sdc_out.partial
 set channel [open $sdc_out.partial r]
 set text [read $channel]
 close $channel
+# The driving cells name the library of the first corner. Without the name they load
+# with any corner's library.
+regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text
+set channel [open $sdc_out.partial w]
+puts -nonewline $channel $text
+close $channel
+
 foreach word {at_mean_arrival mean_clock_arrival source} {
     if {[regexp -line "^\\s*$word\\M" $text]} {
         puts "HANDOFF FAIL sdc/$mode: the written constraints still call $word"
