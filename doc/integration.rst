@@ -1,0 +1,260 @@
+Integration of uluru_rake
+=========================
+
+``uluru_rake`` is one flat hard block of 2946.70 x 1971.56 um on sky130hd,
+with 14 SRAM macros inside it. It runs three clocks that have no phase
+relation to each other, takes three asynchronous resets, and has a
+functional and a scan shift mode. The top level sees it through the views
+that ``make handoff`` writes from the final routed database into
+``build/uluru_rake/handoff/``.
+
+The figures below come from two runs. Layout figures (pins, die, views,
+port slacks) come from the hand-off run on a copy of the layout of
+signoff3, the clean-checkout ``make signoff`` of commit ``473dbad``. The
+sign-off figures (IR drop, lane skew, idle power, slack) come from signoff3
+itself, as recorded in the second sign-off run record. Both are to be
+refreshed from the final run. The design is not signed off, and every open
+miss is listed at the end.
+
+Views
+-----
+
+=============================== ===============================================
+File                            Content
+=============================== ===============================================
+``uluru_rake.gds``              the merged layout with the cell and SRAM GDS, as
+                                sign-off reads it (copy of ``6_final.gds``)
+``uluru_rake.lef``              abstract: size, signal and supply pins with
+                                layers and shapes, obstructions
+``uluru_rake_ss.lib``,          timing model of the ports at ss, tt and ff in
+``_tt.lib``, ``_ff.lib``        function mode
+``uluru_rake.v``,               final netlist, without and with supply pins
+``uluru_rake.pg.v``
+``uluru_rake.max.spef``,        parasitics for the max (ss), nom (tt) and min
+``.nom.spef``, ``.min.spef``    (ff) extraction rules
+``uluru_rake.func.sdc``,        constraints of each mode, written from the
+``uluru_rake.shift.sdc``        final database
+``SHA256SUMS``                  sums of all of the above
+=============================== ===============================================
+
+The abstract blocks met1 to met5 over the whole die, because the block routes
+signals on met1 to met4 and its power grid uses met4 and met5. The top must
+route round the block and joins it only at the pins.
+
+Each model was written in a session with only its own corner loaded. With
+several corners loaded the fast model would take the slow corner's delays
+and hide hold misses at the top. The models were written without the SDC's
+driving cells, so the clock port's driver is not counted into every arc,
+and without its derates, so the top applies its own 5% on-chip variation
+(and 10% on the SRAMs, which have a typical view only). Path exceptions
+with ``-through`` or ``-to`` are not in the models, which may make them
+tighter than the block.
+
+The netlists hold fill and tap cells. A timer links these as black boxes
+with a warning.
+
+Pins
+----
+
+Signal pins are 0.14 x 0.485 um on met2 at the north and south edges and
+on met3 at the east and west edges. Positions are the pin centres along
+the edge, in um from the die's south-west corner, from the LEF.
+
+===== ====== =============================== ========== =======================
+Edge  Layer  Pins                            Count      Position
+===== ====== =============================== ========== =======================
+North met2   ``srch_data[31:0]``             32         903.7 to 1441.9
+North met2   ``srch_valid``, ``srch_ready``  2          1426.2, 1425.3
+North met2   ``clk``, ``rst_n``              2          1438.2, 1439.1
+East  met3   ``sym_data[31:0]``              32         887.1 to 1085.6
+East  met3   ``sym_valid``, ``sym_ready``    2          980.9, 978.2
+West  met3   ``sl_data[7:0]``                8          926.5 to 1024.4
+West  met3   ``sl_frame``, ``sl_rst_n``      2          1043.5, 1044.8
+West  met3   ``sl_clk``                      1          978.2
+South met2   ``reg_clk``, ``reg_rst_n``      2          923.9, 1418.0
+South met2   ``reg_addr[11:0]``              12         924.8 to 1437.3
+South met2   ``reg_wdata[31:0]``             32         1415.2 to 2438.2
+South met2   ``reg_rdata[31:0]``             32         1418.9 to 1929.5
+South met2   ``reg_req``, ``reg_write``,     3          1930.4, 1944.2, 1923.0
+             ``reg_ack``
+South met2   ``scan_in[15:0]``               16         739.9 to 2448.4
+South met2   ``scan_out[15:0]``              16         2439.1 to 2461.2
+South met2   ``scan_en``, ``scan_mode``      2          739.0, 1414.3
+===== ====== =============================== ========== =======================
+
+The LEF and the GDS agree on the die and on all 198 pins with their 412
+shapes (``make handoff-check``). The pin shapes in the GDS are copied to the
+drawing datatype, so that the top's wires that reach them connect.
+
+Clocks
+------
+
+The three clocks are asynchronous to each other. Every crossing goes
+through a synchronizer, and the SDC bounds it with a maximum delay and no
+hold check.
+
+=========== ===================== ============= ================================
+Clock       Source                Period        Use
+=========== ===================== ============= ================================
+``clk``     core clock, north     9.042 ns      core, searcher and symbol ports,
+                                  (110.592 MHz) scan chains 0 to 12
+``sl_clk``  sample link, west     50.862 ns     link capture on both edges,
+                                                chains 13 (rising) and 14
+                                                (falling)
+``reg_clk`` register port, south  40.0 ns       register front end, chain 15
+=========== ===================== ============= ================================
+
+In shift mode every clock runs at 40 ns from the tester. The clock tree
+inside the block is long at ss: the model's clock tree arcs carry the
+insertion, so a top that balances its own registers against the block must
+read it from the model of each corner.
+
+Resets
+------
+
+Each reset is active low, asserted asynchronously and released through a
+two-stage synchronizer on its own clock. Each must be held low for at least
+4 cycles of its own clock, with that clock running. Any two or all three
+may be asserted together. The core leaves reset on the third ``clk`` edge
+after ``rst_n`` rises.
+
+============= ============================================================
+Reset         Effect when asserted alone
+============= ============================================================
+``rst_n``     The core, its registers and counters return to their reset
+              values, every finger slot is freed, and the link restarts.
+              A pending register request is kept and issued again.
+``sl_rst_n``  The sample link returns to hunting, the link FIFO is emptied
+              and the link restarts.
+``reg_rst_n`` The register front end returns to idle with ``reg_ack`` at 0.
+              Core registers keep their values.
+============= ============================================================
+
+Port budgets and the two modes
+------------------------------
+
+In function mode ``scan_mode`` and ``scan_en`` are held at 0. Port budgets
+are shares of the period, counted from the mean clock arrival at the
+block's registers.
+
+====================================== ============ ================ ==========
+Ports                                  Clock        Max delay        Min delay
+====================================== ============ ================ ==========
+``srch_valid``, ``srch_data``,         ``clk``      45%              0
+``srch_ready``
+``sym_ready``, ``sym_valid``,          ``clk``      40%              0
+``sym_data``
+``reg_*`` inputs and outputs           ``reg_clk``  50%              0
+``scan_in``, ``scan_out``              own chain    25%              0
+                                       clock
+``sl_data``, ``sl_frame``              ``sl_clk``,  valid from 2.0   2.0 ns
+                                       both edges   ns before each
+                                                    edge at the pin
+``rst_n``, ``sl_rst_n``, ``reg_rst_n`` none         one ``clk``      no hold
+                                                    period
+====================================== ============ ================ ==========
+
+Every output is loaded with 20 fF and every input is driven by a
+``sky130_fd_sc_hd__buf_4`` in both SDC files.
+
+In ``uluru_rake.func.sdc`` and ``uluru_rake.shift.sdc`` the port delays
+are numbers, counted from the clock arrival at one named register of each
+clock (``-reference_pin``). The register was chosen with the ss, tt and ff
+corners loaded at once, as the one nearest the mean arrival at all three,
+so the files load without any other file and hold at every corner. The
+flow's own constraints choose that register at each corner alone. On the
+signoff3 layout the hand-off files gave worst slacks within 1 ps of the
+flow's constraints at ss in both modes.
+
+Shift mode holds ``scan_mode`` and ``scan_en`` at 1, which opens every clock
+gate and bypasses the reset synchronizers. The tester drives and strobes
+every port a quarter period (10 ns) from its clock, and holds every reset
+inactive while it shifts.
+
+Scan
+----
+
+There are 16 chains, ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 12
+are clocked by ``clk``, chain 13 by the rising and chain 14 by the falling
+edge of ``sl_clk``, and chain 15 by ``reg_clk``. No chain crosses a clock
+domain, so the tester may run its three clocks with no phase relation.
+
+Supplies
+--------
+
+The block has one supply pair, ``vccd1`` (1.8 V) and ``vssd1``. The grid has
+met1 rails, met4 straps and met5 straps, and the SRAM rings are joined on
+met5. The supply pins sit at both ends of every strap, at the die edge:
+met5 on the west and east edges, met4 on the north and south edges (108
+shapes of ``vccd1`` and 108 of ``vssd1``). The top must join them there.
+
+The static IR drop was 0.94% per rail in signoff3, against a limit of 2.5%,
+with every strap end fed. It assumed 4.0 mW for each 1 KB SRAM and 6.0 mW
+for each 2 KB SRAM. The top's own drop comes on top of this.
+
+Timing figures
+--------------
+
+========================== =========================== =========
+Figure                     Value                       Run
+========================== =========================== =========
+Lane skew at ss            -1.006 to -0.580 ns (miss)  signoff3
+Lane skew at ff            -0.395 to -0.250 ns         signoff3
+Idle-to-full cell power    16.1% (miss, limit 15%)     signoff3
+Power at the workload      263.6 mW, 138.8 mW in SRAMs signoff3
+Worst setup, ss            -2.234 ns                   signoff3
+Worst hold, ss and ff      -0.260 and -0.139 ns        signoff3
+========================== =========================== =========
+
+Lane skew is the data-minus-clock skew of the sample link at its capture
+registers, within 0.8 ns with an aim of -0.4 ns. The idle figure is the
+standard-cell power with no fingers active, as a share of the full load.
+
+Estimates
+---------
+
+The SRAMs have a typical view only, which the SDC derates by 10% at every
+corner. Every figure that includes an SRAM is therefore an estimate: the
+setup and hold slacks above, the power at the workload, and any path of
+the models through an SRAM. The models themselves carry no derate.
+
+Equivalence
+-----------
+
+The equivalence proof of the layout netlist against the RTL holds in
+function mode only, with ``scan_mode`` and ``scan_en`` at 0. It rests 179 of
+its 77,741 compare points on random simulation, not on proof (signoff3).
+The scan chains and the reset bypass are covered by the scan shift
+simulation alone.
+
+Open misses
+-----------
+
+These are the misses that sign-off lists as open, with their signoff3
+figures.
+
+================ ==============================================================
+Item             Figure
+================ ==============================================================
+routing          global route 26% of the die over capacity on met1 to met4;
+                 44,481 rule markers
+drc              follows from the unrouted layout (m3.2 spacing 22,890 markers)
+lvs              follows from the unrouted layout (1,128 shorts, 778 wires
+                 touching SRAM met3)
+antenna          2,021 nets over the ratio, worst 2,475 on ``reg_addr[2]``
+slack            setup -2.234 ns at ss on 1,036 endpoints, hold -0.260 ns at ss
+                 and -0.139 ns at ff on 47 endpoints
+electrical       7,569 pins over the 0.5 ns slew limit at ss, 5 over
+                 capacitance
+clocks           port registers of ``clk`` up to 0.735 ns from the mean
+                 arrival on 11 of 98, clock-pin slew 393 ps at tt
+record           no recorded sign-off figures yet
+lane skew        -1.006 to -0.580 ns at ss, 16 capture paths beyond -0.8 ns
+clock tree       ``clk`` insertion 7.700 ns at ss (at most 4.5), skew
+                 2.466 ns (at most 0.6), skew 0.817 ns at ff
+idle power       16.1% of full load (at most 15%)
+================ ==============================================================
+
+Because the layout does not route clean, the hand-off views are those of a
+layout with shorts and opens. They serve to start the top level, not to
+tape it out.
