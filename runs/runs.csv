@@ -27,3 +27,9 @@ loopd57,2026-12-24,grt,-1.912,-588.828,-0.218,28% of die over 100%,,1546387,rout
 signoff2,2026-12-24,signoff (whole; clean checkout of d896016),-1.885,-489.5,-0.213,26% of die over 100%,41026,1580236,second_signoff.rst
 ci2,2026-12-24,final (CI flow from a clean checkout of 4237814),-2.234,-531.6,-0.260,26% of die over 100%,44481,1538165,second_signoff.rst
 signoff3,2026-12-24,signoff (whole; clean checkout of 473dbad),-2.234,-531.6,-0.260,26% of die over 100%,44481,1538165,second_signoff.rst
+u35,2026-12-24,global route (outline at 35%; RTL of ee24ad2),-2.208,-155.987,-0.310,6% of die over 100%,,1597759,outline_trials.rst
+u30,2026-12-24,global route (outline at 30%; RTL of ee24ad2),-1.780,-136.689,-0.209,3% of die over 100%,,1640903,outline_trials.rst
+s56,2026-12-24,global route (56% outline; link strip 110 um; RTL of ee24ad2),-3.665,-987.793,-0.083,28% of die over 100%,,1556569,outline_trials.rst
+s42,2026-12-24,global route (outline at 42%; link strip 110 um; region density 0.55; RTL of ee24ad2),-2.150,-145.043,-0.266,15% of die over 100%,,1579476,outline_trials.rst
+s36,2026-12-24,global route (outline at 36%; link strip 110 um; region density 0.55; RTL of ee24ad2),-2.243,-237.513,-0.177,9% of die over 100%,,1661682,outline_trials.rst
+s30,2026-12-24,global route (outline at 30%; link strip 110 um; region density 0.55; RTL of ee24ad2),-2.391,-260.613,-0.007,none (2788 gcell edges into the reserve; all with free tracks),,1657946,outline_trials.rst
