@@ -9,14 +9,16 @@ functional and a scan shift mode.
 
 ![Routed design](doc/figures/routed.png)
 
-The design is **not signed off**. Its RTL is frozen, and `make signoff` has
-run from a clean checkout through the GDS and the whole sign-off in both
-modes, but the layout does not route clean: global routing on met1 to met4
-is about a quarter of the die over capacity, because the SRAMs block those
-layers over most of their area and the design asks for more wire per mm2 of
-cells than the 56% outline leaves room for. Every check that needs a clean
-route fails for that reason, and each stands in `signoff/pending` with its
-figure.
+The design is **not signed off**. `make signoff` has run from a clean
+checkout through the GDS and the whole sign-off in both modes (signoff3, on
+the RTL frozen at `d896016`), but that layout does not route clean: global
+routing on met1 to met4 was about a quarter of the die over capacity, because
+the SRAMs block those layers over most of their area and the design asked for
+more wire per mm2 of cells than the 56% outline leaves room for. Every check
+that needs a clean route fails for that reason, and each stands in
+`signoff/pending` with its figure. Since then the RTL has changed to cut the
+wire at its cause (see below); the changed design has not yet been laid out
+beyond the CI flow, so the figures in the table are still those of signoff3.
 
 ## RTL freeze
 
@@ -28,9 +30,20 @@ a core of 2936.64 x 1955.68 um; the placed design reads 55.9%. The floorplan
 keeps that die (`frozen_die` in `flow/settings.tcl`). A later fix of the
 synthesis script (commit `79370cc`, no RTL change) gates the register file's
 tables again and brings the placed cell area to 1,379,136 um2, 54.9% of the
-same die. From here on an RTL
-change needs a reason from a report, a review or a failing test, written in
-its commit.
+same die.
+
+The freeze was reopened for routability (row 16 of the design review, and
+`runs/outline_trials.rst`). Three changes remove the scheduler's copy of the
+slot state, which it now reads through the idle second port of two context
+macros, register the context store's accesses beside each macro row, take
+engine stores through one register per engine row, and give the register
+file's user tables a read port. At commit `d543bf3` synthesis gives 77,458
+cells and 22,537 registers at six engines (96.9% of the flops behind a clock
+gate). Seven engines would come nearer the estimate of 88,000 instances
+(about 82,000 cells, estimated from the engines' own count of about 4,500
+cells each); that change, a new freeze and the outline derived from it at 56%
+are still to be done. Until then the floorplan keeps the die of the first
+freeze.
 
 ## Targets and results
 
@@ -87,11 +100,25 @@ Open, each with its figure in `signoff/pending`: routing closure and all that
 follows it (DRC, LVS, antennas, slew and capacitance, setup, hold and
 recovery after routing), clock insertion and skew, port skew and clock-pin
 slew, lane skew at ss, the idle power ratio, and the record of sign-off
-figures.
-Closing the routing inside the 56% outline needs about a quarter less wire
-per mm2 of cells: an architectural change of the slot tables and the buses
-between units, or a change of the specification's outline or layer limits
-(row 16 of the design review).
+figures. The outline trials in `runs/outline_trials.rst` (on the RTL before
+the changes above) found no overflow only at a 30% outline (3463.74 x 2317.00
+um, 8.03 mm2) with a 110 um link strip and engine regions at density 0.55;
+42% was still 15% of the die over capacity. The changed RTL has not yet been
+placed and routed outside CI, so its effect on the overflow is not measured.
+Also open: the engine count (seven would be nearer the size estimate), a new
+RTL freeze and the outline derived from it, and the design review of the
+three changes (rows 18 to 20 of the design review).
+
+Hand-off views: `make handoff` builds the GDS, the abstract LEF, a timing
+model per corner, both netlists, the SPEF per extraction corner and both
+modes' SDC from the final database. `make handoff-check` was run once on the
+routed database of signoff3: the LEF and GDS agree, the three timing models
+lie within 10 ps of the routed design's port timing, and the SDC check passes
+at ss but fails at ff (total hold slack 0.0215 ns off against a 0.010 ns
+tolerance, because the written SDC's reference register is chosen with all
+three corners loaded). `make handoff-check-test` has not been run through make;
+of its broken cases only the layout check's was seen to fail. The integration
+notes are in `doc/integration.rst`, with the figures of signoff3.
 
 Known weaknesses: three mutants survive in the sign-off draw. Two hold a
 clock gate's enable on (`path_event` stuck at 1, and a redundant term of the
