@@ -193,3 +193,68 @@ and the reason is given in ``signoff/pending``.
      - Sign-off recovery timing at ss: -0.114 ns on 22 endpoints in
        ``runs/second_signoff.rst`` (*open*, from -1.17 ns), and
        ``+test=resets`` for the behaviour around the release.
+   * - 18
+     - Row 16 continued: the scheduler held its own copy of every slot's ready
+       position and path (3,584 flops) behind 256-way selects, and took the
+       path manager's 256 active bits across the band. Its registers spread
+       over the west half of the die in the layout.
+     - high
+     - The scheduler reads ``pos`` and ``path`` through port 1 of ``u_ctx0``
+       and ``u_ctx6`` in a scan pipeline and drops a result whose slot is
+       written from the read edge to the decision edge; slot activity comes
+       through read ports of the path manager.
+     - All ten bench runs, the scheduler's scan assertion and
+       ``make check-scan-hazard-test``; layout *open*
+       (``runs/outline_trials.rst``).
+   * - 19
+     - Row 16 continued: six 128-bit store buses met in one arbiter, and the
+       granted address and data went straight to macros on two rows about
+       1.2 mm apart, the worst setup path (-2.234 ns at ss in signoff3).
+     - high
+     - One store register per engine row, and an access register group beside
+       each macro row. An engine's store counts as done only when the arbiter
+       grants it, so the order of store and write-back holds.
+     - All ten bench runs, the context store's ordering assertion and
+       ``make check-store-order-test``; layout *open*.
+   * - 20
+     - Row 16 continued: the user tables left the register file as 2,432
+       wires to the path manager.
+     - low
+     - A read port on the tables. The flat netlist is the same as before, so
+       the change alone gains no wire.
+     - All ten bench runs.
+   * - 21
+     - Review of rows 18 to 20: an engine store to ``u_ctx0`` can meet the
+       scan's port-1 read of the same slot about once per symbol. The scan
+       result is dropped, but nothing states that the port-0 write itself
+       survives the collision.
+     - medium
+     - *Open*: hold off the scan read while a write to the same slot is at the
+       macro pins.
+     - *Open*.
+   * - 22
+     - Review of rows 18 to 20: new combinational paths are outside the
+       timing budget. The scan read enable follows the scheduler's clock-gate
+       enable, which ``srch_valid`` reaches from the north pins, and the write
+       report crosses the band from both macro rows into the queue decision.
+     - medium
+     - *Open*: read port 1 at every edge, and drive the write report from a
+       copy of the access register beside the scheduler.
+     - *Open*: setup at ss in the next layout.
+   * - 23
+     - Review of rows 18 to 20: the port-1 pins of the context macros face the
+       die edge, where the core margin leaves room for about 23 met1 and 11
+       met3 tracks and no cells.
+     - medium
+     - *Open*: route a trial, or move ``u_ctx0`` and ``u_ctx6`` 20 to 30 um in
+       from the edge.
+     - *Open*.
+   * - 24
+     - Review of rows 18 to 20: the specification and plan still say that a
+       slot becomes active on its start write (it is one edge before it once
+       the access registers are in), that the drop rule acts only on start
+       writes (loop write-backs too), and give reset counts from the netlist
+       before the change.
+     - low
+     - *Open*: correct the text.
+     - *Open*.
