@@ -59,7 +59,31 @@ Context store):
 * the register file gives the path manager one user entry through a read
   port. The flat netlist is the same as before this change.
 
-Not run yet: placement and global routing of the changed RTL on the 56%
-outline, with the wire report before and after, so it is not known how much
-of the overflow these changes remove. The changed RTL passes the bench
-(ten runs) and lint.
+First layout of the changed RTL
+-------------------------------
+
+The CI flow of a clean clone of commit ``d543bf3`` (run ``ci3``, ``make -j3
+ci``, eight threads for the layout) placed and routed the changed RTL on the
+die of the first freeze, which it now fills to a lower density because the
+cells shrank. ``make wire-report`` on its global route, against signoff3:
+
+============================ =========== ===========
+Figure                       signoff3    ci3
+============================ =========== ===========
+Synthesized cells            89,190      77,458
+Cell area after the trees    1.538 mm2   1.328 mm2
+Wire (half perimeters)       9.21 m      7.57 m
+Wire per mm2 of cells        6.0 m       5.7 m
+Scheduler's wire             1.20 m      0.45 m
+Die over capacity            26%         18%
+Tracks over 115%             73,931      35,615
+Worst gcell                  (1932, 373) (55, 1021), the link strip
+Setup at ss, global route    -2.410 ns   -2.913 ns
+============================ =========== ===========
+
+The route still overflows, and the worst gcell is now the link strip, which
+the trials above widened to 110 um. Part of the gain comes from the lower
+density on the old die, so the figure to judge by is the route on the outline
+derived from the new cell area at 56%, which has not been run. Not run
+either: the wire report and route with seven engines, and the trial settings
+of the table above on the changed RTL.
