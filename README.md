@@ -103,8 +103,10 @@ slew, lane skew at ss, the idle power ratio, and the record of sign-off
 figures. The outline trials in `runs/outline_trials.rst` (on the RTL before
 the changes above) found no overflow only at a 30% outline (3463.74 x 2317.00
 um, 8.03 mm2) with a 110 um link strip and engine regions at density 0.55;
-42% was still 15% of the die over capacity. The changed RTL has not yet been
-placed and routed outside CI, so its effect on the overflow is not measured.
+42% was still 15% of the die over capacity. The CI flow of the changed RTL
+(run ci3, commit `d543bf3`, still on the first freeze's die) cut the wire from
+9.21 to 7.57 m and the global overflow from 26% to 18% of the die; the route
+still overflows, now worst in the link strip.
 Also open: the engine count (seven would be nearer the size estimate), a new
 RTL freeze and the outline derived from it, and the design review of the
 three changes (rows 18 to 20 of the design review).
@@ -120,7 +122,14 @@ three corners loaded). `make handoff-check-test` has not been run through make;
 of its broken cases only the layout check's was seen to fail. The integration
 notes are in `doc/integration.rst`, with the figures of signoff3.
 
-Known weaknesses: three mutants survive in the sign-off draw. Two hold a
+Known weaknesses: in run ci3 on the changed RTL the mutant check passes, but
+mutant 5 survives: the context store's `write_valid` stuck at 0 hides every
+write from the scheduler's drop rule and no bench run notices, because only
+the scheduler's assertion watches that rule and it reads the same signal.
+The control draw of ci3 also leaves mutant 102 (a bit of the sample buffer's
+`write_wait` stuck at 0) and 105 (the interpolator's `valid[3]` stuck at 1,
+the same unobservable load as before) alive. Earlier, three mutants survived
+in the sign-off draw. Two hold a
 clock gate's enable on (`path_event` stuck at 1, and a redundant term of the
 loop unit's busy flag) and change only power. The third loads the
 interpolator's `sample_q` on every edge instead of only with `valid[3]`; the
