@@ -40,10 +40,11 @@ set core_margin 5.0
 # scan flops and taps: port buffers, the scan_en tree and slew repair of
 # long nets. The first full-size placement added 13%.
 set placement_growth 0.13
-# Frozen outline {width height} in um, fixed at RTL freeze from the netlist
-# of that commit at 56%: 1,402,732 um2 of placed cells with taps and
-# 3,232,931 um2 of macros.
-set frozen_die {2946.70 1971.56}
+# Frozen outline {width height} in um, set at RTL freeze from that commit's
+# netlist at 56%. Empty while the RTL is open: the routability changes after
+# the first freeze (d896016, die 2946.70 x 1971.56) shrank the cells by a
+# seventh, and the outline is derived from the netlist until the next freeze.
+set frozen_die {}
 
 # Floorplan: arrangement
 set link_strip 50.0
