@@ -22,12 +22,12 @@ beyond the CI flow, so the figures in the table are still those of signoff3.
 
 ## RTL freeze
 
-The RTL is frozen at commit `d896016` (92,484 synthesized cells, 25,626
+The RTL was frozen at commit `d896016` (92,484 synthesized cells, 25,626
 registers). At freeze the placed standard-cell area is 1,402,732 um2 (taps
 included, fill and decap not) and the macro area 3,232,931 um2, and the 3:2
 outline at 56% utilization is a die of 2946.70 x 1971.56 um (5.810 mm2) with
 a core of 2936.64 x 1955.68 um; the placed design reads 55.9%. The floorplan
-keeps that die (`frozen_die` in `flow/settings.tcl`). A later fix of the
+kept that die (`frozen_die` in `flow/settings.tcl`). A later fix of the
 synthesis script (commit `79370cc`, no RTL change) gates the register file's
 tables again and brings the placed cell area to 1,379,136 um2, 54.9% of the
 same die.
@@ -42,8 +42,9 @@ cells and 22,537 registers at six engines (96.9% of the flops behind a clock
 gate). Seven engines would come nearer the estimate of 88,000 instances
 (about 82,000 cells, estimated from the engines' own count of about 4,500
 cells each); that change, a new freeze and the outline derived from it at 56%
-are still to be done. Until then the floorplan keeps the die of the first
-freeze.
+are still to be done. Until then the floorplan derives the 3:2 outline at
+56% from each netlist, as it did before the first freeze, because the changed
+cells fill the first freeze's die to 47.8% only (run ci3).
 
 ## Targets and results
 
@@ -54,7 +55,7 @@ freeze.
 | Hold at ss and ff | no negative slack | -0.260 ns at ss, -0.139 ns at ff (miss) | signoff3 |
 | Placed instances | about 88,000 (estimate) | 89,190 synthesized cells; 137,305 routed cells and 32,717 taps | signoff3 |
 | Utilization | 56% | 55.9% placed at freeze; 54.9% after the synthesis fix | own check, signoff2 and signoff3 |
-| Outline | 3:2, about 5.5 mm2 | 2946.70 x 1971.56 um die (5.81 mm2), frozen | floorplan |
+| Outline | 3:2, about 5.5 mm2 | 2946.70 x 1971.56 um die (5.81 mm2) at the first freeze; now derived from the netlist while the RTL is open | floorplan |
 | Finger-chips per chip | at least 256 | 256.00 | bench workload, signoff3 |
 | Pin to sample-buffer write | at most 14 cycles | 9.81 cycles | bench workload, signoff3 |
 | Core clock insertion, skew | 4.5 ns, 0.6 ns | 7.70 ns and 2.47 ns at ss (miss); 2.67 ns and 0.82 ns at ff (miss) | own check, signoff3 |
@@ -88,9 +89,9 @@ last commit gives the same netlist file as signoff3's.
 ## Status
 
 Closed: specification, interface and design review ([doc/](doc/)), reference
-model and generated test cases, the RTL at six engines (frozen), the
+model and generated test cases, the RTL at six engines (reopened for routability, see above), the
 testbench (ten runs, passing on the RTL and on both netlists), coverage and
-mutants, constraints for both modes, synthesis, the frozen floorplan, power
+mutants, constraints for both modes, synthesis, the floorplan, power
 grid and IR drop, scan insertion and the scan shift check, placement, clock
 trees, equivalence of the flow's netlist with the RTL, the four-state check,
 and a clean-checkout `make signoff` through the GDS and the whole sign-off,
