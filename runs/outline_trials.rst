@@ -87,3 +87,16 @@ density on the old die, so the figure to judge by is the route on the outline
 derived from the new cell area at 56%, which has not been run. Not run
 either: the wire report and route with seven engines, and the trial settings
 of the table above on the changed RTL.
+
+On the outline derived at 56%
+-----------------------------
+
+With the outline derived from the changed netlist at 56% (commit
+``9802152``, run ``ci4``, die 2855.62 x 1911.72 um, 5.46 mm2, placed at
+55.7%), the global route is 33% of the die over capacity with 105,190 tracks
+over 115% (worst near (704, 524) um, the mouth of the channel above
+``u_sbuf0``), and the stalled router leaves 312,638 markers. The changes cut
+the wire per mm2 of cells by about 5% only, far short of the quarter that the
+56% outline needs, so routing at 56% stays open. Next, by the trials above:
+the wider link strip and buffer channels on this netlist, then the smallest
+outline that routes.

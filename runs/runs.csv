@@ -34,3 +34,4 @@ s42,2026-12-24,global route (outline at 42%; link strip 110 um; region density 0
 s36,2026-12-24,global route (outline at 36%; link strip 110 um; region density 0.55; RTL of ee24ad2),-2.243,-237.513,-0.177,9% of die over 100%,,1661682,outline_trials.rst
 s30,2026-12-24,global route (outline at 30%; link strip 110 um; region density 0.55; RTL of ee24ad2),-2.391,-260.613,-0.007,none (2788 gcell edges into the reserve; all with free tracks),,1657946,outline_trials.rst
 ci3,2026-12-24,final (CI flow from a clean clone of d543bf3; first freeze's die at 47.8%),-2.211,-637.853,0.001,18% of die over 100%,52815,1327564,outline_trials.rst
+ci4,2026-12-24,final (CI flow from a clean clone of 9802152; outline derived at 56%: die 2855.62 x 1911.72 um),-2.988,-388.246,-0.363,33% of die over 100%,312638,1364177,outline_trials.rst

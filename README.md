@@ -107,7 +107,10 @@ um, 8.03 mm2) with a 110 um link strip and engine regions at density 0.55;
 42% was still 15% of the die over capacity. The CI flow of the changed RTL
 (run ci3, commit `d543bf3`, still on the first freeze's die) cut the wire from
 9.21 to 7.57 m and the global overflow from 26% to 18% of the die; the route
-still overflows, now worst in the link strip.
+still overflows, now worst in the link strip. On the outline derived from the
+changed netlist at 56% (run ci4, 2855.62 x 1911.72 um) it is 33% of the die
+over capacity, so the changes are far from the quarter less wire per mm2 of
+cells that the 56% outline needs.
 Also open: the engine count (seven would be nearer the size estimate), a new
 RTL freeze and the outline derived from it, and the design review of the
 three changes (rows 18 to 20 of the design review).
