@@ -82,7 +82,7 @@ proc reach {net forward} {
                     }
                     continue
                 }
-                # signal pins only: a supply pin would lead onto the grid
+                # signal pins only: a supply pin would reach into the grid
                 foreach other [$inst getITerms] {
                     set onward [expr {$forward ? [$other isOutputSignal] : [$other isInputSignal]}]
                     if {$onward && [$other getNet] ne "NULL"} {
