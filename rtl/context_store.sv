@@ -11,7 +11,7 @@
 // each macro and the bus register.
 
 module context_store #(
-  parameter int NE = 6
+  parameter int NE = 7
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

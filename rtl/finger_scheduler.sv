@@ -9,7 +9,7 @@
 // dropped too, because its readiness was judged on the old position.
 
 module finger_scheduler #(
-  parameter int NE = 6
+  parameter int NE = 7
 ) (
   input  logic               clk,
   input  logic               rst_n,

@@ -9,7 +9,7 @@
 // while the combiner is still busy.
 
 module loop_update #(
-  parameter int NE = 6
+  parameter int NE = 7
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

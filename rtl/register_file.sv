@@ -6,7 +6,7 @@
 module register_file
   import uluru_pkg::*;
 #(
-  parameter int NE = 6
+  parameter int NE = 7
 ) (
   input  logic              clk,
   input  logic              rst_n,

@@ -1,6 +1,6 @@
 // Register port: reg_clk front end and core register file
 module register_port #(
-  parameter int NE = 6
+  parameter int NE = 7
 ) (
   input  logic              reg_clk,
   input  logic              reg_rst_n,

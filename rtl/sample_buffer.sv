@@ -7,7 +7,7 @@
 // and the crossbar register, and reaches the engine three cycles after the
 // grant.
 module sample_buffer #(
-  parameter int NUM_ENGINES = 6
+  parameter int NUM_ENGINES = 7
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

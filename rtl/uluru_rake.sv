@@ -5,7 +5,7 @@
 // busy signal or by the events that wake the unit, and scan_mode forces every
 // gate on.
 module uluru_rake #(
-  parameter int NUM_ENGINES = 6,
+  parameter int NUM_ENGINES = 7,
   parameter int SCAN_CHAINS = 16
 ) (
   input  logic                   clk,
