@@ -6,7 +6,7 @@ import math
 from dataclasses import dataclass, field
 
 # sizes
-NUM_ENGINES = 6
+NUM_ENGINES = 7
 SLOTS = 256
 USERS = 64
 PATHS = 4

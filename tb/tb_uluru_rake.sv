@@ -34,7 +34,7 @@ package tb_uluru_pkg;
   localparam logic [11:0] USER_MASK_BASE             = 12'h240;
 
   localparam logic [31:0] ID_VALUE = 32'h5241_4B45;
-  localparam int NUM_ENGINES = 6;
+  localparam int NUM_ENGINES = 7;
   localparam int HARDWARE_FINGER_LIMIT = 256;
   localparam logic [31:0] CONFIG_VALUE = {15'd0, 9'(HARDWARE_FINGER_LIMIT), 8'(NUM_ENGINES)};
 
