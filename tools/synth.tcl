@@ -87,7 +87,7 @@ set_keep_hierarchy finger_engine
 
 # Registers
 # Every register of the RTL stays under its own name, with its own polarity:
-# the six engines are copies of one module, and joining equal registers
+# the seven engines are copies of one module, and joining equal registers
 # across them would tie one flop to loads all over the die. It also keeps the
 # synchronizer stages apart for the crossing check.
 set_register_policy keep
