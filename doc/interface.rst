@@ -241,7 +241,7 @@ RC marks a read-only counter that a write clears. A restart caused by
 ``rst_n`` is not counted in ``LINK_RESTARTS``, because the counter is reset
 with the core. The hardware finger limit is
 the lesser of 256 and ``floor(5760 * NUM_ENGINES / 135)``, which is 256 with
-six engines.
+seven engines, so ``CONFIG`` reads 0x00010007.
 
 Finger commands
 ---------------

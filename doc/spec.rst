@@ -66,7 +66,9 @@ one cycle for the context swap, because the next context already waits in the
 shadow register, and up to 3 cycles of grant stalls on average. At 135 cycles a
 finger-symbol, ``NUM_ENGINES`` engines serve ``floor(5760 * NUM_ENGINES / 135)``
 fingers, which is 128, 170, 213, 256 and 298 for three to seven engines. 256
-fingers need six or seven engines, and the design uses six.
+fingers need six or seven engines, and the design uses seven. The limit of 298
+is capped at the 256 slots, and with all of them in use the engines are busy
+for about 86% of a symbol time (256 x 135 cycles out of 7 x 5760).
 
 Sample buffer
 -------------
