@@ -31,6 +31,11 @@ cells took 1.403 mm2 with their taps, so the core needs 1.403 / 0.56 + 3.233
 macros and channels: at 56% the arrangement fits, but it does not route (see
 row 16 of :doc:`design_review`).
 
+The specification's size target is about 88,000 cells. Synthesis of the
+seven-engine RTL gives 81,315 cells (24,018 registers), about 8% short of the
+target, against 77,458 cells for the same RTL with six engines. Nothing is
+added to make up the difference.
+
 Floorplan
 ---------
 
@@ -48,14 +53,14 @@ The arrangement follows the data flow from west to east:
   ``scan_`` pins on the south side. A channel of about 75 um separates each row
   from the buffer column, so that port 1 of ``u_sbuf0`` and ``u_sbuf3`` reaches
   the centre.
-* The centre band between the context rows holds the six engines in a 3 x 2
-  grid of region guides, one engine row next to each context row, so half of
-  every context bus is short. Each engine row passes its stores through a
+* The centre band between the context rows holds the seven engines in two rows
+  of region guides, three next to the south context row and four next to the
+  north one, so half of every context bus is short. Each engine row passes its stores through a
   register of its own, so one store bus of 136 wires (slot and words 0 to 3)
   leaves each row rather than one for every engine. The granted access goes
   to a register group beside each context row, which drives that row's macro
   pins, so the wires from the arbiter to the far row end in a register. The
-  256-bit load bus still reaches all six engines. The sample crossbar sits on
+  256-bit load bus still reaches all seven engines. The sample crossbar sits on
   the west side of the band next to the buffers, the scheduler and path
   manager in the north, the register file in the south and the loop unit in
   the east. The path manager reads a starting finger's Walsh index and mask
@@ -200,33 +205,42 @@ after despreading needs about a third of that:
 Step                                                             clk cycles
 ================================================================ ==========
 Scheduler scan until the ready slot is queued                    up to 260
-Engine store of words 0 to 3 ahead of ``result_valid``           up to 38
+Engine store of words 0 to 3 ahead of ``result_valid``           up to 54
 Row register of the loop unit                                    1
-Loop unit: five results ahead and its own, up to 19 cycles each  up to 114
+Loop unit: six results ahead and its own, up to 20 cycles each   up to 140
 Combiner: multiply, a slot clear ahead, read-modify-write        about 30
-Total                                                            about 440
+Total                                                            about 485
 ================================================================ ==========
 
-A loop update takes 10 cycles and waits up to 9 more for the context store,
-whose arbiter has ten requesters. No engine finishes a second finger-symbol
-while five results pass through the loop unit, so no more than five can be
-ahead of a result. An engine's store can wait behind the stores of the two
-other engines of its row, each of which holds the row register for up to 12
-cycles (the take, the request capture, up to nine other grants and its own).
-Its own store then takes up to 12 cycles more, ``store_grant`` follows a cycle
-later, and ``result_valid`` rises on the next edge. The count leaves about 930
-cycles to spare.
+A loop update takes 10 cycles and waits up to 10 more for the context store,
+whose arbiter has eleven requesters. Six results take at most 120 cycles in the
+loop unit, less than the 128 of a finger-symbol, so no engine finishes a second
+one meanwhile and no more than six can be ahead of a result. An engine's store
+can wait behind the stores of the other engines of its row, three in the north
+row, each of which holds the row register for up to 13 cycles (the take, the
+request capture, up to ten other grants and its own). Its own store then takes
+up to 13 cycles more, ``store_grant`` follows a cycle later, and
+``result_valid`` rises on the next edge. The count leaves about 890 cycles to
+spare.
+
+Note that the loop unit has little room at seven engines. Seven results at the
+worst-case 20 cycles take 140 cycles, more than the 135 of a finger-symbol, so
+the loop unit keeps pace with seven busy engines only as long as the arbiter
+does not make it wait all ten cycles every time. The workload run, with all
+256 fingers active, has no late contribution.
 
 Engine budget
 -------------
 
 One engine produces one interpolated sample a cycle, so a symbol takes 128
 cycles and one symbol time (5760 cycles) holds 45 finger-symbols per engine.
-Six engines give 270 finger-symbols for 256 fingers. The 1792 cycles left over
-per symbol and engine allow 7 cycles per finger-symbol: up to 3 extra words for
+A finger-symbol needs up to 7 cycles beyond the 128: up to 3 extra words for
 the interpolation and early-late window, 1 for the swap from the shadow
 register, and up to 3 grant stalls. That is 135 cycles, and the finger limit is
-floor(5760 x engines / 135), which is 256 for six engines.
+floor(5760 x engines / 135). Six engines would give exactly 256 fingers with
+no cycle to spare. Seven give 298, so the limit is set by the 256 slots, and
+the 7 x 5760 cycles of a symbol time hold 256 finger-symbols of 135 cycles
+with about 14% left over (5,760 cycles, one engine's worth).
 
 The swap stays at one cycle only while the next context is in the shadow
 register before the current finger's last read. The engine asks for its next
@@ -240,7 +254,7 @@ Clock trees
 -----------
 
 ``clk`` enters near the middle of the north edge and runs as a trunk to the
-centre of the band, then as an H-tree to about eight regional taps, one for
+centre of the band, then as an H-tree to about ten regional taps, one for
 each engine, the crossbar, the loop unit with the combiner, and the path
 manager with the registers. A unit clock gate stands at each tap, so that a
 parked engine stops its whole subtree, and synthesis adds leaf gates for
@@ -253,12 +267,13 @@ running) must stay within 15% of the workload's.
 Reset tree
 ----------
 
-The core reset clears about 6,070 flops. In the first routed layout one tree
-from ``u_core_reset`` fed all of them, and recovery at ss failed by 1.17 ns on
-275 of the 6,127 endpoints. A tree of that size cannot cross a 2.9 x 1.95 mm
-die and fan out within one period. Each unit therefore has its own reset
-register, which is placed among its flops and drives only that unit's clears.
-The synchronizer's output goes to the 15 registers as data, with a whole cycle
+The core reset clears about 6,070 flops at six engines, and the seventh engine
+adds 92. In the first routed layout one tree from ``u_core_reset`` fed all of
+them, and recovery at ss failed by 1.17 ns on 275 of the 6,127 endpoints. A
+tree of that size cannot cross a 2.9 x 1.95 mm die and fan out within one
+period. Each unit therefore has its own reset register, which is placed among
+its flops and drives only that unit's clears.
+The synchronizer's output goes to the 16 registers as data, with a whole cycle
 to cross the die. The clears under each register, counted in the synthesized
 netlist, are:
 
