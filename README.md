@@ -2,7 +2,7 @@
 
 Uluru-RAKE is the rake demodulator of a satellite-gateway channel unit. It
 takes one 1.2288 Mcps carrier from a DDR sample link, tracks up to 256 fingers
-(64 users at four fingers each) with six finger engines, and sends one
+(64 users at four fingers each) with seven finger engines, and sends one
 maximal-ratio-combined symbol per user every 64 chips. It is one flat level,
 `uluru_rake`, on sky130hd at 110.592 MHz, with 14 SRAM macros, and has a
 functional and a scan shift mode.
@@ -39,12 +39,13 @@ macros, register the context store's accesses beside each macro row, take
 engine stores through one register per engine row, and give the register
 file's user tables a read port. At commit `d543bf3` synthesis gives 77,458
 cells and 22,537 registers at six engines (96.9% of the flops behind a clock
-gate). Seven engines would come nearer the estimate of 88,000 instances
-(about 82,000 cells, estimated from the engines' own count of about 4,500
-cells each); that change, a new freeze and the outline derived from it at 56%
-are still to be done. Until then the floorplan derives the 3:2 outline at
-56% from each netlist, as it did before the first freeze, because the changed
-cells fill the first freeze's die to 47.8% only (run ci3).
+gate). The RTL now builds seven engines, and synthesis of it gives 81,315
+cells and 24,018 registers, about 8% short of the estimate of 88,000
+instances. Nothing is padded to close the gap. A new
+freeze and the outline derived from it at 56% are still to be done. Until then
+the floorplan derives the 3:2 outline at 56% from each netlist, as it did
+before the first freeze, because the changed cells fill the first freeze's die
+to 47.8% only (run ci3).
 
 ## Targets and results
 
@@ -89,9 +90,9 @@ last commit gives the same netlist file as signoff3's.
 ## Status
 
 Closed: specification, interface and design review ([doc/](doc/)), reference
-model and generated test cases, the RTL at six engines (reopened for routability, see above), the
-testbench (ten runs, passing on the RTL and on both netlists), coverage and
-mutants, constraints for both modes, synthesis, the floorplan, power
+model and generated test cases, the RTL at seven engines (reopened for routability, see above), the
+testbench (ten runs, passing on the RTL at seven engines, and on both netlists at six), coverage and
+mutants (last run at six engines), constraints for both modes, synthesis, the floorplan, power
 grid and IR drop, scan insertion and the scan shift check, placement, clock
 trees, equivalence of the flow's netlist with the RTL, the four-state check,
 and a clean-checkout `make signoff` through the GDS and the whole sign-off,
@@ -111,9 +112,9 @@ still overflows, now worst in the link strip. On the outline derived from the
 changed netlist at 56% (run ci4, 2855.62 x 1911.72 um) it is 33% of the die
 over capacity, so the changes are far from the quarter less wire per mm2 of
 cells that the 56% outline needs.
-Also open: the engine count (seven would be nearer the size estimate), a new
-RTL freeze and the outline derived from it, and the design review of the
-three changes (rows 18 to 20 of the design review).
+Also open: a new RTL freeze at seven engines and the outline derived from it,
+and the design review of the three changes (rows 18 to 20 of the design
+review).
 
 Hand-off views: `make handoff` builds the GDS, the abstract LEF, a timing
 model per corner, both netlists, the SPEF per extraction corner and both
