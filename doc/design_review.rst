@@ -98,9 +98,10 @@ and the reason is given in ``signoff/pending``.
        five engines give limits of 128, 170 and 213.
      - medium
      - The finger limit is the lesser of 256 and floor(5760 x engines / 135),
-       six engines are built, and a hit beyond the limit is refused and
-       counted without holding ``srch_ready`` low.
-     - ``+test=workload`` at six engines and ``+test=limit``.
+       seven engines are built (six at first, which left no cycle to spare),
+       and a hit beyond the limit is refused and counted without holding
+       ``srch_ready`` low.
+     - ``+test=workload`` at seven engines and ``+test=limit``.
    * - 9
      - The pin-to-buffer count left out the ``sl_clk`` edge that writes the
        FIFO and the FIFO read. Counted per cycle it is about 11 cycles, and one
