@@ -99,7 +99,7 @@ set sync_first_stage {*.stage1*}
 # corner, about 0.22 ns at the slow one where the tree is built. The largest
 # clock buffer, kept out of placement and repair, serves the trunk.
 set unit_gate_pattern {*_gate.u_cell}
-set unit_gate_count 10
+set unit_gate_count 11
 set unit_gate_master sky130_fd_sc_hd__sdlclkp_4
 set leaf_gate_span 40.0
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
