@@ -35,3 +35,9 @@ s36,2026-12-24,global route (outline at 36%; link strip 110 um; region density 0
 s30,2026-12-24,global route (outline at 30%; link strip 110 um; region density 0.55; RTL of ee24ad2),-2.391,-260.613,-0.007,none (2788 gcell edges into the reserve; all with free tracks),,1657946,outline_trials.rst
 ci3,2026-12-24,final (CI flow from a clean clone of d543bf3; first freeze's die at 47.8%),-2.211,-637.853,0.001,18% of die over 100%,52815,1327564,outline_trials.rst
 ci4,2026-12-24,final (CI flow from a clean clone of 9802152; outline derived at 56%: die 2855.62 x 1911.72 um),-2.988,-388.246,-0.363,33% of die over 100%,312638,1364177,outline_trials.rst
+e7,2026-12-24,global route (seven engines; outline derived at 56%),-3.182,-2027.920,-0.020,33% of die over 100%,,1431523,outline_trials.rst
+a56,2026-12-24,global route (seven engines; 56%; link strip 110 um; region density 0.55),-4.532,-3549.855,-3.533,46% of die over 100%,,1487424,outline_trials.rst
+h56,2026-12-24,global route (seven engines; 56%; macro keep-out 10 um; deskew channel 80 um),-7.036,-11974.053,-2.319,39% of die over 100%,,1481443,outline_trials.rst
+q56,2026-12-24,global route (seven engines; 56%; routability mode),-3.286,-2713.408,0.037,30% of die over 100%,,1431729,outline_trials.rst
+p32,2026-12-24,global route (seven engines; 32%; routability mode),-3.185,-496.541,-0.003,2% of die over 100%,,1549178,outline_trials.rst
+p30,2026-12-24,global route (seven engines; 30%; routability mode),-2.508,-213.038,0.054,none (3904 gcell edges into the reserve; all with free tracks),,1514400,outline_trials.rst
