@@ -127,7 +127,7 @@ set deskew_height [um [$deskew_master getHeight]]
 set least_core_width [expr {$link_strip + $buffer_width + $row_channel + 4 * $context_width + 3 * $pin_gap}]
 set column_height [expr {4 * $buffer_height + 5 * $buffer_channel}]
 set band_height [expr {2 * $deskew_height + $deskew_gap + 2 * $band_margin}]
-set least_core_height [expr {max($column_height, 2 * $context_height + $band_height)}]
+set least_core_height [expr {max($column_height, 2 * ($context_height + $scan_macro_inset) + $band_height)}]
 
 puts [format "outline at %.0f%% utilization: core %.1f x %.1f um (cells %.0f um2, scan growth %.0f um2, macros %.0f um2)" \
     [expr {100 * $target_utilization}] $target_core_width $target_core_height $cell_area $scan_growth $macro_area]
@@ -223,15 +223,18 @@ foreach inst $sample_buffers index {0 1 2 3} {
     place $inst $buffer_left [align_top $y $buffer_height] $buffer_orient
 }
 
-# Context rows, flush with the north, south and east core edges
+# Context rows, flush with the north, south and east core edges but for the
+# two macros that the scan reads
 set row_west [expr {$buffer_right + $wide_row_channel}]
 foreach index {0 1 2 3} {
     set x [expr {$row_west + $index * ($context_width + $pin_gap)}]
-    place [lindex $contexts $index] $x $core_bottom $south_orient
-    place [lindex $contexts [expr {$index + 4}]] $x [expr {$core_top - $context_height}] $north_orient
+    set south_inset [expr {$index == 0 ? $scan_macro_inset : 0.0}]
+    set north_inset [expr {$index == 2 ? $scan_macro_inset : 0.0}]
+    place [lindex $contexts $index] $x [expr {$core_bottom + $south_inset}] $south_orient
+    place [lindex $contexts [expr {$index + 4}]] $x [expr {$core_top - $context_height - $north_inset}] $north_orient
 }
-set south_row_top [expr {$core_bottom + $context_height}]
-set north_row_bottom [expr {$core_top - $context_height}]
+set south_row_top [expr {$core_bottom + $context_height + $scan_macro_inset}]
+set north_row_bottom [expr {$core_top - $context_height - $scan_macro_inset}]
 
 # Deskew column at mid-height on the east side
 set deskew_left [expr {$core_right - $deskew_east_channel - $deskew_width}]

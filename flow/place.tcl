@@ -16,11 +16,10 @@ buffer_ports
 # Timing weights the nets, but the placer's own repair is kept out: run while
 # cells are still spread, it buffered every long net and grew the cell area
 # by a third. repair_design below works on the finished placement.
-# Routability mode is off. It swelled the cells of the path manager and let
-# the rest of the die pack to 85%, which moved the crowding rather than
-# removing it. Without it the placer still makes room for wires, up to 5%
-# over the target density.
-global_placement -density $place_density -incremental -timing_driven \
+# Routability mode swells cells where the wires crowd. On the 56% outline it
+# packed the rest of the die to 85% and only moved the crowding, but on the
+# 30% outline it halved the crowded gcells.
+global_placement -density $place_density -incremental -timing_driven -routability_driven \
     -keep_resize_below_overflow 0
 estimate_parasitics -placement
 

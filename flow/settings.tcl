@@ -32,8 +32,12 @@ set layout_dont_use {
 }
 
 # Floorplan: outline
-# Utilization is cell area with taps over core area less macro area.
-set target_utilization 0.56
+# Utilization is cell area with taps over core area less macro area. The
+# specification's outline is 56%, where the route needs about 85% of the
+# tracks on met1 to met4 and overflows. The layout takes the smallest 3:2
+# outline that routed in the trials (runs/outline_trials.rst) until the wire
+# falls, and the 56% outline stays open in signoff/pending.
+set target_utilization 0.30
 set die_aspect 1.5
 set core_margin 5.0
 # Growth of the cell area from the netlist to the placed design, beyond
@@ -47,21 +51,24 @@ set placement_growth 0.13
 set frozen_die {}
 
 # Floorplan: arrangement
-set link_strip 50.0
+set link_strip 110.0
 # Height of the link strip, around the link pins, that holds the sl_clk
 # registers
 set link_region_height 400.0
 set buffer_channel 40.0
 set row_channel 75.0
 set pin_gap 30.0
+# u_ctx0 and u_ctx6 stand this far in from the core edge, a multiple of the
+# gcell step, because the scan reads their port 1, whose pins face the edge.
+set scan_macro_inset 27.6
 set deskew_gap 60.0
 set deskew_east_channel 40.0
 set band_margin 20.0
 # Share of an engine region that the engine's cells fill after scan. The
 # engines route easily, and the band between the two engine rows, which
 # holds the path manager and the scheduler, gets the height they give up.
-# At 0.8 the trial route got worse again.
-set region_density 0.7
+# At 0.8 the trial route got worse again, and at 0.4 on the 30% outline too.
+set region_density 0.55
 # Macro top edges sit just above a multiple of the gcell step; edges 2.5
 # to 3.6 um above one overflowed global routing on sky130.
 set gcell_step 6.9
@@ -84,8 +91,9 @@ set met5_pitch 54.4
 # Placement
 # Just above the utilization, so that the placer spreads the cells over the
 # whole free area instead of packing the band and leaving the channels to the
-# wires. At 0.60 the global route had 92,000 tracks over 115%, at 0.57 76,000.
-set place_density 0.57
+# wires. On the 56% outline 0.60 gave 92,000 tracks over 115% and 0.57
+# 76,000.
+set place_density 0.33
 set tap_distance 14
 set scan_chain_count 16
 set core_scan_chains 13
@@ -115,9 +123,11 @@ set lane_delay_cell sky130_fd_sc_hd__clkbuf_1
 # cells and packs the rest of the die.
 set clock_layers met3-met4
 set routing_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
-# The route overflows over about a third of the die. It is accepted, so that
-# the later stages run, and is not repaired on.
-set global_route_options {-allow_congestion}
+# A route that overflows stops the flow. Repair on the routes is off: on the
+# 30% outline it added 7,000 buffers and resized 18,000 cells for no gain in
+# setup, and the route then overflowed again. Timing is repaired on the
+# extracted wires of the routed design instead.
+set global_route_options {}
 set repair_on_global_routes 0
 
 # Antennas
