@@ -13,9 +13,6 @@ FINAL_GDS := $(BUILD_DIR)/6_final.gds
 HANDOFF_SPEF_DIR := $(CHECK_DIR)/parasitics
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
-# Corners at which each mode's constraints are compared with the flow's; setup binds at
-# ss and hold at ss and ff.
-HANDOFF_SDC_CORNERS ?= ss ff
 HANDOFF_PYTHON ?= $(PYTHON_EXE)
 HANDOFF_STA := sta -no_init -no_splash -exit
 HANDOFF_BAD := tests/cases/handoff_bad
@@ -23,7 +20,8 @@ HANDOFF_BAD := tests/cases/handoff_bad
 HANDOFF_SPEFS := $(HANDOFF_DIR)/uluru_rake.max.spef $(HANDOFF_DIR)/uluru_rake.nom.spef $(HANDOFF_DIR)/uluru_rake.min.spef
 HANDOFF_VIEWS := $(HANDOFF_DIR)/uluru_rake.gds $(HANDOFF_DIR)/uluru_rake.lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/uluru_rake_$(corner).lib) \
-    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/uluru_rake.$(mode).sdc) $(HANDOFF_SPEFS)
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/uluru_rake.$(mode).$(corner).sdc)) \
+    $(HANDOFF_SPEFS)
 HANDOFF_CHECKS := check-handoff-layout check-handoff-model check-handoff-sdc
 
 HANDOFF_ENV = FINAL_ODB=$(FINAL_ODB) SPEF_DIR=$(HANDOFF_SPEF_DIR) KIT_DIR=$(KIT_DIR)
@@ -65,14 +63,20 @@ $(HANDOFF_SPEFS):
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/uluru_rake.%.sdc: $(HANDOFF_WORK)/final.inputs constraints/%.sdc flow/handoff_sdc.tcl \
-    flow/handoff_load.tcl $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_DIR)/$(corner).spef)
-	$(call run_stage,handoff_sdc_$*,$(HANDOFF_ENV) CORNERS="$(HANDOFF_CORNERS)" MODE=$* SDC_OUT=$@ \
-	    $(HANDOFF_PNR) flow/handoff_sdc.tcl)
+# One SDC for each mode and corner (uluru_rake.func.ff.sdc), each from a session with
+# only that corner loaded, because sign-off reads the flow's constraints one corner at a
+# time and their reference pins can differ between corners.
+handoff_sdc_mode = $(basename $(1))
+handoff_sdc_corner = $(patsubst .%,%,$(suffix $(1)))
 
-$(HANDOFF_DIR)/uluru_rake_%.lib: $(HANDOFF_DIR)/uluru_rake.func.sdc $(HANDOFF_SPEF_DIR)/%.spef \
+$(HANDOFF_DIR)/uluru_rake.%.sdc: $(HANDOFF_WORK)/final.inputs flow/handoff_sdc.tcl flow/handoff_load.tcl \
+    $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_DIR)/$(corner).spef)
+	$(call run_stage,handoff_sdc_$*,$(HANDOFF_ENV) MODE=$(call handoff_sdc_mode,$*) CORNER=$(call handoff_sdc_corner,$*) \
+	    SDC_OUT=$@ $(HANDOFF_PNR) flow/handoff_sdc.tcl)
+
+$(HANDOFF_DIR)/uluru_rake_%.lib: $(HANDOFF_DIR)/uluru_rake.func.%.sdc $(HANDOFF_SPEF_DIR)/%.spef \
     $(HANDOFF_WORK)/final.inputs flow/handoff_model.tcl flow/handoff_load.tcl
-	$(call run_stage,handoff_model_$*,$(HANDOFF_ENV) CORNERS=$* SDC=$< \
+	$(call run_stage,handoff_model_$*,$(HANDOFF_ENV) CORNER=$* SDC=$< \
 	    MODEL_SDC=$(HANDOFF_WORK)/model_$*.sdc LIB_OUT=$@ $(HANDOFF_PNR) flow/handoff_model.tcl)
 
 # Checks
@@ -91,10 +95,10 @@ handoff_verdict = mkdir -p $(HANDOFF_CHECK_DIR)/verdicts; echo $$status > $(HAND
 
 # $(call check_model,NAME,CORNER,LIBERTY,FOLDER): the routed design's port slacks, then
 # the model's against them
-check_model = DEF=$(FINAL_DEF) SPEF=$(HANDOFF_SPEF_DIR)/$(2).spef CORNER=$(2) SDC=$(HANDOFF_DIR)/uluru_rake.func.sdc \
+check_model = DEF=$(FINAL_DEF) SPEF=$(HANDOFF_SPEF_DIR)/$(2).spef CORNER=$(2) SDC=$(HANDOFF_DIR)/uluru_rake.func.$(2).sdc \
 	    ROLE=block ARCS=$(4)/arcs_$(2).txt $(RUN_CHECK) $(1)/block $(4)/block_$(2).log 900 \
 	    $(CHECK_OPENROAD) scripts/check_handoff_model.tcl \
-	&& LIBERTY=$(3) NETLIST=$(HANDOFF_DIR)/uluru_rake.v CORNER=$(2) SDC=$(HANDOFF_DIR)/uluru_rake.func.sdc \
+	&& LIBERTY=$(3) NETLIST=$(HANDOFF_DIR)/uluru_rake.v CORNER=$(2) SDC=$(HANDOFF_DIR)/uluru_rake.func.$(2).sdc \
 	    ROLE=model ARCS=$(4)/arcs_$(2).txt WORK_DIR=$(4) $(RUN_CHECK) $(1) $(4)/model_$(2).log 300 \
 	    $(HANDOFF_STA) scripts/check_handoff_model.tcl
 
@@ -122,11 +126,11 @@ check-handoff-model:
 	done; \
 	$(call handoff_verdict,$@)
 
-# Each mode's constraints on the netlist and SPEF: the slacks of the flow's own
+# Each mode's constraints at each corner, on the netlist and SPEF: the slacks of the flow's own
 check-handoff-sdc:
 	@status=0; \
-	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_SDC_CORNERS); do \
-	    $(call check_sdc,sdc/$${mode}/$${corner},$${mode},$${corner},$(HANDOFF_DIR)/uluru_rake.$${mode}.sdc,$(HANDOFF_CHECK_DIR)/sdc) \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    $(call check_sdc,sdc/$${mode}/$${corner},$${mode},$${corner},$(HANDOFF_DIR)/uluru_rake.$${mode}.$${corner}.sdc,$(HANDOFF_CHECK_DIR)/sdc) \
 	    || status=1; \
 	done; done; \
 	$(call handoff_verdict,$@)
@@ -163,7 +167,7 @@ check-handoff-model-test:
 	    echo "model check passed the ss model at ff, see $(HANDOFF_TEST_DIR)/model/model_ff.log"; exit 1; fi
 	@grep -q '^FAIL model/ff: .* faults: .*output' $(HANDOFF_TEST_DIR)/model/model_ff.log \
 	    || { echo "model check did not fail on the ss model's arcs at ff, see $(HANDOFF_TEST_DIR)/model/model_ff.log"; exit 1; }
-	$(call run_stage,handoff_driver_model,$(HANDOFF_ENV) CORNERS=ss SDC=$(HANDOFF_DIR)/uluru_rake.func.sdc \
+	$(call run_stage,handoff_driver_model,$(HANDOFF_ENV) CORNER=ss SDC=$(HANDOFF_DIR)/uluru_rake.func.ss.sdc \
 	    MODEL_SDC=$(HANDOFF_TEST_DIR)/driver_model.sdc LIB_OUT=$(HANDOFF_TEST_DIR)/driver_model.lib \
 	    $(HANDOFF_PNR) $(HANDOFF_BAD)/driver_model.tcl)
 	@if $(call check_model,model_bad/driver,ss,$(HANDOFF_TEST_DIR)/driver_model.lib,$(HANDOFF_TEST_DIR)/model) \
@@ -179,9 +183,9 @@ check-handoff-model-test:
 # lost their reference pins
 check-handoff-sdc-test:
 	@mkdir -p $(HANDOFF_TEST_DIR)/sdc
-	@{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF_DIR)/uluru_rake.func.sdc; } > $(HANDOFF_TEST_DIR)/sourcing.sdc
-	@sed -f $(HANDOFF_BAD)/unreferenced.sed $(HANDOFF_DIR)/uluru_rake.func.sdc > $(HANDOFF_TEST_DIR)/unreferenced.sdc
-	@if cmp -s $(HANDOFF_DIR)/uluru_rake.func.sdc $(HANDOFF_TEST_DIR)/unreferenced.sdc; then \
+	@{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF_DIR)/uluru_rake.func.ss.sdc; } > $(HANDOFF_TEST_DIR)/sourcing.sdc
+	@sed -f $(HANDOFF_BAD)/unreferenced.sed $(HANDOFF_DIR)/uluru_rake.func.ss.sdc > $(HANDOFF_TEST_DIR)/unreferenced.sdc
+	@if cmp -s $(HANDOFF_DIR)/uluru_rake.func.ss.sdc $(HANDOFF_TEST_DIR)/unreferenced.sdc; then \
 	    echo "$(HANDOFF_BAD)/unreferenced.sed found no reference pin"; exit 1; fi
 	@if $(call check_sdc,sdc_bad/sourcing,func,ss,$(HANDOFF_TEST_DIR)/sourcing.sdc,$(HANDOFF_TEST_DIR)/sdc) \
 	    > $(HANDOFF_TEST_DIR)/sdc/sourcing.out; then \

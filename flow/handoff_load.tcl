@@ -1,5 +1,5 @@
 # Routed database, libraries and parasitics for the hand-off views
-# Reads FINAL_ODB, CORNERS (one or more of ss tt ff), SPEF_DIR and KIT_DIR.
+# Reads FINAL_ODB, CORNER (ss, tt or ff), SPEF_DIR and KIT_DIR.
 
 set pdk_ref $::env(PDK_ROOT)/sky130A/libs.ref
 set kit_dir $::env(KIT_DIR)
@@ -18,29 +18,19 @@ proc require_file {path} {
     return $path
 }
 
-set corners $::env(CORNERS)
-foreach corner $corners {
-    if {![dict exists $cell_libraries $corner]} {
-        puts "HANDOFF FAIL: unknown corner '$corner' (ss, tt or ff)"
-        exit 1
-    }
+# Only one corner a session. With several corners loaded the timer mixes them in a
+# generated clock's latency, so a fast-corner view would carry slow delays.
+set corner $::env(CORNER)
+if {![dict exists $cell_libraries $corner]} {
+    puts "HANDOFF FAIL: give one corner (ss, tt or ff), not '$corner'"
+    exit 1
 }
 
 # The SRAMs have a typical view only, so it stands in at every corner.
-if {[llength $corners] > 1} {
-    define_corners {*}$corners
-}
-foreach corner $corners {
-    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-    read_liberty {*}$scope [require_file $pdk_ref/sky130_fd_sc_hd/lib/[dict get $cell_libraries $corner].lib]
-    foreach sram $srams {
-        read_liberty {*}$scope [require_file $kit_dir/${sram}_TT_1p8V_25C.lib]
-    }
+read_liberty [require_file $pdk_ref/sky130_fd_sc_hd/lib/[dict get $cell_libraries $corner].lib]
+foreach sram $srams {
+    read_liberty [require_file $kit_dir/${sram}_TT_1p8V_25C.lib]
 }
 
 read_db [require_file $::env(FINAL_ODB)]
-
-foreach corner $corners {
-    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-    read_spef {*}$scope [require_file $::env(SPEF_DIR)/$corner.spef]
-}
+read_spef [require_file $::env(SPEF_DIR)/$corner.spef]

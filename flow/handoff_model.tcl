@@ -1,13 +1,9 @@
 # Timing model of the block's ports at one corner, in functional mode
-# usage: FINAL_ODB=... CORNERS=ss|tt|ff SPEF_DIR=... KIT_DIR=... SDC=... MODEL_SDC=... LIB_OUT=...
+# usage: FINAL_ODB=... CORNER=ss|tt|ff SPEF_DIR=... KIT_DIR=... SDC=... MODEL_SDC=... LIB_OUT=...
 #        $(HANDOFF_PNR) flow/handoff_model.tcl
 
 source flow/handoff_load.tcl
 
-if {[llength $corners] != 1} {
-    puts "HANDOFF FAIL model: give exactly one corner, not '$corners'"
-    exit 1
-}
 set lib_out $::env(LIB_OUT)
 
 # The driving cells go, or the clock port's driver counts into every arc. The derates go
@@ -23,6 +19,6 @@ puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_
 close $channel
 read_sdc $model_sdc
 
-write_timing_model -library_name uluru_rake_$corners -cell_name uluru_rake $lib_out.partial
+write_timing_model -library_name uluru_rake_$corner -cell_name uluru_rake $lib_out.partial
 file rename -force $lib_out.partial $lib_out
-puts "HANDOFF PASS model/$corners: $lib_out"
+puts "HANDOFF PASS model/$corner: $lib_out"
