@@ -7,8 +7,9 @@
 #          sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl
 
 # Largest difference of a worst slack, in ns. Port paths, and the totals that hold them,
-# may differ by more, because the flow's constraints choose their reference pins at this
-# corner alone and the hand-off file over all corners at once.
+# may differ by more. The flow's constraints choose their reference pins here on the DEF,
+# while the hand-off file's were chosen when it was written, from the layout database at
+# the same corner.
 set tolerance 0.001
 set port_tolerance 0.010
 
