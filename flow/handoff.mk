@@ -179,8 +179,8 @@ check-handoff-model-test:
 	@grep -m1 '^FAIL model/ss' $(HANDOFF_TEST_DIR)/model/model_ss.log
 	@echo "model check rejects the ss model at ff and the model written with driving cells"
 
-# Constraints that still need the sign-off installation, and constraints whose port delays
-# lost their reference pins
+# Constraints that still need the sign-off installation, constraints whose port delays
+# lost their reference pins, and constraints written with all three corners loaded, timed at ff
 check-handoff-sdc-test:
 	@mkdir -p $(HANDOFF_TEST_DIR)/sdc
 	@{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF_DIR)/uluru_rake.func.ss.sdc; } > $(HANDOFF_TEST_DIR)/sourcing.sdc
@@ -200,4 +200,12 @@ check-handoff-sdc-test:
 	    && grep -q '^FAIL sdc/func/ss: .*faults: .*outputs setup' $(HANDOFF_TEST_DIR)/sdc/handoff_func_ss.log \
 	    || { echo "constraint check did not fail on the port paths, see $(HANDOFF_TEST_DIR)/sdc/handoff_func_ss.log"; exit 1; }
 	@grep -m1 '^FAIL sdc/func/ss' $(HANDOFF_TEST_DIR)/sdc/handoff_func_ss.log
-	@echo "constraint check rejects a file that sources the sign-off installation and one whose port delays lost their reference pins"
+	$(call run_stage,handoff_all_corners_sdc,$(HANDOFF_ENV) CORNERS="$(HANDOFF_CORNERS)" MODE=func \
+	    SDC_OUT=$(HANDOFF_TEST_DIR)/all_corners.sdc $(HANDOFF_PNR) $(HANDOFF_BAD)/all_corners_sdc.tcl)
+	@if $(call check_sdc,sdc_bad/all_corners,func,ff,$(HANDOFF_TEST_DIR)/all_corners.sdc,$(HANDOFF_TEST_DIR)/sdc) \
+	    > $(HANDOFF_TEST_DIR)/sdc/all_corners.out; then \
+	    echo "constraint check passed $(HANDOFF_TEST_DIR)/all_corners.sdc at ff"; exit 1; fi
+	@grep -q '^FAIL sdc/func/ff: .*faults: .*total hold' $(HANDOFF_TEST_DIR)/sdc/handoff_func_ff.log \
+	    || { echo "constraint check did not fail on the hold total at ff, see $(HANDOFF_TEST_DIR)/sdc/handoff_func_ff.log"; exit 1; }
+	@grep -m1 '^FAIL sdc/func/ff' $(HANDOFF_TEST_DIR)/sdc/handoff_func_ff.log
+	@echo "constraint check rejects a file that sources the sign-off installation, one whose port delays lost their reference pins and one written with every corner loaded"
