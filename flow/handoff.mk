@@ -159,13 +159,17 @@ check-handoff-layout-test:
 	@echo "layout check rejects $(HANDOFF_BAD)/abstract.sed on the die size, the renamed reg_ack and the moved clk"
 
 # The slow model timed as the fast one, as when several corners share a session, and a
-# model written with the driving cells, whose clock-port driver shifts every output arc
+# model written with the driving cells, whose clock-port driver shifts every output arc.
+# The verdict line names only the first six faults, which for the slow model are inputs,
+# so its output faults are read from the table.
 check-handoff-model-test:
 	@mkdir -p $(HANDOFF_TEST_DIR)/model
 	@if $(call check_model,model_bad/ss_as_ff,ff,$(HANDOFF_DIR)/uluru_rake_ss.lib,$(HANDOFF_TEST_DIR)/model) \
 	    > $(HANDOFF_TEST_DIR)/model/ss_as_ff.out; then \
 	    echo "model check passed the ss model at ff, see $(HANDOFF_TEST_DIR)/model/model_ff.log"; exit 1; fi
-	@grep -q '^FAIL model/ff: .* faults: .*output' $(HANDOFF_TEST_DIR)/model/model_ff.log \
+	@grep -q '^FAIL model/ff: .* faults: ' $(HANDOFF_TEST_DIR)/model/model_ff.log \
+	    && awk '$$1 == "output" && ($$9 + 0 > 0.010 || $$9 + 0 < -0.010) { found = 1 } END { exit !found }' \
+	    $(HANDOFF_TEST_DIR)/model/model_ff.log \
 	    || { echo "model check did not fail on the ss model's arcs at ff, see $(HANDOFF_TEST_DIR)/model/model_ff.log"; exit 1; }
 	$(call run_stage,handoff_driver_model,$(HANDOFF_ENV) CORNER=ss SDC=$(HANDOFF_DIR)/uluru_rake.func.ss.sdc \
 	    MODEL_SDC=$(HANDOFF_TEST_DIR)/driver_model.sdc LIB_OUT=$(HANDOFF_TEST_DIR)/driver_model.lib \
