@@ -32,8 +32,9 @@ File                            Content
 ``uluru_rake.pg.v``
 ``uluru_rake.max.spef``,        parasitics for the max (ss), nom (tt) and min
 ``.nom.spef``, ``.min.spef``    (ff) extraction rules
-``uluru_rake.func.sdc``,        constraints of each mode, written from the
-``uluru_rake.shift.sdc``        final database
+``uluru_rake.MODE.CORNER.sdc``  constraints of each mode (``func``, ``shift``)
+                                at each corner, written from the final
+                                database (``uluru_rake.func.ff.sdc``)
 ``SHA256SUMS``                  sums of all of the above
 =============================== ===============================================
 
@@ -41,14 +42,15 @@ The abstract blocks met1 to met5 over the whole die, because the block routes
 signals on met1 to met4 and its power grid uses met4 and met5. The top must
 route round the block and joins it only at the pins.
 
-Each model was written in a session with only its own corner loaded. With
-several corners loaded the fast model would take the slow corner's delays
+Each model and each SDC file was written in a session with only its own
+corner loaded, and each model with the function mode SDC of its corner. With
+several corners loaded the fast views would take the slow corner's delays
 and hide hold misses at the top. The models were written without the SDC's
-driving cells, so the clock port's driver is not counted into every arc,
-and without its derates, so the top applies its own 5% on-chip variation
-(and 10% on the SRAMs, which have a typical view only). Path exceptions
-with ``-through`` or ``-to`` are not in the models, which may make them
-tighter than the block.
+driving cells, so the clock port's driver is not counted into every arc, and
+without its derates, so the top applies its own 5% on-chip variation (and
+10% on the SRAMs, which have a typical view only). Path exceptions with
+``-through`` or ``-to`` are not in the models, which may make them tighter
+than the block.
 
 The netlists hold fill and tap cells. A timer links these as black boxes
 with a warning.
@@ -155,16 +157,23 @@ Ports                                  Clock        Max delay        Min delay
 ====================================== ============ ================ ==========
 
 Every output is loaded with 20 fF and every input is driven by a
-``sky130_fd_sc_hd__buf_4`` in both SDC files.
+``sky130_fd_sc_hd__buf_4`` in every SDC file.
 
-In ``uluru_rake.func.sdc`` and ``uluru_rake.shift.sdc`` the port delays
-are numbers, counted from the clock arrival at one named register of each
-clock (``-reference_pin``). The register was chosen with the ss, tt and ff
-corners loaded at once, as the one nearest the mean arrival at all three,
-so the files load without any other file and hold at every corner. The
-flow's own constraints choose that register at each corner alone. On the
-signoff3 layout the hand-off files gave worst slacks within 1 ps of the
-flow's constraints at ss in both modes.
+In the SDC files the port delays are numbers, counted from the clock
+arrival at one named register of each clock (``-reference_pin``), so the
+files load without any other file. That register is the one nearest the
+mean clock arrival at the file's own corner, as when sign-off reads the
+flow's constraints one corner at a time. The register can differ between
+corners (for ``clk`` it is a ``u_finger_scheduler`` register at ss and a
+different ``u_register_file`` register at tt and at ff), so the top must
+time each corner with that corner's file. ``make handoff-check`` times
+each file on the netlist and SPEF of its corner and compares it with the
+flow's constraints on the routed design. Worst slacks must agree within 1
+ps, and port paths and total negative slacks within 10 ps. On the signoff3
+layout all six files passed. The largest gaps were 0.8 ps on the worst
+setup slack in shift mode at ss, which is an output path, and 2.8 ps on
+the total hold slack at tt. A function mode file written with all three
+corners in one session was 21.5 ps off in total hold slack at ff.
 
 Shift mode holds ``scan_mode`` and ``scan_en`` at 1, which opens every clock
 gate and bypasses the reset synchronizers. The tester drives and strobes
