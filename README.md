@@ -117,15 +117,17 @@ and the design review of the three changes (rows 18 to 20 of the design
 review).
 
 Hand-off views: `make handoff` builds the GDS, the abstract LEF, a timing
-model per corner, both netlists, the SPEF per extraction corner and both
-modes' SDC from the final database. `make handoff-check` was run once on the
-routed database of signoff3: the LEF and GDS agree, the three timing models
-lie within 10 ps of the routed design's port timing, and the SDC check passes
-at ss but fails at ff (total hold slack 0.0215 ns off against a 0.010 ns
-tolerance, because the written SDC's reference register is chosen with all
-three corners loaded). `make handoff-check-test` has not been run through make;
-of its broken cases only the layout check's was seen to fail. The integration
-notes are in `doc/integration.rst`, with the figures of signoff3.
+model per corner, both netlists, the SPEF per extraction corner and each
+mode's SDC at each corner from the final database, every timing view in a
+session with only its own corner loaded. On the routed database of signoff3
+`make handoff-check` passes: the LEF and GDS agree, the three timing models
+lie within 5.3 ps of the routed design's port timing, and the six SDC files
+give the flow's worst slacks within 0.8 ps and its total slacks within
+2.8 ps. In `make handoff-check-test` the layout and SDC checks reject their
+broken cases, and the model check rejects the ss model timed at ff but passes
+the model written with the SDC's driving cells, which comes out the same as
+the model without them. The integration notes are in
+`doc/integration.rst`, with the figures of signoff3.
 
 Known weaknesses: in run ci3 on the changed RTL the mutant check passes, but
 mutant 5 survives: the context store's `write_valid` stuck at 0 hides every
@@ -164,11 +166,11 @@ which it must stop on the scheduler's scan assertion. Other targets: `make model
 `make synth floorplan place place-report image wire-report`, `make signoff`
 (the whole sign-off and the project's own checks, outside CI), and
 `make handoff`, which writes the views for integration (GDS, LEF, Liberty at
-ss, tt and ff, netlists, SPEF and both modes' SDC) from the final database
-into `build/uluru_rake/handoff/` without starting any flow stage.
+ss, tt and ff, netlists, SPEF and each mode's SDC at each corner) from the
+final database into `build/uluru_rake/handoff/` without starting any flow stage.
 `make handoff-check` checks those views against the layout and the flow's
-constraints, and `make handoff-check-test` shows each of its checks failing
-on a broken case. [doc/integration.rst](doc/integration.rst) describes the
+constraints, and `make handoff-check-test` runs each of its checks on broken
+cases, which the check must reject. [doc/integration.rst](doc/integration.rst) describes the
 views and the block's integration.
 
 The build needs the sky130A PDK in `$PDK_ROOT`, OpenROAD, Verilator, KLayout
