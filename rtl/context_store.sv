@@ -88,6 +88,9 @@ module context_store #(
   logic [7:0][31:0]      macro_dout;
   logic [7:0][31:0]      port_data;
 
+  logic                  report_valid;
+  logic [7:0]            report_slot;
+
   logic [NE-1:0]         load_stage1;
   logic [NE-1:0]         load_stage2;
   logic [NE-1:0]         load_stage3;
@@ -457,16 +460,24 @@ module context_store #(
   end
 
   // Write report
-  // Taken from the pin signals, so that it marks the edge at which a macro
-  // writes, whatever stands in front of the pins.
-  always_comb begin
-    write_valid = 1'b0;
-    for (int w = 0; w < 8; w++) begin
-      write_valid = write_valid | (~macro_csb[w] & ~macro_web[w]);
+  // A copy of the access registers, loaded on the same edge, so write_valid is
+  // high in the cycle before the edge at which a macro writes. It is meant to be
+  // placed beside the scheduler, which then sees it straight from a register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report_valid <= 1'b0;
+    end else begin
+      report_valid <= (write != '0);
     end
   end
 
-  // Every write goes to the south row, the north row or both at one address.
-  assign write_slot = ((macro_csb[3:0] | macro_web[3:0]) != 4'hf) ? macro_address[0] : macro_address[4];
+  always_ff @(posedge clk) begin
+    if (write != '0) begin
+      report_slot <= address;
+    end
+  end
+
+  assign write_valid = report_valid;
+  assign write_slot = report_slot;
 
 endmodule
