@@ -8,7 +8,9 @@
 // registered once more beside each macro row and reaches the macros one cycle
 // after its grant, so accesses still happen in grant order. A load returns on the
 // shared context bus four cycles after its grant, through a port register beside
-// each macro and the bus register.
+// each macro and the bus register. Port 1 of u_ctx0 and u_ctx6 reads the
+// scheduler's scan address one edge after taking it into a register, and the read
+// is held off whenever port 0 writes the same address at that edge.
 
 module context_store #(
   parameter int NE = 7
@@ -37,9 +39,7 @@ module context_store #(
   input  logic [255:0]         start_data,
   output logic                 start_grant,
 
-  input  logic                 scan_enable,
   input  logic [7:0]           scan_slot,
-  output logic                 scan_valid,
   output logic [11:0]          scan_pos,
   output logic [1:0]           scan_path,
 
@@ -88,6 +88,8 @@ module context_store #(
   logic [7:0][31:0]      macro_dout;
   logic [7:0][31:0]      port_data;
 
+  logic [1:0][7:0]       scan_address;
+  logic [1:0]            scan_select_n;
   logic                  report_valid;
   logic [7:0]            report_slot;
 
@@ -295,8 +297,8 @@ module context_store #(
     .addr0  (macro_address[0]),
     .din0   (macro_din[0]),
     .dout0  (macro_dout[0]),
-    .csb1   (~scan_enable),
-    .addr1  (scan_slot),
+    .csb1   (scan_select_n[0]),
+    .addr1  (scan_address[0]),
     .dout1  (scan_word0)
   );
 
@@ -373,8 +375,8 @@ module context_store #(
     .addr0  (macro_address[6]),
     .din0   (macro_din[6]),
     .dout0  (macro_dout[6]),
-    .csb1   (~scan_enable),
-    .addr1  (scan_slot),
+    .csb1   (scan_select_n[1]),
+    .addr1  (scan_address[1]),
     .dout1  (scan_word6)
   );
 
@@ -421,42 +423,32 @@ module context_store #(
     end
   end
 
-  // checks
-  // An engine hands its result to the loop unit only after its store is
-  // granted, so no other access may reach a slot whose store still waits in a
-  // row register. The reset only qualifies the assertion, so sampling it here
-  // is harmless.
-  /* verilator lint_off SYNCASYNCNET */
-  always @(posedge clk) begin
-    if (rst_n) begin
-      for (int row = 0; row < 2; row++) begin
-        assert (!(row_store_held[row] && access && !row_store_grant[row] && address == row_store_slot[row]))
-          else $error("context store: slot %0d accessed while its store waits in row register %0d",
-                      row_store_slot[row], row);
-      end
+  // Scan read port
+  // Each macro row keeps its own copy of the scan address and of the read
+  // select, so port 1 is driven from registers beside the macro. The address is
+  // taken on every edge and read on the next. The read is held off when the
+  // access going to the pins on the same edge writes that address in the
+  // macro, because the macro must never see a read and a write of one address
+  // in one cycle. The scheduler drops every result whose slot is written at its
+  // read edge, so a held read needs no flag of its own.
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 2; row++) begin
+      scan_address[row] <= scan_slot;
     end
   end
-  /* verilator lint_on SYNCASYNCNET */
 
-  // Scan read port
-  // The macros read only at edges where the scheduler's clock runs, and the
-  // port registers load on the edge after each read. A pause of that clock
-  // leaves them one read ahead of the scheduler's pipeline, so scan_valid is
-  // low at the first scheduler edge after a pause and the scheduler drops
-  // that result.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scan_valid <= 1'b0;
+      scan_select_n <= '1;
     end else begin
-      scan_valid <= scan_enable;
+      scan_select_n[0] <= write[0] && address == scan_slot;
+      scan_select_n[1] <= write[6] && address == scan_slot;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (scan_valid) begin
-      scan_pos <= scan_word0[23:12];
-      scan_path <= scan_word6[9:8];
-    end
+    scan_pos <= scan_word0[23:12];
+    scan_path <= scan_word6[9:8];
   end
 
   // Write report
@@ -479,5 +471,27 @@ module context_store #(
 
   assign write_valid = report_valid;
   assign write_slot = report_slot;
+
+  // checks
+  // An engine hands its result to the loop unit only after its store is
+  // granted, so no other access may reach a slot whose store still waits in a
+  // row register. Port 1 of u_ctx0 and u_ctx6 must never read the address that
+  // port 0 writes at the same edge. The reset only qualifies the assertions, so
+  // sampling it here is harmless.
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int row = 0; row < 2; row++) begin
+        assert (!(row_store_held[row] && access && !row_store_grant[row] && address == row_store_slot[row]))
+          else $error("context store: slot %0d accessed while its store waits in row register %0d",
+                      row_store_slot[row], row);
+      end
+      assert (!(!macro_csb[0] && !macro_web[0] && !scan_select_n[0] && macro_address[0] == scan_address[0]))
+        else $error("context store: u_ctx0 read on port 1 at address %0d while port 0 writes it", scan_address[0]);
+      assert (!(!macro_csb[6] && !macro_web[6] && !scan_select_n[1] && macro_address[6] == scan_address[1]))
+        else $error("context store: u_ctx6 read on port 1 at address %0d while port 0 writes it", scan_address[1]);
+    end
+  end
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

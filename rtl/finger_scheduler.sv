@@ -16,8 +16,8 @@ module finger_scheduler #(
   input  logic               dispatch_enable,
   input  logic [3:0][10:0]   word_count,
 
+  input  logic               clock_ran,
   output logic [7:0]         scan_slot,
-  input  logic               scan_valid,
   input  logic [11:0]        scan_pos,
   input  logic [1:0]         scan_path,
 
@@ -38,6 +38,8 @@ module finger_scheduler #(
 );
 
   // Scan pipeline
+  logic [7:0]     address_slot;
+  logic           address_void;
   logic [7:0]     read_slot;
   logic           read_void;
   logic [7:0]     data_slot;
@@ -95,14 +97,19 @@ module finger_scheduler #(
   end
 
   // Scan
-  // The macros take scan_slot at edge k, the port registers take the words at
-  // k+1, the position comes in at k+2, readiness is registered at k+3 and the
-  // slot is queued at k+4. A result is void if its slot is written at any edge
-  // from k to k+4, because its words may be old or, at k itself, undefined.
-  // It is also void after a pause of the clock (scan_valid low) and after reset.
+  // The context store takes scan_slot into its address registers at edge k,
+  // the macros read it at k+1, the port registers take the words at k+2, the
+  // position comes in at k+3, readiness is registered at k+4 and the slot is
+  // queued at k+5. A result is void if its slot is written at any edge from
+  // k+1 to k+5, because its words may be old or, at k+1 itself, not read at
+  // all. The port registers load on every clk edge, so a result is also void
+  // if this clock skipped an edge between k and k+3 (clock_ran low), and after
+  // reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_slot <= '0;
+      address_slot <= '0;
+      address_void <= 1'b1;
       read_slot <= '0;
       read_void <= 1'b1;
       data_slot <= '0;
@@ -111,12 +118,14 @@ module finger_scheduler #(
       position_void <= 1'b1;
     end else begin
       scan_slot <= scan_slot + 1'b1;
-      read_slot <= scan_slot;
-      read_void <= 1'b0;
+      address_slot <= scan_slot;
+      address_void <= 1'b0;
+      read_slot <= address_slot;
+      read_void <= address_void || !clock_ran;
       data_slot <= read_slot;
-      data_void <= read_void || (seen_valid && seen_slot == read_slot);
+      data_void <= read_void || (seen_valid && seen_slot == read_slot) || !clock_ran;
       position_slot <= data_slot;
-      position_void <= data_void || (seen_valid && seen_slot == data_slot) || !scan_valid;
+      position_void <= data_void || (seen_valid && seen_slot == data_slot) || !clock_ran;
     end
   end
 
@@ -142,9 +151,9 @@ module finger_scheduler #(
     end
   end
 
-  // Writes at k+3 and at k+4, the decision edge itself
-  // The second term is needed once registers stand in front of the macro pins,
-  // because a started slot then becomes active one edge before its start write.
+  // Writes at k+4 and at k+5, the decision edge itself
+  // The second term is needed because a started slot becomes active one edge
+  // before its start write, while its access waits in the access registers.
   assign check_written = (seen_valid && seen_slot == check_slot)
                        || (write_valid && write_slot == check_slot);
 

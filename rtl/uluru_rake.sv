@@ -244,7 +244,6 @@ module uluru_rake #(
   logic [255:0]  start_data;
   logic          start_grant;
   logic [7:0]    scan_slot;
-  logic          scan_valid;
   logic [11:0]   scan_pos;
   logic [1:0]    scan_path;
   logic          write_valid;
@@ -309,6 +308,7 @@ module uluru_rake #(
   logic path_event;
   logic [1:0] path_event_delay;
   logic path_enable;
+  logic path_ran;
   logic [1:0] crossbar_delay;
   logic crossbar_enable;
 
@@ -340,6 +340,16 @@ module uluru_rake #(
   end
 
   assign path_enable = path_event || (|path_event_delay) || !srch_ready || any_active;
+
+  // The scheduler cannot see its own missing edges, so this flop on the free
+  // clock tells it whether the last clk edge was one of its own.
+  always_ff @(posedge clk or negedge top_rst_n) begin
+    if (!top_rst_n) begin
+      path_ran <= 1'b0;
+    end else begin
+      path_ran <= path_enable;
+    end
+  end
 
   // Read data reaches the crossbar registers two edges after the grant edge.
   always_ff @(posedge clk or negedge top_rst_n) begin
@@ -531,9 +541,7 @@ module uluru_rake #(
     .start_slot  (start_slot),
     .start_data  (start_data),
     .start_grant (start_grant),
-    .scan_enable (path_enable),
     .scan_slot   (scan_slot),
-    .scan_valid  (scan_valid),
     .scan_pos    (scan_pos),
     .scan_path   (scan_path),
     .write_valid (write_valid),
@@ -673,8 +681,8 @@ module uluru_rake #(
     .head_slot       (head_slot),
     .head_active     (head_active),
     .word_count      (word_count),
+    .clock_ran       (path_ran),
     .scan_slot       (scan_slot),
-    .scan_valid      (scan_valid),
     .scan_pos        (scan_pos),
     .scan_path       (scan_path),
     .write_valid     (write_valid),
