@@ -29,7 +29,8 @@ EQUIV_BAD := tests/cases/equiv_bad
 .PHONY: ci ci-function ci-flow ci-early ci-floorplan check-floorplan-test
 .PHONY: ci-equiv equiv check-equiv-test ci-layout
 
-ci: ci-function ci-early ci-layout ci-floorplan check-floorplan-test ci-equiv check-multicycle-test check-store-order-test check-scan-hazard-test
+ci: ci-function ci-early ci-layout ci-floorplan check-floorplan-test ci-equiv check-multicycle-test check-store-order-test check-scan-hazard-test \
+    check-scan-collision-test
 
 # Lock, design.json, every testbench run on the RTL, coverage and mutants
 ci-function:

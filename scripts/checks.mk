@@ -19,7 +19,7 @@ TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 OWN_CHECKS := check-utilization check-fourstate check-scan check-lanes check-clocks check-power
 
 .PHONY: own-checks check-tests check-activity $(OWN_CHECKS) $(addsuffix -test,$(OWN_CHECKS))
-.PHONY: check-multicycle-test check-store-order-test check-scan-hazard-test
+.PHONY: check-multicycle-test check-store-order-test check-scan-hazard-test check-scan-collision-test
 
 # $(call verdict,TARGET): the last command of a check's recipe, which keeps its exit status
 # for own-checks and passes it on
@@ -246,3 +246,21 @@ check-scan-hazard-test:
 	    || { echo "bench did not stop on the scan assertion first, see $(SCAN_HAZARD_LOG)"; exit 1; }
 	@grep -m1 'Assertion failed' $(SCAN_HAZARD_LOG)
 	@echo "scan assertion rejects the scheduler that $(CASES)/scan_hazard_bad keeps from seeing context writes"
+
+# The bench's run must stop on the context store's port-1 assertion, and on
+# nothing before it, when the scan read is never held off a write.
+SCAN_COLLISION_LOG := $(TEST_DIR)/scan_collision/logs/test=workload.log
+SCAN_COLLISION_MESSAGE := context store: u_ctx[06] read on port 1 at address [0-9]+ while port 0 writes it
+
+check-scan-collision-test:
+	@mkdir -p $(TEST_DIR)
+	@rm -f $(SCAN_COLLISION_LOG)
+	@if BENCH_BUILD=$(TEST_DIR)/scan_collision BENCH_EXTRA=$(CASES)/scan_collision_bad/deposit.sv \
+	    tb/run_bench.sh +test=workload > $(TEST_DIR)/scan_collision.out 2>&1; then \
+	    echo "bench passed $(CASES)/scan_collision_bad, see $(SCAN_COLLISION_LOG)"; exit 1; fi
+	@[ -r $(SCAN_COLLISION_LOG) ] \
+	    || { echo "bench for $(CASES)/scan_collision_bad did not build, see $(TEST_DIR)/scan_collision/logs/build.log"; exit 1; }
+	@grep -m1 -E '%Error|ERROR|BENCH FAIL' $(SCAN_COLLISION_LOG) | grep -qE 'Assertion failed.*$(SCAN_COLLISION_MESSAGE)' \
+	    || { echo "bench did not stop on the port-1 assertion first, see $(SCAN_COLLISION_LOG)"; exit 1; }
+	@grep -m1 'Assertion failed' $(SCAN_COLLISION_LOG)
+	@echo "port-1 assertion rejects the scan read that $(CASES)/scan_collision_bad never holds off a write"
