@@ -160,8 +160,9 @@ rule check, and the equivalence check of the flow's last netlist against the
 RTL (`make equiv`, with its broken case in `make check-equiv-test`). Only a
 proof passes. It also runs `make check-multicycle-test`, in which the bench must
 stop on the register file's read-path assertion, `make check-store-order-test`,
-in which it must stop on the context store's ordering assertion, and `make check-scan-hazard-test`, in
-which it must stop on the scheduler's scan assertion. Other targets: `make model` (regenerate the test cases),
+in which it must stop on the context store's ordering assertion, `make check-scan-hazard-test`, in
+which it must stop on the scheduler's scan assertion, and `make check-scan-collision-test`, in which it
+must stop on the context store's port-1 assertion. Other targets: `make model` (regenerate the test cases),
 `make bench` (every bench run in the simulator, outside sign-off),
 `make synth floorplan place place-report image wire-report`, `make signoff`
 (the whole sign-off and the project's own checks, outside CI), and
