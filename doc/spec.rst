@@ -169,13 +169,23 @@ south macros at the end of cycle t + 3, and returned to the engine as
 ``store_grant`` in cycle t + 3.
 
 All accesses above use port 0 of the macros. Port 1 of ``u_ctx0`` and
-``u_ctx6`` serves the scheduler's scan (see Scheduling). Both read the slot
-that ``scan_slot`` names at every edge where the scheduler's clock runs, and a
-port register beside each macro keeps ``pos`` and ``path`` on the next edge.
-A read at the edge of a port-0 write to the same address returns an undefined
-word. The context store reports every port-0 write to the scheduler as
-``write_valid`` and ``write_slot``, taken from the select, write enable and
-address at the macro pins. The read ports of the other six macros are
+``u_ctx6`` serves the scheduler's scan (see Scheduling), and only registers
+beside the two macros drive it. At every ``clk`` edge an address register takes
+``scan_slot``, and the macro reads that address at the next edge. A port
+register beside each macro keeps ``pos`` and ``path`` one edge after the read.
+A read select register beside each macro holds the read off (``csb1`` high) at
+an edge where port 0 writes the same address in that macro. It is loaded on
+the same edge as the access registers, from the granted write and
+``scan_slot``, so the macros never see a read and a write of one address in
+one cycle. Port 0 of ``u_ctx0`` is written by starts and stores, and that of
+``u_ctx6`` by starts only. A held read leaves the port register with an
+undefined word, and the scheduler drops that result (see Scheduling).
+
+The context store reports every port-0 write to the scheduler as
+``write_valid`` and ``write_slot``. They come from a copy of the access
+registers, loaded on the same edge from the granted access and placed beside
+the scheduler, so ``write_valid`` is high in the cycle before the edge at which
+the macros take the write. The read ports of the other six macros are
 deselected.
 
 Starting a finger
@@ -194,7 +204,10 @@ position p0 and symbol number n0) the path manager writes:
   ``mask_hi = LONG_MASK_HI``;
 * word 7: ``mask_lo = USER_MASK[user]``.
 
-The slot becomes active once these words have been written.
+The slot becomes active on the edge after the start write is granted, which
+is one edge before the write reaches the macros from the access registers.
+Every later access of the slot is granted later and reaches the macros in
+grant order, so an engine's load still finds the new words.
 
 ``USER_WALSH`` and ``USER_MASK`` are held in the register file, which has a
 read port on them for the start. The path manager drives the port with the
@@ -310,7 +323,8 @@ active, in flight, parked, with two flags, retire pending and park pending.
 * A link restart frees every active and parked slot and sets retire pending on
   every slot in flight.
 
-A started slot counts as active only from the edge of its start write on. The
+A started slot counts as active only from the edge after its start write is
+granted, one edge before the macros take the write. The
 scheduler reads the active bit of two slots a cycle, the one it may queue and
 the head of its queue, through read ports of the path manager, and the
 path manager's clock gate takes the OR of all 256 bits.
@@ -342,33 +356,36 @@ Because every slot becomes ready exactly one symbol before its deadline, the
 queue order, which is the order of readiness within one scan of 256 cycles,
 is earliest-deadline-first within that scan.
 
-The scan of slot f takes five edges of the scheduler's clock:
+The scan of slot f takes six edges of the scheduler's clock:
 
 ====== ================================================================
 Edge   Step
 ====== ================================================================
-k      ``u_ctx0`` and ``u_ctx6`` take ``scan_slot`` = f and read,
-       and ``scan_slot`` moves on to f + 1
-k+1    the port registers beside the macros take ``pos`` and ``path``
-k+2    the scheduler registers ``pos`` and ``path``
-k+3    the scheduler registers the readiness test
-k+4    f joins the queue if the result is valid, the slot is ready and
+k      the address registers beside ``u_ctx0`` and ``u_ctx6`` take
+       ``scan_slot`` = f, and ``scan_slot`` moves on to f + 1
+k+1    the macros read f, unless port 0 writes f at the same edge
+k+2    the port registers beside the macros take ``pos`` and ``path``
+k+3    the scheduler registers ``pos`` and ``path``
+k+4    the scheduler registers the readiness test
+k+5    f joins the queue if the result is valid, the slot is ready and
        active, dispatch is enabled and f is not queued
 ====== ================================================================
 
-The macros read only at edges where the scheduler's clock runs, and the port
-registers load on the ``clk`` edge after each read. If the clock stops after
-edge k, the port registers still take the read of edge k, so at the first edge
-after the pause they are one read ahead. The context store shows this with
-``scan_valid`` low, and that result is dropped.
+The address, read select and port registers run on ``clk``, so port 1 reads at
+every ``clk`` edge, whether the scheduler's clock runs or not. The result that
+the scheduler takes at k+3 is the one read two ``clk`` edges before, which is f
+only if the scheduler's clock ran at every ``clk`` edge from k to k+3. A flop on
+``clk`` at the top records whether the scheduler's clock ran at the last edge
+(``clock_ran``), and a result is void if it is low at k+1, k+2 or k+3.
 
-A result is void, and its slot waits for the next pass, if ``write_valid``
-names the slot at any edge from k to k+4. A write at edge k makes the read
-undefined, and a later one makes the words old. The scheduler registers
-``write_valid`` and ``write_slot`` once, which covers the writes at k to k+3,
-and takes the write at k+4, the decision edge, directly. Every context write
-also opens the scheduler's clock gate, so every write edge is an edge of that
-clock and no write goes unseen during a pause.
+A result is also void, and its slot waits for the next pass, if ``write_valid``
+names the slot at any edge from k+1 to k+5. A write at k+1 holds the read off,
+and a later one makes the words old. A write at k or before is in the words
+read at k+1. The scheduler registers ``write_valid`` and ``write_slot`` once,
+which covers the writes at k+1 to k+4, and takes the write at k+5, the decision
+edge, directly. Every context write also opens the scheduler's clock gate, so
+every write edge is an edge of that clock and no write goes unseen during a
+pause.
 
 Why a result that survives is current. Port 0 writes the slots in three ways.
 The start write of the path manager sets words 0 to 7, the store of an engine
@@ -377,27 +394,33 @@ does not read. A slot is queued only if it is active at the decision, and
 neither a start nor a store can fall into the window of a slot that is active
 then:
 
-* A slot is free until it is started, and becomes active only with its start
-  write. A start write from k to k+4 voids the result, and one before k is in
-  the words read at k.
+* A slot is free until it is started, and becomes active on the edge after its
+  start write is granted, one edge before the macros take the write. If the
+  decision is at the write edge or up to four edges after it, the write falls
+  from k+1 to k+5 and voids the result. A start write at k or before is in the
+  words read at k+1.
 * An engine stores word 0 while the slot is in flight. The slot becomes active
-  again only through the loop write-back of that symbol, which follows the
-  store by at least 13 cycles: ``result_valid`` rises on the edge after the
-  store's grant, the row register offers the result one edge later and is
-  loaded on the next, the loop unit captures it on the edge after that, runs
-  seven steps, raises its request on the eleventh edge after the grant, and
-  the arbiter can grant it on the thirteenth. The path manager makes the slot
-  active on the edge after that grant. A store at k or later therefore leaves
-  the slot inactive up to edge k+14, well after the decision at k+4.
+  again only through the loop write-back of that symbol, whose grant follows
+  the store's grant by at least 13 cycles: ``result_valid`` rises on the edge
+  after the store's grant, the row register offers the result one edge later
+  and is loaded on the next, the loop unit captures it on the edge after that,
+  runs seven steps, raises its request on the eleventh edge after the grant,
+  and the arbiter can grant it on the thirteenth. The path manager makes the
+  slot active on the edge after that grant. Both writes reach the macros one
+  edge after their grants, so a store at k+1 or later leaves the slot inactive
+  up to edge k+14, well after the decision at k+5.
 
-So the drop rule only ever acts on start writes, which is where the stale
-words of the slot's previous finger would be read. The bench reaches that case,
-in ``idle`` and ``retire``, for example. If registers are later put in front of
-the macro pins, the write edge moves one edge after the grant, and a started
-slot becomes active one edge before its start write. The rule is on the edge
-of the write at the pins, and it covers the decision edge, so it holds either
-way. The store margin stays 13 cycles, because the store and the write-back
-move alike.
+The drop rule looks only at the slot that a write names, not at its words, so
+it acts on start writes and on loop write-backs. For a start write it is
+needed, because the words read before it are those of the slot's previous
+finger, and the bench reaches that case, in ``idle`` and ``retire`` for
+example. A write-back makes its slot active on the edge at which it reaches
+the macros, because ``writeback_valid`` follows the grant by one edge, so a
+decision up to four edges later drops the slot, although words 0 and 6 are
+current. That costs the slot one pass of the scan.
+A finger is rarely ready that early, because its next symbol is complete only
+about one symbol after the previous one. A store never meets the rule on an
+active slot.
 
 A queued slot is not in flight, so the only write it can meet is the start
 write of a new finger after a retire. Such a write marks the waiting entry
@@ -408,7 +431,9 @@ it reaches the head.
 An assertion in the scheduler checks in every simulation of the RTL that no
 slot is queued while a write from its read edge up to the decision edge names
 it. It does not compare the ready position with an independent copy of the
-slot's position, because the scheduler no longer has one.
+slot's position, because the scheduler no longer has one. An assertion in the
+context store checks that port 1 of ``u_ctx0`` and ``u_ctx6`` never reads the
+address that port 0 writes at the same edge.
 
 Combining
 ---------
