@@ -39,7 +39,7 @@ Unit                    Clock               Content
                                             grant, read crossbar
 ``finger_scheduler``    ``clk``             readiness of every slot, ready queue,
                                             hand-over to the engines
-``finger_engine`` (x6)  ``clk``             interpolation, carrier NCO and
+``finger_engine`` (x7)  ``clk``             interpolation, carrier NCO and
                                             derotation, despreading, accumulation
 ``context_store``       ``clk``             eight 256x32 SRAMs, store row registers,
                                             access arbiter, access registers,
