@@ -32,8 +32,8 @@ macros and channels: at 56% the arrangement fits, but it does not route (see
 row 16 of :doc:`design_review`).
 
 The specification's size target is about 88,000 cells. Synthesis of the
-seven-engine RTL gives 81,315 cells (24,018 registers), about 8% short of the
-target, against 77,458 cells for the same RTL with six engines. Nothing is
+seven-engine RTL gives 81,034 cells (24,054 registers), about 8% short of the
+target, against 77,458 cells for the earlier RTL with six engines. Nothing is
 added to make up the difference.
 
 Floorplan
@@ -73,11 +73,14 @@ The arrangement follows the data flow from west to east:
   which the placer can keep beside that row, so one result's worth of wires
   (203) runs from each row to the loop unit rather than one for every engine.
 * Port 1 of ``u_ctx0`` and ``u_ctx6`` carries the scheduler's scan: eight
-  address bits in, and 12 bits of ``pos`` and two of ``path`` out through a
-  port register beside each macro. These pins lie on the side that faces the
-  die edge, with only the core margin beyond it, so the port registers belong
-  in the row channel west of ``u_ctx0`` and in the pin gap beside ``u_ctx6``,
-  and the wires run along the macro to them. This has not been laid out yet.
+  address bits and the read select in, each from a register beside the macro,
+  and 12 bits of ``pos`` and two of ``path`` out through a port register beside
+  each macro. These pins lie on the side that faces the die edge, with only the
+  core margin beyond it, so these registers belong in the row channel west of
+  ``u_ctx0`` and in the pin gap beside ``u_ctx6``, and the wires run along the
+  macro to them. This has not been laid out yet. The context store's write
+  report to the scheduler is a copy of the access registers, which belongs
+  beside the scheduler in the north of the band.
 * The two deskew macros stand in a column at mid-height on the east side, with
   the combiner and its output queue around them and the ``sym_`` pins on the
   east edge.
@@ -116,6 +119,16 @@ from the request registers through the arbiter and the address and data
 steering to the access registers beside each macro row. Before those access
 registers the grant drove the macro pins of both rows directly, about 1.2 mm
 apart, and was the worst setup path of the routed layout (-2.2 ns at ss).
+
+The scan read port and the write report are register to register as well.
+The scan address and read select registers beside ``u_ctx0`` and ``u_ctx6``
+drive port 1, so the macro pins see no logic. The read select is loaded from
+the granted write and address compared with ``scan_slot``, which adds an 8-bit
+compare, about two levels, to the grant's path into the far macro row. The
+write report comes from a copy of the access registers beside the scheduler,
+loaded from the grant like the access registers themselves, so the queue
+decision and the scheduler's clock-gate enable start from a nearby register.
+None of these paths has been timed in a layout yet.
 
 A read from a macro has the half cycle after the falling edge, 4.52 ns, less
 about 0.6 ns of access and the 10% derate of a macro that has only a typical
@@ -204,12 +217,12 @@ after despreading needs about a third of that:
 ================================================================ ==========
 Step                                                             clk cycles
 ================================================================ ==========
-Scheduler scan until the ready slot is queued                    up to 260
+Scheduler scan until the ready slot is queued                    up to 261
 Engine store of words 0 to 3 ahead of ``result_valid``           up to 54
 Row register of the loop unit                                    1
 Loop unit: six results ahead and its own, up to 20 cycles each   up to 140
 Combiner: multiply, a slot clear ahead, read-modify-write        about 30
-Total                                                            about 485
+Total                                                            about 486
 ================================================================ ==========
 
 A loop update takes 10 cycles and waits up to 10 more for the context store,
@@ -267,35 +280,37 @@ running) must stay within 15% of the workload's.
 Reset tree
 ----------
 
-The core reset clears about 6,070 flops at six engines, and the seventh engine
-adds 92. In the first routed layout one tree from ``u_core_reset`` fed all of
-them, and recovery at ss failed by 1.17 ns on 275 of the 6,127 endpoints. A
-tree of that size cannot cross a 2.9 x 1.95 mm die and fan out within one
-period. Each unit therefore has its own reset register, which is placed among
-its flops and drives only that unit's clears.
-The synchronizer's output goes to the 16 registers as data, with a whole cycle
-to cross the die. The clears under each register, counted in the synthesized
-netlist, are:
+The core reset clears 6,235 flops at seven engines. In the first routed
+layout, at six engines, one tree from ``u_core_reset`` fed all of them, and
+recovery at ss failed by 1.17 ns on 275 of the 6,127 endpoints. A tree of that
+size cannot cross a 2.9 x 1.95 mm die and fan out within one period. Each unit
+therefore has its own reset register, which is placed among its flops and
+drives only that unit's clears. The synchronizer's output goes to the 16
+registers as data, with a whole cycle to cross the die. The clears under each
+register, counted in the synthesized netlist of the seven-engine RTL, are:
 
 ================================ ========================= ======
 Register                         Unit                      Clears
 ================================ ========================= ======
 ``u_register_port_reset``        register file (core side)  2,911
-``u_path_manager_reset``         path manager               1,453
-``u_finger_scheduler_reset``     scheduler                    612
+``u_path_manager_reset``         path manager               1,441
+``u_finger_scheduler_reset``     scheduler                    638
 ``u_combiner_reset``             combiner                     206
-``u_sample_buffer_reset``        sample buffer                151
-``u_loop_update_reset``          loop unit                    122
+``u_sample_buffer_reset``        sample buffer                168
+``u_loop_update_reset``          loop unit                    118
 ``gen_engine[e].u_engine_reset`` each engine                   92
-``u_context_store_reset``        context store                 80
+``u_context_store_reset``        context store                 92
 ``u_link_fifo_reset``            link FIFO (core side)         12
-``u_top_reset``                  gate enables at the top        4
+``u_top_reset``                  gate enables at the top        5
 ================================ ========================= ======
 
-The context store's count is taken from the RTL after the store row registers
-and the access registers were added (34 more clears) and has not yet been
-recounted in a synthesized netlist. The largest tree is under half of the old
-one. The path manager and the scheduler keep trees that span most of the die,
+A clear is counted under a register when the flop's reset pin is driven from
+that register's output through the scan multiplexer and any buffers. The
+registered scan read port added 12 clears: 9 in the scheduler (its address
+stage), 2 in the context store (two read selects and the write report's valid
+flag, less the flop that moved to the top) and 1 at the top (the flop that
+records whether the scheduler's clock ran). The largest tree is under half of the old one.
+The path manager and the scheduler keep trees that span most of the die,
 because their flops lie there too, but together they carry a third of the
 clears.
 

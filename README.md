@@ -39,8 +39,9 @@ macros, register the context store's accesses beside each macro row, take
 engine stores through one register per engine row, and give the register
 file's user tables a read port. At commit `d543bf3` synthesis gives 77,458
 cells and 22,537 registers at six engines (96.9% of the flops behind a clock
-gate). The RTL now builds seven engines, and synthesis of it gives 81,315
-cells and 24,018 registers, about 8% short of the estimate of 88,000
+gate). The RTL now builds seven engines, and with the scan read port driven
+from registers synthesis of it gives 81,034 cells and 24,054 registers (81,315
+and 24,018 before that change), about 8% short of the estimate of 88,000
 instances. Nothing is padded to close the gap. A new
 freeze and the outline derived from it at 56% are still to be done. Until then
 the floorplan derives the 3:2 outline at 56% from each netlist, as it did
