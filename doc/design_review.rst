@@ -230,18 +230,35 @@ and the reason is given in ``signoff/pending``.
        result is dropped, but nothing states that the port-0 write itself
        survives the collision.
      - medium
-     - *Open*: hold off the scan read while a write to the same slot is at the
-       macro pins.
-     - *Open*.
+     - Port 1 of ``u_ctx0`` and ``u_ctx6`` reads from an address register
+       beside the macro, one edge after it takes ``scan_slot``, and a read
+       select register beside the macro holds the read off at an edge where
+       port 0 writes the same address. The macros never see a read and a
+       write of one address in one cycle, so the port-0 write does not depend
+       on what the macro does in a collision. The scheduler still drops the
+       result, because a write at its read edge is inside the window.
+     - All ten bench runs, with no SRAM-model warning of a read and a write of
+       one address left on the context macros (11 in ``+test=workload`` and 31
+       in ``+test=retire`` before), the context store's port-1 assertion and
+       ``make check-scan-collision-test``.
    * - 22
      - Review of rows 18 to 20: new combinational paths are outside the
        timing budget. The scan read enable follows the scheduler's clock-gate
        enable, which ``srch_valid`` reaches from the north pins, and the write
        report crosses the band from both macro rows into the queue decision.
      - medium
-     - *Open*: read port 1 at every edge, and drive the write report from a
-       copy of the access register beside the scheduler.
-     - *Open*: setup at ss in the next layout.
+     - Port 1 reads at every ``clk`` edge from its address and read select
+       registers, so no logic drives its pins. A flop on ``clk`` records
+       whether the scheduler's clock ran, and the scheduler drops a result
+       taken across a pause. The write report comes from a copy of the
+       access registers, loaded from the grant on the same edge and meant to
+       stand beside the scheduler, so it adds no cycle. The new address stage
+       moves the read and the decision one edge later, and the drop window
+       still runs over the five edges from the read to the decision.
+     - All ten bench runs, the scheduler's scan assertion and
+       ``make check-scan-hazard-test``. Setup at ss is *open* until the next
+       layout, which must also time the compare from the grant into the read
+       select registers.
    * - 23
      - Review of rows 18 to 20: the port-1 pins of the context macros face the
        die edge, where the core margin leaves room for about 23 met1 and 11
@@ -257,5 +274,10 @@ and the reason is given in ``signoff/pending``.
        writes (loop write-backs too), and give reset counts from the netlist
        before the change.
      - low
-     - *Open*: correct the text.
-     - *Open*.
+     - Text corrected against the RTL. A start write makes its slot active one
+       edge before the macros take it, and a loop write-back on the edge at
+       which the macros take it. The drop rule acts on start writes and on
+       write-backs, never on stores of an active slot. The reset counts are
+       recounted in the synthesized netlist of the changed RTL.
+     - :doc:`spec` (Context store, Starting a finger, Slot states,
+       Scheduling) and :doc:`plan` (Reset tree).
