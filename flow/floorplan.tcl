@@ -275,6 +275,16 @@ foreach inst $sample_buffers {
     set y [um [$box yMin]]
     blockage $buffer_left [expr {$y - $channel + $macro_halo}] $buffer_right [expr {$y - $macro_halo}] 50
 }
+
+# The east end of each buffer channel is kept free of cells, so that the
+# crossbar's selects settle in the open row channel and not where the port
+# data of two macros leaves the channel. Placed there, they overfilled the
+# channel ends in the trial route.
+foreach inst $sample_buffers {
+    set y [um [[$inst getBBox] yMin]]
+    blockage [expr {$buffer_right - $buffer_mouth_keepout}] [expr {$y - $channel + $macro_halo}] \
+        $buffer_right [expr {$y - $macro_halo}]
+}
 set box [[lindex $sample_buffers 3] getBBox]
 blockage $buffer_left [expr {[um [$box yMax]] + $macro_halo}] $buffer_right [expr {$core_top}] 50
 blockage $deskew_left [expr {$lower_y + $deskew_height + $macro_halo}] [expr {$deskew_left + $deskew_width}] [expr {$upper_y - $macro_halo}] 50

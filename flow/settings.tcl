@@ -56,13 +56,16 @@ set link_strip 110.0
 # registers
 set link_region_height 400.0
 set buffer_channel 40.0
+set buffer_mouth_keepout 150.0
 set row_channel 75.0
 set pin_gap 30.0
 # u_ctx0 and u_ctx6 stand this far in from the core edge, a multiple of the
 # gcell step, because the scan reads their port 1, whose pins face the edge.
 set scan_macro_inset 27.6
 set deskew_gap 60.0
-set deskew_east_channel 40.0
+# The symbol pins and the deskew macros' east pins share this channel. At
+# 40 um it crowded over its whole height in the trial route.
+set deskew_east_channel 80.0
 set band_margin 20.0
 # Share of an engine region that the engine's cells fill after scan. The
 # engines route easily, and the band between the two engine rows, which
@@ -99,6 +102,10 @@ set scan_chain_count 16
 set core_scan_chains 13
 # Flops that must not end a scan chain
 set sync_first_stage {*.stage1*}
+
+# Repair
+# Share of the slew limit, in percent, that repair keeps in hand for the route
+set repair_slew_margin 20
 
 # Clock trees
 # The builder's skew limit counts its own reserve for routing: at 0.45 ns the
