@@ -39,7 +39,7 @@ set before [cell_states]
 
 # Repair
 global_route -start_incremental {*}$global_route_options
-repair_design -case_ports
+repair_design_both_modes
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

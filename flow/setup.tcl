@@ -21,6 +21,20 @@ foreach corner {slow fast} {
 
 set_dont_use $layout_dont_use
 
+# Slew and load repair in both modes
+# scan_mode and scan_en are constant under the function mode's case analysis,
+# so repair leaves the nets behind their first buffers alone, yet sign-off
+# holds them to the slew limit too (up to 8.2 ns at the clock gates' SCE pins
+# in the first clean route). The case analysis is lifted while repair runs.
+# The slew margin leaves room for the detours of the route.
+proc repair_design_both_modes {} {
+    global repair_slew_margin
+    set test_ports [get_ports {scan_mode scan_en}]
+    unset_case_analysis $test_ports
+    repair_design -slew_margin $repair_slew_margin
+    set_case_analysis 0 $test_ports
+}
+
 proc load_stage {name} {
     global build_dir sdc_file platform_dir
     read_db $build_dir/$name.odb
