@@ -38,9 +38,11 @@ remove_fillers
 set before [cell_states]
 
 # Repair
+# Hold and slew only. Setup repair on the routed wires made the worst slack
+# 0.4 ns worse once the touched nets were routed again.
 global_route -start_incremental {*}$global_route_options
 repair_design_both_modes
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement
 
@@ -68,6 +70,20 @@ global_route -end_incremental {*}$global_route_options
 
 set route_time_limit [expr {[info exists ::env(ROUTE_TIME_LIMIT)] ? $::env(ROUTE_TIME_LIMIT) : 3600}]
 route_in_detail $route_time_limit $build_dir/5_eco_drc.rpt
+
+# The router goes on from its own wires when called again, which closed the
+# last knots of the patch in the trial.
+proc router_markers {file} {
+    set channel [open $file r]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+set markers [router_markers $build_dir/5_eco_drc.rpt]
+if {$markers > 0} {
+    puts "ECO: $markers router markers left, routing again"
+    route_in_detail $route_time_limit $build_dir/5_eco_drc.rpt
+}
 
 filler_placement $fill_cells
 global_connect
