@@ -62,7 +62,7 @@ endef
 
 # Run-time copies of the SRAM views
 $(BUILD_DIR)/kit.inputs: FORCE
-	$(call record_inputs,flow/kit_views.tcl $(SRAM_VIEWS))
+	$(call record_inputs,flow/kit_views.tcl $(SRAM_VIEWS) $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef)
 
 $(KIT_DIR)/views.sum: $(BUILD_DIR)/kit.inputs
 	@mkdir -p $(KIT_DIR)
@@ -139,8 +139,8 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.inputs
 
 # ECO round on the routed design, timed on sign-off's parasitics where
 # ECO_SPEF_DIR names them. The final stage streams the database that
-# FINAL_SOURCE names, the routed one unless an ECO is taken.
-FINAL_SOURCE ?= 5_route
+# FINAL_SOURCE names, the ECO's unless the routed one is asked for.
+FINAL_SOURCE ?= 5_eco
 export ECO_SPEF_DIR ?=
 
 $(BUILD_DIR)/5_eco.inputs: $(BUILD_DIR)/5_route.odb FORCE

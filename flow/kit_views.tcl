@@ -42,3 +42,25 @@ foreach macro $macros {
     write_text $out_dir/$macro.lef $text
     puts "$macro: $count input pins"
 }
+
+# Standard-cell LEF: the sdfstp cells have a contact on SET_B at (6.64, 1.445)
+# in their layout that the LEF leaves out. The router put its own contact
+# beside it, and the two merged into one longer than ct.1_b allows (88
+# markers in the first clean route). The copy names the contact in the pin.
+set text [read_text $env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef]
+set set_b_rect "        RECT 6.640000 1.445000 7.065000 1.765000 ;\n"
+set contact "      LAYER mcon ;\n        RECT 6.640000 1.445000 6.810000 1.615000 ;\n"
+set patched 0
+foreach cell {sdfstp_1 sdfstp_2 sdfstp_4} {
+    set begin [string first "MACRO sky130_fd_sc_hd__$cell\n" $text]
+    set end [string first "END sky130_fd_sc_hd__$cell\n" $text $begin]
+    set at [string first $set_b_rect $text $begin]
+    if {$begin < 0 || $at < 0 || $at > $end} {
+        error "sky130_fd_sc_hd__$cell: SET_B shape not found in the cell LEF"
+    }
+    set at [expr {$at + [string length $set_b_rect]}]
+    set text "[string range $text 0 [expr {$at - 1}]]$contact[string range $text $at end]"
+    incr patched
+}
+write_text $out_dir/sky130_fd_sc_hd_merged.lef $text
+puts "cell LEF: SET_B contact added to $patched sdfstp cells"

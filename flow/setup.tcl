@@ -4,7 +4,7 @@ source flow/settings.tcl
 source $::env(PNR_HOOKS)
 
 read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
-read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+read_lef $kit_dir/sky130_fd_sc_hd_merged.lef
 read_lef $kit_dir/$sram_256x32.lef
 read_lef $kit_dir/$sram_512x32.lef
 
