@@ -41,3 +41,5 @@ h56,2026-12-24,global route (seven engines; 56%; macro keep-out 10 um; deskew ch
 q56,2026-12-24,global route (seven engines; 56%; routability mode),-3.286,-2713.408,0.037,30% of die over 100%,,1431729,outline_trials.rst
 p32,2026-12-24,global route (seven engines; 32%; routability mode),-3.185,-496.541,-0.003,2% of die over 100%,,1549178,outline_trials.rst
 p30,2026-12-24,global route (seven engines; 30%; routability mode),-2.508,-213.038,0.054,none (3904 gcell edges into the reserve; all with free tracks),,1514400,outline_trials.rst
+m30,2026-12-24,signoff (whole; worktree of e4c49b5; seven engines; 30% outline),-1.917,,-0.009,none,0,1514560,clean_route.rst
+m3,2026-12-24,route (flow of c90774d),-1.137,-31.728,-0.065,none,0,1528453,clean_route.rst
