@@ -31,6 +31,16 @@ cells took 1.403 mm2 with their taps, so the core needs 1.403 / 0.56 + 3.233
 macros and channels: at 56% the arrangement fits, but it does not route (see
 row 16 of :doc:`design_review`).
 
+The RTL was frozen again at seven engines (commit ``7d95b73``). Its netlist
+places 1.238 mm2 of cells after scan with the growth allowance, so the 3:2
+outline at 56% is a die of about 2888 x 1925 um (5.56 mm2). That outline does
+not route either: its global route asks for 85% of the track-gcells that the
+macros leave free on met1 to met4 (``runs/outline_trials.rst``). The layout
+therefore uses the smallest 3:2 outline that routed in the trials, derived in
+the same way at 30% utilization: a die of 3389.22 x 2265.32 um (7.68 mm2),
+with the spare width in the row channel and the spare height in the buffer
+channels. The 56% outline stays open in ``signoff/pending``.
+
 The specification's size target is about 88,000 cells. Synthesis of the
 seven-engine RTL gives 81,034 cells (24,054 registers), about 8% short of the
 target, against 77,458 cells for the earlier RTL with six engines. Nothing is
