@@ -181,8 +181,13 @@ and the reason is given in ``signoff/pending``.
        over capacity. Closing it needs an architectural change of the slot
        tables and the buses between units, or a change of the
        specification's outline or layer limits; signals on met5 are ruled
-       out by the layer limit.
-     - ``runs/routing_capacity.rst`` (*open*).
+       out by the layer limit. Rows 18 to 20 cut the wire by a fifth, and
+       three further attempts at 56% on the seven-engine netlist still
+       overflowed, so the layout uses the smallest 3:2 outline that routes,
+       at 30%, and the 56% outline stays open.
+     - ``runs/routing_capacity.rst`` and ``runs/outline_trials.rst``
+       (*open* at 56%); the 30% layout routes with no router marker
+       (``runs/clean_route.rst``).
    * - 17
      - The synchronized core reset clears about 6,070 flops over the whole die
        through one tree. In the first routed layout recovery at ss failed by
