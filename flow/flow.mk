@@ -139,8 +139,10 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.inputs
 
 # ECO round on the routed design, timed on sign-off's parasitics where
 # ECO_SPEF_DIR names them. The final stage streams the database that
-# FINAL_SOURCE names, the ECO's unless the routed one is asked for.
-FINAL_SOURCE ?= 5_eco
+# FINAL_SOURCE names, the routed one unless the ECO's is asked for
+# (FINAL_SOURCE=5_eco). The ECO is not taken yet: on the layout of run m4 it
+# left 65 router markers and 2.8 ns of setup.
+FINAL_SOURCE ?= 5_route
 export ECO_SPEF_DIR ?=
 
 $(BUILD_DIR)/5_eco.inputs: $(BUILD_DIR)/5_route.odb FORCE
@@ -169,7 +171,7 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/gds.inputs
 	$(call run_stage,6_gds,klayout -zz -r flow/stream_gds.py \
 	    -rd def_file=$(BUILD_DIR)/6_final.def -rd out=$@ -rd kit_dir=$(KIT_DIR) \
 	    -rd tech_lef=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-	    -rd cell_lef=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	    -rd cell_lef=$(KIT_DIR)/sky130_fd_sc_hd_merged.lef \
 	    -rd layer_map=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 	    -rd gds_files="$(CELL_GDS) $(SRAM_GDS)")
 

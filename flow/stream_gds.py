@@ -18,8 +18,12 @@ def_path = os.path.abspath(settings["def_file"])
 out_path = os.path.abspath(settings["out"])
 def_dir = os.path.dirname(def_path)
 kit_dir = settings["kit_dir"]
+# The kit folder also holds the run-time copy of the cell LEF, which may be
+# the cell_lef itself; a LEF read twice stops the reader.
+cell_lef_name = os.path.basename(settings["cell_lef"])
 lef_paths = [settings["tech_lef"], settings["cell_lef"]] + sorted(
-    os.path.join(kit_dir, name) for name in os.listdir(kit_dir) if name.endswith(".lef"))
+    os.path.join(kit_dir, name) for name in os.listdir(kit_dir)
+    if name.endswith(".lef") and name != cell_lef_name)
 gds_paths = settings["gds_files"].split()
 
 # Technology
