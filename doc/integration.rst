@@ -1,20 +1,21 @@
 Integration of uluru_rake
 =========================
 
-``uluru_rake`` is one flat hard block of 2946.70 x 1971.56 um on sky130hd,
+``uluru_rake`` is one flat hard block of 3389.22 x 2265.32 um on sky130hd,
 with 14 SRAM macros inside it. It runs three clocks that have no phase
 relation to each other, takes three asynchronous resets, and has a
 functional and a scan shift mode. The top level sees it through the views
 that ``make handoff`` writes from the final routed database into
 ``build/uluru_rake/handoff/``.
 
-The figures below come from two runs. Layout figures (pins, die, views,
-port slacks) come from the hand-off run on a copy of the layout of
-signoff3, the clean-checkout ``make signoff`` of commit ``473dbad``. The
-sign-off figures (IR drop, lane skew, idle power, slack) come from signoff3
-itself, as recorded in the second sign-off run record. Both are to be
-refreshed from the final run. The design is not signed off, and every open
-miss is listed at the end.
+The die and pins below come from the layout of the flow at commit
+``5d7bf0b`` (run m4, the 30% outline; the clean-checkout run clean4 of the
+same commit builds the same floorplan). The hand-off check figures come from
+``make handoff-check`` on run m4 where the text says so, and otherwise from
+the earlier hand-off run on the layout of signoff3 (commit ``473dbad``, the
+56% outline). The sign-off figures (IR drop, lane skew, idle power, slack)
+are from signoff3 unless marked clean4. The design is not signed off, and
+every open miss is listed at the end.
 
 Views
 -----
@@ -60,28 +61,29 @@ Pins
 
 Signal pins are 0.14 x 0.485 um on met2 at the north and south edges and
 on met3 at the east and west edges. Positions are the pin centres along
-the edge, in um from the die's south-west corner, from the LEF.
+the edge, in um from the die's south-west corner, from the routed DEF of
+run m4.
 
 ===== ====== =============================== ========== =======================
 Edge  Layer  Pins                            Count      Position
 ===== ====== =============================== ========== =======================
-North met2   ``srch_data[31:0]``             32         903.7 to 1441.9
-North met2   ``srch_valid``, ``srch_ready``  2          1426.2, 1425.3
-North met2   ``clk``, ``rst_n``              2          1438.2, 1439.1
-East  met3   ``sym_data[31:0]``              32         887.1 to 1085.6
-East  met3   ``sym_valid``, ``sym_ready``    2          980.9, 978.2
-West  met3   ``sl_data[7:0]``                8          926.5 to 1024.4
-West  met3   ``sl_frame``, ``sl_rst_n``      2          1043.5, 1044.8
-West  met3   ``sl_clk``                      1          978.2
-South met2   ``reg_clk``, ``reg_rst_n``      2          923.9, 1418.0
-South met2   ``reg_addr[11:0]``              12         924.8 to 1437.3
-South met2   ``reg_wdata[31:0]``             32         1415.2 to 2438.2
-South met2   ``reg_rdata[31:0]``             32         1418.9 to 1929.5
-South met2   ``reg_req``, ``reg_write``,     3          1930.4, 1944.2, 1923.0
+North met2   ``srch_data[31:0]``             32         1295.6 to 1870.6
+North met2   ``srch_valid``, ``srch_ready``  2          1860.5, 1871.5
+North met2   ``clk``, ``rst_n``              2          1884.4, 1872.4
+East  met3   ``sym_data[31:0]``              32         1108.7 to 1167.2
+East  met3   ``sym_valid``, ``sym_ready``    2          1203.9, 1179.5
+West  met3   ``sl_data[7:0]``                8          1073.4 to 1184.9
+West  met3   ``sl_frame``, ``sl_rst_n``      2          1190.3, 1191.7
+West  met3   ``sl_clk``                      1          1091.1
+South met2   ``reg_clk``, ``reg_rst_n``      2          1859.5, 2386.7
+South met2   ``reg_addr[11:0]``              12         1374.7 to 1884.4
+South met2   ``reg_wdata[31:0]``             32         2370.2 to 2889.0
+South met2   ``reg_rdata[31:0]``             32         1862.3 to 2393.2
+South met2   ``reg_req``, ``reg_write``,     3          2387.6, 1861.4, 2394.1
              ``reg_ack``
-South met2   ``scan_in[15:0]``               16         739.9 to 2448.4
-South met2   ``scan_out[15:0]``              16         2439.1 to 2461.2
-South met2   ``scan_en``, ``scan_mode``      2          739.0, 1414.3
+South met2   ``scan_in[15:0]``               16         799.7 to 813.5
+South met2   ``scan_out[15:0]``              16         2889.9 to 2903.8
+South met2   ``scan_en``, ``scan_mode``      2          798.8, 2381.2
 ===== ====== =============================== ========== =======================
 
 The LEF and the GDS agree on the die and on all 198 pins with their 412

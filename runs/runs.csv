@@ -43,3 +43,4 @@ p32,2026-12-24,global route (seven engines; 32%; routability mode),-3.185,-496.5
 p30,2026-12-24,global route (seven engines; 30%; routability mode),-2.508,-213.038,0.054,none (3904 gcell edges into the reserve; all with free tracks),,1514400,outline_trials.rst
 m30,2026-12-24,signoff (whole; worktree of e4c49b5; seven engines; 30% outline),-1.917,,-0.009,none,0,1514560,clean_route.rst
 m3,2026-12-24,route (flow of c90774d),-1.137,-31.728,-0.065,none,0,1528453,clean_route.rst
+clean4,2026-12-24,signoff (make signoff in a clean clone of 5d7bf0b; sign-off stopped after ir and completed by clean4-rest),-1.800,-142.5,0.000,none,0,1506011,third_signoff.rst
