@@ -12,8 +12,8 @@ functional and a scan shift mode.
 The design is **not signed off**. The layout now routes with no router
 marker, no antenna fault and a clean LVS, on a 3:2 outline at 30% utilization
 instead of the specification's 56%, where the route does not fit on met1 to
-met4 beside the SRAMs. Setup at ss, the clock tree's insertion and skew, some
-slew and the outline stay open, each with its figure in `signoff/pending`.
+met4 beside the SRAMs. Setup at ss, the clock tree's insertion and skew, slew,
+the idle power ratio and the outline stay open, each with its figure in `signoff/pending`.
 The figures below come from run clean4, `make signoff` in a clean clone of
 commit `5d7bf0b` (see the table's notes).
 
@@ -88,17 +88,19 @@ flow's netlist with the RTL, and the hand-off views with their checks.
 Open, each with its figure in `signoff/pending`:
 
 - the 56% outline and the die-area goal (above);
-- setup at ss: the unit clock gates' enables, whose clock pins arrive about
-  3 ns before the registers that drive them, and the sample buffer's grant
-  from the engines' request registers to the macro address pins in one
-  cycle; recovery at the scheduler's unit reset register;
+- setup at ss: the sample buffer's grant from the engines' request
+  registers to the macro address pins in one cycle, and the unit clock
+  gates' enables, whose clock pins arrive about 3 ns before the registers
+  that drive them;
 - the core clock tree's insertion and skew; a tree built by branches gained
   0.3 to 0.5 ns at the tree stage but lost 2 ns of hold after global routing
   and was not taken (`runs/clock_tree_design.rst`);
-- hold at ff by a few tens of ps: the scripted ECO stage (`make eco`,
-  `FINAL_SOURCE=5_eco`) meets hold at both corners, but on one layout it left
-  65 router markers and 2.8 ns of setup, so the final layout is the routed
-  one (`runs/clean_route.rst`);
+- slew at ss on 4,741 pins, worst the leaf clock gates' test-enable pins;
+- the idle power ratio, 18.1% against 15%;
+- the scripted ECO stage (`make eco`, `FINAL_SOURCE=5_eco`) repairs hold
+  and slew on the routed design, but on one layout it left 65 router markers
+  and 2.8 ns of setup, so the final layout is the routed one, which meets
+  hold at every corner without it (`runs/clean_route.rst`);
 - the throughput figure at seven engines: the workload run reads 255.75
   finger-chips per chip against the goal of 256 (1,023 of 1,024
   finger-symbols fall in its four-symbol window), while every finger-symbol
