@@ -199,7 +199,7 @@ met5. The supply pins sit at both ends of every strap, at the die edge:
 met5 on the west and east edges, met4 on the north and south edges (108
 shapes of ``vccd1`` and 108 of ``vssd1``). The top must join them there.
 
-The static IR drop was 0.94% per rail in signoff3, against a limit of 2.5%,
+The static IR drop was 0.93% per rail in clean4 (0.94% in signoff3), against a limit of 2.5%,
 with every strap end fed. It assumed 4.0 mW for each 1 KB SRAM and 6.0 mW
 for each 2 KB SRAM. The top's own drop comes on top of this.
 
@@ -209,12 +209,11 @@ Timing figures
 ========================== =========================== =========
 Figure                     Value                       Run
 ========================== =========================== =========
-Lane skew at ss            -1.006 to -0.580 ns (miss)  signoff3
-Lane skew at ff            -0.395 to -0.250 ns         signoff3
-Idle-to-full cell power    16.1% (miss, limit 15%)     signoff3
-Power at the workload      263.6 mW, 138.8 mW in SRAMs signoff3
-Worst setup, ss            -2.234 ns                   signoff3
-Worst hold, ss and ff      -0.260 and -0.139 ns        signoff3
+Lane skew at ss            -0.709 to -0.370 ns         clean4
+Lane skew at ff            -0.273 to -0.168 ns         clean4
+Idle-to-full cell power    18.1% (miss, limit 15%)     clean4
+Worst setup, ss            -1.800 ns (miss)            clean4
+Worst hold, ss, tt and ff  met                         clean4
 ========================== =========================== =========
 
 Lane skew is the data-minus-clock skew of the sample link at its capture
@@ -241,31 +240,25 @@ simulation alone.
 Open misses
 -----------
 
-These are the misses that sign-off lists as open, with their signoff3
-figures.
+These are the misses that sign-off and the project's own checks list as
+open, with their clean4 figures (``signoff/pending`` holds the full rows).
 
 ================ ==============================================================
 Item             Figure
 ================ ==============================================================
-routing          global route 26% of the die over capacity on met1 to met4;
-                 44,481 rule markers
-drc              follows from the unrouted layout (m3.2 spacing 22,890 markers)
-lvs              follows from the unrouted layout (1,128 shorts, 778 wires
-                 touching SRAM met3)
-antenna          2,021 nets over the ratio, worst 2,475 on ``reg_addr[2]``
-slack            setup -2.234 ns at ss on 1,036 endpoints, hold -0.260 ns at ss
-                 and -0.139 ns at ff on 47 endpoints
-electrical       7,569 pins over the 0.5 ns slew limit at ss, 5 over
-                 capacitance
-clocks           port registers of ``clk`` up to 0.735 ns from the mean
-                 arrival on 11 of 98, clock-pin slew 393 ps at tt
+outline          7.68 mm2 on the 30% outline, against at most 5.81 mm2 at 56%
+throughput       255.75 finger-chips per chip in the workload run (at least
+                 256)
+slack            setup -1.800 ns at ss on 299 endpoints
+electrical       4,741 pins over the 0.5 ns slew limit at ss
+clocks           port-register arrival and clock-pin slew at tt (run m30:
+                 0.517 ns on 1 of 99, 204 ps on 738 pins)
+clock tree       ``clk`` insertion 6.537 ns at ss (at most 4.5), skew
+                 1.026 ns (at most 0.6)
+idle power       18.1% of full load (at most 15%)
 record           no recorded sign-off figures yet
-lane skew        -1.006 to -0.580 ns at ss, 16 capture paths beyond -0.8 ns
-clock tree       ``clk`` insertion 7.700 ns at ss (at most 4.5), skew
-                 2.466 ns (at most 0.6), skew 0.817 ns at ff
-idle power       16.1% of full load (at most 15%)
 ================ ==============================================================
 
-Because the layout does not route clean, the hand-off views are those of a
-layout with shorts and opens. They serve to start the top level, not to
-tape it out.
+The layout routes with no router marker and passes antennas and LVS, so the
+hand-off views describe a connected layout. Its setup and clock-tree misses
+remain, so the views serve to start the top level, not to tape it out.
