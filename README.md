@@ -154,7 +154,8 @@ in which it must stop on the context store's ordering assertion, `make check-sca
 which it must stop on the scheduler's scan assertion, and `make check-scan-collision-test`, in which it
 must stop on the context store's port-1 assertion. Other targets: `make model` (regenerate the test cases),
 `make bench` (every bench run in the simulator, outside sign-off),
-`make synth floorplan place place-report image wire-report`, `make signoff`
+`make synth floorplan place place-report image wire-report`, `make eco` (the
+hold and slew ECO on the routed design, streamed with `FINAL_SOURCE=5_eco`), `make signoff`
 (the whole sign-off and the project's own checks, outside CI), and
 `make handoff`, which writes the views for integration (GDS, LEF, Liberty at
 ss, tt and ff, netlists, SPEF and each mode's SDC at each corner) from the
