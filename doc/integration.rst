@@ -251,8 +251,7 @@ throughput       255.75 finger-chips per chip in the workload run (at least
                  256)
 slack            setup -1.800 ns at ss on 299 endpoints
 electrical       4,741 pins over the 0.5 ns slew limit at ss
-clocks           port-register arrival and clock-pin slew at tt (run m30:
-                 0.517 ns on 1 of 99, 204 ps on 738 pins)
+clocks           clock-pin slew at tt 305 ps on 417 pins (at most 150)
 clock tree       ``clk`` insertion 6.537 ns at ss (at most 4.5), skew
                  1.026 ns (at most 0.6)
 idle power       18.1% of full load (at most 15%)

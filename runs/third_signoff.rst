@@ -46,8 +46,16 @@ Own checks
 Sign-off, second part (clean4-rest)
 -----------------------------------
 
-This part was still running when the record was written, and its results
-are not in it. From run m30 on the same flow before the last fixes: DRC
+The first results of this part:
+
+.. code-block:: none
+
+   PASS  exceptions   3 of 3      PASS  constrained  19 of 19     PASS  sdc  22 of 22
+   OPEN  clocks       20 of 22: slew/func/tt_025C_1v80: 304.58 ps (at most 150),
+                      u_combiner.result_q[4]$_DFFE_PP_/CLK; 417 of 24054 pins over
+
+Mutants, netlist simulation, RTL, routing, DRC, goals and record were still
+running when the record was written, and their results are not in it. From run m30 on the same flow before the last fixes: DRC
 found only ct.1_b (88 markers, all in sdfstp cells, since fixed: a count of
 merged contacts over the GDS of run m4 found none), routing, mutants
 (2 of 2 items), netlist simulation (20 of 20), RTL (7 of 7), exceptions,
