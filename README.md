@@ -52,6 +52,7 @@ to seven engines to come nearer the size estimate.
 | Antennas, LVS | clean | pass | clean4 |
 | DRC | clean | only ct.1_b, 88 markers in sdfstp cells (m30); fixed since, own contact count 0 on m4; clean4's DRC see runs/third_signoff.rst | m30, m4 |
 | Slew at ss | 0.5 ns | 4,741 pins over, worst 2.79 ns at clock-gate SCE pins (miss) | clean4 |
+| Clock-pin slew at tt, port registers | 150 ps; within 0.5 ns of the mean | 305 ps on 417 pins (miss); port registers pass | clean4-rest |
 | Core clock insertion, skew | 4.5 ns, 0.6 ns | 6.537 ns and 1.026 ns at ss (miss); 2.292 ns and 0.328 ns at ff | own check, clean4 |
 | Lane skew, data minus clock | within 0.8 ns, aim -0.4 ns | -0.709 to -0.370 ns at ss, -0.273 to -0.168 ns at ff | own check, clean4 |
 | Idle standard-cell power | at most 15% of full load | 18.1%, 24.2 of 134.0 mW (miss) | own check, clean4 |
