@@ -46,23 +46,23 @@ Own checks
 Sign-off, second part (clean4-rest)
 -----------------------------------
 
-The first results of this part:
+Results of this part, as far as it had run when the record was written:
 
 .. code-block:: none
 
    PASS  exceptions   3 of 3      PASS  constrained  19 of 19     PASS  sdc  22 of 22
    OPEN  clocks       20 of 22: slew/func/tt_025C_1v80: 304.58 ps (at most 150),
                       u_combiner.result_q[4]$_DFFE_PP_/CLK; 417 of 24054 pins over
+   PASS  routing      6 of 6
+   PASS  mutants      2 of 2 (survivors 11, 17, 96, 97, 107)
+   PASS  gatesim      20 of 20
+   PASS  rtl          7 of 7
 
-Mutants, netlist simulation, RTL, routing, DRC, goals and record were still
-running when the record was written, and their results are not in it. From run m30 on the same flow before the last fixes: DRC
-found only ct.1_b (88 markers, all in sdfstp cells, since fixed: a count of
-merged contacts over the GDS of run m4 found none), routing, mutants
-(2 of 2 items), netlist simulation (20 of 20), RTL (7 of 7), exceptions,
-constraints and SDC passed, and the clock check failed on port-register
-arrival (0.517 ns on 1 of 99) and clock-pin slew at tt (204 ps on 738
-pins). The CI run of the same commit passed routing, constraints and SDC on
-this layout.
+DRC, goals and record were still running and are not in this record. From
+run m30 on the flow before the last fixes, DRC found only ct.1_b (88
+markers, all in sdfstp cells, since fixed: a count of merged contacts over
+the GDS of run m4 found none), and the goals failed on the outline and the
+throughput figure, as listed in ``signoff/pending``.
 
 What changed against run m30
 ----------------------------

@@ -48,9 +48,9 @@ to seven engines to come nearer the size estimate.
 | Outline | 3:2, at most 5.81 mm2 | 3389.22 x 2265.32 um, 7.68 mm2 (miss) | clean4 |
 | Finger-chips per chip | at least 256 | 255.75 (miss, see Status) | bench workload, clean4 |
 | Pin to sample-buffer write | at most 14 cycles | 9.81 cycles | bench workload, clean4 |
-| Routing | clean on met1 to met4 | no overflow, no router marker | clean4 |
+| Routing | clean on met1 to met4 | no overflow, no router marker; sign-off's routing check passes | clean4, clean4-rest |
 | Antennas, LVS | clean | pass | clean4 |
-| DRC | clean | only ct.1_b, 88 markers in sdfstp cells (m30); fixed since, own contact count 0 on m4; clean4's DRC see runs/third_signoff.rst | m30, m4 |
+| DRC | clean | only ct.1_b, 88 markers in sdfstp cells (m30); fixed since, own contact count 0 on m4; clean4's DRC did not finish before this was written | m30, m4 |
 | Slew at ss | 0.5 ns | 4,741 pins over, worst 2.79 ns at clock-gate SCE pins (miss) | clean4 |
 | Clock-pin slew at tt, port registers | 150 ps; within 0.5 ns of the mean | 305 ps on 417 pins (miss); port registers pass | clean4-rest |
 | Core clock insertion, skew | 4.5 ns, 0.6 ns | 6.537 ns and 1.026 ns at ss (miss); 2.292 ns and 0.328 ns at ff | own check, clean4 |
@@ -60,7 +60,7 @@ to seven engines to come nearer the size estimate.
 | Static IR drop | 2.5% per rail | 0.93% | clean4 |
 | Scan shift, four-state | all chains shift, outputs known after reset | pass (16 chains) | own checks, clean4 |
 | Bench, coverage, equivalence, crossings | pass | pass | clean4 |
-| Mutants | 26 of 30 and 14 of 20 | pass (2 of 2 items; survivors below) | m30 |
+| Mutants | 26 of 30 and 14 of 20 | pass (2 of 2 items; survivors below) | clean4-rest |
 | Sign-off | SIGNOFF PASS | not signed off: open slack, electrical, clocks, goals, record | clean4 |
 
 clean4 is `make signoff` in a clean clone of commit `5d7bf0b` (the commits
@@ -125,14 +125,14 @@ Known weaknesses: the loop unit takes up to 140 cycles for seven results in
 the worst case, more than the 135 cycles of one finger-symbol; the workload
 run shows no late contribution, but the worst case is not proven. The scan's
 read port now reads at every edge, and the macros' share of the idle power
-is not measured. Mutant survivors in the seven-engine draw of run m30 (the
-check passes): 5 (the context store's `write_valid` stuck at 0, which only
-the scheduler's own assertion watches), 17 (`path_event` stuck at 1) and 96
-(a redundant term of the loop unit's busy flag), which hold a clock gate's
-enable on and change only power, 97 (the derotator's `sample_valid` stuck at
-1) and 108 (the interpolator's `valid[3]` stuck at 1 at `sample_q`, argued
-unobservable, not proven).
-The equivalence proofs hold in function mode only, and the layout-to-RTL
+is not measured. Mutant survivors in the draw of clean4-rest (the check
+passes): 11 (the context store arbiter's `grant != 0` inverted in its
+priority update), 17 (`path_event` stuck at 1) and 96 (a redundant term of
+the loop unit's busy flag), which hold a clock gate's enable on and change
+only power, 97 (the derotator's `sample_valid` stuck at 1) and 107 (the
+interpolator's `valid[3]` stuck at 1 at `sample_q`, argued unobservable, not
+proven). Survivor 11 is new and not yet examined; in run m30 mutant 5 (the
+context store's `write_valid` stuck at 0) survived instead. The equivalence proofs hold in function mode only, and the layout-to-RTL
 comparison rests 179 of its 77,741 compare points on random simulation
 (signoff3). The hand-off model check does not reject its driving-cell case,
 because that model comes out the same as the normal one.
