@@ -73,13 +73,9 @@ route_in_detail $route_time_limit $build_dir/5_eco_drc.rpt
 
 # The router goes on from its own wires when called again, which closed the
 # last knots of the patch in the trial.
-proc router_markers {file} {
-    set channel [open $file r]
-    set count [regexp -all -line {^violation type:} [read $channel]]
-    close $channel
-    return $count
-}
-set markers [router_markers $build_dir/5_eco_drc.rpt]
+set channel [open $build_dir/5_eco_drc.rpt r]
+set markers [regexp -all -line {^violation type:} [read $channel]]
+close $channel
 if {$markers > 0} {
     puts "ECO: $markers router markers left, routing again"
     route_in_detail $route_time_limit $build_dir/5_eco_drc.rpt

@@ -270,18 +270,14 @@ foreach index {0 1 2} {
     blockage $x $core_bottom [expr {$x + $pin_gap}] $south_row_top
     blockage $x $north_row_bottom [expr {$x + $pin_gap}] $core_top
 }
-foreach inst $sample_buffers {
-    set box [$inst getBBox]
-    set y [um [$box yMin]]
-    blockage $buffer_left [expr {$y - $channel + $macro_halo}] $buffer_right [expr {$y - $macro_halo}] 50
-}
-
 # The east end of each buffer channel is kept free of cells, so that the
 # crossbar's selects settle in the open row channel and not where the port
 # data of two macros leaves the channel. Placed there, they overfilled the
 # channel ends in the trial route.
 foreach inst $sample_buffers {
-    set y [um [[$inst getBBox] yMin]]
+    set box [$inst getBBox]
+    set y [um [$box yMin]]
+    blockage $buffer_left [expr {$y - $channel + $macro_halo}] $buffer_right [expr {$y - $macro_halo}] 50
     blockage [expr {$buffer_right - $buffer_mouth_keepout}] [expr {$y - $channel + $macro_halo}] \
         $buffer_right [expr {$y - $macro_halo}]
 }
