@@ -70,6 +70,16 @@ The first ECO, with setup repair and the tree's 0.1 ns hold margin, also cost
 setup on the earlier layout: -1.626 ns became -2.054 ns. The hold-only ECO
 costs 0.18 ns of setup, which is already missed by more, and is taken.
 
+Two runs between m30 and clean4 decided the floorplan and the final stage.
+Run ``m2``, the flow of ``e4c49b5`` on the RTL frozen at ``7d95b73``,
+stopped at global routing 2% over capacity, at the east ends of the buffer
+channels (where the crossbar's selects had settled) and along the deskew
+macros' east edge; with soft keep-outs over the east 150 um of each buffer
+channel and an 80 um deskew channel (run ``cb30``) the route fit again. Run
+``m4``, the flow with the corrected cell LEF, took the hold-only ECO to
+65 router markers after the second call and -2.796 ns of setup, so the final
+stage streams the routed database, not the ECO's.
+
 Not fixed
 ---------
 

@@ -44,3 +44,8 @@ p30,2026-12-24,global route (seven engines; 30%; routability mode),-2.508,-213.0
 m30,2026-12-24,signoff (whole; worktree of e4c49b5; seven engines; 30% outline),-1.917,,-0.009,none,0,1514560,clean_route.rst
 m3,2026-12-24,route (flow of c90774d),-1.137,-31.728,-0.065,none,0,1528453,clean_route.rst
 clean4,2026-12-24,signoff (make signoff in a clean clone of 5d7bf0b; sign-off stopped after ir and completed by clean4-rest),-1.800,-142.5,0.000,none,0,1506011,third_signoff.rst
+m2,2026-12-24,global route (flow of e4c49b5 on the RTL of 7d95b73; 30% outline),,,,2% of die over 100% (stopped: GRT-0116),,,clean_route.rst
+cb30,2026-12-24,global route (m2 with the buffer-channel keep-outs and an 80 um deskew channel),-1.732,-250.956,-0.026,none (7008 gcell edges into the reserve; all with free tracks),,1534797,clean_route.rst
+eco3,2026-12-24,ECO on m3 (hold 0.1 ns margin; one route call),-1.202,-92.547,0.310,none,38,1554277,clean_route.rst
+eco4,2026-12-24,ECO on m3 (hold 0.03 ns margin; second route call),-1.312,-106.423,0.295,none,0,1547724,clean_route.rst
+m4,2026-12-24,ECO on the flow of 3ec9aaf (hold 0.03 ns; second route call),-2.796,-240.742,0.412,none,65,1527091,clean_route.rst
