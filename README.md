@@ -63,8 +63,11 @@ to seven engines to come nearer the size estimate.
 | Mutants | 26 of 30 and 14 of 20 | pass (2 of 2 items; survivors below) | clean4-rest |
 | Sign-off | SIGNOFF PASS | not signed off: open slack, electrical, clocks, goals, record | clean4 |
 
-clean4 is `make signoff` in a clean clone of commit `5d7bf0b` (the commits
-after it change only documents and `signoff/pending`). The machine stopped
+clean4 is `make signoff` in a clean clone of commit `5d7bf0b`. The commits
+after it change documents and `signoff/pending`, and merge two loops of the
+floorplan and ECO scripts; the floorplan and placement they write are byte
+for byte those of `5d7bf0b`. Runs m30 and m4 are named in the table where
+their figures stand in. The machine stopped
 its sign-off process after the IR check for want of memory, while a CI trial
 ran beside it; the project's own checks then ran to the end. The checks that
 had not run yet (exceptions, clocks, constraints, SDC, mutants, netlist
