@@ -1429,6 +1429,22 @@ module tb_uluru_rake;
       report_error("workload", "link.mem is too short for a throughput window after the last hit");
       return;
     end
+    // With +window_probe the counter is read every 64 sl_clk cycles from two
+    // symbols before the window to its end, and the finger-symbols of every
+    // four-symbol window at those phases are printed in place of the figures,
+    // to show how the window's phase alone moves the count.
+    if ($test$plusargs("window_probe")) begin
+      logic [31:0] probe_count[0:96];
+      for (int k = 0; k <= 96; k++) begin
+        wait_link_cycle(first - 2 * SL_CYCLES_PER_SYMBOL + k * 64);
+        read_register(FINGER_SYMBOLS_ADDRESS, probe_count[k]);
+      end
+      for (int k = 0; k + 64 <= 96; k++)
+        $display("window probe: 4 symbols from sl_clk cycle %0d (window start %0d): %0d finger-symbols",
+                 first - 2 * SL_CYCLES_PER_SYMBOL + k * 64, k * 64 - 2 * SL_CYCLES_PER_SYMBOL,
+                 probe_count[k + 64] - probe_count[k]);
+      return;
+    end
     wait_link_cycle(first);
     start_ns = $realtime;
     read_register(FINGER_SYMBOLS_ADDRESS, start_count);
