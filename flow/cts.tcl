@@ -84,7 +84,7 @@ set_dont_touch [lmap inst $lane_delays {get_full_name $inst}]
 detailed_placement
 
 estimate_parasitics -placement
-repair_design_both_modes
+repair_design_both_modes placement
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

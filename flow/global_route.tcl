@@ -20,7 +20,7 @@ global_route -congestion_report_file $build_dir/5_grt_congestion.rpt {*}$global_
 if {$repair_on_global_routes} {
     estimate_parasitics -global_routing
     global_route -start_incremental {*}$global_route_options
-    repair_design_both_modes
+    repair_design_both_modes global_routing
     repair_timing -setup -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental {*}$global_route_options

@@ -34,7 +34,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # Repair
 # scan_en and scan_mode are under case analysis in the function mode, but
 # each reaches thousands of pins and needs its buffer tree.
-repair_design_both_modes
+repair_design_both_modes placement
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
 check_placement

@@ -26,13 +26,26 @@ set_dont_use $layout_dont_use
 # so repair leaves the nets behind their first buffers alone, yet sign-off
 # holds them to the slew limit too (up to 8.2 ns at the clock gates' SCE pins
 # in the first clean route). The case analysis is lifted while repair runs.
+# The wire estimate skips constant nets as well: estimated with the case
+# analysis on, the scan_mode nets to the leaf clock gates read no wire at all,
+# and after the tree builder had moved those gates beside their registers,
+# up to 1.3 mm from the buffers that fed them, repair left 2.8 ns of slew on
+# them (run clean4). So the estimate is made again without the case analysis
+# where the wires are estimated (placement or global_routing); on extracted
+# or read parasitics, with no argument, it stands as it is.
 # The slew margin leaves room for the detours of the route.
-proc repair_design_both_modes {} {
+proc repair_design_both_modes {{estimate ""}} {
     global repair_slew_margin
     set test_ports [get_ports {scan_mode scan_en}]
     unset_case_analysis $test_ports
+    if {$estimate ne ""} {
+        estimate_parasitics -$estimate
+    }
     repair_design -slew_margin $repair_slew_margin
     set_case_analysis 0 $test_ports
+    if {$estimate ne ""} {
+        estimate_parasitics -$estimate
+    }
 }
 
 proc load_stage {name} {
