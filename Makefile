@@ -29,9 +29,11 @@ lint:
 	verilator --lint-only -Wall --top-module uluru_rake \
 	    $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') tb/models/*.v
 
-# Whole sign-off of the final layout
+# Whole sign-off of the final layout. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/uluru_rake; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/uluru_rake; \
 	status=$$?; $(MAKE) own-checks || status=1; exit $$status
 
 clean:
