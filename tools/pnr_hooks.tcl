@@ -8,11 +8,13 @@ proc trial_route {report_file} {
 }
 
 # Clock trees of all clocks in one call. Leaf gates named in leaf_gates drive
-# their registers directly; no clock gate is ever copied.
+# their registers directly; no clock gate is ever copied. The slew aim alone
+# left 417 register clock pins over 150 ps at tt after routing (run clean4);
+# held as a limit at the sinks too, 11 were left (run a1).
 proc build_clock_trees {buffers root_buffer max_skew max_slew leaf_gates} {
     set_cts_config -leaf_gates $leaf_gates
     clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer \
-        -max_skew $max_skew -max_slew $max_slew -apply_ndr root_only -no_gate_clones
+        -max_skew $max_skew -max_slew $max_slew -apply_ndr root_only -no_gate_clones -max_sink_slew $max_slew
 }
 
 # Detailed route within a wall time in seconds. laypnr's router also cures
