@@ -295,6 +295,9 @@ module tb_uluru_rake;
     if (run_finished)
       return;
     run_finished = 1;
+    $display("combiner gate open in %s", share(combiner_edges, core_cycles));
+    if (window_cycles > 0)
+      $display("combiner gate open in %s of the %s window", share(window_combiner_edges, window_cycles), test_name);
     $display("FIGURE cycles %0d", core_cycles);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -369,6 +372,28 @@ module tb_uluru_rake;
 
   always @(posedge clk)
     core_cycles <= core_cycles + 1;
+
+  // combiner gate activity, over the run and over the idle or workload window
+  longint combiner_edges = 0;
+  longint window_cycles = 0;
+  longint window_combiner_edges = 0;
+  bit gate_window = 0;
+
+  always @(posedge dut.combiner_clk) begin
+    combiner_edges <= combiner_edges + 1;
+    if (gate_window)
+      window_combiner_edges <= window_combiner_edges + 1;
+  end
+
+  always @(posedge clk) begin
+    if (gate_window)
+      window_cycles <= window_cycles + 1;
+  end
+
+  function automatic string share(longint part, longint whole);
+    return $sformatf("%0d of %0d clk cycles (%0.2f%%)", part, whole,
+                     (whole == 0) ? 0.0 : 100.0 * real'(part) / real'(whole));
+  endfunction
 
   // framing rule of the sample link, as the interface gives it
   typedef struct packed {
@@ -1447,9 +1472,11 @@ module tb_uluru_rake;
     end
     wait_link_cycle(first);
     start_ns = $realtime;
+    gate_window = 1;
     read_register(FINGER_SYMBOLS_ADDRESS, start_count);
     wait_link_cycle(first + symbols * SL_CYCLES_PER_SYMBOL);
     end_ns = $realtime;
+    gate_window = 0;
     read_register(FINGER_SYMBOLS_ADDRESS, end_count);
     chips_per_chip = real'(end_count - start_count) * 64.0 / (real'(symbols) * 64.0);
     $display("%0d finger-symbols over %0d symbols from sl_clk cycle %0d", end_count - start_count, symbols, first);
@@ -1467,6 +1494,7 @@ module tb_uluru_rake;
       return;
     end
     $display("FIGURE idle_start_ns %0.0f", $realtime);
+    gate_window = 1;
     count = 0;
     foreach (user_silent[u])
       count += user_silent[u];
@@ -1474,6 +1502,7 @@ module tb_uluru_rake;
     if (last_command_done + PARKED_SILENCE < link_count - SL_CYCLES_PER_SYMBOL)
       idle_zero_from = last_command_done + PARKED_SILENCE;
     wait (link_done);
+    gate_window = 0;
     $display("FIGURE idle_end_ns %0.0f", $realtime);
   endtask
 
