@@ -3,11 +3,13 @@
 // and a single sequencer then adds it into the user's deskew slot with a
 // read-modify-write, so that no two updates of one slot can overlap. A scanner
 // visits one user a cycle and asks the same sequencer to clear a new user's
-// slots or to release a due symbol into the output queue.
+// slots or to release a due symbol into the output queue. The scanner runs on
+// the free clock, so the unit's gated clock only runs while there is work.
 module combiner
   import uluru_pkg::*;
 (
   input  logic        clk,
+  input  logic        free_clk,
   input  logic        rst_n,
   output logic        busy,
 
@@ -240,6 +242,9 @@ module combiner
   // Scanner, in two register stages: the entry of one user is fetched, then
   // its flags are checked, so that the sequencer starts from registers alone.
   // A user start flushes both stages, because they may hold its old entry.
+  // These registers are on free_clk and move on every cycle while the table
+  // is held by the gated clock. A step that hands work to the sequencer is
+  // taken as done (scan_taken), so busy must open the gate in that cycle.
   logic [5:0]  scan_user;
   logic        fetch_valid;
   logic [5:0]  fetch_user;
@@ -266,7 +271,7 @@ module combiner
   assign scan_deactivate = check_valid && !check_clear && check_active && !check_present;
   assign scan_advance = !(scan_clear || scan_release) || scan_taken;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_user <= 6'd0;
       fetch_valid <= 1'b0;
@@ -281,7 +286,7 @@ module combiner
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (!user_start && scan_advance) begin
       fetch_user <= scan_user;
       fetch_position <= release_position[scan_user];
@@ -352,9 +357,13 @@ module combiner
     end
   end
 
+  // Load these only while a result waits. Otherwise a table write before the
+  // gate closes would change them on an edge that the gated clock never gives.
   always_ff @(posedge clk) begin
-    result_late <= symbol_late(result_slot, next_symbol[result_user]);
-    result_live <= active[result_user];
+    if (result_valid) begin
+      result_late <= symbol_late(result_slot, next_symbol[result_user]);
+      result_live <= active[result_user];
+    end
   end
 
   // scanner work first, then contributions; nothing from the scanner in the
@@ -613,11 +622,16 @@ module combiner
 
   // Clock enable for the unit gate. It covers the wake-up inputs and every
   // register that must still change, pulses and macro selects included, so
-  // that no pulse or select is left standing when the clock stops.
+  // that no pulse or select is left standing when the clock stops. The
+  // scanner asks for the clock only when its checked entry changes the table
+  // or starts the sequencer.
+  logic scan_work;
+  assign scan_work = scan_clear || scan_release || scan_deactivate;
+
   assign busy = contrib_valid
              || user_start
-             || (|user_active)
-             || (|active)
+             || link_restart
+             || scan_work
              || (|clear_pending)
              || multiply_busy
              || result_valid

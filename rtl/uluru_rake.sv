@@ -591,6 +591,7 @@ module uluru_rake #(
 
   combiner u_combiner (
     .clk                  (combiner_clk),
+    .free_clk             (clk),
     .rst_n                (combiner_rst_n),
     .busy                 (combiner_busy),
     .contrib_valid        (contrib_valid),
