@@ -20,6 +20,7 @@ OWN_CHECKS := check-utilization check-fourstate check-scan check-lanes check-clo
 
 .PHONY: own-checks check-tests check-activity $(OWN_CHECKS) $(addsuffix -test,$(OWN_CHECKS))
 .PHONY: check-multicycle-test check-store-order-test check-scan-hazard-test check-scan-collision-test
+.PHONY: check-combiner-gate-test
 
 # $(call verdict,TARGET): the last command of a check's recipe, which keeps its exit status
 # for own-checks and passes it on
@@ -264,3 +265,21 @@ check-scan-collision-test:
 	    || { echo "bench did not stop on the port-1 assertion first, see $(SCAN_COLLISION_LOG)"; exit 1; }
 	@grep -m1 'Assertion failed' $(SCAN_COLLISION_LOG)
 	@echo "port-1 assertion rejects the scan read that $(CASES)/scan_collision_bad never holds off a write"
+
+# The bench's run must stop on the combiner's comparison with its ungated copy,
+# and on nothing before it, when the gate enable leaves out scan_release.
+COMBINER_GATE_LOG := $(TEST_DIR)/combiner_gate/logs/test=idle.log
+COMBINER_GATE_MESSAGE := combiner: gated registers differ from the ungated reference
+
+check-combiner-gate-test:
+	@mkdir -p $(TEST_DIR)
+	@rm -f $(COMBINER_GATE_LOG)
+	@if BENCH_BUILD=$(TEST_DIR)/combiner_gate BENCH_EXTRA=$(CASES)/combiner_gate_bad/deposit.sv \
+	    tb/run_bench.sh +test=idle > $(TEST_DIR)/combiner_gate.out 2>&1; then \
+	    echo "bench passed $(CASES)/combiner_gate_bad, see $(COMBINER_GATE_LOG)"; exit 1; fi
+	@[ -r $(COMBINER_GATE_LOG) ] \
+	    || { echo "bench for $(CASES)/combiner_gate_bad did not build, see $(TEST_DIR)/combiner_gate/logs/build.log"; exit 1; }
+	@grep -m1 -E '%Error|ERROR|BENCH FAIL' $(COMBINER_GATE_LOG) | grep -q 'Assertion failed.*$(COMBINER_GATE_MESSAGE)' \
+	    || { echo "bench did not stop on the combiner comparison first, see $(COMBINER_GATE_LOG)"; exit 1; }
+	@grep -m1 'Assertion failed' $(COMBINER_GATE_LOG)
+	@echo "combiner comparison rejects the gate enable without scan_release of $(CASES)/combiner_gate_bad"

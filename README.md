@@ -155,8 +155,9 @@ RTL (`make equiv`, with its broken case in `make check-equiv-test`). Only a
 proof passes. It also runs `make check-multicycle-test`, in which the bench must
 stop on the register file's read-path assertion, `make check-store-order-test`,
 in which it must stop on the context store's ordering assertion, `make check-scan-hazard-test`, in
-which it must stop on the scheduler's scan assertion, and `make check-scan-collision-test`, in which it
-must stop on the context store's port-1 assertion. Other targets: `make model` (regenerate the test cases),
+which it must stop on the scheduler's scan assertion, `make check-scan-collision-test`, in which it
+must stop on the context store's port-1 assertion, and `make check-combiner-gate-test`, in which it
+must stop on the comparison of the combiner with its ungated copy. Other targets: `make model` (regenerate the test cases),
 `make bench` (every bench run in the simulator, outside sign-off),
 `make synth floorplan place place-report image wire-report`, `make eco` (the
 hold and slew ECO on the routed design, streamed with `FINAL_SOURCE=5_eco`), `make signoff`
