@@ -286,3 +286,24 @@ and the reason is given in ``signoff/pending``.
        recounted in the synthesized netlist of the changed RTL.
      - :doc:`spec` (Context store, Starting a finger, Slot states,
        Scheduling) and :doc:`plan` (Reset tree).
+   * - 25
+     - Idle power: the combiner gate is held open by its user scanner. In the
+       idle run of the last sign-off (every finger parked, the link running)
+       the gate was open on every cycle while the other ten unit gates were
+       closed, because ``busy`` took the OR of ``user_active`` and ``active``
+       for the scanner, which steps one user a cycle. About 2,600 combiner
+       flops and their clock subtree toggled, and the idle standard-cell
+       power was 18.1% of the workload's against the 15% limit.
+     - high
+     - The scanner's 50 flops take ``clk`` ahead of the gate and read the
+       gated user table through logic. ``busy`` drops the two ORs and takes
+       ``scan_clear``, ``scan_release``, ``scan_deactivate`` and
+       ``link_restart`` instead. ``result_late`` and ``result_live`` load only
+       while a result waits. In the bench the gate is open in 626 of the
+       23,524 cycles of the idle window (all of them before) and in 13,667 of
+       the 23,041 of the workload window (all before). Synthesis gives
+       81,065 cells and 24,054 flops, 96.8% of them behind a gate.
+     - All ten bench runs, with a second, ungated combiner in the testbench
+       whose registers must equal the design's after every edge, and
+       ``make check-combiner-gate-test``. The idle power ratio is *open*
+       until the next layout's power check.

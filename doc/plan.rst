@@ -286,6 +286,14 @@ ss is about 2.5 ns of trunk, 0.4 ns of unit gate and 1.2 ns of leaf tree against
 the 4.5 ns insertion limit, with skew within 0.6 ns. At least 90% of the flops
 sit behind a gate, and the idle standard-cell power (fingers parked, link
 running) must stay within 15% of the workload's.
+The combiner's user scanner (50 flops) taps ``clk`` ahead of the combiner's
+gate, because it steps on every cycle while any user is active and would
+otherwise hold the gate, and the whole combiner subtree, open with every finger
+parked. Its fetch stage is loaded from the gated user table and its check stage
+feeds the gated sequencer, so these paths cross the unit gate. The tree
+balances the scanner's flops with the gated ones. Whatever part of the 0.4 ns
+of unit gate stays unbalanced is lost to setup from the table into the
+scanner and must be covered by hold from the scanner into the sequencer.
 
 Reset tree
 ----------

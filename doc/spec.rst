@@ -479,6 +479,29 @@ the scheduler also opens at every context write. A parked engine, with no finger
 stops its whole subtree. Synthesis adds leaf gates for register groups. The
 SRAM clock pins are on the register tree. ``scan_mode`` forces every gate on.
 
+The combiner's user scanner steps to the next user on every cycle while any
+user is active, so it cannot share the combiner's gate without holding it open
+whenever a finger runs or is parked. Its 50 register bits (``scan_user`` and the
+fetch and check stages) are therefore clocked by ``clk`` ahead of the gate, and
+read the user table, which stays on the gated clock, through logic alone. The
+gate is opened by:
+
+* a contribution offered, a user start or a link restart,
+* a checked entry that clears a new user's slots, releases a due symbol or
+  makes a user inactive (``scan_clear``, ``scan_release``,
+  ``scan_deactivate``),
+* a pending slot clear, a multiply under way or a result waiting for the
+  sequencer,
+* a sequencer operation, a deskew macro select, an entry in the output queue,
+  ``sym_valid``, or a status pulse still standing.
+
+The scanner counts a release or a clear as taken in the cycle in which the
+sequencer is free, so the gate must be open in that cycle, or the request is
+lost. With every finger parked the combiner is clocked only to release each
+user's symbols and to empty the queue. In every simulation of the RTL the
+testbench runs a second combiner whose gated clock is ``clk`` itself, on the
+same inputs, and stops if any register of the two differs after an edge.
+
 Crossings
 ---------
 
