@@ -269,7 +269,7 @@ check-scan-collision-test:
 # The bench's run must stop on the combiner's comparison with its ungated copy,
 # and on nothing before it, when the gate enable leaves out scan_release.
 COMBINER_GATE_LOG := $(TEST_DIR)/combiner_gate/logs/test=idle.log
-COMBINER_GATE_MESSAGE := combiner: gated registers differ from the ungated reference
+COMBINER_GATE_MESSAGE := combiner: gated outputs differ from the ungated reference
 
 check-combiner-gate-test:
 	@mkdir -p $(TEST_DIR)

@@ -154,6 +154,13 @@ package tb_uluru_pkg;
     return {6'(user), 2'(finger), 2'(path), 10'(phase), 4'(fraction), 8'(doppler)};
   endfunction
 
+  // combiner gate activity, counted by the checker bound into the design
+  longint combiner_cycles = 0;
+  longint combiner_edges = 0;
+  longint window_cycles = 0;
+  longint window_combiner_edges = 0;
+  bit gate_window = 0;
+
 endpackage
 
 module tb_uluru_rake;
@@ -263,132 +270,6 @@ module tb_uluru_rake;
     .scan_out   (scan_out)
   );
 
-  // ungated combiner
-  // A second combiner with both clock inputs on clk takes the inputs of the one
-  // in the design. After every edge all of its registers must equal the gated
-  // one's, so an edge that busy gates off must not have changed any of them.
-  // busy itself is left out, because it follows from these registers and the
-  // shared inputs, so that a broken enable shows as the registers it misses.
-  logic        reference_busy;
-  logic        reference_contrib_ready;
-  logic        reference_sym_valid;
-  logic [31:0] reference_sym_data;
-  logic        reference_symbol_sent;
-  logic        reference_symbol_dropped;
-  logic        reference_late_contribution;
-
-  combiner u_combiner_reference (
-    .clk                  (clk),
-    .free_clk             (clk),
-    .rst_n                (dut.combiner_rst_n),
-    .busy                 (reference_busy),
-    .contrib_valid        (dut.contrib_valid),
-    .contrib_ready        (reference_contrib_ready),
-    .contrib_user         (dut.contrib_user),
-    .contrib_symbol       (dut.contrib_symbol),
-    .contrib_traffic_i    (dut.contrib_traffic_i),
-    .contrib_traffic_q    (dut.contrib_traffic_q),
-    .contrib_prompt_i     (dut.contrib_prompt_i),
-    .contrib_prompt_q     (dut.contrib_prompt_q),
-    .user_start           (dut.user_start),
-    .user_start_id        (dut.user_start_id),
-    .user_start_reference (dut.user_start_reference),
-    .user_active          (dut.user_active),
-    .link_restart         (dut.link_restart),
-    .path0_word_count     (dut.word_count[0]),
-    .sym_valid            (reference_sym_valid),
-    .sym_data             (reference_sym_data),
-    .sym_ready            (sym_ready),
-    .symbol_sent          (reference_symbol_sent),
-    .symbol_dropped       (reference_symbol_dropped),
-    .late_contribution    (reference_late_contribution)
-  );
-
-`define COMBINER_MATCH(name) \
-  if (dut.u_combiner.name !== u_combiner_reference.name) \
-    differ = {differ, " ", `"name`"};
-
-  always @(negedge clk) begin
-    string differ;
-    differ = "";
-    if (dut.combiner_rst_n === 1'b1) begin
-      `COMBINER_MATCH(contrib_ready)
-      `COMBINER_MATCH(multiply_busy)
-      `COMBINER_MATCH(multiply_step)
-      `COMBINER_MATCH(multiply_user)
-      `COMBINER_MATCH(multiply_slot)
-      `COMBINER_MATCH(traffic_i)
-      `COMBINER_MATCH(traffic_q)
-      `COMBINER_MATCH(prompt_i_bits)
-      `COMBINER_MATCH(prompt_q_bits)
-      `COMBINER_MATCH(prompt_i_previous)
-      `COMBINER_MATCH(prompt_q_previous)
-      `COMBINER_MATCH(partial_i_from_i)
-      `COMBINER_MATCH(partial_i_from_q)
-      `COMBINER_MATCH(partial_q_from_i)
-      `COMBINER_MATCH(partial_q_from_q)
-      `COMBINER_MATCH(high_i)
-      `COMBINER_MATCH(high_q)
-      `COMBINER_MATCH(low_i)
-      `COMBINER_MATCH(low_q)
-      `COMBINER_MATCH(result_valid)
-      `COMBINER_MATCH(result_user)
-      `COMBINER_MATCH(result_slot)
-      `COMBINER_MATCH(result_i)
-      `COMBINER_MATCH(result_q)
-      `COMBINER_MATCH(result_checked)
-      `COMBINER_MATCH(result_late)
-      `COMBINER_MATCH(result_live)
-      `COMBINER_MATCH(active)
-      `COMBINER_MATCH(clear_pending)
-      `COMBINER_MATCH(clear_void)
-      `COMBINER_MATCH(release_position)
-      `COMBINER_MATCH(next_symbol)
-      `COMBINER_MATCH(scan_user)
-      `COMBINER_MATCH(fetch_valid)
-      `COMBINER_MATCH(fetch_user)
-      `COMBINER_MATCH(fetch_position)
-      `COMBINER_MATCH(fetch_next)
-      `COMBINER_MATCH(fetch_active)
-      `COMBINER_MATCH(fetch_clear)
-      `COMBINER_MATCH(check_valid)
-      `COMBINER_MATCH(check_user)
-      `COMBINER_MATCH(check_position_high)
-      `COMBINER_MATCH(check_next)
-      `COMBINER_MATCH(check_active)
-      `COMBINER_MATCH(check_clear)
-      `COMBINER_MATCH(check_present)
-      `COMBINER_MATCH(check_due)
-      `COMBINER_MATCH(sequence_state)
-      `COMBINER_MATCH(operation_release)
-      `COMBINER_MATCH(operation_user)
-      `COMBINER_MATCH(operation_slot)
-      `COMBINER_MATCH(clear_count)
-      `COMBINER_MATCH(read_select_n)
-      `COMBINER_MATCH(read_address)
-      `COMBINER_MATCH(write_select_n)
-      `COMBINER_MATCH(write_address)
-      `COMBINER_MATCH(write_data)
-      `COMBINER_MATCH(read_data)
-      `COMBINER_MATCH(queue_write_pointer)
-      `COMBINER_MATCH(queue_read_pointer)
-      `COMBINER_MATCH(queue_count)
-      `COMBINER_MATCH(sym_valid)
-      `COMBINER_MATCH(sym_data)
-      `COMBINER_MATCH(symbol_sent)
-      `COMBINER_MATCH(symbol_dropped)
-      `COMBINER_MATCH(late_contribution)
-      for (int entry = 0; entry < 31; entry++) begin
-        if (dut.u_combiner.queue_data[entry] !== u_combiner_reference.queue_data[entry])
-          differ = {differ, $sformatf(" queue_data[%0d]", entry)};
-      end
-      assert (differ == "")
-        else $error("combiner: gated registers differ from the ungated reference:%s", differ);
-    end
-  end
-
-`undef COMBINER_MATCH
-
   // run setup
   string test_name = "";
   int unsigned seed = 1;
@@ -421,7 +302,8 @@ module tb_uluru_rake;
     if (run_finished)
       return;
     run_finished = 1;
-    $display("combiner gate open in %s", share(combiner_edges, core_cycles));
+    if (combiner_cycles > 0)
+      $display("combiner gate open in %s", share(combiner_edges, combiner_cycles));
     if (window_cycles > 0)
       $display("combiner gate open in %s of the %s window", share(window_combiner_edges, window_cycles), test_name);
     $display("FIGURE cycles %0d", core_cycles);
@@ -498,23 +380,6 @@ module tb_uluru_rake;
 
   always @(posedge clk)
     core_cycles <= core_cycles + 1;
-
-  // combiner gate activity, over the run and over the idle or workload window
-  longint combiner_edges = 0;
-  longint window_cycles = 0;
-  longint window_combiner_edges = 0;
-  bit gate_window = 0;
-
-  always @(posedge dut.combiner_clk) begin
-    combiner_edges <= combiner_edges + 1;
-    if (gate_window)
-      window_combiner_edges <= window_combiner_edges + 1;
-  end
-
-  always @(posedge clk) begin
-    if (gate_window)
-      window_cycles <= window_cycles + 1;
-  end
 
   function automatic string share(longint part, longint whole);
     return $sformatf("%0d of %0d clk cycles (%0.2f%%)", part, whole,
