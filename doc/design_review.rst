@@ -303,7 +303,8 @@ and the reason is given in ``signoff/pending``.
        23,524 cycles of the idle window (all of them before) and in 13,667 of
        the 23,041 of the workload window (all before). Synthesis gives
        81,065 cells and 24,054 flops, 96.8% of them behind a gate.
-     - All ten bench runs, with a second, ungated combiner in the testbench
-       whose registers must equal the design's after every edge, and
-       ``make check-combiner-gate-test``. The idle power ratio is *open*
-       until the next layout's power check.
+     - All ten bench runs of ``tb/run_bench.sh``, with a second, ungated
+       combiner bound into the top level whose outputs must equal the
+       design's after every edge, and ``make check-combiner-gate-test``. The
+       comparison is of outputs only, and sign-off's bench runs without it.
+       The idle power ratio is *open* until the next layout's power check.

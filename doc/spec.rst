@@ -498,9 +498,11 @@ gate is opened by:
 The scanner counts a release or a clear as taken in the cycle in which the
 sequencer is free, so the gate must be open in that cycle, or the request is
 lost. With every finger parked the combiner is clocked only to release each
-user's symbols and to empty the queue. In every simulation of the RTL the
-testbench runs a second combiner whose gated clock is ``clk`` itself, on the
-same inputs, and stops if any register of the two differs after an edge.
+user's symbols and to empty the queue. In every run of the bench script a
+checker bound into the top level runs a second combiner whose gated clock is
+``clk`` itself, on the same inputs, and stops the run if any output of the two
+differs after an edge. The bench of sign-off leaves the checker out, because
+its bench files may not reach into the design.
 
 Crossings
 ---------
