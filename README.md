@@ -19,9 +19,13 @@ commit `5d7bf0b` (see the table's notes).
 
 ## RTL freeze
 
-The RTL is frozen at commit `7d95b73`, with seven finger engines. Synthesis
-gives 81,034 cells and 24,054 registers, about 8% short of the estimate of
-88,000 instances; nothing is padded to close the gap. From that netlist the
+The RTL is frozen at commit `0f24f53`, with seven finger engines. That commit
+moves the combiner's user scanner to the free clock, so that the combiner's
+clock gate opens only for the scanner's work (row 25 of the design review);
+the freeze before it was `7d95b73`. Synthesis gives 81,065 cells and 24,054
+registers, about 8% short of the estimate of 88,000 instances; nothing is
+padded to close the gap. The outline below was derived from the netlist of
+`7d95b73` (81,034 cells), and the die stays as it was. From that netlist the
 3:2 outline at 56% is a die of about 2888 x 1925 um (5.56 mm2), within the
 specification's goal of 5.81 mm2, but its global route asks for 85% of the
 track-gcells that the macros leave free and overflows over a third of the
