@@ -44,11 +44,10 @@ set core_margin 5.0
 # scan flops and taps: port buffers, the scan_en tree and slew repair of
 # long nets. The first full-size placement added 13%.
 set placement_growth 0.13
-# Frozen outline {width height} in um, set at RTL freeze from that commit's
-# netlist at 56%. Empty while the RTL is open: the routability changes after
-# the first freeze (d896016, die 2946.70 x 1971.56) shrank the cells by a
-# seventh, and the outline is derived from the netlist until the next freeze.
-set frozen_die {}
+# Frozen outline {width height} in um. The die is the 30% outline derived
+# from the netlist of 7d95b73 and stays fixed through later RTL changes, so
+# that the pins and the hand-off abstract keep their places.
+set frozen_die {3389.22 2265.32}
 
 # Floorplan: arrangement
 set link_strip 110.0
