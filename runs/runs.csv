@@ -49,3 +49,10 @@ cb30,2026-12-24,global route (m2 with the buffer-channel keep-outs and an 80 um 
 eco3,2026-12-24,ECO on m3 (hold 0.1 ns margin; one route call),-1.202,-92.547,0.310,none,38,1554277,clean_route.rst
 eco4,2026-12-24,ECO on m3 (hold 0.03 ns margin; second route call),-1.312,-106.423,0.295,none,0,1547724,clean_route.rst
 m4,2026-12-24,ECO on the flow of 3ec9aaf (hold 0.03 ns; second route call),-2.796,-240.742,0.412,none,65,1527091,clean_route.rst
+clean5,2026-12-24,signoff (make signoff in a clean clone of 99dfced; same layout as clean4; complete),-1.800,-142.5,0.000,none,0,1506011,slew_repair.rst
+s1,2026-12-24,route (slew repair on estimates made with the test ports' case analysis lifted),-1.596,-141.711,-0.012,none,0,1500748,slew_repair.rst
+c1,2026-12-24,grt (s1 and slew repair on the global routes at 20% margin; 10000 buffers; incremental route failed),,,,9% of die over capacity,,,slew_repair.rst
+c2,2026-12-24,grt (s1 and slew repair on the global routes at no margin; 11076 buffers; route failed),,,,9% of die over capacity,,,slew_repair.rst
+b1,2026-12-24,cts (s1 and clock-gate copies allowed; stopped after 15 minutes),,,,,,,slew_repair.rst
+rrt1,2026-12-24,ECO on s1 (router's own routed-design repair; first round kept; not taken),-2.616,-197.657,0.041,none,0,,slew_repair.rst
+a1,2026-12-24,route (s1 and the register clock pins held to the slew aim as a limit),-1.830,-155.737,-0.068,none,0,1518244,slew_repair.rst
