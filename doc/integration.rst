@@ -8,13 +8,10 @@ functional and a scan shift mode. The top level sees it through the views
 that ``make handoff`` writes from the final routed database into
 ``build/uluru_rake/handoff/``.
 
-The die and pins below come from the layout of the flow at commit
-``5d7bf0b`` (run m4, the 30% outline; the clean-checkout run clean4 of the
-same commit builds the same floorplan). The hand-off check figures come from
-``make handoff-check`` on run m4 where the text says so, and otherwise from
-the earlier hand-off run on the layout of signoff3 (commit ``473dbad``, the
-56% outline). The sign-off figures (IR drop, lane skew, idle power, slack)
-are from signoff3 unless marked clean4. The design is not signed off, and
+The die, pins and figures below come from run clean6, ``make signoff`` in a
+clean clone of commit ``5fc39f6``, whose layout is that of release 1.0
+(commit ``996c77c``, run clean7), and the hand-off check figures from ``make
+handoff-check`` on clean6's database. The design is not signed off, and
 every open miss is listed at the end.
 
 Views
@@ -62,31 +59,35 @@ Pins
 Signal pins are 0.14 x 0.485 um on met2 at the north and south edges and
 on met3 at the east and west edges. Positions are the pin centres along
 the edge, in um from the die's south-west corner, from the routed DEF of
-run m4.
+run clean6 (commit ``5fc39f6``, the same layout as release 1.0).
 
 ===== ====== =============================== ========== =======================
 Edge  Layer  Pins                            Count      Position
 ===== ====== =============================== ========== =======================
-North met2   ``srch_data[31:0]``             32         1295.6 to 1870.6
-North met2   ``srch_valid``, ``srch_ready``  2          1860.5, 1871.5
-North met2   ``clk``, ``rst_n``              2          1884.4, 1872.4
-East  met3   ``sym_data[31:0]``              32         1108.7 to 1167.2
-East  met3   ``sym_valid``, ``sym_ready``    2          1203.9, 1179.5
-West  met3   ``sl_data[7:0]``                8          1073.4 to 1184.9
-West  met3   ``sl_frame``, ``sl_rst_n``      2          1190.3, 1191.7
-West  met3   ``sl_clk``                      1          1091.1
-South met2   ``reg_clk``, ``reg_rst_n``      2          1859.5, 2386.7
-South met2   ``reg_addr[11:0]``              12         1374.7 to 1884.4
-South met2   ``reg_wdata[31:0]``             32         2370.2 to 2889.0
-South met2   ``reg_rdata[31:0]``             32         1862.3 to 2393.2
-South met2   ``reg_req``, ``reg_write``,     3          2387.6, 1861.4, 2394.1
+North met2   ``srch_data[31:0]``             32         1303.0 to 1868.8
+North met2   ``srch_valid``, ``srch_ready``  2          1859.6, 1858.6
+North met2   ``clk``, ``rst_n``              2          1874.3, 1869.7
+East  met3   ``sym_data[31:0]``              32         1033.9 to 1115.5
+East  met3   ``sym_valid``, ``sym_ready``    2          1107.4, 1097.9
+West  met3   ``sl_data[7:0]``                8          1073.4 to 1172.7
+West  met3   ``sl_frame``, ``sl_rst_n``      2          1191.7, 1190.3
+West  met3   ``sl_clk``                      1          1078.8
+South met2   ``reg_clk``, ``reg_rst_n``      2          1362.8, 1360.9
+South met2   ``reg_addr[11:0]``              12         1363.7 to 1373.8
+South met2   ``reg_wdata[31:0]``             32         1873.3 to 2393.2
+South met2   ``reg_rdata[31:0]``             32         1855.0 to 1884.4
+South met2   ``reg_req``, ``reg_write``,     3          1361.8, 2394.1, 1374.7
              ``reg_ack``
-South met2   ``scan_in[15:0]``               16         799.7 to 813.5
-South met2   ``scan_out[15:0]``              16         2889.9 to 2903.8
-South met2   ``scan_en``, ``scan_mode``      2          798.8, 2381.2
+South met2   ``scan_in[15:0]``               16         799.7 to 2898.2
+South met2   ``scan_out[15:0]``              16         2875.2 to 2903.8
+South met2   ``scan_en``, ``scan_mode``      2          798.8, 1360.0
 ===== ====== =============================== ========== =======================
 
-The LEF and the GDS agree on the die and on all 198 pins with their 412
+The pins keep their edges and regions from one layout to the next, but the
+placer sets their order and position within a region, so the positions
+above hold for this layout only; the LEF of the release is the reference.
+
+The LEF and the GDS agree on the die and on all 198 pins with their 500
 shapes (``make handoff-check``). The pin shapes in the GDS are copied to the
 drawing datatype, so that the top's wires that reach them connect.
 
@@ -171,8 +172,9 @@ different ``u_register_file`` register at tt and at ff), so the top must
 time each corner with that corner's file. ``make handoff-check`` times
 each file on the netlist and SPEF of its corner and compares it with the
 flow's constraints on the routed design. Worst slacks must agree within 1
-ps, and port paths and total negative slacks within 10 ps. On the signoff3
-layout all six files passed. The largest gaps were 0.8 ps on the worst
+ps, and port paths and total negative slacks within 10 ps. On clean6's
+database all six files pass. On the earlier signoff3 layout, where they also
+passed, the largest gaps were 0.8 ps on the worst
 setup slack in shift mode at ss, which is an output path, and 2.8 ps on
 the total hold slack at tt. A function mode file written with all three
 corners in one session was 21.5 ps off in total hold slack at ff.
@@ -199,7 +201,7 @@ met5. The supply pins sit at both ends of every strap, at the die edge:
 met5 on the west and east edges, met4 on the north and south edges (108
 shapes of ``vccd1`` and 108 of ``vssd1``). The top must join them there.
 
-The static IR drop was 0.93% per rail in clean4 (0.94% in signoff3), against a limit of 2.5%,
+The static IR drop was 0.96% per rail in clean6, against a limit of 2.5%,
 with every strap end fed. It assumed 4.0 mW for each 1 KB SRAM and 6.0 mW
 for each 2 KB SRAM. The top's own drop comes on top of this.
 
@@ -209,11 +211,13 @@ Timing figures
 ========================== =========================== =========
 Figure                     Value                       Run
 ========================== =========================== =========
-Lane skew at ss            -0.709 to -0.370 ns         clean4
-Lane skew at ff            -0.273 to -0.168 ns         clean4
-Idle-to-full cell power    18.1% (miss, limit 15%)     clean4
-Worst setup, ss            -1.800 ns (miss)            clean4
-Worst hold, ss, tt and ff  met                         clean4
+Lane skew at ss            -0.873 to -0.560 ns (miss)  clean6
+Lane skew at ff            -0.316 to -0.240 ns         clean6
+Idle-to-full cell power    14.5% (20.1 of 138.2 mW)    clean6
+Flops behind a clock gate  96.8%                       clean6
+Worst setup, ss            -2.499 ns (miss)            clean6
+Worst hold, ss and tt      -0.011, -0.012 ns (miss)    clean6
+Worst hold, ff             met                         clean6
 ========================== =========================== =========
 
 Lane skew is the data-minus-clock skew of the sample link at its capture
@@ -232,8 +236,8 @@ Equivalence
 -----------
 
 The equivalence proof of the layout netlist against the RTL holds in
-function mode only, with ``scan_mode`` and ``scan_en`` at 0. It rests 179 of
-its 77,741 compare points on random simulation, not on proof (signoff3).
+function mode only, with ``scan_mode`` and ``scan_en`` at 0. It rests 210 of
+its 73,022 compare points on random simulation, not on proof (clean6).
 The scan chains and the reset bypass are covered by the scan shift
 simulation alone.
 
@@ -241,23 +245,25 @@ Open misses
 -----------
 
 These are the misses that sign-off and the project's own checks list as
-open, with their clean4 figures (``signoff/pending`` holds the full rows).
+open, with their clean6 figures (``signoff/pending`` holds the full rows).
 
 ================ ==============================================================
 Item             Figure
 ================ ==============================================================
 outline          7.68 mm2 on the 30% outline, against at most 5.81 mm2 at 56%
 throughput       255.75 finger-chips per chip in the workload run (at least
-                 256)
-slack            setup -1.800 ns at ss on 299 endpoints
-electrical       4,741 pins over the 0.5 ns slew limit at ss
-clocks           clock-pin slew at tt 305 ps on 417 pins (at most 150)
-clock tree       ``clk`` insertion 6.537 ns at ss (at most 4.5), skew
-                 1.026 ns (at most 0.6)
-idle power       18.1% of full load (at most 15%)
-record           no recorded sign-off figures yet
+                 256); the window's phase, not a shortfall of service
+slack            setup -2.499 ns at ss on 289 endpoints; hold -0.012 ns on
+                 four scan-data pins at ss and tt
+electrical       3,317 pins over the 0.5 ns slew limit at ss, 253 at tt, 97
+                 at ff; one SRAM output 0.5 fF over its load limit
+clocks           clock-pin slew at tt 183 ps on 16 pins (at most 150)
+clock tree       ``clk`` insertion 8.260 ns at ss (at most 4.5), skew
+                 1.301 ns (at most 0.6)
+lane skew        -0.873 ns at ss on the hold side (at most 0.8 from zero)
+utilization      31.1% placed, against 56%
 ================ ==============================================================
 
-The layout routes with no router marker and passes antennas and LVS, so the
+The layout routes with no router marker and passes DRC, antennas and LVS, so the
 hand-off views describe a connected layout. Its setup and clock-tree misses
 remain, so the views serve to start the top level, not to tape it out.
