@@ -110,3 +110,23 @@ handoff-check``: the LEF and GDS agree on the die and all 198 pins, the
 three timing models lie within 9.0 ps of the routed design's port timing
 (tolerance 10 ps), and the SDC of each mode and corner gives the flow's
 worst slacks within 1 ps.
+
+clean7
+------
+
+Run clean7 is ``make signoff`` in a clean clone of commit ``996c77c``
+(release 1.0). The flow rebuilt the layout of clean6, and sign-off compared
+its figures with the record that clean6 wrote:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4310 s
+   OPEN  goals        1 of 3 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF OPEN uluru_rake (not signed off): 25 passed; open: slack, clocks,
+   electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults
+   OWN CHECKS FAIL: check-utilization check-lanes check-clocks
+
+Every figure of sign-off and of the project's own checks equals clean6's.
+The CI command (``.ci/run``) passed in another clean clone of ``996c77c``
+beside it.

@@ -56,3 +56,5 @@ c2,2026-12-24,grt (s1 and slew repair on the global routes at no margin; 11076 b
 b1,2026-12-24,cts (s1 and clock-gate copies allowed; stopped after 15 minutes),,,,,,,slew_repair.rst
 rrt1,2026-12-24,ECO on s1 (router's own routed-design repair; first round kept; not taken),-2.616,-197.657,0.041,none,0,,slew_repair.rst
 a1,2026-12-24,route (s1 and the register clock pins held to the slew aim as a limit),-1.830,-155.737,-0.068,none,0,1518244,slew_repair.rst
+clean6,2026-12-25,signoff (make signoff SIGNOFF_ARGS=--record in a clean clone of 5fc39f6),-2.499,-115.6,-0.012,none,0,1537052,fourth_signoff.rst
+clean7,2026-12-25,signoff (make signoff in a clean clone of 996c77c; release 1.0; same layout as clean6),-2.499,-115.6,-0.012,none,0,1537052,fourth_signoff.rst

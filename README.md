@@ -9,13 +9,16 @@ functional and a scan shift mode.
 
 ![Routed design](doc/figures/routed.png)
 
-The design is **not signed off**. The layout now routes with no router
-marker, no antenna fault and a clean LVS, on a 3:2 outline at 30% utilization
-instead of the specification's 56%, where the route does not fit on met1 to
-met4 beside the SRAMs. Setup at ss, the clock tree's insertion and skew, slew,
-the idle power ratio and the outline stay open, each with its figure in `signoff/pending`.
-The figures below come from run clean4, `make signoff` in a clean clone of
-commit `5d7bf0b` (see the table's notes).
+The design is **not signed off**. Release 1.0 is commit `996c77c`, whose
+clean-checkout `make signoff` (run clean7) ends SIGNOFF OPEN: slack, clocks,
+electrical and two goals stay open, each with its figure in
+`signoff/pending`, and every other check of sign-off passes. The project's
+own checks fail on utilization, the core clock tree and lane skew at ss. The layout routes with no
+router marker and passes DRC, LVS and antennas, on a 3:2 outline at 30%
+utilization instead of the specification's 56%, where the route does not fit
+on met1 to met4 beside the SRAMs. The figures below come from run clean6,
+`make signoff` in a clean clone of commit `5fc39f6`, which has the same
+layout as `996c77c` (see the table's notes).
 
 ## RTL freeze
 
@@ -45,104 +48,118 @@ to seven engines to come nearer the size estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss | 110.592 MHz (9.042 ns) | -1.800 ns on 299 endpoints (miss) | clean4 |
-| Hold and recovery, ss, tt, ff | no negative slack | met at every corner and mode | clean4 |
-| Placed instances | about 88,000 (estimate) | 81,034 synthesized cells; 133,546 routed cells without taps and fill | clean4 |
-| Utilization | 56% | 30.9% placed on the 30% outline (miss) | own check, clean4 |
-| Outline | 3:2, at most 5.81 mm2 | 3389.22 x 2265.32 um, 7.68 mm2 (miss) | clean4 |
-| Finger-chips per chip | at least 256 | 255.75 (miss, see Status) | bench workload, clean4 |
-| Pin to sample-buffer write | at most 14 cycles | 9.81 cycles | bench workload, clean4 |
-| Routing | clean on met1 to met4 | no overflow, no router marker; sign-off's routing check passes | clean4, clean4-rest |
-| Antennas, LVS | clean | pass | clean4 |
-| DRC | clean | only ct.1_b, 88 markers in sdfstp cells (m30); fixed since, own contact count 0 on m4; clean4's DRC did not finish before this was written | m30, m4 |
-| Slew at ss | 0.5 ns | 4,741 pins over, worst 2.79 ns at clock-gate SCE pins (miss) | clean4 |
-| Clock-pin slew at tt, port registers | 150 ps; within 0.5 ns of the mean | 305 ps on 417 pins (miss); port registers pass | clean4-rest |
-| Core clock insertion, skew | 4.5 ns, 0.6 ns | 6.537 ns and 1.026 ns at ss (miss); 2.292 ns and 0.328 ns at ff | own check, clean4 |
-| Lane skew, data minus clock | within 0.8 ns, aim -0.4 ns | -0.709 to -0.370 ns at ss, -0.273 to -0.168 ns at ff | own check, clean4 |
-| Idle standard-cell power | at most 15% of full load | 18.1%, 24.2 of 134.0 mW (miss) | own check, clean4 |
-| Flops behind a clock gate | at least 90% | 96.8% | own check, clean4 |
-| Static IR drop | 2.5% per rail | 0.93% | clean4 |
-| Scan shift, four-state | all chains shift, outputs known after reset | pass (16 chains) | own checks, clean4 |
-| Bench, coverage, equivalence, crossings | pass | pass | clean4 |
-| Mutants | 26 of 30 and 14 of 20 | pass (2 of 2 items; survivors below) | clean4-rest |
-| Sign-off | SIGNOFF PASS | not signed off: open slack, electrical, clocks, goals, record | clean4 |
+| Core clock, setup at ss | 110.592 MHz (9.042 ns) | -2.499 ns on 289 endpoints (miss) | clean6 |
+| Hold, ss, tt, ff | no negative slack | -0.011 ns at ss and -0.012 ns at tt on 3 and 4 scan-data pins (miss); ff met | clean6 |
+| Recovery and removal | no negative slack | met at every corner and mode | clean6 |
+| Placed instances | about 88,000 (estimate) | 81,051 synthesized cells; 134,874 routed cells without taps and fill | clean6 |
+| Utilization | 56% | 31.1% placed on the 30% outline (miss) | own check, clean6 |
+| Outline | 3:2, at most 5.81 mm2 | 3389.22 x 2265.32 um, 7.68 mm2 (miss) | clean6 |
+| Finger-chips per chip | at least 256 | 255.75 (miss, see Status) | bench workload, clean6 |
+| Pin to sample-buffer write | at most 14 cycles | 9.81 cycles | bench workload, clean6 |
+| Routing, DRC, LVS, antennas | clean on met1 to met4 | pass; no overflow, no router marker | clean6 |
+| Slew at ss, tt, ff | 0.5 ns | 3,317, 253 and 97 pins over, worst 2.438 ns at ss (miss) | clean6 |
+| Load | library limits | one SRAM output 0.5 fF over (miss) | clean6 |
+| Clock-pin slew at tt, port registers | 150 ps; within 0.5 ns of the mean | 183 ps on 16 of 24,054 pins (miss); port registers pass | clean6 |
+| Core clock insertion, skew | 4.5 ns, 0.6 ns | 8.260 ns and 1.301 ns at ss (miss); 2.798 ns and 0.336 ns at ff | own check, clean6 |
+| Lane skew, data minus clock | within 0.8 ns, aim -0.4 ns | -0.873 to -0.560 ns at ss, 15 faults (miss); -0.316 to -0.240 ns at ff | own check, clean6 |
+| Idle standard-cell power | at most 15% of full load | 14.5%, 20.1 of 138.2 mW | own check, clean6 |
+| Flops behind a clock gate | at least 90% | 96.8% | own check, clean6 |
+| Static IR drop | 2.5% per rail | 0.96% | clean6 |
+| Scan shift, four-state | all chains shift, outputs known after reset | pass (16 chains) | own checks, clean6 |
+| Bench, coverage, equivalence, crossings, netlist simulation | pass | pass | clean6 |
+| Mutants | 26 of 30 and 14 of 20 | pass (2 of 2 items; survivors below) | clean6 |
+| Record of figures | within 2% of `runs/signoff.csv` | written by clean6 (`--record`) | clean6, clean7 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack, clocks, electrical, goals | clean7 |
 
-clean4 is `make signoff` in a clean clone of commit `5d7bf0b`. The commits
-after it change documents and `signoff/pending`, and merge two loops of the
-floorplan and ECO scripts; the floorplan and placement they write are byte
-for byte those of `5d7bf0b`. Runs m30 and m4 are named in the table where
-their figures stand in. The machine stopped
-its sign-off process after the IR check for want of memory, while a CI trial
-ran beside it; the project's own checks then ran to the end. The checks that
-had not run yet (exceptions, clocks, constraints, SDC, mutants, netlist
-simulation, RTL, routing, DRC, goals and record) were run again alone on the
-same build (`signoff run ... --only ...`, run clean4-rest), so no single
-sign-off verdict covers the whole layout; see
-[runs/third_signoff.rst](runs/third_signoff.rst). The CI flow (`make -j3
-ci` in a clean clone of `5d7bf0b`) passed and gave the same setup slack. The
-SRAMs have only a typical timing view, so every figure that includes them is
-an estimate with a 10% derate. Earlier runs are in [runs/](runs/) and
-[runs/runs.csv](runs/runs.csv).
+clean6 is `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit
+`5fc39f6`. Its verdict was SIGNOFF FAIL on the record check alone, because
+`signoff/pending` still listed the record while the run wrote it. Commit
+`996c77c` commits the record and drops that row, and changes nothing that
+the flow reads, so its layout is byte for byte clean6's. Run clean7 is
+`make signoff` in a clean clone of `996c77c`; see
+[runs/fourth_signoff.rst](runs/fourth_signoff.rst). The commits after
+`996c77c` change documents only. The CI command (`.ci/run`, which runs
+`make -j3 ci`) passed in a clean clone of `996c77c` and gave clean6's
+setup and hold slacks. The SRAMs have only a typical timing view,
+so every figure that includes them is an estimate with a 10% derate. Earlier
+runs are in [runs/](runs/) and [runs/runs.csv](runs/runs.csv).
 
 ## Status
 
 Closed: specification, interface and design review ([doc/](doc/)), reference
 model and generated test cases, the RTL at seven engines, the testbench (ten
-runs and four assertion tests on the RTL), constraints for both modes,
+runs and five assertion tests on the RTL), constraints for both modes,
 synthesis, the floorplan, power grid and IR drop, scan insertion, placement,
-global and detailed routing with no marker, antennas, LVS, equivalence of the
-flow's netlist with the RTL, and the hand-off views with their checks.
+global and detailed routing with no marker, DRC, antennas, LVS, equivalence
+of the flow's netlist with the RTL, idle power, and the hand-off views with
+their checks.
 
 Open, each with its figure in `signoff/pending`:
 
 - the 56% outline and the die-area goal (above);
-- setup at ss: the sample buffer's grant from the engines' request
-  registers to the macro address pins in one cycle, and the unit clock
-  gates' enables, whose clock pins arrive about 3 ns before the registers
-  that drive them;
+- setup at ss: the `srch_valid` input and the path manager's registers to
+  the path gate's enable, whose clock pin arrives several nanoseconds before the
+  registers behind it, and the sample buffer's grant from the engines'
+  request registers to the macro address pins in one cycle. Both are
+  structural: the grant needs a pipeline stage in the RTL, and the gate
+  enables a shallower tree;
+- hold by up to 12 ps on scan-data pins at ss and tt;
 - the core clock tree's insertion and skew; a tree built by branches gained
   0.3 to 0.5 ns at the tree stage but lost 2 ns of hold after global routing
   and was not taken (`runs/clock_tree_design.rst`);
-- slew at ss on 4,741 pins, worst the leaf clock gates' test-enable pins;
-- the idle power ratio, 18.1% against 15%;
+- slew at ss on 3,317 pins, on nets that the router leads round the crowded
+  band between the engine rows (`runs/slew_repair.rst`), and the clock-pin
+  slew at tt on 16 pins;
+- lane skew at ss, 0.07 ns past the bound on the hold side, after the tree
+  of clean6 came out later than the lane delays were tuned for;
 - the scripted ECO stage (`make eco`, `FINAL_SOURCE=5_eco`) repairs hold
   and slew on the routed design, but on one layout it left 65 router markers
-  and 2.8 ns of setup, so the final layout is the routed one, which meets
-  hold at every corner without it (`runs/clean_route.rst`);
+  and 2.8 ns of setup, and the router's own repair of the routed design cut
+  the pins over a limit from 1,818 to 407 but cost 1 ns of setup, so the
+  final layout is the routed one (`runs/clean_route.rst`,
+  `runs/slew_repair.rst`);
 - the throughput figure at seven engines: the workload run reads 255.75
-  finger-chips per chip against the goal of 256 (1,023 of 1,024
-  finger-symbols fall in its four-symbol window), while every finger-symbol
-  is still delivered and checked against the model; six engines read 256.00;
-- the record of sign-off figures (`runs/signoff.csv`).
+  finger-chips per chip against the goal of 256. The bench's window probe
+  reads 1,023 to 1,025 finger-symbols in four-symbol windows at 33 phases,
+  1,024 on average, so the shortfall is the window's phase against the
+  engine rounds; every finger-symbol is delivered and checked against the
+  model (`runs/throughput_window.rst`).
 
-Hand-off views: `make handoff` builds the GDS, the abstract LEF, a timing
-model per corner, both netlists, the SPEF per extraction corner and each
-mode's SDC at each corner from the final database, every timing view in a
-session with only its own corner loaded. On the routed layout of run m4 (the
-flow at `5d7bf0b`, the same floorplan and pins as clean4) `make handoff-check`
-passes: the LEF and GDS agree on the die and all 198 pins, the three timing
-models lie within 6.9 ps of the routed design's port timing, and the six SDC
-files give the flow's worst slacks within 1 ps. In `make handoff-check-test` (run on
-signoff3's layout) the layout and SDC checks reject their broken cases, and the model check
-rejects the ss model timed at ff but passes the model written with the SDC's
-driving cells (listed below). The integration notes are in
-`doc/integration.rst`.
+## Release 1.0
+
+Release 1.0 is commit `996c77c`. From a clean checkout of it, `make
+signoff` builds the layout and runs the whole sign-off and the project's own
+checks; run clean7 is that command, and [doc/release_notes.rst](doc/release_notes.rst)
+gives its verdict, the views and every open item with its figure. `make
+handoff` writes the hand-off views (GDS, abstract LEF, a timing model at ss,
+tt and ff, both netlists, the SPEF of each extraction corner and each mode's
+SDC at each corner) from the final database into
+`build/uluru_rake/handoff/`, every timing view in a session with only its
+own corner loaded. On clean6's database `make handoff-check` passes: the LEF
+and GDS agree on the die and all 198 pins, the three timing models lie
+within 9.0 ps of the routed design's port timing, and the SDC files give the
+flow's worst slacks within 1 ps. In `make handoff-check-test` the layout and
+SDC checks reject their broken cases, and the model check rejects the ss
+model timed at ff but passes the model written with the SDC's driving cells
+(listed below). The integration notes are in `doc/integration.rst`.
 
 Known weaknesses: the loop unit takes up to 140 cycles for seven results in
 the worst case, more than the 135 cycles of one finger-symbol; the workload
 run shows no late contribution, but the worst case is not proven. The scan's
-read port now reads at every edge, and the macros' share of the idle power
-is not measured. Mutant survivors in the draw of clean4-rest (the check
+read port reads at every edge, and the macros' share of the idle power is
+not measured. The combiner's comparison with an ungated copy looks at its
+outputs, not its registers, and runs in the project's bench script, not in
+sign-off's bench. Mutant survivors in the draw of clean6 (the check
 passes): 11 (the context store arbiter's `grant != 0` inverted in its
-priority update), 17 (`path_event` stuck at 1) and 96 (a redundant term of
+priority update), 17 (`path_event` stuck at 1) and 97 (a redundant term of
 the loop unit's busy flag), which hold a clock gate's enable on and change
-only power, 97 (the derotator's `sample_valid` stuck at 1) and 107 (the
+only power, 98 (the derotator's `sample_valid` stuck at 1) and 109 (the
 interpolator's `valid[3]` stuck at 1 at `sample_q`, argued unobservable, not
-proven). Survivor 11 is new and not yet examined; in run m30 mutant 5 (the
-context store's `write_valid` stuck at 0) survived instead. The equivalence proofs hold in function mode only, and the layout-to-RTL
-comparison rests 179 of its 77,741 compare points on random simulation
-(signoff3). The hand-off model check does not reject its driving-cell case,
-because that model comes out the same as the normal one.
+proven). Survivor 11 is not yet examined. The equivalence proofs hold in
+function mode only, and the layout-to-RTL comparison rests 210 of its
+73,022 compare points on random simulation (clean6). The hand-off model
+check does not reject its driving-cell case, because that model comes out
+the same as the normal one.
 
 ## Building and testing
 
@@ -165,7 +182,8 @@ must stop on the comparison of the combiner with its ungated copy. Other targets
 `make bench` (every bench run in the simulator, outside sign-off),
 `make synth floorplan place place-report image wire-report`, `make eco` (the
 hold and slew ECO on the routed design, streamed with `FINAL_SOURCE=5_eco`), `make signoff`
-(the whole sign-off and the project's own checks, outside CI), and
+(the whole sign-off and the project's own checks, outside CI; with
+`SIGNOFF_ARGS=--record` it also renews `runs/signoff.csv`), and
 `make handoff`, which writes the views for integration (GDS, LEF, Liberty at
 ss, tt and ff, netlists, SPEF and each mode's SDC at each corner) from the
 final database into `build/uluru_rake/handoff/` without starting any flow stage.
@@ -188,4 +206,5 @@ a link to a cache.
 - [doc/plan.rst](doc/plan.rst): floorplan, clocking and budgets
 - [doc/design_review.rst](doc/design_review.rst): review findings and their tests
 - [doc/integration.rst](doc/integration.rst): pins, clocks, resets, budgets, scan and supplies for the top level
+- [doc/release_notes.rst](doc/release_notes.rst): release 1.0, its verdict, views and open items
 - [runs/](runs/): run records
