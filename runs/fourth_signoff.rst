@@ -127,6 +127,7 @@ its figures with the record that clean6 wrote:
    electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults
    OWN CHECKS FAIL: check-utilization check-lanes check-clocks
 
-Every figure of sign-off and of the project's own checks equals clean6's.
+Every figure of sign-off and of the project's own checks equals clean6's,
+but for the bench's simulation time (26.4 s against 20.6 s).
 The CI command (``.ci/run``) passed in another clean clone of ``996c77c``
 beside it.
