@@ -107,7 +107,7 @@ Open, each with its figure in `signoff/pending`:
 - the core clock tree's insertion and skew; a tree built by branches gained
   0.3 to 0.5 ns at the tree stage but lost 2 ns of hold after global routing
   and was not taken (`runs/clock_tree_design.rst`);
-- slew at ss on 3,317 pins, on nets that the router leads round the crowded
+- slew at ss on 3,317 pins, on nets that the router detours round the crowded
   band between the engine rows (`runs/slew_repair.rst`), and the clock-pin
   slew at tt on 16 pins;
 - lane skew at ss, 0.07 ns past the bound on the hold side, after the tree
