@@ -23,3 +23,10 @@ proc route_in_detail {time_limit drc_file} {
     detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -droute_time_limit $time_limit -output_drc $drc_file
 }
+
+# Hold repair on a routed design that pads only the ends that miss the
+# margin. Without -hold_missed_only laypnr also pads ends that meet it, and
+# put in 1,500 buffers for 16 missing ends in a trial ECO.
+proc repair_hold_missed {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
