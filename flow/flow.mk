@@ -137,16 +137,13 @@ $(BUILD_DIR)/5_route.inputs: $(BUILD_DIR)/5_grt.odb FORCE
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.inputs
 	$(call run_stage,5_route,$(PNR) flow/route.tcl)
 
-# ECO round on the routed design, timed on sign-off's parasitics where
-# ECO_SPEF_DIR names them. The final stage streams the database that
-# FINAL_SOURCE names, the routed one unless the ECO's is asked for
-# (FINAL_SOURCE=5_eco). The ECO is not taken yet: on the layout of run m4 it
-# left 65 router markers and 2.8 ns of setup.
-FINAL_SOURCE ?= 5_route
-export ECO_SPEF_DIR ?=
+# ECO round on the routed design (flow/eco.tcl). The final stage streams the
+# database that FINAL_SOURCE names, the ECO's unless the routed one is asked
+# for (FINAL_SOURCE=5_route).
+FINAL_SOURCE ?= 5_eco
 
 $(BUILD_DIR)/5_eco.inputs: $(BUILD_DIR)/5_route.odb FORCE
-	$(call record_inputs,$< flow/eco.tcl flow/report_stage.tcl $(FLOW_COMMON) $(SDC_FILE) $(wildcard $(ECO_SPEF_DIR)/*.spef),$(PNR_VERSION) $(FLOW_ENV) $(ROUTE_TIME_LIMIT) $(ECO_SPEF_DIR))
+	$(call record_inputs,$< flow/eco.tcl flow/report_stage.tcl $(FLOW_COMMON) $(SDC_FILE),$(PNR_VERSION) $(FLOW_ENV) $(ROUTE_TIME_LIMIT))
 
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco.inputs
 	$(call run_stage,5_eco,$(PNR) flow/eco.tcl)

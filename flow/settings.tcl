@@ -121,10 +121,10 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 set clock_max_skew 0.3
 set clock_max_slew 0.22
 set hold_margin 0.1
-# Hold slack that the ECO on the routed wires aims for. With the tree's 0.1 ns
-# it added 2,864 hold buffers for a miss of 0.065 ns, and the patch did not
-# route clean in one call.
-set eco_hold_margin 0.03
+# Hold slack that the ECO on the routed wires aims for at the ends that miss
+# it. Sign-off's extraction read the hold slack at ss up to 0.095 ns lower
+# than the ECO's on the ends that came closest (run clean7).
+set eco_hold_margin 0.1
 set lane_delay_cell sky130_fd_sc_hd__clkbuf_1
 
 # Global routing

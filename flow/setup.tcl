@@ -34,14 +34,14 @@ set_dont_use $layout_dont_use
 # where the wires are estimated (placement or global_routing); on extracted
 # or read parasitics, with no argument, it stands as it is.
 # The slew margin leaves room for the detours of the route.
-proc repair_design_both_modes {{estimate ""}} {
+proc repair_design_both_modes {{estimate ""} {cap_margin 0}} {
     global repair_slew_margin
     set test_ports [get_ports {scan_mode scan_en}]
     unset_case_analysis $test_ports
     if {$estimate ne ""} {
         estimate_parasitics -$estimate
     }
-    repair_design -slew_margin $repair_slew_margin
+    repair_design -slew_margin $repair_slew_margin -cap_margin $cap_margin
     set_case_analysis 0 $test_ports
     if {$estimate ne ""} {
         estimate_parasitics -$estimate
