@@ -8,11 +8,12 @@ functional and a scan shift mode. The top level sees it through the views
 that ``make handoff`` writes from the final routed database into
 ``build/uluru_rake/handoff/``.
 
-The die, pins and figures below come from run clean6, ``make signoff`` in a
-clean clone of commit ``5fc39f6``, whose layout is that of release 1.0
-(commit ``996c77c``, run clean7), and the hand-off check figures from ``make
-handoff-check`` on clean6's database. The design is not signed off, and
-every open miss is listed at the end.
+The die, pins and figures below come from run clean8, ``make signoff
+SIGNOFF_ARGS=--record`` in a clean clone of commit ``df627d3``, and the
+hand-off check figures from ``make handoff-check`` on clean8's database.
+Since release 1.0 (commit ``996c77c``) the flow ends with an ECO on the
+routed database, which leaves the die and every pin where they were. The
+design is not signed off, and every open miss is listed at the end.
 
 Views
 -----
@@ -59,7 +60,7 @@ Pins
 Signal pins are 0.14 x 0.485 um on met2 at the north and south edges and
 on met3 at the east and west edges. Positions are the pin centres along
 the edge, in um from the die's south-west corner, from the routed DEF of
-run clean6 (commit ``5fc39f6``, the same layout as release 1.0).
+run clean8, whose pins equal those of release 1.0.
 
 ===== ====== =============================== ========== =======================
 Edge  Layer  Pins                            Count      Position
@@ -201,7 +202,7 @@ met5. The supply pins sit at both ends of every strap, at the die edge:
 met5 on the west and east edges, met4 on the north and south edges (108
 shapes of ``vccd1`` and 108 of ``vssd1``). The top must join them there.
 
-The static IR drop was 0.96% per rail in clean6, against a limit of 2.5%,
+The static IR drop was 0.96% per rail in clean8, against a limit of 2.5%,
 with every strap end fed. It assumed 4.0 mW for each 1 KB SRAM and 6.0 mW
 for each 2 KB SRAM. The top's own drop comes on top of this.
 
@@ -211,13 +212,12 @@ Timing figures
 ========================== =========================== =========
 Figure                     Value                       Run
 ========================== =========================== =========
-Lane skew at ss            -0.873 to -0.560 ns (miss)  clean6
-Lane skew at ff            -0.316 to -0.240 ns         clean6
-Idle-to-full cell power    14.5% (20.1 of 138.2 mW)    clean6
-Flops behind a clock gate  96.8%                       clean6
-Worst setup, ss            -2.499 ns (miss)            clean6
-Worst hold, ss and tt      -0.011, -0.012 ns (miss)    clean6
-Worst hold, ff             met                         clean6
+Lane skew at ss            -0.542 to -0.150 ns         clean8
+Lane skew at ff            -0.203 to -0.100 ns         clean8
+Idle-to-full cell power    14.5% (20.1 of 138.5 mW)    clean8
+Flops behind a clock gate  96.8%                       clean8
+Worst setup, ss            -2.516 ns (miss)            clean8
+Worst hold, ss, tt, ff     met, worst +0.013 ns at ff  clean8
 ========================== =========================== =========
 
 Lane skew is the data-minus-clock skew of the sample link at its capture
@@ -245,7 +245,7 @@ Open misses
 -----------
 
 These are the misses that sign-off and the project's own checks list as
-open, with their clean6 figures (``signoff/pending`` holds the full rows).
+open, with their clean8 figures (``signoff/pending`` holds the full rows).
 
 ================ ==============================================================
 Item             Figure
@@ -253,14 +253,12 @@ Item             Figure
 outline          7.68 mm2 on the 30% outline, against at most 5.81 mm2 at 56%
 throughput       255.75 finger-chips per chip in the workload run (at least
                  256); the window's phase, not a shortfall of service
-slack            setup -2.499 ns at ss on 289 endpoints; hold -0.012 ns on
-                 four scan-data pins at ss and tt
-electrical       3,317 pins over the 0.5 ns slew limit at ss, 253 at tt, 97
-                 at ff; one SRAM output 0.5 fF over its load limit
-clocks           clock-pin slew at tt 183 ps on 16 pins (at most 150)
-clock tree       ``clk`` insertion 8.260 ns at ss (at most 4.5), skew
-                 1.301 ns (at most 0.6)
-lane skew        -0.873 ns at ss on the hold side (at most 0.8 from zero)
+slack            setup -2.516 ns at ss on 291 endpoints
+electrical       729 pins over the 0.5 ns slew limit at ss, 120 at tt, 61
+                 at ff
+clocks           clock-pin slew at tt 154.8 ps on 6 pins (at most 150)
+clock tree       ``clk`` insertion 8.259 ns at ss (at most 4.5), skew
+                 1.300 ns (at most 0.6)
 utilization      31.1% placed, against 56%
 ================ ==============================================================
 

@@ -58,3 +58,12 @@ rrt1,2026-12-24,ECO on s1 (router's own routed-design repair; first round kept; 
 a1,2026-12-24,route (s1 and the register clock pins held to the slew aim as a limit),-1.830,-155.737,-0.068,none,0,1518244,slew_repair.rst
 clean6,2026-12-25,signoff (make signoff SIGNOFF_ARGS=--record in a clean clone of 5fc39f6),-2.499,-115.6,-0.012,none,0,1537052,fourth_signoff.rst
 clean7,2026-12-25,signoff (make signoff in a clean clone of 996c77c; release 1.0; same layout as clean6),-2.499,-115.6,-0.012,none,0,1537052,fourth_signoff.rst
+e0,2026-12-25,ECO on clean7's route (lanes; clock leaf drivers; hold 0.03 ns with padding; no slew repair; flow's rule set),-2.253,-72.183,0.016,none,0,1545592,eco_round.rst
+e1,2026-12-25,ECO on clean7's route (as e0 and slew repair on every net; not taken),-2.680,-95.993,-0.000,none,0,1557182,eco_round.rst
+e2,2026-12-25,ECO on clean7's route (kit corner extraction; slew repair on the test-enable trees; hold 0.03 ns with padding),-2.267,-83.316,0.008,none,0,1551139,eco_round.rst
+e3,2026-12-25,ECO on clean7's route (as e2 with hold 0.1 ns at missing ends only),-2.268,-76.233,0.012,none,0,1544934,eco_round.rst
+e4,2026-12-25,ECO on clean7's route (hold first; SRAM outputs at 10% load margin; leaf buffer copy halfway),-2.263,-75.906,0.011,none,0,1545128,eco_round.rst
+e5,2026-12-25,ECO on clean7's route (e4 and functional nets with setup slack over 0.5 ns; not taken),-2.261,-79.658,0.013,none,0,1548929,eco_round.rst
+e6,2026-12-25,ECO on clean7's route (e4 with the buffer copy beside the original; not taken),,,,none,0,,eco_round.rst
+ls1,2026-12-25,route (link strip 220 um; six threads; not taken),-3.218,-280.198,-0.104,none,0,1548623,eco_round.rst
+clean8,2026-12-25,signoff (make signoff SIGNOFF_ARGS=--record in a clean clone of df627d3; flow with the ECO stage),-2.516,-117.5,0.013,none,0,1544992,eco_round.rst

@@ -9,16 +9,17 @@ functional and a scan shift mode.
 
 ![Routed design](doc/figures/routed.png)
 
-The design is **not signed off**. Release 1.0 is commit `996c77c`, whose
-clean-checkout `make signoff` (run clean7) ends SIGNOFF OPEN: slack, clocks,
-electrical and two goals stay open, each with its figure in
-`signoff/pending`, and every other check of sign-off passes. The project's
-own checks fail on utilization, the core clock tree and lane skew at ss. The layout routes with no
-router marker and passes DRC, LVS and antennas, on a 3:2 outline at 30%
-utilization instead of the specification's 56%, where the route does not fit
-on met1 to met4 beside the SRAMs. The figures below come from run clean6,
-`make signoff` in a clean clone of commit `5fc39f6`, which has the same
-layout as `996c77c` (see the table's notes).
+The design is **not signed off**. The figures below come from run clean8,
+`make signoff SIGNOFF_ARGS=--record` in a clean clone of commit `df627d3`,
+which ends SIGNOFF OPEN: setup, clock-pin slew, slew and two goals stay
+open, each with its figure in `signoff/pending`, and every other check of
+sign-off passes. The project's own checks fail on utilization and the core
+clock tree. The layout routes with no router marker and passes DRC, LVS and
+antennas, on a 3:2 outline at 30% utilization instead of the specification's
+56%, where the route does not fit on met1 to met4 beside the SRAMs. Since
+release 1.0 (commit `996c77c`, below) the flow ends with a scripted ECO on
+the routed database, which closed hold, lane skew and the SRAM load and cut
+the slew misses from 3,317 to 729 pins at ss (`runs/eco_round.rst`).
 
 ## RTL freeze
 
@@ -48,41 +49,36 @@ to seven engines to come nearer the size estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss | 110.592 MHz (9.042 ns) | -2.499 ns on 289 endpoints (miss) | clean6 |
-| Hold, ss, tt, ff | no negative slack | -0.011 ns at ss and -0.012 ns at tt on 3 and 4 scan-data pins (miss); ff met | clean6 |
-| Recovery and removal | no negative slack | met at every corner and mode | clean6 |
-| Placed instances | about 88,000 (estimate) | 81,051 synthesized cells; 134,874 routed cells without taps and fill | clean6 |
-| Utilization | 56% | 31.1% placed on the 30% outline (miss) | own check, clean6 |
-| Outline | 3:2, at most 5.81 mm2 | 3389.22 x 2265.32 um, 7.68 mm2 (miss) | clean6 |
-| Finger-chips per chip | at least 256 | 255.75 (miss, see Status) | bench workload, clean6 |
-| Pin to sample-buffer write | at most 14 cycles | 9.81 cycles | bench workload, clean6 |
-| Routing, DRC, LVS, antennas | clean on met1 to met4 | pass; no overflow, no router marker | clean6 |
-| Slew at ss, tt, ff | 0.5 ns | 3,317, 253 and 97 pins over, worst 2.438 ns at ss (miss) | clean6 |
-| Load | library limits | one SRAM output 0.5 fF over (miss) | clean6 |
-| Clock-pin slew at tt, port registers | 150 ps; within 0.5 ns of the mean | 183 ps on 16 of 24,054 pins (miss); port registers pass | clean6 |
-| Core clock insertion, skew | 4.5 ns, 0.6 ns | 8.260 ns and 1.301 ns at ss (miss); 2.798 ns and 0.336 ns at ff | own check, clean6 |
-| Lane skew, data minus clock | within 0.8 ns, aim -0.4 ns | -0.873 to -0.560 ns at ss, 15 faults (miss); -0.316 to -0.240 ns at ff | own check, clean6 |
-| Idle standard-cell power | at most 15% of full load | 14.5%, 20.1 of 138.2 mW | own check, clean6 |
-| Flops behind a clock gate | at least 90% | 96.8% | own check, clean6 |
-| Static IR drop | 2.5% per rail | 0.96% | clean6 |
-| Scan shift, four-state | all chains shift, outputs known after reset | pass (16 chains) | own checks, clean6 |
-| Bench, coverage, equivalence, crossings, netlist simulation | pass | pass | clean6 |
-| Mutants | 26 of 30 and 14 of 20 | pass (2 of 2 items; survivors below) | clean6 |
-| Record of figures | within 2% of `runs/signoff.csv` | written by clean6 (`--record`) | clean6, clean7 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack, clocks, electrical, goals | clean7 |
+| Core clock, setup at ss | 110.592 MHz (9.042 ns) | -2.516 ns on 291 endpoints (miss) | clean8 |
+| Hold, ss, tt, ff | no negative slack | met; worst +0.013 ns at ff | clean8 |
+| Recovery and removal | no negative slack | met at every corner and mode | clean8 |
+| Placed instances | about 88,000 (estimate) | 81,051 synthesized cells; 136,013 routed cells without taps and fill | clean8 |
+| Utilization | 56% | 31.1% placed on the 30% outline (miss) | own check, clean8 |
+| Outline | 3:2, at most 5.81 mm2 | 3389.22 x 2265.32 um, 7.68 mm2 (miss) | clean8 |
+| Finger-chips per chip | at least 256 | 255.75 (miss, see Status) | bench workload, clean8 |
+| Pin to sample-buffer write | at most 14 cycles | 9.81 cycles | bench workload, clean8 |
+| Routing, DRC, LVS, antennas | clean on met1 to met4 | pass; no overflow, no router marker | clean8 |
+| Slew at ss, tt, ff | 0.5 ns | 729, 120 and 61 pins over, worst 2.332 ns at ss (miss) | clean8 |
+| Load | library limits | pass | clean8 |
+| Clock-pin slew at tt, port registers | 150 ps; within 0.5 ns of the mean | 154.8 ps on 6 of 24,054 pins (miss); port registers pass | clean8 |
+| Core clock insertion, skew | 4.5 ns, 0.6 ns | 8.259 ns and 1.300 ns at ss (miss); 2.799 ns and 0.336 ns at ff | own check, clean8 |
+| Lane skew, data minus clock | within 0.8 ns, aim -0.4 ns | -0.542 to -0.150 ns at ss; -0.203 to -0.100 ns at ff | own check, clean8 |
+| Idle standard-cell power | at most 15% of full load | 14.5%, 20.1 of 138.5 mW | own check, clean8 |
+| Flops behind a clock gate | at least 90% | 96.8% | own check, clean8 |
+| Static IR drop | 2.5% per rail | 0.96% | clean8 |
+| Scan shift, four-state | all chains shift, outputs known after reset | pass (16 chains) | own checks, clean8 |
+| Bench, coverage, equivalence, crossings, netlist simulation | pass | pass | clean8 |
+| Mutants | 26 of 30 and 14 of 20 | pass (28 of 30 and 17 of 20; survivors below) | clean8 |
+| Record of figures | within 2% of `runs/signoff.csv` | written by clean8 (`--record`) | clean8 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack, clocks, electrical, goals | clean8 |
 
-clean6 is `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit
-`5fc39f6`. Its verdict was SIGNOFF FAIL on the record check alone, because
-`signoff/pending` still listed the record while the run wrote it. Commit
-`996c77c` commits the record and drops that row, and changes nothing that
-the flow reads, so its layout is byte for byte clean6's. Run clean7 is
-`make signoff` in a clean clone of `996c77c`; see
-[runs/fourth_signoff.rst](runs/fourth_signoff.rst). The commits after
-`996c77c` change documents only. The CI command (`.ci/run`, which runs
-`make -j3 ci`) passed in a clean clone of `996c77c` and gave clean6's
-setup and hold slacks. The SRAMs have only a typical timing view,
-so every figure that includes them is an estimate with a 10% derate. Earlier
-runs are in [runs/](runs/) and [runs/runs.csv](runs/runs.csv).
+clean8 is `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit
+`df627d3`; it wrote `runs/signoff.csv`, and the commits after `df627d3`
+change documents only, so the layout of a clean checkout is byte for byte
+clean8's. The run record is [runs/eco_round.rst](runs/eco_round.rst). The
+SRAMs have only a typical timing view, so every figure that includes them
+is an estimate with a 10% derate. Earlier runs are in [runs/](runs/) and
+[runs/runs.csv](runs/runs.csv).
 
 ## Status
 
@@ -91,8 +87,8 @@ model and generated test cases, the RTL at seven engines, the testbench (ten
 runs and five assertion tests on the RTL), constraints for both modes,
 synthesis, the floorplan, power grid and IR drop, scan insertion, placement,
 global and detailed routing with no marker, DRC, antennas, LVS, equivalence
-of the flow's netlist with the RTL, idle power, and the hand-off views with
-their checks.
+of the flow's netlist with the RTL, hold, recovery and removal, loads, lane
+skew at both corners, idle power, and the hand-off views with their checks.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -103,21 +99,18 @@ Open, each with its figure in `signoff/pending`:
   request registers to the macro address pins in one cycle. Both are
   structural: the grant needs a pipeline stage in the RTL, and the gate
   enables a shallower tree;
-- hold by up to 12 ps on scan-data pins at ss and tt;
 - the core clock tree's insertion and skew; a tree built by branches gained
   0.3 to 0.5 ns at the tree stage but lost 2 ns of hold after global routing
   and was not taken (`runs/clock_tree_design.rst`);
-- slew at ss on 3,317 pins, on nets that the router detours round the crowded
-  band between the engine rows (`runs/slew_repair.rst`), and the clock-pin
-  slew at tt on 16 pins;
-- lane skew at ss, 0.07 ns past the bound on the hold side, after the tree
-  of clean6 came out later than the lane delays were tuned for;
-- the scripted ECO stage (`make eco`, `FINAL_SOURCE=5_eco`) repairs hold
-  and slew on the routed design, but on one layout it left 65 router markers
-  and 2.8 ns of setup, and the router's own repair of the routed design cut
-  the pins over a limit from 1,818 to 407 but cost 1 ns of setup, so the
-  final layout is the routed one (`runs/clean_route.rst`,
-  `runs/slew_repair.rst`);
+- slew at ss on 729 pins, on functional nets that the router detours out of
+  the link strip beside the sample buffers and round the south-west corner
+  of `u_dsk0`. Repair on those nets in the ECO cut the count to 392 but
+  routed one new net to 487 fF, and repair on every net cost 0.4 ns of
+  setup, so neither was taken (`runs/eco_round.rst`);
+- clock-pin slew at tt on 6 pins at 154.8 ps, the registers of
+  `u_sample_buffer.link_wait_max` behind one clkbuf_16 whose net spreads
+  over 300 um; a copy of that buffer brought them under the limit but made
+  their clock 0.6 ns later (`runs/eco_round.rst`);
 - the throughput figure at seven engines: the workload run reads 255.75
   finger-chips per chip against the goal of 256. The bench's window probe
   reads 1,023 to 1,025 finger-symbols in four-symbol windows at 33 phases,
@@ -149,8 +142,8 @@ run shows no late contribution, but the worst case is not proven. The scan's
 read port reads at every edge, and the macros' share of the idle power is
 not measured. The combiner's comparison with an ungated copy looks at its
 outputs, not its registers, and runs in the project's bench script, not in
-sign-off's bench. Mutant survivors in the draw of clean6 (the check
-passes): 11 (the context store arbiter's `grant != 0` inverted in its
+sign-off's bench. Mutant survivors in the draw of clean6 and clean8, which
+is the same (the check passes): 11 (the context store arbiter's `grant != 0` inverted in its
 priority update), 17 (`path_event` stuck at 1) and 97 (a redundant term of
 the loop unit's busy flag), which hold a clock gate's enable on and change
 only power, 98 (the derotator's `sample_valid` stuck at 1) and 109 (the
@@ -181,7 +174,8 @@ must stop on the context store's port-1 assertion, and `make check-combiner-gate
 must stop on the comparison of the combiner with its ungated copy. Other targets: `make model` (regenerate the test cases),
 `make bench` (every bench run in the simulator, outside sign-off),
 `make synth floorplan place place-report image wire-report`, `make eco` (the
-hold and slew ECO on the routed design, streamed with `FINAL_SOURCE=5_eco`), `make signoff`
+ECO on the routed design, which `make final` streams; `FINAL_SOURCE=5_route`
+streams the routed design instead), `make signoff`
 (the whole sign-off and the project's own checks, outside CI; with
 `SIGNOFF_ARGS=--record` it also renews `runs/signoff.csv`), and
 `make handoff`, which writes the views for integration (GDS, LEF, Liberty at
