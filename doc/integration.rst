@@ -173,9 +173,9 @@ different ``u_register_file`` register at tt and at ff), so the top must
 time each corner with that corner's file. ``make handoff-check`` times
 each file on the netlist and SPEF of its corner and compares it with the
 flow's constraints on the routed design. Worst slacks must agree within 1
-ps, and port paths and total negative slacks within 10 ps. On clean6's
-database all six files pass. On the earlier signoff3 layout, where they also
-passed, the largest gaps were 0.8 ps on the worst
+ps, and port paths and total negative slacks within 10 ps. On clean8's
+database all six files pass, as they did on clean6's. On the earlier
+signoff3 layout the largest gaps were 0.8 ps on the worst
 setup slack in shift mode at ss, which is an output path, and 2.8 ps on
 the total hold slack at tt. A function mode file written with all three
 corners in one session was 21.5 ps off in total hold slack at ff.

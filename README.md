@@ -131,7 +131,8 @@ SDC at each corner) from the final database into
 own corner loaded. On clean6's database `make handoff-check` passes: the LEF
 and GDS agree on the die and all 198 pins, the three timing models lie
 within 9.0 ps of the routed design's port timing, and the SDC files give the
-flow's worst slacks within 1 ps. In `make handoff-check-test` the layout and
+flow's worst slacks within 1 ps. On clean8's database it passes too, with
+the models within 9.1 ps. In `make handoff-check-test` the layout and
 SDC checks reject their broken cases, and the model check rejects the ss
 model timed at ff but passes the model written with the SDC's driving cells
 (listed below). The integration notes are in `doc/integration.rst`.
