@@ -93,7 +93,9 @@ commit ``df627d3``, the flow with the ECO stage. Its routed design equals
 clean7's, and its ECO equals trial e4 without the buffer copy (212 hold
 buffers, 888 repair buffers, 2,788 nets routed again, no router marker). The
 verdict is SIGNOFF OPEN, with 24 checks passed and slack, clocks, electrical
-and the two goals open.
+and the two goals open. Run clean9, ``make signoff`` in a clean clone of
+``4740841`` (which commits clean8's record), gave the same figures and
+passed the record check as well (25 checks passed).
 
 .. code-block:: none
 

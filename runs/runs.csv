@@ -67,3 +67,4 @@ e5,2026-12-25,ECO on clean7's route (e4 and functional nets with setup slack ove
 e6,2026-12-25,ECO on clean7's route (e4 with the buffer copy beside the original; not taken),,,,none,0,,eco_round.rst
 ls1,2026-12-25,route (link strip 220 um; six threads; not taken),-3.218,-280.198,-0.104,none,0,1548623,eco_round.rst
 clean8,2026-12-25,signoff (make signoff SIGNOFF_ARGS=--record in a clean clone of df627d3; flow with the ECO stage),-2.516,-117.5,0.013,none,0,1544992,eco_round.rst
+clean9,2026-12-25,signoff (make signoff in a clean clone of 4740841; same layout as clean8; record passes),-2.516,-117.5,0.013,none,0,1544992,eco_round.rst

@@ -69,13 +69,16 @@ to seven engines to come nearer the size estimate.
 | Scan shift, four-state | all chains shift, outputs known after reset | pass (16 chains) | own checks, clean8 |
 | Bench, coverage, equivalence, crossings, netlist simulation | pass | pass | clean8 |
 | Mutants | 26 of 30 and 14 of 20 | pass (28 of 30 and 17 of 20; survivors below) | clean8 |
-| Record of figures | within 2% of `runs/signoff.csv` | written by clean8 (`--record`) | clean8 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack, clocks, electrical, goals | clean8 |
+| Record of figures | within 2% of `runs/signoff.csv` | written by clean8 (`--record`); pass in clean9 | clean8, clean9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack, clocks, electrical, goals | clean8, clean9 |
 
 clean8 is `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit
 `df627d3`; it wrote `runs/signoff.csv`, and the commits after `df627d3`
 change documents only, so the layout of a clean checkout is byte for byte
-clean8's. The run record is [runs/eco_round.rst](runs/eco_round.rst). The
+clean8's. Run clean9, `make signoff` in a clean clone of `4740841`, which
+commits that record, ends SIGNOFF OPEN with 25 checks passed, the record
+among them, and every figure equal to clean8's. The CI command (`.ci/run`)
+passed in a clean clone of `4740841`. The run record is [runs/eco_round.rst](runs/eco_round.rst). The
 SRAMs have only a typical timing view, so every figure that includes them
 is an estimate with a 10% derate. Earlier runs are in [runs/](runs/) and
 [runs/runs.csv](runs/runs.csv).
