@@ -17,7 +17,7 @@ Causes and fixes
 
 *Lanes.* The lane delay cells were chosen at the tree stage, where the data
 reached the capture flops about 0.4 ns ahead of ``sl_clk``. On the routed
-tree the lead was 0.56 to 0.87 ns at ss. The ECO swaps the nine clkbuf_1
+tree they arrived 0.56 to 0.87 ns ahead at ss. The ECO swaps the nine clkbuf_1
 cells for clkdlybuf4s25_1, which add 0.30 ns at ss and 0.10 ns at ff
 (Liberty, 0.15 ns input slew, 6 fF load).
 
