@@ -70,16 +70,16 @@ foreach inst [$block getInsts] {
         incr lane_count
     }
 }
-if {$lane_count != 9} {
-    error "expected 9 lane delay cells, found $lane_count"
+set lane_ports [llength [get_ports {sl_data* sl_frame}]]
+if {$lane_count != $lane_ports} {
+    error "expected $lane_ports lane delay cells, found $lane_count"
 }
 
 # Register clock pins
-# Clock-pin slew is held to 150 ps at tt, about 0.22 ns at ss. The leaf buffer
-# or leaf gate of a register or SRAM clock pin above that becomes the largest
-# of its kind. Clock pins of gates inside the tree are held to the general
-# slew limit instead.
-set clock_sink_slew 0.22
+# Clock-pin slew is held to 150 ps at tt, about the tree's slew aim at ss. The
+# leaf buffer or leaf gate of a register or SRAM clock pin above that aim
+# becomes the largest of its kind. Clock pins of gates inside the tree are
+# held to the general slew limit instead.
 set largest_clock_cell {
     sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_16
     sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
@@ -92,7 +92,7 @@ foreach pin [get_pins -hierarchical {*/CLK */clk0 */clk1}] {
     if {[string match *sdlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
         continue
     }
-    if {[get_property $pin slew_max] <= $clock_sink_slew} {
+    if {[get_property $pin slew_max] <= $clock_max_slew} {
         continue
     }
     incr slow_sinks
@@ -105,7 +105,7 @@ foreach pin [get_pins -hierarchical {*/CLK */clk0 */clk1}] {
 dict for {name master} $upsized {
     replace_cell $name $master
 }
-puts "ECO: $slow_sinks clock pins over $clock_sink_slew ns, [dict size $upsized] drivers made larger"
+puts "ECO: $slow_sinks clock pins over $clock_max_slew ns, [dict size $upsized] drivers made larger"
 
 # Hold
 # Only the ends that miss the margin get cells. The margin covers the
@@ -121,7 +121,7 @@ repair_hold_missed $eco_hold_margin
 # routed again they made the worst slack 0.4 ns worse, so repair is held to
 # the test-enable trees, to nets over a load limit and to the SRAM outputs.
 # An SRAM output read 28.0 fF at ss in sign-off against its limit of 27.6 fF
-# and under it here, so those nets keep 10% of the load limit in hand.
+# and under it here, so the repair keeps 10% of each load limit in hand.
 set sram_load_margin 10
 set repair_nets [dict create]
 set front {}
@@ -151,9 +151,14 @@ set test_net_count [dict size $repair_nets]
 report_check_types -max_capacitance -violators > $build_dir/5_eco_load.rpt
 set channel [open $build_dir/5_eco_load.rpt r]
 foreach line [split [read $channel] "\n"] {
-    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
-        dict set repair_nets [get_full_name [get_nets -of_objects [get_pins $pin_name]]] 1
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+        continue
     }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        set pin [get_ports $pin_name]
+    }
+    dict set repair_nets [get_full_name [get_nets -of_objects $pin]] 1
 }
 close $channel
 foreach inst [$block getInsts] {

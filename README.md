@@ -73,9 +73,10 @@ to seven engines to come nearer the size estimate.
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack, clocks, electrical, goals | clean8, clean9 |
 
 clean8 is `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit
-`df627d3`; it wrote `runs/signoff.csv`, and the commits after `df627d3`
-change documents only, so the layout of a clean checkout is byte for byte
-clean8's. Run clean9, `make signoff` in a clean clone of `4740841`, which
+`df627d3`; it wrote `runs/signoff.csv`. The commits after `df627d3`
+change documents, and once `flow/eco.tcl` without changing what it does:
+run again on clean9's routed design, that ECO wrote the same DEF and netlist
+byte for byte, so the layout of a clean checkout is clean8's. Run clean9, `make signoff` in a clean clone of `4740841`, which
 commits that record, ends SIGNOFF OPEN with 25 checks passed, the record
 among them, and every figure equal to clean8's. The CI command (`.ci/run`)
 passed in a clean clone of `4740841`. The run record is [runs/eco_round.rst](runs/eco_round.rst). The
