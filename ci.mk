@@ -30,7 +30,7 @@ EQUIV_BAD := tests/cases/equiv_bad
 .PHONY: ci-equiv equiv check-equiv-test ci-layout
 
 ci: ci-function ci-early ci-layout ci-floorplan check-floorplan-test ci-equiv check-multicycle-test check-store-order-test check-scan-hazard-test \
-    check-scan-collision-test check-combiner-gate-test
+    check-scan-collision-test check-combiner-gate-test check-path-gate-test
 
 # Lock, design.json, every testbench run on the RTL, coverage and mutants
 ci-function:

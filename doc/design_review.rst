@@ -308,3 +308,21 @@ and the reason is given in ``signoff/pending``.
        design's after every edge, and ``make check-combiner-gate-test``. The
        comparison is of outputs only, and sign-off's bench runs without it.
        The idle power ratio is *open* until the next layout's power check.
+   * - 26
+     - Setup at ss: ``srch_valid`` from the north pins reached the path
+       gate's enable. Its input delay counts from the mean clock arrival of
+       the registers (7.48 ns in run clean8), while the gate sits at the top
+       of its subtree and is clocked at 2.6 ns, so the port left -2.52 ns,
+       the worst path of the design.
+     - high
+     - The searcher port of the path manager (``srch_ready``, the hit and
+       the three step flags) takes ``clk`` ahead of the gate, and
+       ``srch_valid`` leaves the gate enable. A transfer drops
+       ``srch_ready``, which holds the gate open until the hit is started.
+       The gate no longer opens for the transfer edge alone, which the
+       scheduler counts as a skipped edge, as it does for any closed edge.
+     - All ten bench runs, the top level's assertion that the gate passes
+       every edge at which a hit step is under way, and
+       ``make check-path-gate-test``, in which the bench must stop on that
+       assertion when the gate enable leaves out a low ``srch_ready``.
+

@@ -479,6 +479,14 @@ the scheduler also opens at every context write. A parked engine, with no finger
 stops its whole subtree. Synthesis adds leaf gates for register groups. The
 SRAM clock pins are on the register tree. ``scan_mode`` forces every gate on.
 
+The path manager's searcher port (``srch_ready``, the hit register and the
+flags of its judging, placing and starting steps, 36 bits) is clocked by
+``clk`` ahead of the gate, so that ``srch_valid`` from the pins reaches
+registers only and no gate enable. A transfer drops ``srch_ready``, which
+stays low until the hit has been started and holds the gate open for the
+three steps. The gate does not open for the transfer edge itself, which the
+scheduler then counts as an edge its clock skipped.
+
 The combiner's user scanner steps to the next user on every cycle while any
 user is active, so it cannot share the combiner's gate without holding it open
 whenever a finger runs or is parked. Its 50 register bits (``scan_user`` and the

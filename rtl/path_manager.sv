@@ -10,12 +10,14 @@
 
 module path_manager (
   input  logic               clk,
+  input  logic               free_clk,
   input  logic               rst_n,
   input  logic               link_restart,
 
   input  logic               srch_valid,
   input  logic [31:0]        srch_data,
   output logic               srch_ready,
+  output logic               hit_in_progress,
   input  logic               core_up,
 
   input  logic               hit_enable,
@@ -288,9 +290,15 @@ module path_manager (
   end
 
   // Searcher port
+  // These registers take the free core clock, ahead of the unit gate, so that
+  // srch_valid from the pins reaches registers only and not the gate's enable.
+  // A transfer drops srch_ready, and srch_ready stays low until the hit has
+  // been started, which holds the gate open for the judging, placing and
+  // starting edges. The top level asserts that the gate passes every edge
+  // at which a step is under way (hit_in_progress).
   assign transfer = srch_valid & srch_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       srch_ready <= 1'b0;
       hit <= '0;
@@ -307,6 +315,8 @@ module path_manager (
       step_start <= step_place | (step_start & start_stall);
     end
   end
+
+  assign hit_in_progress = step_judge | step_place | step_start;
 
   assign hit_user = hit[31:26];
   assign hit_finger = hit[25:24];

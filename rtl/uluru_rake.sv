@@ -309,6 +309,7 @@ module uluru_rake #(
   logic [1:0] path_event_delay;
   logic path_enable;
   logic path_ran;
+  logic hit_in_progress;
   logic [1:0] crossbar_delay;
   logic crossbar_enable;
 
@@ -316,8 +317,10 @@ module uluru_rake #(
   // (user flags, counts, frees) one or two cycles later, so their gate stays
   // open for two cycles after the last event. Every context write opens it
   // too, because the scheduler must see each write at an edge of its own.
-  assign path_event = srch_valid
-                   || link_restart
+  // A searcher hit needs no term of its own: the path manager takes it in
+  // registers on the free clock, and srch_ready stays low from the transfer
+  // until the hit has been started, which holds the gate open meanwhile.
+  assign path_event = link_restart
                    || command_valid
                    || writeback_valid
                    || pick_valid
@@ -340,6 +343,14 @@ module uluru_rake #(
   end
 
   assign path_enable = path_event || (|path_event_delay) || !srch_ready || any_active;
+
+  // The path manager judges, places and starts a hit on three gated edges
+  // after the transfer, which its free-clock registers take.
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!top_rst_n)
+                   hit_in_progress |-> path_enable)
+    else $error("path gate: a searcher hit is under way at an edge that the gate stops");
+  /* verilator lint_on SYNCASYNCNET */
 
   // The scheduler cannot see its own missing edges, so this flop on the free
   // clock tells it whether the last clk edge was one of its own.
@@ -624,11 +635,13 @@ module uluru_rake #(
   // on the first edge after, so the core needs no further up condition here.
   path_manager u_path_manager (
     .clk                  (path_clk),
+    .free_clk             (clk),
     .rst_n                (path_rst_n),
     .link_restart         (link_restart),
     .srch_valid           (srch_valid),
     .srch_data            (srch_data),
     .srch_ready           (srch_ready),
+    .hit_in_progress      (hit_in_progress),
     .core_up              (1'b1),
     .hit_enable           (hit_enable),
     .finger_limit         (finger_limit),

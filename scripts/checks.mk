@@ -20,7 +20,7 @@ OWN_CHECKS := check-utilization check-fourstate check-scan check-lanes check-clo
 
 .PHONY: own-checks check-tests check-activity $(OWN_CHECKS) $(addsuffix -test,$(OWN_CHECKS))
 .PHONY: check-multicycle-test check-store-order-test check-scan-hazard-test check-scan-collision-test
-.PHONY: check-combiner-gate-test
+.PHONY: check-combiner-gate-test check-path-gate-test
 
 # $(call verdict,TARGET): the last command of a check's recipe, which keeps its exit status
 # for own-checks and passes it on
@@ -283,3 +283,21 @@ check-combiner-gate-test:
 	    || { echo "bench did not stop on the combiner comparison first, see $(COMBINER_GATE_LOG)"; exit 1; }
 	@grep -m1 'Assertion failed' $(COMBINER_GATE_LOG)
 	@echo "combiner comparison rejects the gate enable without scan_release of $(CASES)/combiner_gate_bad"
+
+# The bench's run must stop on the path gate's assertion, and on nothing before
+# it, when the gate enable leaves out a low srch_ready.
+PATH_GATE_LOG := $(TEST_DIR)/path_gate/logs/test=limit.log
+PATH_GATE_MESSAGE := path gate: a searcher hit is under way at an edge that the gate stops
+
+check-path-gate-test:
+	@mkdir -p $(TEST_DIR)
+	@rm -f $(PATH_GATE_LOG)
+	@if BENCH_BUILD=$(TEST_DIR)/path_gate BENCH_EXTRA=$(CASES)/path_gate_bad/deposit.sv \
+	    tb/run_bench.sh +test=limit > $(TEST_DIR)/path_gate.out 2>&1; then \
+	    echo "bench passed $(CASES)/path_gate_bad, see $(PATH_GATE_LOG)"; exit 1; fi
+	@[ -r $(PATH_GATE_LOG) ] \
+	    || { echo "bench for $(CASES)/path_gate_bad did not build, see $(TEST_DIR)/path_gate/logs/build.log"; exit 1; }
+	@grep -m1 -E '%Error|ERROR|BENCH FAIL' $(PATH_GATE_LOG) | grep -q 'Assertion failed.*$(PATH_GATE_MESSAGE)' \
+	    || { echo "bench did not stop on the path gate assertion first, see $(PATH_GATE_LOG)"; exit 1; }
+	@grep -m1 'Assertion failed' $(PATH_GATE_LOG)
+	@echo "path gate assertion rejects the gate enable without a low srch_ready of $(CASES)/path_gate_bad"

@@ -175,8 +175,9 @@ proof passes. It also runs `make check-multicycle-test`, in which the bench must
 stop on the register file's read-path assertion, `make check-store-order-test`,
 in which it must stop on the context store's ordering assertion, `make check-scan-hazard-test`, in
 which it must stop on the scheduler's scan assertion, `make check-scan-collision-test`, in which it
-must stop on the context store's port-1 assertion, and `make check-combiner-gate-test`, in which it
-must stop on the comparison of the combiner with its ungated copy. Other targets: `make model` (regenerate the test cases),
+must stop on the context store's port-1 assertion, `make check-combiner-gate-test`, in which it
+must stop on the comparison of the combiner with its ungated copy, and `make check-path-gate-test`,
+in which it must stop on the path gate's assertion. Other targets: `make model` (regenerate the test cases),
 `make bench` (every bench run in the simulator, outside sign-off),
 `make synth floorplan place place-report image wire-report`, `make eco` (the
 ECO on the routed design, which `make final` streams; `FINAL_SOURCE=5_route`
