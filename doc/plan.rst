@@ -82,6 +82,14 @@ The arrangement follows the data flow from west to east:
   loop unit takes each engine row's results through a register of its own,
   which the placer can keep beside that row, so one result's worth of wires
   (203) runs from each row to the loop unit rather than one for every engine.
+* The engines' read-request registers (``u_sequencer``), the leaf gates that
+  synthesis gives them, and the gates between them and the grant stand
+  together in a region of their own in the middle of the channel between the
+  sample buffers and the context rows, and not in their engines. The grant is
+  decided beside the buffers in the same cycle as the request, so a request
+  in its engine crossed the band to the grant and the grant crossed back to
+  every engine. With the requests beside the grant, only one-way paths cross
+  the band: ``start`` out to the engine, and the engine's next finger in.
 * Port 1 of ``u_ctx0`` and ``u_ctx6`` carries the scheduler's scan: eight
   address bits and the read select in, each from a register beside the macro,
   and 12 bits of ``pos`` and two of ``path`` out through a port register beside
@@ -303,7 +311,9 @@ layout, at six engines, one tree from ``u_core_reset`` fed all of them, and
 recovery at ss failed by 1.17 ns on 275 of the 6,127 endpoints. A tree of that
 size cannot cross a 2.9 x 1.95 mm die and fan out within one period. Each unit
 therefore has its own reset register, which is placed among its flops and
-drives only that unit's clears. The synchronizer's output goes to the 16
+drives only that unit's clears. The placer does not put it there by itself:
+after global placement the flow moves each register, with the scan
+multiplexer behind it, to the median of its clears. The synchronizer's output goes to the 16
 registers as data, with a whole cycle to cross the die. The clears under each
 register, counted in the synthesized netlist of the seven-engine RTL, are:
 

@@ -287,6 +287,155 @@ blockage $deskew_left [expr {$lower_y + $deskew_height + $macro_halo}] [expr {$d
 blockage $buffer_right $core_bottom $row_west $south_row_top 50
 blockage $buffer_right $north_row_bottom $row_west $core_top 50
 
+# Sequencer region
+# The engines' read-request registers stand together beside the sample
+# buffers, where the grant is decided, and not in their engines. The
+# request, the grant and the request's next value then stay on the west side
+# within the cycle, and only one-way paths cross the band: the grant's start
+# out to the engine, and the engine's next finger in to its sequencer. In
+# their engines, the request of the far engine reached the grant of another
+# through the grant logic and back across the band in one cycle.
+# Synthesis names the sequencer's logic gates after the engine, so the group
+# takes, besides the sequencer's registers, every gate named after the engine
+# that a sequencer register reaches through such gates only and that reaches
+# a sequencer register or a cell outside the engine the same way.
+proc sequencer_logic {registers engine_prefix} {
+    set forward {}
+    set queue $registers
+    while {[llength $queue] > 0} {
+        set inst [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach sink [[$iterm getNet] getITerms] {
+                if {![$sink isInputSignal]} {
+                    continue
+                }
+                set cell [$sink getInst]
+                set name [$cell getName]
+                if {[dict exists $forward $name]
+                    || [string first $engine_prefix [string map {\\ {}} $name]] != 0
+                    || [[$cell getMaster] isSequential]} {
+                    continue
+                }
+                dict set forward $name $cell
+                lappend queue $cell
+            }
+        }
+    }
+    # Keep the gates from which a sequencer register or a cell outside the
+    # engine is reached.
+    set register_names [lmap inst $registers {$inst getName}]
+    set kept {}
+    set changed 1
+    while {$changed} {
+        set changed 0
+        dict for {name cell} $forward {
+            if {[dict exists $kept $name]} {
+                continue
+            }
+            foreach iterm [$cell getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                foreach sink [[$iterm getNet] getITerms] {
+                    if {![$sink isInputSignal]} {
+                        continue
+                    }
+                    set sink_name [[$sink getInst] getName]
+                    if {[lsearch -exact $register_names $sink_name] >= 0
+                        || [dict exists $kept $sink_name]
+                        || [string first $engine_prefix [string map {\\ {}} $sink_name]] != 0} {
+                        dict set kept $name $cell
+                        set changed 1
+                        break
+                    }
+                }
+                if {[dict exists $kept $name]} {
+                    break
+                }
+            }
+        }
+    }
+    return [dict values $kept]
+}
+
+set sequencer_members {}
+set sequencer_registers {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match $sequencer_pattern $name] && [regexp {^gen_engine\[([0-9]+)\]} $name -> index]} {
+        dict lappend sequencer_registers $index $inst
+    }
+}
+if {[dict size $sequencer_registers] == 0} {
+    error "no sequencer registers found"
+}
+# Synthesis gives the request registers clock gates of their own, named
+# after the engine, which join them.
+set sequencer_clock_gates 0
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^gen_engine\[([0-9]+)\]} $name -> index]
+        || ![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]
+        || ![dict exists $sequencer_registers $index]} {
+        continue
+    }
+    set register_names [lmap register [dict get $sequencer_registers $index] {$register getName}]
+    set loads 0
+    set outside 0
+    foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$sink getIoType] eq "INPUT"} {
+            if {[[$sink getInst] getName] eq [$inst getName]} {
+                continue
+            }
+            incr loads
+            if {[lsearch -exact $register_names [[$sink getInst] getName]] < 0} {
+                incr outside
+            }
+        }
+    }
+    if {$loads > 0 && $outside == 0} {
+        dict lappend sequencer_registers $index $inst
+        incr sequencer_clock_gates
+    }
+}
+set sequencer_cells {}
+set sequencer_area 0.0
+set sequencer_gates 0
+dict for {index registers} $sequencer_registers {
+    set gates [sequencer_logic $registers "gen_engine\[$index\]."]
+    incr sequencer_gates [llength $gates]
+    foreach inst [concat $registers $gates] {
+        dict set sequencer_cells [$inst getName] 1
+        lappend sequencer_members $inst
+        set master [$inst getMaster]
+        set twin [scan_twin [$master getName]]
+        if {$twin ne ""} {
+            set master [[ord::get_db] findMaster $twin]
+        }
+        set sequencer_area [expr {$sequencer_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+}
+# The grant logic and the rest of the next-value logic stay outside the
+# group, so the region holds twice the members' area at the region density.
+set sequencer_side [expr {sqrt(2.0 * $sequencer_area * (1.0 + $placement_growth) / $region_density)}]
+set x1 [expr {($buffer_right + $row_west - $sequencer_side) / 2.0}]
+set y1 [expr {($core_bottom + $core_top - $sequencer_side) / 2.0}]
+set sequencer_region [odb::dbRegion_create $block sequencers]
+$sequencer_region setRegionType INCLUSIVE
+odb::dbBox_create $sequencer_region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round(($x1 + $sequencer_side) * $dbu)}] [expr {round(($y1 + $sequencer_side) * $dbu)}]
+set sequencer_group [odb::dbGroup_create $sequencer_region sequencers]
+foreach inst $sequencer_members {
+    $sequencer_group addInst $inst
+}
+puts [format "region sequencers: %.0f x %.0f um at (%.0f, %.0f), %d registers, %d clock gates and %d logic gates" \
+    $sequencer_side $sequencer_side $x1 $y1 [expr {[llength $sequencer_members] - $sequencer_gates - $sequencer_clock_gates}] \
+    $sequencer_clock_gates $sequencer_gates]
+
 # Engine regions
 # Two rows over the centre band: engines 0 to NE/2-1 against the south
 # context row and the others against the north one, west to east, so the
@@ -320,7 +469,8 @@ for {set engine 0} {$engine < $engine_count} {incr engine} {
     set members {}
     set area 0.0
     foreach inst [$block getInsts] {
-        if {[string first $prefix [string map {\\ {}} [$inst getName]]] != 0} {
+        if {[string first $prefix [string map {\\ {}} [$inst getName]]] != 0
+            || [dict exists $sequencer_cells [$inst getName]]} {
             continue
         }
         lappend members $inst

@@ -23,6 +23,92 @@ global_placement -density $place_density -incremental -timing_driven -routabilit
     -keep_resize_below_overflow 0
 estimate_parasitics -placement
 
+# Unit reset registers
+# Each unit's reset register drives that unit's clears through the scan
+# multiplexer, and has a whole cycle to take the synchronizer's output. The
+# placer left it between the synchronizer and its clears, up to 1 mm from
+# the clears' middle, and the clears' tree then missed recovery. The register
+# and the multiplexers behind it move to the median of the clears; detailed
+# placement legalizes them.
+proc matches_any {patterns name} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc reset_clears {inst} {
+    set clears {}
+    set path {}
+    set queue [list $inst]
+    while {[llength $queue] > 0} {
+        set driver [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$driver getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach sink [[$iterm getNet] getITerms] {
+                if {[$sink getIoType] ne "INPUT"} {
+                    continue
+                }
+                set cell [$sink getInst]
+                if {[[$cell getMaster] isSequential]} {
+                    if {[$sink getMTerm] ne "NULL" && [[$sink getMTerm] getName] in {RESET_B SET_B}} {
+                        lappend clears $cell
+                    }
+                } elseif {[matches_any $::reset_path_masters [[$cell getMaster] getName]]
+                          && [lsearch -exact $path $cell] < 0} {
+                    lappend path $cell
+                    lappend queue $cell
+                }
+            }
+        }
+    }
+    return [list $clears $path]
+}
+
+proc median {values} {
+    set sorted [lsort -integer $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# Cells between a reset register and its clears: the scan multiplexer and
+# any buffers or inverters
+set reset_path_masters {sky130_fd_sc_hd__mux2_* sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__inv_*
+    sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_*}
+set moved_resets 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $unit_reset_pattern [string map {\\ {}} [$inst getName]]]} {
+        continue
+    }
+    lassign [reset_clears $inst] clears path
+    if {[llength $clears] == 0} {
+        error "[$inst getName] drives no clears"
+    }
+    set xs {}
+    set ys {}
+    foreach clear $clears {
+        lassign [$clear getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [median $xs]
+    set y [median $ys]
+    foreach cell [concat [list $inst] $path] {
+        $cell setLocation $x $y
+    }
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    puts [format "reset register %s: %d clears, %d cells moved to (%.1f, %.1f)" [$inst getName] \
+        [llength $clears] [expr {1 + [llength $path]}] [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    incr moved_resets
+}
+if {$moved_resets == 0} {
+    error "no unit reset registers found"
+}
+
 # The partial blockages over the macro channels steer global placement only.
 # Later steps would count the taps under them as misplaced, so they go now.
 foreach blockage [[ord::get_db_block] getBlockages] {

@@ -71,6 +71,9 @@ set band_margin 20.0
 # holds the path manager and the scheduler, gets the height they give up.
 # At 0.8 the trial route got worse again, and at 0.4 on the 30% outline too.
 set region_density 0.55
+# The engines' read-request registers, which stand beside the sample
+# buffers (floorplan.tcl, Sequencer region)
+set sequencer_pattern {gen_engine*.u_engine.u_sequencer.*}
 # Macro top edges sit just above a multiple of the gcell step; edges 2.5
 # to 3.6 um above one overflowed global routing on sky130.
 set gcell_step 6.9
@@ -101,6 +104,10 @@ set scan_chain_count 16
 set core_scan_chains 13
 # Flops that must not end a scan chain
 set sync_first_stage {*.stage1*}
+
+# The units' reset registers (plan, Reset tree), each moved among the
+# clears it drives after global placement
+set unit_reset_pattern {*_reset.released$*}
 
 # Repair
 # Share of the slew limit, in percent, that repair keeps in hand for the route
