@@ -220,11 +220,35 @@ if {$markers > 0} {
     route_in_detail $route_time_limit $build_dir/5_eco_drc.rpt
 }
 
+# Antennas
+# The router mends antennas at its end, but on clean10's patch it left 12
+# rerouted nets over the met3 ratio. Diodes then go in by the antenna repair
+# and the router routes their nets again, up to three rounds.
+proc antenna_nets {report_file} {
+    check_antennas -report_file $report_file
+    set channel [open $report_file r]
+    set count [regexp -all -line {^Net:} [read $channel]]
+    close $channel
+    return $count
+}
+for {set round 1} {$round <= 3} {incr round} {
+    set broken [antenna_nets $build_dir/5_eco_antennas.rpt]
+    if {$broken == 0} {
+        break
+    }
+    puts "ECO: $broken nets break an antenna rule, antenna repair round $round"
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    route_in_detail $route_time_limit $build_dir/5_eco_drc.rpt
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement
 save_stage 5_eco
 
-check_antennas -report_file $build_dir/5_eco_antennas.rpt
+set broken [antenna_nets $build_dir/5_eco_antennas.rpt]
+if {$broken > 0} {
+    puts "ECO: $broken nets still break an antenna rule, see $build_dir/5_eco_antennas.rpt"
+}
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_stage 5_eco
