@@ -8,11 +8,12 @@ functional and a scan shift mode. The top level sees it through the views
 that ``make handoff`` writes from the final routed database into
 ``build/uluru_rake/handoff/``.
 
-The die, pins and figures below come from run clean8, ``make signoff
-SIGNOFF_ARGS=--record`` in a clean clone of commit ``df627d3``, and the
-hand-off check figures from ``make handoff-check`` on clean8's database.
+The die, pins and figures below come from run clean11, ``make signoff
+SIGNOFF_ARGS=--record`` in a clean clone of commit ``8bf38a3``, and the
+hand-off check figures from ``make handoff-check`` on clean11's database.
 Since release 1.0 (commit ``996c77c``) the flow ends with an ECO on the
-routed database, which leaves the die and every pin where they were. The
+routed database. The die and each pin's edge and region are those of
+release 1.0; the pins' order and positions within a region are not. The
 design is not signed off, and every open miss is listed at the end.
 
 Views
@@ -60,26 +61,27 @@ Pins
 Signal pins are 0.14 x 0.485 um on met2 at the north and south edges and
 on met3 at the east and west edges. Positions are the pin centres along
 the edge, in um from the die's south-west corner, from the routed DEF of
-run clean8, whose pins equal those of release 1.0.
+run clean10. Their edges and regions equal those of release 1.0; their
+order and positions within a region do not.
 
 ===== ====== =============================== ========== =======================
 Edge  Layer  Pins                            Count      Position
 ===== ====== =============================== ========== =======================
-North met2   ``srch_data[31:0]``             32         1303.0 to 1868.8
-North met2   ``srch_valid``, ``srch_ready``  2          1859.6, 1858.6
-North met2   ``clk``, ``rst_n``              2          1874.3, 1869.7
-East  met3   ``sym_data[31:0]``              32         1033.9 to 1115.5
-East  met3   ``sym_valid``, ``sym_ready``    2          1107.4, 1097.9
-West  met3   ``sl_data[7:0]``                8          1073.4 to 1172.7
-West  met3   ``sl_frame``, ``sl_rst_n``      2          1191.7, 1190.3
-West  met3   ``sl_clk``                      1          1078.8
-South met2   ``reg_clk``, ``reg_rst_n``      2          1362.8, 1360.9
-South met2   ``reg_addr[11:0]``              12         1363.7 to 1373.8
-South met2   ``reg_wdata[31:0]``             32         1873.3 to 2393.2
-South met2   ``reg_rdata[31:0]``             32         1855.0 to 1884.4
-South met2   ``reg_req``, ``reg_write``,     3          1361.8, 2394.1, 1374.7
+North met2   ``srch_data[31:0]``             32         1254.2 to 1867.8
+North met2   ``srch_valid``, ``srch_ready``  2          1868.8, 1856.8
+North met2   ``clk``, ``rst_n``              2          1881.6, 1880.7
+East  met3   ``sym_data[31:0]``              32         1033.9 to 1088.3
+East  met3   ``sym_valid``, ``sym_ready``    2          1137.3, 1133.2
+West  met3   ``sl_data[7:0]``                8          1073.4 to 1123.7
+West  met3   ``sl_frame``, ``sl_rst_n``      2          1184.9, 1180.8
+West  met3   ``sl_clk``                      1          1081.5
+South met2   ``reg_clk``, ``reg_rst_n``      2          2365.6, 1362.8
+South met2   ``reg_addr[11:0]``              12         1367.3 to 1883.5
+South met2   ``reg_wdata[31:0]``             32         1361.8 to 2394.1
+South met2   ``reg_rdata[31:0]``             32         1363.7 to 1880.7
+South met2   ``reg_req``, ``reg_write``,     3          2366.5, 1360.9, 1884.4
              ``reg_ack``
-South met2   ``scan_in[15:0]``               16         799.7 to 2898.2
+South met2   ``scan_in[15:0]``               16         799.7 to 2899.2
 South met2   ``scan_out[15:0]``              16         2875.2 to 2903.8
 South met2   ``scan_en``, ``scan_mode``      2          798.8, 1360.0
 ===== ====== =============================== ========== =======================
@@ -174,7 +176,11 @@ time each corner with that corner's file. ``make handoff-check`` times
 each file on the netlist and SPEF of its corner and compares it with the
 flow's constraints on the routed design. Worst slacks must agree within 1
 ps, and port paths and total negative slacks within 10 ps. On clean8's
-database all six files pass, as they did on clean6's. On the earlier
+database all six files passed, as they did on clean6's. On clean11's
+database the function mode file at ss passes (worst setup -1.060 ns, worst
+hold +0.047 ns, as with the flow's constraints); the other five were still
+running when this was written. The three timing models of clean11 lie within
+7.8 ps (ss), 6.5 ps (tt) and 2.9 ps (ff) of the routed design's port slacks. On the earlier
 signoff3 layout the largest gaps were 0.8 ps on the worst
 setup slack in shift mode at ss, which is an output path, and 2.8 ps on
 the total hold slack at tt. A function mode file written with all three
@@ -202,7 +208,7 @@ met5. The supply pins sit at both ends of every strap, at the die edge:
 met5 on the west and east edges, met4 on the north and south edges (108
 shapes of ``vccd1`` and 108 of ``vssd1``). The top must join them there.
 
-The static IR drop was 0.96% per rail in clean8, against a limit of 2.5%,
+The static IR drop was 0.98% per rail in clean11, against a limit of 2.5%,
 with every strap end fed. It assumed 4.0 mW for each 1 KB SRAM and 6.0 mW
 for each 2 KB SRAM. The top's own drop comes on top of this.
 
@@ -212,12 +218,12 @@ Timing figures
 ========================== =========================== =========
 Figure                     Value                       Run
 ========================== =========================== =========
-Lane skew at ss            -0.542 to -0.150 ns         clean8
-Lane skew at ff            -0.203 to -0.100 ns         clean8
-Idle-to-full cell power    14.5% (20.1 of 138.5 mW)    clean8
-Flops behind a clock gate  96.8%                       clean8
-Worst setup, ss            -2.516 ns (miss)            clean8
-Worst hold, ss, tt, ff     met, worst +0.013 ns at ff  clean8
+Lane skew at ss            -0.703 to -0.260 ns         clean11
+Lane skew at ff            -0.280 to -0.145 ns         clean11
+Idle-to-full cell power    14.4% (21.1 of 146.7 mW)    clean11
+Flops behind a clock gate  97.0%                       clean11
+Worst setup, ss            -1.085 ns (miss)            clean11
+Worst hold, ss, tt, ff     met, worst +0.047 ns        clean11
 ========================== =========================== =========
 
 Lane skew is the data-minus-clock skew of the sample link at its capture
@@ -236,8 +242,8 @@ Equivalence
 -----------
 
 The equivalence proof of the layout netlist against the RTL holds in
-function mode only, with ``scan_mode`` and ``scan_en`` at 0. It rests 210 of
-its 73,022 compare points on random simulation, not on proof (clean6).
+function mode only, with ``scan_mode`` and ``scan_en`` at 0. It rests 209 of
+its 73,022 compare points on random simulation, not on proof (clean11).
 The scan chains and the reset bypass are covered by the scan shift
 simulation alone.
 
@@ -245,21 +251,19 @@ Open misses
 -----------
 
 These are the misses that sign-off and the project's own checks list as
-open, with their clean8 figures (``signoff/pending`` holds the full rows).
+open, with their clean11 figures (``signoff/pending`` holds the full rows).
 
 ================ ==============================================================
 Item             Figure
 ================ ==============================================================
 outline          7.68 mm2 on the 30% outline, against at most 5.81 mm2 at 56%
-throughput       255.75 finger-chips per chip in the workload run (at least
-                 256); the window's phase, not a shortfall of service
-slack            setup -2.516 ns at ss on 291 endpoints
-electrical       729 pins over the 0.5 ns slew limit at ss, 120 at tt, 61
-                 at ff
-clocks           clock-pin slew at tt 154.8 ps on 6 pins (at most 150)
-clock tree       ``clk`` insertion 8.259 ns at ss (at most 4.5), skew
-                 1.300 ns (at most 0.6)
-utilization      31.1% placed, against 56%
+slack            setup -1.085 ns at ss on 216 endpoints
+electrical       1,143 pins over the 0.5 ns slew limit at ss, 212 at tt, 107
+                 at ff; two loads over their limit at ss, one at tt
+clocks           clock-pin slew at tt 193.2 ps on 11 pins (at most 150)
+clock tree       ``clk`` insertion 7.901 ns at ss (at most 4.5), skew
+                 1.528 ns (at most 0.6)
+utilization      31.0% placed, against 56%
 ================ ==============================================================
 
 The layout routes with no router marker and passes DRC, antennas and LVS, so the

@@ -68,3 +68,12 @@ e6,2026-12-25,ECO on clean7's route (e4 with the buffer copy beside the original
 ls1,2026-12-25,route (link strip 220 um; six threads; not taken),-3.218,-280.198,-0.104,none,0,1548623,eco_round.rst
 clean8,2026-12-25,signoff (make signoff SIGNOFF_ARGS=--record in a clean clone of df627d3; flow with the ECO stage),-2.516,-117.5,0.013,none,0,1544992,eco_round.rst
 clean9,2026-12-25,signoff (make signoff in a clean clone of 4740841; same layout as clean8; record passes),-2.516,-117.5,0.013,none,0,1544992,eco_round.rst
+pm,2026-12-25,signoff slack and electrical (searcher port on the free clock; flow of d136007),-1.642,-253.9,,none,0,1536385,grant_paths.rst
+sb,2026-12-25,tree stage (pm and a delay cell ahead of each sample-buffer macro clock pin; stopped; not taken),-2.137,-31.057,0.328,,,1525977,grant_paths.rst
+sq,2026-12-25,tree stage (pm and the request registers alone in a region; stopped; not taken),-1.571,-158.441,0.268,,,1558596,grant_paths.rst
+sq2,2026-12-25,signoff slack and electrical (pm and the request registers with their gates in a region),-1.231,-114.1,0.033,none,0,1557185,grant_paths.rst
+sq3,2026-12-25,signoff slack and electrical (sq2 and the request registers' leaf gates; recovery -1.002),-0.858,-54.0,0.057,none,0,1537772,grant_paths.rst
+rs,2026-12-25,signoff slack electrical clocks (sq3 and the reset registers among their clears; taken at 0d1aa8f),-1.078,-43.08,0.047,none,0,1551995,grant_paths.rst
+clean10,2026-12-25,signoff (make signoff SIGNOFF_ARGS=--record in a clean clone of 0d1aa8f; layout of rs; stopped after antenna 12 nets failed),-1.078,-43.08,0.047,none,0,1551995,grant_paths.rst
+an,2026-12-25,ECO on rs's route with antenna repair rounds (sign-off antenna passes),-0.722,-29.276,-0.011,none,0,1553326,grant_paths.rst
+clean11,2026-12-25,signoff (make signoff SIGNOFF_ARGS=--record in a clean clone of 8bf38a3; layout of an; FAIL on the stale throughput row),-1.085,-43.27,0.047,none,0,1553326,grant_paths.rst

@@ -9,37 +9,45 @@ functional and a scan shift mode.
 
 ![Routed design](doc/figures/routed.png)
 
-The design is **not signed off**. The figures below come from run clean8,
-`make signoff SIGNOFF_ARGS=--record` in a clean clone of commit `df627d3`,
-which ends SIGNOFF OPEN: setup, clock-pin slew, slew and two goals stay
-open, each with its figure in `signoff/pending`, and every other check of
-sign-off passes. The project's own checks fail on utilization and the core
-clock tree. The layout routes with no router marker and passes DRC, LVS and
-antennas, on a 3:2 outline at 30% utilization instead of the specification's
-56%, where the route does not fit on met1 to met4 beside the SRAMs. Since
-release 1.0 (commit `996c77c`, below) the flow ends with a scripted ECO on
-the routed database, which closed hold, lane skew and the SRAM load and cut
-the slew misses from 3,317 to 729 pins at ss (`runs/eco_round.rst`).
+Routed layout of run clean11 (`make routed-image` in its clone).
+
+The design is **not signed off**. The figures below come from run clean11,
+`make signoff SIGNOFF_ARGS=--record` in a clean clone of commit `8bf38a3`,
+which ends SIGNOFF OPEN: setup, slew and load, clock-pin slew and two goals
+stay open, each with its figure in `signoff/pending`, and every other check
+of sign-off passes. The project's own checks fail on utilization and the
+core clock tree. The layout routes with no router marker and passes DRC, LVS
+and antennas, on a 3:2 outline at 30% utilization instead of the
+specification's 56%, where the route does not fit on met1 to met4 beside the
+SRAMs. Since clean8 the path manager's searcher port no longer feeds the
+path gate's enable (row 26 of the design review), the engines' read-request
+registers stand beside the sample-buffer grant instead of in their engines,
+each unit's reset register stands among its clears, and the ECO repairs
+antennas on its patch: setup at ss went from -2.516 ns on 291 endpoints to
+-1.085 ns on 216, while the slew misses rose from 729 to 1,143 pins at ss and
+two loads went over their limit in the link strip
+([runs/grant_paths.rst](runs/grant_paths.rst)).
 
 ## RTL freeze
 
-The RTL is frozen at commit `0f24f53`, with seven finger engines. That commit
-moves the combiner's user scanner to the free clock, so that the combiner's
-clock gate opens only for the scanner's work (row 25 of the design review);
-the freeze before it was `7d95b73`. Synthesis gives 81,065 cells and 24,054
-registers, about 8% short of the estimate of 88,000 instances; nothing is
-padded to close the gap. The outline below was derived from the netlist of
-`7d95b73` (81,034 cells), and the die stays as it was. From that netlist the
-3:2 outline at 56% is a die of about 2888 x 1925 um (5.56 mm2), within the
-specification's goal of 5.81 mm2, but its global route asks for 85% of the
-track-gcells that the macros leave free and overflows over a third of the
-die. The RTL changes that cut the wire (rows 18 to 20 of the design review)
-and three further attempts at 56% (a wider link strip with looser engine
-regions, keep-outs at the macro pin edges, and routability-driven placement)
-all overflowed by 30% to 46% of the die (`runs/outline_trials.rst`). The
-layout therefore uses the smallest 3:2 outline that routed in the trials,
-derived from the same netlist at 30%: a die of 3389.22 x 2265.32 um
-(7.68 mm2). The outline stays open in `signoff/pending`.
+The RTL is frozen at commit `e34a96e`, with seven finger engines. That commit
+clocks the path manager's searcher port ahead of its gate, so that
+`srch_valid` reaches registers only and no gate enable (row 26 of the design
+review); the freezes before it were `0f24f53` and `7d95b73`. Synthesis gives
+80,489 cells and 24,054 registers, about 9% short of the estimate of 88,000
+instances; nothing is padded to close the gap. The outline below was derived
+from the netlist of `7d95b73` (81,034 cells), and the die stays as it was.
+From that netlist the 3:2 outline at 56% is a die of about 2888 x 1925 um
+(5.56 mm2), within the specification's goal of 5.81 mm2, but its global
+route asks for 85% of the track-gcells that the macros leave free and
+overflows over a third of the die. The RTL changes that cut the wire (rows
+18 to 20 of the design review) and three further attempts at 56% (a wider
+link strip with looser engine regions, keep-outs at the macro pin edges, and
+routability-driven placement) all overflowed by 30% to 46% of the die
+(`runs/outline_trials.rst`). The layout therefore uses the smallest 3:2
+outline that routed in the trials, derived from the same netlist at 30%: a
+die of 3389.22 x 2265.32 um (7.68 mm2). The outline stays open in
+`signoff/pending`.
 
 The first freeze was at commit `d896016` (six engines, 92,484 cells, die
 2946.70 x 1971.56 um). It was reopened for routability, and the design moved
@@ -49,78 +57,77 @@ to seven engines to come nearer the size estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss | 110.592 MHz (9.042 ns) | -2.516 ns on 291 endpoints (miss) | clean8 |
-| Hold, ss, tt, ff | no negative slack | met; worst +0.013 ns at ff | clean8 |
-| Recovery and removal | no negative slack | met at every corner and mode | clean8 |
-| Placed instances | about 88,000 (estimate) | 81,051 synthesized cells; 136,013 routed cells without taps and fill | clean8 |
-| Utilization | 56% | 31.1% placed on the 30% outline (miss) | own check, clean8 |
-| Outline | 3:2, at most 5.81 mm2 | 3389.22 x 2265.32 um, 7.68 mm2 (miss) | clean8 |
-| Finger-chips per chip | at least 256 | 255.75 (miss, see Status) | bench workload, clean8 |
-| Pin to sample-buffer write | at most 14 cycles | 9.81 cycles | bench workload, clean8 |
-| Routing, DRC, LVS, antennas | clean on met1 to met4 | pass; no overflow, no router marker | clean8 |
-| Slew at ss, tt, ff | 0.5 ns | 729, 120 and 61 pins over, worst 2.332 ns at ss (miss) | clean8 |
-| Load | library limits | pass | clean8 |
-| Clock-pin slew at tt, port registers | 150 ps; within 0.5 ns of the mean | 154.8 ps on 6 of 24,054 pins (miss); port registers pass | clean8 |
-| Core clock insertion, skew | 4.5 ns, 0.6 ns | 8.259 ns and 1.300 ns at ss (miss); 2.799 ns and 0.336 ns at ff | own check, clean8 |
-| Lane skew, data minus clock | within 0.8 ns, aim -0.4 ns | -0.542 to -0.150 ns at ss; -0.203 to -0.100 ns at ff | own check, clean8 |
-| Idle standard-cell power | at most 15% of full load | 14.5%, 20.1 of 138.5 mW | own check, clean8 |
-| Flops behind a clock gate | at least 90% | 96.8% | own check, clean8 |
-| Static IR drop | 2.5% per rail | 0.96% | clean8 |
-| Scan shift, four-state | all chains shift, outputs known after reset | pass (16 chains) | own checks, clean8 |
-| Bench, coverage, equivalence, crossings, netlist simulation | pass | pass | clean8 |
-| Mutants | 26 of 30 and 14 of 20 | pass (28 of 30 and 17 of 20; survivors below) | clean8 |
-| Record of figures | within 2% of `runs/signoff.csv` | written by clean8 (`--record`); pass in clean9 | clean8, clean9 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack, clocks, electrical, goals | clean8, clean9 |
+| Core clock, setup at ss | 110.592 MHz (9.042 ns) | -1.085 ns on 216 endpoints (miss); -2.516 ns on 291 in clean8 | clean11 |
+| Hold, ss, tt, ff | no negative slack | met; worst +0.047 ns | clean11 |
+| Recovery and removal | no negative slack | met at every corner and mode | clean11 |
+| Placed instances | about 88,000 (estimate) | 80,489 synthesized cells; 136,605 routed cells without taps and fill | clean11 |
+| Utilization | 56% | 31.0% placed on the 30% outline (miss) | own check, clean11 |
+| Outline | 3:2, at most 5.81 mm2 | 3389.22 x 2265.32 um, 7.68 mm2 (miss) | clean11 |
+| Finger-chips per chip | at least 256 | 256 (pass; 255.75 in clean8, see Status) | bench workload, clean11 |
+| Pin to sample-buffer write | at most 14 cycles | 9.81 cycles | bench workload, clean11 |
+| Routing, DRC, LVS, antennas | clean on met1 to met4 | pass; no overflow, no router marker | clean11 |
+| Slew at ss, tt, ff | 0.5 ns | 1,143, 212 and 107 pins over, worst 3.177 ns at ss (miss) | clean11 |
+| Load | library limits | 2 pins over at ss (378.4 fF against 198.7, 465.8 against 353.4), 1 at tt (miss) | clean11 |
+| Clock-pin slew at tt, port registers | 150 ps; within 0.5 ns of the mean | 193.2 ps on 11 of 24,054 pins (miss); port registers pass | clean11 |
+| Core clock insertion, skew | 4.5 ns, 0.6 ns | 7.901 ns and 1.528 ns at ss (miss); 2.718 ns and 0.430 ns at ff | own check, clean11 |
+| Lane skew, data minus clock | within 0.8 ns, aim -0.4 ns | -0.703 to -0.260 ns at ss; -0.280 to -0.145 ns at ff | own check, clean11 |
+| Idle standard-cell power | at most 15% of full load | 14.4%, 21.1 of 146.7 mW | own check, clean11 |
+| Flops behind a clock gate | at least 90% | 97.0% | own check, clean11 |
+| Static IR drop | 2.5% per rail | 0.98% | clean11 |
+| Scan shift, four-state | all chains shift, outputs known after reset | pass (16 chains) | own checks, clean11 |
+| Bench, coverage, equivalence, crossings, netlist simulation | pass | pass | clean11 |
+| Mutants | 26 of 30 and 14 of 20 | pass (28 of 30 and 17 of 20; survivors below) | clean11 |
+| Record of figures | within 2% of `runs/signoff.csv` | written by clean11 (`--record`) | clean11 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in clean11 on a stale pending row (below); slack, clocks, electrical and the die-area goal open | clean11 |
 
-clean8 is `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit
-`df627d3`; it wrote `runs/signoff.csv`. The commits after `df627d3`
-change documents, and once `flow/eco.tcl` without changing what it does:
-run again on clean9's routed design, that ECO wrote the same DEF and netlist
-byte for byte, so the layout of a clean checkout is clean8's. Run clean9, `make signoff` in a clean clone of `4740841`, which
-commits that record, ends SIGNOFF OPEN with 25 checks passed, the record
-among them, and every figure equal to clean8's. The CI command (`.ci/run`)
-passed in a clean clone of `4740841`. The run record is [runs/eco_round.rst](runs/eco_round.rst). The
-SRAMs have only a typical timing view, so every figure that includes them
-is an estimate with a 10% derate. Earlier runs are in [runs/](runs/) and
+clean11 is `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit
+`8bf38a3`; it wrote `runs/signoff.csv`. Its verdict was SIGNOFF FAIL with 24
+checks passed, because the throughput goal passed (256 finger-chips per
+chip) while `signoff/pending` still listed it as open; the row is removed in
+the commit that records the run, and sign-off's goals check then has only
+the die area open. The layout equals that of trial an, on which sign-off's
+antenna and routing checks also passed (`runs/grant_paths.rst`). The commits
+after `8bf38a3` change documents and `signoff/pending` only. The SRAMs have
+only a typical timing view, so every figure that includes them is an
+estimate with a 10% derate. Earlier runs are in [runs/](runs/) and
 [runs/runs.csv](runs/runs.csv).
 
 ## Status
 
 Closed: specification, interface and design review ([doc/](doc/)), reference
 model and generated test cases, the RTL at seven engines, the testbench (ten
-runs and five assertion tests on the RTL), constraints for both modes,
+runs and six assertion tests on the RTL), constraints for both modes,
 synthesis, the floorplan, power grid and IR drop, scan insertion, placement,
 global and detailed routing with no marker, DRC, antennas, LVS, equivalence
-of the flow's netlist with the RTL, hold, recovery and removal, loads, lane
-skew at both corners, idle power, and the hand-off views with their checks.
+of the flow's netlist with the RTL, hold, recovery and removal, lane skew at
+both corners, idle power, and the hand-off views with their checks. The
+throughput goal reads 256 finger-chips per chip in clean11 against 255.75 in
+clean8: the bench's window probe reads 1,023 to 1,025 finger-symbols in
+four-symbol windows at 33 phases, 1,024 on average (`runs/throughput_window.rst`),
+so the workload window's phase against the engine rounds decides the figure
+either way, and the RTL change of row 26 moved that phase.
 
 Open, each with its figure in `signoff/pending`:
 
 - the 56% outline and the die-area goal (above);
-- setup at ss: the `srch_valid` input and the path manager's registers to
-  the path gate's enable, whose clock pin arrives several nanoseconds before the
-  registers behind it, and the sample buffer's grant from the engines'
-  request registers to the macro address pins in one cycle. Both are
-  structural: the grant needs a pipeline stage in the RTL, and the gate
-  enables a shallower tree;
+- setup at ss, -1.085 ns on 216 endpoints: the engines' read requests to
+  port 0 of the sample buffers, whose pins face the link strip, so the last
+  net of the grant detours through the buffer channels; the path manager's
+  slot states to the path gate's enable; the loop unit's write-back into the
+  path manager; the combiner's user scan; and the grant back to the
+  engines. The grant is one cycle by the specification
+  (`runs/grant_paths.rst`);
 - the core clock tree's insertion and skew; a tree built by branches gained
   0.3 to 0.5 ns at the tree stage but lost 2 ns of hold after global routing
   and was not taken (`runs/clock_tree_design.rst`);
-- slew at ss on 729 pins, on functional nets that the router detours out of
-  the link strip beside the sample buffers and round the south-west corner
-  of `u_dsk0`. Repair on those nets in the ECO cut the count to 392 but
-  routed one new net to 487 fF, and repair on every net cost 0.4 ns of
-  setup, so neither was taken (`runs/eco_round.rst`);
-- clock-pin slew at tt on 6 pins at 154.8 ps, the registers of
-  `u_sample_buffer.link_wait_max` behind one clkbuf_16 whose net spreads
-  over 300 um; a copy of that buffer brought them under the limit but made
-  their clock 0.6 ns later (`runs/eco_round.rst`);
-- the throughput figure at seven engines: the workload run reads 255.75
-  finger-chips per chip against the goal of 256. The bench's window probe
-  reads 1,023 to 1,025 finger-symbols in four-symbol windows at 33 phases,
-  1,024 on average, so the shortfall is the window's phase against the
-  engine rounds; every finger-symbol is delivered and checked against the
-  model (`runs/throughput_window.rst`).
+- slew at ss on 1,143 pins and two loads over their limit, on functional
+  nets that the router detours out of the link strip beside the sample
+  buffers; the two loads are on buffers that the ECO put in there to mend
+  two loads, whose new nets detoured too, because the ECO routes its patch
+  once without timing it again (`runs/grant_paths.rst`). Repair on every
+  net cost 0.4 ns of setup in an earlier round (`runs/eco_round.rst`);
+- clock-pin slew at tt on 11 pins at up to 193.2 ps, the loop unit's
+  row-result registers behind one leaf buffer.
 
 ## Release 1.0
 
@@ -135,8 +142,10 @@ SDC at each corner) from the final database into
 own corner loaded. On clean6's database `make handoff-check` passes: the LEF
 and GDS agree on the die and all 198 pins, the three timing models lie
 within 9.0 ps of the routed design's port timing, and the SDC files give the
-flow's worst slacks within 1 ps. On clean8's database it passes too, with
-the models within 9.1 ps. In `make handoff-check-test` the layout and
+flow's worst slacks within 1 ps. On clean8's database it passed too, with
+the models within 9.1 ps. On clean11's database (`make handoff
+handoff-check` in its clone) the layout check and the three models pass,
+within 7.8 ps; the SDC checks are reported in `doc/integration.rst`. In `make handoff-check-test` the layout and
 SDC checks reject their broken cases, and the model check rejects the ss
 model timed at ff but passes the model written with the SDC's driving cells
 (listed below). The integration notes are in `doc/integration.rst`.
@@ -147,15 +156,21 @@ run shows no late contribution, but the worst case is not proven. The scan's
 read port reads at every edge, and the macros' share of the idle power is
 not measured. The combiner's comparison with an ungated copy looks at its
 outputs, not its registers, and runs in the project's bench script, not in
-sign-off's bench. Mutant survivors in the draw of clean6 and clean8, which
-is the same (the check passes): 11 (the context store arbiter's `grant != 0` inverted in its
-priority update), 17 (`path_event` stuck at 1) and 97 (a redundant term of
-the loop unit's busy flag), which hold a clock gate's enable on and change
-only power, 98 (the derotator's `sample_valid` stuck at 1) and 109 (the
-interpolator's `valid[3]` stuck at 1 at `sample_q`, argued unobservable, not
-proven). Survivor 11 is not yet examined. The equivalence proofs hold in
-function mode only, and the layout-to-RTL comparison rests 210 of its
-73,022 compare points on random simulation (clean6). The hand-off model
+sign-off's bench. Mutant survivors in the draw of clean11 (the check
+passes): 11 (the context store arbiter's `grant != 0` inverted in its
+priority update), 15 (`state_read_enable` inverted in `path_event`, which
+holds the path gate open whenever no state read is asked for, so that the
+gate is still open from the cycle before when one is) and 97 (a redundant
+term of the loop unit's busy flag), which hold a clock gate's enable on and
+change only power by the reasoning here, 98 (the derotator's `sample_valid`
+stuck at 1) and 109 (the interpolator's `valid[3]` stuck at 1 at
+`sample_q`, argued unobservable, not proven). Survivor 11 is not yet
+examined, and no test yet counts the path gate's open cycles in the idle
+window, which would catch 15. The path gate's assertion (row 26) checks that
+the gate passes the searcher port's steps, not that it closes when idle.
+The equivalence proofs hold in function mode only, and the layout-to-RTL
+comparison rests 209 of its 73,022 compare points on random simulation
+(clean11). The hand-off model
 check does not reject its driving-cell case, because that model comes out
 the same as the normal one.
 
