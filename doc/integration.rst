@@ -177,9 +177,8 @@ each file on the netlist and SPEF of its corner and compares it with the
 flow's constraints on the routed design. Worst slacks must agree within 1
 ps, and port paths and total negative slacks within 10 ps. On clean8's
 database all six files passed, as they did on clean6's. On clean11's
-database the function mode file at ss passes (worst setup -1.060 ns, worst
-hold +0.047 ns, as with the flow's constraints); the other five were still
-running when this was written. The three timing models of clean11 lie within
+database all six pass too (function mode at ss: worst setup -1.060 ns,
+worst hold +0.047 ns, as with the flow's constraints). The three timing models of clean11 lie within
 7.8 ps (ss), 6.5 ps (tt) and 2.9 ps (ff) of the routed design's port slacks. On the earlier
 signoff3 layout the largest gaps were 0.8 ps on the worst
 setup slack in shift mode at ss, which is an output path, and 2.8 ps on

@@ -144,7 +144,10 @@ commit ``8bf38a3`` (changes 1 to 4). Its layout equals trial an's. Its
 verdict was SIGNOFF FAIL with 24 checks passed: slack, clocks and
 electrical are open, and the goals check failed because the throughput goal
 now passes (256 finger-chips per chip) while ``signoff/pending`` still held
-its row, which the commit recording this run removes. The project's own
+its row, which the commit recording this run removes. With that commit
+(``4023bfd``) in clean11's clone, ``signoff run --only
+bench,size,placement,goals`` reads the goals check OPEN, 2 of 3 items
+passed, with the die area open. The project's own
 checks fail on utilization and the core clock tree, as before.
 
 .. code-block:: none

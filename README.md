@@ -84,8 +84,9 @@ clean11 is `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit
 `8bf38a3`; it wrote `runs/signoff.csv`. Its verdict was SIGNOFF FAIL with 24
 checks passed, because the throughput goal passed (256 finger-chips per
 chip) while `signoff/pending` still listed it as open; the row is removed in
-the commit that records the run, and sign-off's goals check then has only
-the die area open. The layout equals that of trial an, on which sign-off's
+the commit that records the run (`4023bfd`). With that commit in clean11's
+clone, `signoff run --only bench,size,placement,goals` reads the goals check
+OPEN with 2 of 3 items passed, the die area open. The layout equals that of trial an, on which sign-off's
 antenna and routing checks also passed (`runs/grant_paths.rst`). The commits
 after `8bf38a3` change documents and `signoff/pending` only. The SRAMs have
 only a typical timing view, so every figure that includes them is an
@@ -144,8 +145,8 @@ and GDS agree on the die and all 198 pins, the three timing models lie
 within 9.0 ps of the routed design's port timing, and the SDC files give the
 flow's worst slacks within 1 ps. On clean8's database it passed too, with
 the models within 9.1 ps. On clean11's database (`make handoff
-handoff-check` in its clone) the layout check and the three models pass,
-within 7.8 ps; the SDC checks are reported in `doc/integration.rst`. In `make handoff-check-test` the layout and
+handoff-check` in its clone) it passes as well: the three models lie within
+7.8 ps and all six SDC files pass. In `make handoff-check-test` the layout and
 SDC checks reject their broken cases, and the model check rejects the ss
 model timed at ff but passes the model written with the SDC's driving cells
 (listed below). The integration notes are in `doc/integration.rst`.
