@@ -212,13 +212,16 @@ route_in_detail $route_time_limit $build_dir/5_eco_drc.rpt
 
 # The router goes on from its own wires when called again, which closed the
 # last knots of the patch in the trial.
-set channel [open $build_dir/5_eco_drc.rpt r]
-set markers [regexp -all -line {^violation type:} [read $channel]]
-close $channel
-if {$markers > 0} {
-    puts "ECO: $markers router markers left, routing again"
-    route_in_detail $route_time_limit $build_dir/5_eco_drc.rpt
+proc route_again_on_markers {time_limit drc_file} {
+    set channel [open $drc_file r]
+    set markers [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    if {$markers > 0} {
+        puts "ECO: $markers router markers left, routing again"
+        route_in_detail $time_limit $drc_file
+    }
 }
+route_again_on_markers $route_time_limit $build_dir/5_eco_drc.rpt
 
 # Antennas
 # The router mends antennas at its end, but on clean10's patch it left 12
@@ -239,6 +242,7 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "ECO: $broken nets break an antenna rule, antenna repair round $round"
     repair_antennas $antenna_diode -ratio_margin $antenna_margin
     route_in_detail $route_time_limit $build_dir/5_eco_drc.rpt
+    route_again_on_markers $route_time_limit $build_dir/5_eco_drc.rpt
 }
 
 filler_placement $fill_cells

@@ -305,24 +305,16 @@ proc sequencer_logic {registers engine_prefix} {
     while {[llength $queue] > 0} {
         set inst [lindex $queue 0]
         set queue [lrange $queue 1 end]
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        foreach sink [output_sinks $inst] {
+            set cell [$sink getInst]
+            set name [$cell getName]
+            if {[dict exists $forward $name]
+                || [string first $engine_prefix [string map {\\ {}} $name]] != 0
+                || [[$cell getMaster] isSequential]} {
                 continue
             }
-            foreach sink [[$iterm getNet] getITerms] {
-                if {![$sink isInputSignal]} {
-                    continue
-                }
-                set cell [$sink getInst]
-                set name [$cell getName]
-                if {[dict exists $forward $name]
-                    || [string first $engine_prefix [string map {\\ {}} $name]] != 0
-                    || [[$cell getMaster] isSequential]} {
-                    continue
-                }
-                dict set forward $name $cell
-                lappend queue $cell
-            }
+            dict set forward $name $cell
+            lappend queue $cell
         }
     }
     # Keep the gates from which a sequencer register or a cell outside the
@@ -336,24 +328,13 @@ proc sequencer_logic {registers engine_prefix} {
             if {[dict exists $kept $name]} {
                 continue
             }
-            foreach iterm [$cell getITerms] {
-                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-                    continue
-                }
-                foreach sink [[$iterm getNet] getITerms] {
-                    if {![$sink isInputSignal]} {
-                        continue
-                    }
-                    set sink_name [[$sink getInst] getName]
-                    if {[lsearch -exact $register_names $sink_name] >= 0
-                        || [dict exists $kept $sink_name]
-                        || [string first $engine_prefix [string map {\\ {}} $sink_name]] != 0} {
-                        dict set kept $name $cell
-                        set changed 1
-                        break
-                    }
-                }
-                if {[dict exists $kept $name]} {
+            foreach sink [output_sinks $cell] {
+                set sink_name [[$sink getInst] getName]
+                if {[lsearch -exact $register_names $sink_name] >= 0
+                    || [dict exists $kept $sink_name]
+                    || [string first $engine_prefix [string map {\\ {}} $sink_name]] != 0} {
+                    dict set kept $name $cell
+                    set changed 1
                     break
                 }
             }
@@ -388,9 +369,6 @@ foreach inst [$block getInsts] {
     set outside 0
     foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
         if {[$sink getIoType] eq "INPUT"} {
-            if {[[$sink getInst] getName] eq [$inst getName]} {
-                continue
-            }
             incr loads
             if {[lsearch -exact $register_names [[$sink getInst] getName]] < 0} {
                 incr outside

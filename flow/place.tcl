@@ -46,24 +46,16 @@ proc reset_clears {inst} {
     while {[llength $queue] > 0} {
         set driver [lindex $queue 0]
         set queue [lrange $queue 1 end]
-        foreach iterm [$driver getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-                continue
-            }
-            foreach sink [[$iterm getNet] getITerms] {
-                if {[$sink getIoType] ne "INPUT"} {
-                    continue
+        foreach sink [output_sinks $driver] {
+            set cell [$sink getInst]
+            if {[[$cell getMaster] isSequential]} {
+                if {[[$sink getMTerm] getName] in {RESET_B SET_B}} {
+                    lappend clears $cell
                 }
-                set cell [$sink getInst]
-                if {[[$cell getMaster] isSequential]} {
-                    if {[$sink getMTerm] ne "NULL" && [[$sink getMTerm] getName] in {RESET_B SET_B}} {
-                        lappend clears $cell
-                    }
-                } elseif {[matches_any $::reset_path_masters [[$cell getMaster] getName]]
-                          && [lsearch -exact $path $cell] < 0} {
-                    lappend path $cell
-                    lappend queue $cell
-                }
+            } elseif {[matches_any $::reset_path_masters [[$cell getMaster] getName]]
+                      && [lsearch -exact $path $cell] < 0} {
+                lappend path $cell
+                lappend queue $cell
             }
         }
     }
@@ -75,10 +67,7 @@ proc median {values} {
     return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
-# Cells between a reset register and its clears: the scan multiplexer and
-# any buffers or inverters
-set reset_path_masters {sky130_fd_sc_hd__mux2_* sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__inv_*
-    sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_*}
+set units [[ord::get_db_block] getDbUnitsPerMicron]
 set moved_resets 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {![string match $unit_reset_pattern [string map {\\ {}} [$inst getName]]]} {
@@ -100,7 +89,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     foreach cell [concat [list $inst] $path] {
         $cell setLocation $x $y
     }
-    set units [[ord::get_db_block] getDbUnitsPerMicron]
     puts [format "reset register %s: %d clears, %d cells moved to (%.1f, %.1f)" [$inst getName] \
         [llength $clears] [expr {1 + [llength $path]}] [expr {double($x) / $units}] [expr {double($y) / $units}]]
     incr moved_resets

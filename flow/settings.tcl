@@ -108,6 +108,10 @@ set sync_first_stage {*.stage1*}
 # The units' reset registers (plan, Reset tree), each moved among the
 # clears it drives after global placement
 set unit_reset_pattern {*_reset.released$*}
+# Cells between a reset register and its clears: the scan multiplexer and
+# any buffers or inverters
+set reset_path_masters {sky130_fd_sc_hd__mux2_* sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__inv_*
+    sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_*}
 
 # Repair
 # Share of the slew limit, in percent, that repair keeps in hand for the route

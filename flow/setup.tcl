@@ -72,3 +72,19 @@ proc scan_twin {master_name} {
     }
     return $twin
 }
+
+# Input signal pins on the nets that an instance's output signal pins drive
+proc output_sinks {inst} {
+    set sinks {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach sink [[$iterm getNet] getITerms] {
+            if {[$sink isInputSignal]} {
+                lappend sinks $sink
+            }
+        }
+    }
+    return $sinks
+}
