@@ -186,6 +186,11 @@ Cell area                          1,544,992 um2        1,553,326 um2
 Router markers, DRC, LVS, antennas none, pass           none, pass
 ================================== ==================== ====================
 
+Commit ``b016ed9`` changes the flow's scripts without changing what they
+do (one shared net walk, and a router-marker check after each antenna
+round). Run from clean11's netlist with it, every stage's DEF from the
+floorplan to the final one, and the final netlist, equal clean11's (run rf).
+
 Not fixed
 ---------
 

@@ -77,3 +77,4 @@ rs,2026-12-25,signoff slack electrical clocks (sq3 and the reset registers among
 clean10,2026-12-25,signoff (make signoff SIGNOFF_ARGS=--record in a clean clone of 0d1aa8f; layout of rs; stopped after antenna 12 nets failed),-1.078,-43.08,0.047,none,0,1551995,grant_paths.rst
 an,2026-12-25,ECO on rs's route with antenna repair rounds (sign-off antenna passes),-0.722,-29.276,-0.011,none,0,1553326,grant_paths.rst
 clean11,2026-12-25,signoff (make signoff SIGNOFF_ARGS=--record in a clean clone of 8bf38a3; layout of an; FAIL on the stale throughput row),-1.085,-43.27,0.047,none,0,1553326,grant_paths.rst
+rf,2026-12-25,flow from clean11's netlist with b016ed9 (refactor); every DEF and the final netlist equal clean11's,-1.085,-43.27,0.047,none,0,1553326,grant_paths.rst

@@ -88,8 +88,13 @@ the commit that records the run (`4023bfd`). With that commit in clean11's
 clone, `signoff run --only bench,size,placement,goals` reads the goals check
 OPEN with 2 of 3 items passed, the die area open. The layout equals that of trial an, on which sign-off's
 antenna and routing checks also passed (`runs/grant_paths.rst`). The commits
-after `8bf38a3` change documents and `signoff/pending` only. The CI command
-(`.ci/run`) passed in a clean clone of `4023bfd` (51 minutes). The SRAMs have
+after `8bf38a3` change documents and `signoff/pending`, except `b016ed9`,
+which shares one net walk among the flow's scripts and checks router markers
+after each antenna round of the ECO: rebuilt with it from clean11's netlist,
+the floorplan, placement, route, ECO and final DEF and netlist equal
+clean11's, so its figures hold for the head of the branch. The CI command
+(`.ci/run`) passed in a clean clone of `4023bfd` (51 minutes); it was not run
+again on `b016ed9`. The SRAMs have
 only a typical timing view, so every figure that includes them is an
 estimate with a 10% derate. Earlier runs are in [runs/](runs/) and
 [runs/runs.csv](runs/runs.csv).
