@@ -500,8 +500,71 @@ foreach cell [all_registers -clock sl_clk -cells] {
     $link_group addInst [sta::sta_to_db_inst $cell]
     incr link_flops
 }
-puts [format "region link: %.0f x %.0f um at (%.0f, %.0f), %d registers of sl_clk" \
-    [expr {$buffer_left - $core_left}] $link_region_height $core_left $link_bottom $link_flops]
+
+# The FIFO's read multiplexer joins its words. Placed by the placer alone,
+# a third of it stood at the mouth of the buffer channel beside the region,
+# so all eight words crossed the region's edge there, and that gcell was the
+# most crowded of the route (run clean11). Its cells are those that every
+# input reaches from the words or the read pointer, and at least one from a
+# word.
+set read_sources [dict create]
+set word_cells [dict create]
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match $link_word_pattern $name]} {
+        dict set read_sources [$inst getName] 1
+        dict set word_cells [$inst getName] 1
+    } elseif {[string match $link_read_pointer_pattern $name]} {
+        dict set read_sources [$inst getName] 1
+    }
+}
+set queue [dict keys $read_sources]
+set read_mux 0
+while {[llength $queue] > 0} {
+    set inst [$block findInst [lindex $queue 0]]
+    set queue [lrange $queue 1 end]
+    foreach sink [output_sinks $inst] {
+        set cell [$sink getInst]
+        set name [$cell getName]
+        if {[dict exists $read_sources $name] || [[$cell getMaster] isSequential] || [[$cell getMaster] isBlock]} {
+            continue
+        }
+        set inside 1
+        set from_word 0
+        foreach iterm [$cell getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach driver [[$iterm getNet] getITerms] {
+                if {![$driver isOutputSignal]} {
+                    continue
+                }
+                set driver_name [[$driver getInst] getName]
+                if {![dict exists $read_sources $driver_name]} {
+                    set inside 0
+                }
+                if {[dict exists $word_cells $driver_name]} {
+                    set from_word 1
+                }
+            }
+        }
+        if {!$inside} {
+            continue
+        }
+        dict set read_sources $name 1
+        lappend queue $name
+        if {$from_word} {
+            dict set word_cells $name 1
+            $link_group addInst $cell
+            incr read_mux
+        }
+    }
+}
+if {$read_mux == 0} {
+    error "no read multiplexer found for the link FIFO"
+}
+puts [format "region link: %.0f x %.0f um at (%.0f, %.0f), %d registers of sl_clk, %d cells of the read multiplexer" \
+    [expr {$buffer_left - $core_left}] $link_region_height $core_left $link_bottom $link_flops $read_mux]
 
 # Pins
 # Sample link at mid-height on the west edge, symbols at mid-height on the

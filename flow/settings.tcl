@@ -54,6 +54,9 @@ set link_strip 110.0
 # Height of the link strip, around the link pins, that holds the sl_clk
 # registers
 set link_region_height 400.0
+# Registers of the link FIFO's words and read pointer
+set link_word_pattern {u_link_fifo.words*}
+set link_read_pointer_pattern {u_link_fifo.read_binary*}
 set buffer_channel 40.0
 set buffer_mouth_keepout 150.0
 set row_channel 75.0
