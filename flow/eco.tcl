@@ -15,32 +15,37 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 # Parasitics
 # Each corner's wires are extracted with the kit's rules for that corner, max
 # at ss and min at ff, and with the via resistances of its nominal technology
-# LEF, which the flow's technology LEF leaves out.
-set kit_tech_lef $pdk_ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set channel [open $kit_tech_lef r]
-set tech_text [read $channel]
-close $channel
-foreach layer {mcon via via2 via3 via4} {
-    if {![regexp "\nLAYER $layer\n(.*?)\nEND $layer\n" $tech_text -> body]
-        || ![regexp {RESISTANCE\s+([0-9.]+)\s*;} $body -> ohms]} {
-        error "no resistance for $layer in $kit_tech_lef"
+# LEF, which the flow's technology LEF leaves out. The saved database keeps
+# the flow's technology.
+proc read_extracted_parasitics {} {
+    global build_dir pdk_ref
+    set kit_tech_lef $pdk_ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+    set channel [open $kit_tech_lef r]
+    set tech_text [read $channel]
+    close $channel
+    set flow_cut_resistance {}
+    foreach layer {mcon via via2 via3 via4} {
+        if {![regexp "\nLAYER $layer\n(.*?)\nEND $layer\n" $tech_text -> body]
+            || ![regexp {RESISTANCE\s+([0-9.]+)\s*;} $body -> ohms]} {
+            error "no resistance for $layer in $kit_tech_lef"
+        }
+        set cut_layer [[ord::get_db_tech] findLayer $layer]
+        lappend flow_cut_resistance $cut_layer [$cut_layer getResistance]
+        $cut_layer setResistance $ohms
     }
-    set cut_layer [[ord::get_db_tech] findLayer $layer]
-    lappend flow_cut_resistance $cut_layer [$cut_layer getResistance]
-    $cut_layer setResistance $ohms
+    foreach {corner rules} {slow max fast min} {
+        set spef $build_dir/5_eco_$corner.spef
+        extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+        write_spef $spef
+        read_spef -corner $corner $spef
+        file delete $spef
+    }
+    foreach {cut_layer ohms} $flow_cut_resistance {
+        $cut_layer setResistance $ohms
+    }
 }
 define_process_corner -ext_model_index 0 X
-foreach {corner rules} {slow max fast min} {
-    set spef $build_dir/5_eco_$corner.spef
-    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-    write_spef $spef
-    read_spef -corner $corner $spef
-    file delete $spef
-}
-# The saved database keeps the flow's technology.
-foreach {cut_layer ohms} $flow_cut_resistance {
-    $cut_layer setResistance $ohms
-}
+read_extracted_parasitics
 
 # Cells as they stand, to find the nets that the repair touches
 proc cell_states {} {
@@ -86,6 +91,7 @@ set largest_clock_cell {
     sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_4
     sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
 }
+set clock_sink_buffer sky130_fd_sc_hd__clkbuf_8
 set slow_sinks 0
 set upsized [dict create]
 foreach pin [get_pins -hierarchical {*/CLK */clk0 */clk1}] {
@@ -106,6 +112,40 @@ dict for {name master} $upsized {
     replace_cell $name $master
 }
 puts "ECO: $slow_sinks clock pins over $clock_max_slew ns, [dict size $upsized] drivers made larger"
+
+# A clock pin still over the aim behind a driver of the largest size lies far
+# down a long leaf wire (run clean11: 11 row-result registers of the loop
+# unit at 193 ps at tt, one of them 240 um from its leaf buffer). The pins
+# over the aim on such a net get a buffer of their own at their centre. The
+# wires keep their extracted values until they are routed again, so the
+# slews here are those of the larger drivers on the routed wires.
+set far_sinks [dict create]
+foreach pin [get_pins -hierarchical {*/CLK */clk0 */clk1}] {
+    if {[string match *sdlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+    }
+    if {[get_property $pin slew_max] <= $clock_max_slew} {
+        continue
+    }
+    dict lappend far_sinks [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+}
+set sink_buffers 0
+dict for {net pins} $far_sinks {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {[tcl::mathfunc::round [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]] / double($dbu)}]
+    set y [expr {[tcl::mathfunc::round [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]] / double($dbu)}]
+    insert_buffer -buffer_cell $clock_sink_buffer -load_pins [get_pins $pins] -location [list $x $y] \
+        -buffer_name clock_sink_buffer -net_name clock_sink
+    incr sink_buffers
+}
+puts "ECO: [dict size $far_sinks] clock nets still over $clock_max_slew ns at a pin, $sink_buffers sink buffers"
 
 # Hold
 # Only the ends that miss the margin get cells. The margin covers the
@@ -182,36 +222,97 @@ set_dont_touch $held
 repair_design_both_modes "" $sram_load_margin
 unset_dont_touch $held
 
-detailed_placement
-check_placement
-
-# Nets of new, resized or moved cells lose their wires and are routed again.
-set touched [dict create]
-dict for {name state} [cell_states] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-        continue
+# Drivers of slow functional nets
+# Buffers that repair puts on routed nets in the link strip detour again
+# once routed (one clkbuf_1 ended 2.8 ns slow in a trial), so the functional
+# nets still over a slew or load limit get a larger driver of the same
+# function instead, in up to three rounds, since a larger driver loads the
+# net before it. The wires keep their extracted values until they are routed
+# again.
+proc driver_sizes {master} {
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+        return {}
     }
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+    set sizes {}
+    foreach cell [get_lib_cells -quiet ${family}_*] {
+        set name [get_name $cell]
+        if {[regexp {_([0-9]+)$} $name -> other] && $other > $size && ![get_property $cell dont_use]} {
+            lappend sizes [list $other $name]
+        }
+    }
+    return [lmap entry [lsort -unique -integer -index 0 $sizes] {lindex $entry 1}]
+}
+
+proc clock_net {net} {
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+        if {[regexp {/(CLK|clk0|clk1|GATE)$} [get_full_name $pin]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc size_slow_drivers {pass} {
+    global build_dir repair_slew_margin
+    set slew_aim [expr {0.5 * (100 - $repair_slew_margin) / 100.0}]
+    for {set round 1} {$round <= 3} {incr round} {
+        report_check_types -max_slew -max_capacitance -violators > $build_dir/5_eco_slew.rpt
+        set channel [open $build_dir/5_eco_slew.rpt r]
+        set drivers [dict create]
+        foreach line [split [read $channel] "\n"] {
+            if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+                continue
+            }
+            set pin [get_pins -quiet $pin_name]
+            if {$pin eq ""} {
+                continue
+            }
+            set net [get_nets -of_objects $pin]
+            set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+            if {$driver eq "" || [clock_net $net]} {
+                continue
+            }
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $net]
+        }
+        close $channel
+        set count 0
+        dict for {name net_name} $drivers {
+            set cell [get_cells $name]
+            if {[[sta::sta_to_db_inst $cell] isDoNotTouch] || [get_property $cell is_sequential]
+                || [get_property $cell is_clock_gate] || [get_property $cell is_macro]} {
+                continue
+            }
+            set sizes [driver_sizes [get_property $cell ref_name]]
+            if {[llength $sizes] == 0} {
+                continue
+            }
+            set loads [get_pins -of_objects [get_nets $net_name] -filter "direction==input"]
+            foreach master $sizes {
+                replace_cell $name $master
+                set worst 0
+                foreach load $loads {
+                    set worst [expr {max($worst, [get_property $load slew_max])}]
+                }
+                if {$worst <= $slew_aim} {
+                    break
+                }
+            }
+            incr count
+        }
+        puts "ECO: pass $pass, slew round $round, [dict size $drivers] drivers of slow nets, $count made larger"
+        if {$count == 0} {
+            break
         }
     }
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental {*}$global_route_options
 
-set route_time_limit [expr {[info exists ::env(ROUTE_TIME_LIMIT)] ? $::env(ROUTE_TIME_LIMIT) : 3600}]
-route_in_detail $route_time_limit $build_dir/5_eco_drc.rpt
-
+# Routing the patch
+# Nets of new, resized or moved cells lose their wires and are routed again.
 # The router goes on from its own wires when called again, which closed the
-# last knots of the patch in the trial.
+# last knots of the patch in the trial. It mends antennas at its end, but on
+# clean10's patch it left 12 rerouted nets over the met3 ratio, so diodes go
+# in by the antenna repair and the router routes their nets again, up to
+# three rounds.
 proc route_again_on_markers {time_limit drc_file} {
     set channel [open $drc_file r]
     set markers [regexp -all -line {^violation type:} [read $channel]]
@@ -221,12 +322,7 @@ proc route_again_on_markers {time_limit drc_file} {
         route_in_detail $time_limit $drc_file
     }
 }
-route_again_on_markers $route_time_limit $build_dir/5_eco_drc.rpt
 
-# Antennas
-# The router mends antennas at its end, but on clean10's patch it left 12
-# rerouted nets over the met3 ratio. Diodes then go in by the antenna repair
-# and the router routes their nets again, up to three rounds.
 proc antenna_nets {report_file} {
     check_antennas -report_file $report_file
     set channel [open $report_file r]
@@ -234,16 +330,60 @@ proc antenna_nets {report_file} {
     close $channel
     return $count
 }
-for {set round 1} {$round <= 3} {incr round} {
-    set broken [antenna_nets $build_dir/5_eco_antennas.rpt]
-    if {$broken == 0} {
-        break
+
+proc route_patch {before} {
+    global block build_dir global_route_options antenna_diode antenna_margin
+    detailed_placement
+    check_placement
+    set touched [dict create]
+    dict for {name state} [cell_states] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+            continue
+        }
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
     }
-    puts "ECO: $broken nets break an antenna rule, antenna repair round $round"
-    repair_antennas $antenna_diode -ratio_margin $antenna_margin
-    route_in_detail $route_time_limit $build_dir/5_eco_drc.rpt
-    route_again_on_markers $route_time_limit $build_dir/5_eco_drc.rpt
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "ECO: [dict size $touched] nets to route again"
+    global_route -end_incremental {*}$global_route_options
+
+    set time_limit [expr {[info exists ::env(ROUTE_TIME_LIMIT)] ? $::env(ROUTE_TIME_LIMIT) : 3600}]
+    route_in_detail $time_limit $build_dir/5_eco_drc.rpt
+    route_again_on_markers $time_limit $build_dir/5_eco_drc.rpt
+    for {set round 1} {$round <= 3} {incr round} {
+        set broken [antenna_nets $build_dir/5_eco_antennas.rpt]
+        if {$broken == 0} {
+            break
+        }
+        puts "ECO: $broken nets break an antenna rule, antenna repair round $round"
+        repair_antennas $antenna_diode -ratio_margin $antenna_margin
+        route_in_detail $time_limit $build_dir/5_eco_drc.rpt
+        route_again_on_markers $time_limit $build_dir/5_eco_drc.rpt
+    }
 }
+
+size_slow_drivers 1
+route_patch $before
+
+# Second pass
+# Some nets of the patch detour once routed, among them the output of a
+# buffer that the repair above had put in (431 fF against 199 fF at ss in a
+# trial, where the repair had read it within its limit). Their drivers grow
+# on the new wires, and the router takes only those.
+read_extracted_parasitics
+set before [cell_states]
+global_route -start_incremental {*}$global_route_options
+size_slow_drivers 2
+route_patch $before
 
 filler_placement $fill_cells
 global_connect
