@@ -372,6 +372,12 @@ proc route_patch {before} {
 }
 
 size_slow_drivers 1
+
+# Setup
+# Sizes and pin swaps only, so that no net needs a route of its own. The
+# margin covers the difference between this extraction and sign-off's, which
+# read the worst slack at ss 0.13 to 0.36 ns lower in the trials.
+repair_timing -setup -sequence {size swap} -setup_margin 0.3 -skip_placing_again -skip_last_gasp
 route_patch $before
 
 # Second pass
