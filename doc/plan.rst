@@ -52,7 +52,9 @@ Floorplan
 The arrangement follows the data flow from west to east:
 
 * A 50 um link strip on the west edge holds the ``sl_`` pins at mid-height, the
-  capture flops within 50 um of them and the write side of the link FIFO.
+  capture flops within 50 um of them, the link FIFO's words and the
+  multiplexer that reads them, so that only the FIFO's 34-bit output leaves
+  the strip.
 * The four sample buffers stand in one column east of the strip, with channels
   of about 40 um at both ends and between them for the port registers. Port 0
   pins face the strip and port 1 pins face the centre.

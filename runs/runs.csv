@@ -78,3 +78,9 @@ clean10,2026-12-25,signoff (make signoff SIGNOFF_ARGS=--record in a clean clone 
 an,2026-12-25,ECO on rs's route with antenna repair rounds (sign-off antenna passes),-0.722,-29.276,-0.011,none,0,1553326,grant_paths.rst
 clean11,2026-12-25,signoff (make signoff SIGNOFF_ARGS=--record in a clean clone of 8bf38a3; layout of an; FAIL on the stale throughput row),-1.085,-43.27,0.047,none,0,1553326,grant_paths.rst
 rf,2026-12-25,flow from clean11's netlist with b016ed9 (refactor); every DEF and the final netlist equal clean11's,-1.085,-43.27,0.047,none,0,1553326,grant_paths.rst
+ls2,2026-12-25,flow with the link strip 220 um wide (not taken; stopped at the ECO),-4.303,-377.7,0.152,12006 congestion markers at global route,0,,link_strip.rst
+lm,2026-12-25,signoff slack electrical clocks (the link FIFO's read multiplexer in the link region; taken at ac8d52b),-1.081,-48.73,0.067,4651 congestion markers at global route,0,,link_strip.rst
+le,2026-12-25,signoff slack electrical (lm and ECO repair by buffers on every slow net; not taken),-3.233,-71.21,,,0,,link_strip.rst
+lw,2026-12-25,flow with the link strip 220 um wide and a 110 um lane free of cells (not taken; ECO figures of the flow),-1.222,-85.894,-0.010,7335 congestion markers at global route,0,,link_strip.rst
+lz3,2026-12-25,signoff slack electrical clocks (lm and the two-pass driver sizing of the ECO; taken at be6d706),-0.965,-43.81,0.065,,0,,link_strip.rst
+lt,2026-12-25,signoff slack electrical clocks (lz3 and setup sizing in the ECO; taken at 9f006f0),-0.425,-20.66,,,0,,link_strip.rst
