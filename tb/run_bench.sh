@@ -3,8 +3,9 @@
 # Run from the project root: tb/run_bench.sh [plusargs entry ...]
 # With no argument every entry of bench.plusargs in design.json is run.
 # BENCH_BUILD names another build folder, and BENCH_EXTRA adds source files, as
-# the broken cases do. The combiner's gate check is bound in here and not listed
-# among the bench files, because it reaches into the design.
+# the broken cases do. The checkers of the combiner's gate, the idle gates and
+# the context store's arbiter are bound in here and not listed among the bench
+# files, because they reach into the design.
 set -e
 
 build=${BENCH_BUILD:-build/tb_dev}
@@ -13,7 +14,7 @@ mkdir -p "$build/logs"
 files=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --top-module tb_uluru_rake -Mdir "$build/obj" --build-jobs 4 \
-  tb/models/*.v $files tb/combiner_gate_check.sv ${BENCH_EXTRA:-} > "$build/logs/build.log" 2>&1 || { tail -40 "$build/logs/build.log"; exit 1; }
+  tb/models/*.v $files tb/combiner_gate_check.sv tb/idle_gate_check.sv tb/arbiter_order_check.sv ${BENCH_EXTRA:-} > "$build/logs/build.log" 2>&1 || { tail -40 "$build/logs/build.log"; exit 1; }
 
 if [ $# -eq 0 ]; then
   python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > "$build/runs.txt"

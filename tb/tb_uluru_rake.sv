@@ -161,6 +161,9 @@ package tb_uluru_pkg;
   longint window_combiner_edges = 0;
   bit gate_window = 0;
 
+  // idle run's window with every finger parked, for the unit gate checker
+  bit parked_window = 0;
+
 endpackage
 
 module tb_uluru_rake;
@@ -1486,6 +1489,7 @@ module tb_uluru_rake;
     end
     $display("FIGURE idle_start_ns %0.0f", $realtime);
     gate_window = 1;
+    parked_window = 1;
     count = 0;
     foreach (user_silent[u])
       count += user_silent[u];
@@ -1494,6 +1498,7 @@ module tb_uluru_rake;
       idle_zero_from = last_command_done + PARKED_SILENCE;
     wait (link_done);
     gate_window = 0;
+    parked_window = 0;
     $display("FIGURE idle_end_ns %0.0f", $realtime);
   endtask
 
