@@ -20,7 +20,7 @@ OWN_CHECKS := check-utilization check-fourstate check-scan check-lanes check-clo
 
 .PHONY: own-checks check-tests check-activity $(OWN_CHECKS) $(addsuffix -test,$(OWN_CHECKS))
 .PHONY: check-multicycle-test check-store-order-test check-scan-hazard-test check-scan-collision-test
-.PHONY: check-combiner-gate-test check-path-gate-test
+.PHONY: check-combiner-gate-test check-path-gate-test check-idle-gate-test check-arbiter-order-test
 
 # $(call verdict,TARGET): the last command of a check's recipe, which keeps its exit status
 # for own-checks and passes it on
@@ -301,3 +301,41 @@ check-path-gate-test:
 	    || { echo "bench did not stop on the path gate assertion first, see $(PATH_GATE_LOG)"; exit 1; }
 	@grep -m1 'Assertion failed' $(PATH_GATE_LOG)
 	@echo "path gate assertion rejects the gate enable without a low srch_ready of $(CASES)/path_gate_bad"
+
+# The bench's run must stop on the idle gate check, and on nothing before it,
+# when the path gate's event takes the state read request inverted and the loop
+# unit's busy flag its held-row term. Both gates must be named.
+IDLE_GATE_LOG := $(TEST_DIR)/idle_gate/logs/test=idle.log
+IDLE_GATE_MESSAGE := idle gates: open in more than 1% of the [0-9]+ parked-window cycles: loop .* path
+
+check-idle-gate-test:
+	@mkdir -p $(TEST_DIR)
+	@rm -f $(IDLE_GATE_LOG)
+	@if BENCH_BUILD=$(TEST_DIR)/idle_gate BENCH_EXTRA=$(CASES)/idle_gate_bad/deposit.sv \
+	    tb/run_bench.sh +test=idle > $(TEST_DIR)/idle_gate.out 2>&1; then \
+	    echo "bench passed $(CASES)/idle_gate_bad, see $(IDLE_GATE_LOG)"; exit 1; fi
+	@[ -r $(IDLE_GATE_LOG) ] \
+	    || { echo "bench for $(CASES)/idle_gate_bad did not build, see $(TEST_DIR)/idle_gate/logs/build.log"; exit 1; }
+	@grep -m1 -E '%Error|ERROR|BENCH FAIL' $(IDLE_GATE_LOG) | grep -qE 'Assertion failed.*$(IDLE_GATE_MESSAGE)' \
+	    || { echo "bench did not stop on the idle gate check first, see $(IDLE_GATE_LOG)"; exit 1; }
+	@grep -m1 'Assertion failed' $(IDLE_GATE_LOG)
+	@echo "idle gate check rejects the path and loop gates that $(CASES)/idle_gate_bad holds open"
+
+# The bench's run must stop on the arbiter order check, and on nothing before
+# it, when the context store's priority mask is held at zero.
+ARBITER_ORDER_LOG := $(TEST_DIR)/arbiter_order/logs/test=workload.log
+ARBITER_ORDER_MESSAGE := context store: grant [01]+ with requests [01]+, round-robin after requester [0-9]+ gives
+
+check-arbiter-order-test:
+	@mkdir -p $(TEST_DIR)
+	@rm -f $(ARBITER_ORDER_LOG)
+	@if BENCH_BUILD=$(TEST_DIR)/arbiter_order BENCH_EXTRA=$(CASES)/arbiter_order_bad/deposit.sv \
+	    tb/run_bench.sh +test=workload > $(TEST_DIR)/arbiter_order.out 2>&1; then \
+	    echo "bench passed $(CASES)/arbiter_order_bad, see $(ARBITER_ORDER_LOG)"; exit 1; fi
+	@[ -r $(ARBITER_ORDER_LOG) ] \
+	    || { echo "bench for $(CASES)/arbiter_order_bad did not build, see $(TEST_DIR)/arbiter_order/logs/build.log"; exit 1; }
+	@grep -m1 -E '%Error|ERROR|BENCH FAIL' $(ARBITER_ORDER_LOG) | grep -qE 'Assertion failed.*$(ARBITER_ORDER_MESSAGE)' \
+	    || { echo "bench did not stop on the arbiter order check first, see $(ARBITER_ORDER_LOG)"; exit 1; }
+	@grep -m1 'Assertion failed' $(ARBITER_ORDER_LOG)
+	@echo "arbiter order check rejects the fixed-priority grant of $(CASES)/arbiter_order_bad"
+
