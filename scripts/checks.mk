@@ -21,6 +21,7 @@ OWN_CHECKS := check-utilization check-fourstate check-scan check-lanes check-clo
 .PHONY: own-checks check-tests check-activity $(OWN_CHECKS) $(addsuffix -test,$(OWN_CHECKS))
 .PHONY: check-multicycle-test check-store-order-test check-scan-hazard-test check-scan-collision-test
 .PHONY: check-combiner-gate-test check-path-gate-test check-idle-gate-test check-arbiter-order-test
+.PHONY: mutant-proofs check-mutant-proofs-test
 
 # $(call verdict,TARGET): the last command of a check's recipe, which keeps its exit status
 # for own-checks and passes it on
@@ -339,3 +340,19 @@ check-arbiter-order-test:
 	@grep -m1 'Assertion failed' $(ARBITER_ORDER_LOG)
 	@echo "arbiter order check rejects the fixed-priority grant of $(CASES)/arbiter_order_bad"
 
+# Proofs that the finger engine's step_held and sample_q enables, held at 1,
+# change no output. The broken case holds the theta_next enable at 1, which
+# does change the output, and the proof must reject it.
+MUTANT_PROOF_DIR := $(CHECK_DIR)/mutant_proofs
+
+mutant-proofs:
+	scripts/prove_mutants.py --out $(MUTANT_PROOF_DIR)/proof
+
+check-mutant-proofs-test:
+	@mkdir -p $(MUTANT_PROOF_DIR)
+	@if scripts/prove_mutants.py --broken --out $(MUTANT_PROOF_DIR)/broken > $(MUTANT_PROOF_DIR)/broken.out 2>&1; then \
+	    echo "mutant proof passed the theta_next enable held at 1, see $(MUTANT_PROOF_DIR)/broken.out"; exit 1; fi
+	@grep -q '^FAIL mutant theta_next: induction exit 1' $(MUTANT_PROOF_DIR)/broken.out \
+	    || { echo "mutant proof did not reject theta_next by its induction, see $(MUTANT_PROOF_DIR)/broken.out"; exit 1; }
+	@grep '^FAIL mutant theta_next' $(MUTANT_PROOF_DIR)/broken.out
+	@echo "mutant proof rejects the derotator's theta_next enable held at 1"
