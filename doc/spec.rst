@@ -142,7 +142,10 @@ all eight words, an engine's store writes words 0 to 3, a loop write-back
 words 4 and 5, and a finger start all eight. The requesters are the load port
 of each engine, one store register for each engine row, the loop unit and the
 path manager. Each holds its request until it is granted. The arbiter captures
-the requests in a register and grants one of them a cycle, round-robin.
+the requests in a register and grants one of them a cycle, round-robin, in
+the order above: the first captured request after the one granted last. In
+every run of the bench script a checker bound into the context store holds
+each grant to that order.
 
 The stores pass through one holding register for each engine row, with the
 rows as in the loop unit (south engines 0 to ``NUM_ENGINES / 2 - 1``, north the
@@ -509,8 +512,11 @@ lost. With every finger parked the combiner is clocked only to release each
 user's symbols and to empty the queue. In every run of the bench script a
 checker bound into the top level runs a second combiner whose gated clock is
 ``clk`` itself, on the same inputs, and stops the run if any output of the two
-differs after an edge. The bench of sign-off leaves the checker out, because
-its bench files may not reach into the design.
+differs after an edge. A second checker counts the edges of the loop unit's
+and the path manager's gates in the idle run's window with every finger
+parked, where neither unit has work, and stops the run if either gate passes
+more than 1% of the window's cycles. The bench of sign-off leaves both
+checkers out, because its bench files may not reach into the design.
 
 Crossings
 ---------

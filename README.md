@@ -103,7 +103,7 @@ estimate with a 10% derate. Earlier runs are in [runs/](runs/) and
 
 Closed: specification, interface and design review ([doc/](doc/)), reference
 model and generated test cases, the RTL at seven engines, the testbench (ten
-runs and six assertion tests on the RTL), constraints for both modes,
+runs and eight assertion tests on the RTL), constraints for both modes,
 synthesis, the floorplan, power grid and IR drop, scan insertion, placement,
 global and detailed routing with no marker, DRC, antennas, LVS, equivalence
 of the flow's netlist with the RTL, hold, recovery and removal, lane skew at
@@ -163,18 +163,28 @@ run shows no late contribution, but the worst case is not proven. The scan's
 read port reads at every edge, and the macros' share of the idle power is
 not measured. The combiner's comparison with an ungated copy looks at its
 outputs, not its registers, and runs in the project's bench script, not in
-sign-off's bench. Mutant survivors in the draw of clean11 (the check
-passes): 11 (the context store arbiter's `grant != 0` inverted in its
-priority update), 15 (`state_read_enable` inverted in `path_event`, which
-holds the path gate open whenever no state read is asked for, so that the
-gate is still open from the cycle before when one is) and 97 (a redundant
-term of the loop unit's busy flag), which hold a clock gate's enable on and
-change only power by the reasoning here, 98 (the derotator's `sample_valid`
-stuck at 1) and 109 (the interpolator's `valid[3]` stuck at 1 at
-`sample_q`, argued unobservable, not proven). Survivor 11 is not yet
-examined, and no test yet counts the path gate's open cycles in the idle
-window, which would catch 15. The path gate's assertion (row 26) checks that
-the gate passes the searcher port's steps, not that it closes when idle.
+sign-off's bench. The mutants check of clean11 passes with five
+survivors, each of which was run with every bench run in a copy of the RTL
+that holds it; all five pass every run
+([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). Survivor 11 (the
+context store arbiter's `grant != 0` inverted in its priority update) turns
+the round-robin into a fixed priority, 15 (`state_read_enable` inverted in
+`path_event`) holds the path gate open in every cycle, and 97 (the loop
+unit's `row_held != 0` inverted in its busy flag) holds the loop gate open
+whenever no row is held. None of them changes a value that the bench
+checks. Survivor 15 does move outputs: some symbols leave one cycle earlier
+or later, and `LINK_WAIT_MAX` reads 3 instead of 2 at the end of the limit
+run, both within the specification's bounds. Two checkers that the bench
+script binds into the design now catch the three: one holds the context
+store's grants to round-robin order, the other holds the loop and path
+gates to 1% of the idle run's parked window. They reach into the design,
+so sign-off's bench leaves them out, and its mutants check still counts 11,
+15 and 97 as survivors. Survivors 98 (the derotator's `step_held` enable
+stuck at 1) and 109 (the interpolator's `sample_q` enable stuck at 1)
+change no output: `make mutant-proofs` proves the engine's front end equal
+to each of them from a start of zeros under any inputs. The path gate's
+assertion (row 26) checks that the gate passes the searcher port's steps,
+and the idle gate checker that it closes when every finger is parked.
 The equivalence proofs hold in function mode only, and the layout-to-RTL
 comparison rests 209 of its 73,022 compare points on random simulation
 (clean11). The hand-off model
@@ -198,8 +208,12 @@ stop on the register file's read-path assertion, `make check-store-order-test`,
 in which it must stop on the context store's ordering assertion, `make check-scan-hazard-test`, in
 which it must stop on the scheduler's scan assertion, `make check-scan-collision-test`, in which it
 must stop on the context store's port-1 assertion, `make check-combiner-gate-test`, in which it
-must stop on the comparison of the combiner with its ungated copy, and `make check-path-gate-test`,
-in which it must stop on the path gate's assertion. Other targets: `make model` (regenerate the test cases),
+must stop on the comparison of the combiner with its ungated copy, `make check-path-gate-test`,
+in which it must stop on the path gate's assertion, `make check-idle-gate-test`, in which it must
+stop on the idle gate checker, and `make check-arbiter-order-test`, in which it must stop on the
+arbiter order checker. It runs `make bench`, so that the checkers bound in by the bench script run
+on the unchanged design too, and `make mutant-proofs` with its broken case in
+`make check-mutant-proofs-test`, which must reject an enable that does change the output. Other targets: `make model` (regenerate the test cases),
 `make bench` (every bench run in the simulator, outside sign-off),
 `make synth floorplan place place-report image wire-report`, `make eco` (the
 ECO on the routed design, which `make final` streams; `FINAL_SOURCE=5_route`
