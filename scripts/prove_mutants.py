@@ -1,14 +1,6 @@
 #!/usr/bin/env python3
-# Proofs that two mutants of the finger engine's front end change no output
-#
+# Proofs that the finger engine's step_held and sample_q enables, held at 1, change no output
 # usage: scripts/prove_mutants.py [--broken] [--out FOLDER]
-#
-# Each mutant holds one register enable of an engine at 1: the derotator's
-# step_held or the interpolator's sample_q. The front end (sequencer,
-# interpolator, derotator) is compared with its mutated copy from a start of
-# zeros under free inputs, so the engine and the top level cannot tell them
-# apart either. --broken runs the same proof on a mutant that does change the
-# output, the derotator's theta_next enable held at 1, which must fail.
 
 import argparse
 import os
@@ -28,6 +20,8 @@ INTERPOLATOR_ENABLE = """    if (valid[3]) begin
       sample_q <= base_q3 + step_q3;
     end"""
 
+# Each mutant holds one register enable at 1. theta_next is the broken case,
+# which does change the output.
 # name: (source, enable block, mutated block, names left unmatched, invariant assumed)
 MUTANTS = {
     'step_held': ('finger_engine_derotator.sv', DEROTATOR_ENABLE, """    if (sample_valid) begin

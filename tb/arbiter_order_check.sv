@@ -1,9 +1,4 @@
-// Round-robin order of the context store's arbiter, bound into the context
-// store. Among the captured requests, the grant must go to the first one after
-// the requester granted last, counting on from requester 0 after the last one,
-// and exactly one requester is granted in every cycle with a request pending.
-// The bench script adds this file to every build, because a bench file of
-// sign-off may not reach into the design.
+// Round-robin order of the context store's grants, bound into the context store
 module arbiter_order_check #(
   parameter int REQUESTERS = 11
 ) (
@@ -13,7 +8,9 @@ module arbiter_order_check #(
   input logic [REQUESTERS-1:0] grant
 );
 
-  // After reset the search starts at requester 0.
+  // The grant goes to the first captured request after the one granted last,
+  // wrapping from the last requester to requester 0, where the search starts
+  // after reset. Every cycle with a request pending grants exactly one.
   int last_granted = REQUESTERS - 1;
 
   function automatic int granted_index(logic [REQUESTERS-1:0] granted);

@@ -1,8 +1,4 @@
-// Gates of the loop unit and the path manager while every finger is parked,
-// bound into the design's top level. In the idle run's parked window neither
-// unit has work once the last command has taken effect, so each gate may pass
-// only a few edges. The bench script adds this file to every build, because a
-// bench file of sign-off may not reach into the design.
+// Loop and path gates in the idle run's parked window, bound into the top level
 module idle_gate_check
   import tb_uluru_pkg::*;
 (
@@ -11,9 +7,9 @@ module idle_gate_check
   input logic path_clk
 );
 
-  // A command still settling when the window opens keeps the path gate open for
-  // a few cycles. The bound leaves room for that and stays far below a gate that
-  // is held open.
+  // Neither unit has work in the window once the last command has taken effect.
+  // The bound leaves room for a command still settling when the window opens,
+  // and stays far below a gate that is held open.
   localparam real OPEN_SHARE_MAX = 0.01;
 
   longint window_cycles = 0;
