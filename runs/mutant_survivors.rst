@@ -63,6 +63,10 @@ The broken cases ``idle_gate_bad`` and ``arbiter_order_bad`` force these
 faults through the design's nets: the two gate terms as survivors 15 and 97
 change them, and the priority mask held at zero, which grants as survivor 11
 does (``make check-idle-gate-test`` and ``make check-arbiter-order-test``).
+Both targets pass, each stopping on its checker first::
+
+    idle gates: open in more than 1% of the 23524 parked-window cycles: loop (23524 edges) path (23524 edges)
+    context store: grant 00000000100 with requests 01000000100, round-robin after requester 7 gives 01000000000
 
 Proofs of 98 and 109
 --------------------
