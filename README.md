@@ -9,24 +9,23 @@ functional and a scan shift mode.
 
 ![Routed design](doc/figures/routed.png)
 
-Routed layout of run clean11 (`make routed-image` in its clone).
+Routed layout of run clean12 (`make routed-image` in its clone).
 
-The design is **not signed off**. The figures below come from run clean11,
-`make signoff SIGNOFF_ARGS=--record` in a clean clone of commit `8bf38a3`,
-which ends SIGNOFF OPEN: setup, slew and load, clock-pin slew and two goals
-stay open, each with its figure in `signoff/pending`, and every other check
-of sign-off passes. The project's own checks fail on utilization and the
-core clock tree. The layout routes with no router marker and passes DRC, LVS
-and antennas, on a 3:2 outline at 30% utilization instead of the
-specification's 56%, where the route does not fit on met1 to met4 beside the
-SRAMs. Since clean8 the path manager's searcher port no longer feeds the
-path gate's enable (row 26 of the design review), the engines' read-request
-registers stand beside the sample-buffer grant instead of in their engines,
-each unit's reset register stands among its clears, and the ECO repairs
-antennas on its patch: setup at ss went from -2.516 ns on 291 endpoints to
--1.085 ns on 216, while the slew misses rose from 729 to 1,143 pins at ss and
-two loads went over their limit in the link strip
-([runs/grant_paths.rst](runs/grant_paths.rst)).
+The design is **not signed off**. The figures below come from run clean12,
+`make signoff SIGNOFF_ARGS=--record` in a clean clone of commit `3c9dfae`,
+which ends SIGNOFF OPEN with 25 checks passed: setup, slew and the die-area
+goal stay open, each with its figure in `signoff/pending`, and every other
+check of sign-off passes, the clocks check now included. The project's own
+checks fail on utilization and the core clock tree. The layout routes with
+no router marker and passes DRC, LVS and antennas, on a 3:2 outline at 30%
+utilization instead of the specification's 56%, where the route does not
+fit on met1 to met4 beside the SRAMs. Since clean11 the link FIFO's read
+multiplexer stands in the link region beside its words, and the ECO gives
+the nets still over a slew or load limit larger drivers in two passes and
+repairs setup by sizes and pin swaps: setup at ss went from -1.085 ns on
+216 endpoints to -0.425 ns on 159, slew misses at ss from 1,143 pins to
+290, no load is over its limit, and clock-pin slew at tt from 193.2 ps to
+135.2 ps ([runs/link_strip.rst](runs/link_strip.rst)).
 
 ## RTL freeze
 
@@ -57,47 +56,41 @@ to seven engines to come nearer the size estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss | 110.592 MHz (9.042 ns) | -1.085 ns on 216 endpoints (miss); -2.516 ns on 291 in clean8 | clean11 |
-| Hold, ss, tt, ff | no negative slack | met; worst +0.047 ns | clean11 |
-| Recovery and removal | no negative slack | met at every corner and mode | clean11 |
-| Placed instances | about 88,000 (estimate) | 80,489 synthesized cells; 136,605 routed cells without taps and fill | clean11 |
-| Utilization | 56% | 31.0% placed on the 30% outline (miss) | own check, clean11 |
-| Outline | 3:2, at most 5.81 mm2 | 3389.22 x 2265.32 um, 7.68 mm2 (miss) | clean11 |
-| Finger-chips per chip | at least 256 | 256 (pass; 255.75 in clean8, see Status) | bench workload, clean11 |
-| Pin to sample-buffer write | at most 14 cycles | 9.81 cycles | bench workload, clean11 |
-| Routing, DRC, LVS, antennas | clean on met1 to met4 | pass; no overflow, no router marker | clean11 |
-| Slew at ss, tt, ff | 0.5 ns | 1,143, 212 and 107 pins over, worst 3.177 ns at ss (miss) | clean11 |
-| Load | library limits | 2 pins over at ss (378.4 fF against 198.7, 465.8 against 353.4), 1 at tt (miss) | clean11 |
-| Clock-pin slew at tt, port registers | 150 ps; within 0.5 ns of the mean | 193.2 ps on 11 of 24,054 pins (miss); port registers pass | clean11 |
-| Core clock insertion, skew | 4.5 ns, 0.6 ns | 7.901 ns and 1.528 ns at ss (miss); 2.718 ns and 0.430 ns at ff | own check, clean11 |
-| Lane skew, data minus clock | within 0.8 ns, aim -0.4 ns | -0.703 to -0.260 ns at ss; -0.280 to -0.145 ns at ff | own check, clean11 |
-| Idle standard-cell power | at most 15% of full load | 14.4%, 21.1 of 146.7 mW | own check, clean11 |
-| Flops behind a clock gate | at least 90% | 97.0% | own check, clean11 |
-| Static IR drop | 2.5% per rail | 0.98% | clean11 |
-| Scan shift, four-state | all chains shift, outputs known after reset | pass (16 chains) | own checks, clean11 |
-| Bench, coverage, equivalence, crossings, netlist simulation | pass | pass | clean11 |
-| Mutants | 26 of 30 and 14 of 20 | pass (28 of 30 and 17 of 20; survivors below) | clean11 |
-| Record of figures | within 2% of `runs/signoff.csv` | written by clean11 (`--record`) | clean11 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in clean11 on a stale pending row (below); slack, clocks, electrical and the die-area goal open | clean11 |
+| Core clock, setup at ss | 110.592 MHz (9.042 ns) | -0.425 ns on 159 endpoints (miss); -1.085 ns on 216 in clean11 | clean12 |
+| Hold, ss, tt, ff | no negative slack | met; worst +0.068 ns | clean12 |
+| Recovery and removal | no negative slack | met at every corner and mode | clean12 |
+| Placed instances | about 88,000 (estimate) | 80,489 synthesized cells; 136,086 routed cells without taps and fill | clean12 |
+| Utilization | 56% | 30.8% placed on the 30% outline (miss) | own check, clean12 |
+| Outline | 3:2, at most 5.81 mm2 | 3389.22 x 2265.32 um, 7.68 mm2 (miss) | clean12 |
+| Finger-chips per chip | at least 256 | 256 (pass; 255.75 in clean8, see Status) | bench workload, clean12 |
+| Pin to sample-buffer write | at most 14 cycles | 9.81 cycles | bench workload, clean12 |
+| Routing, DRC, LVS, antennas | clean on met1 to met4 | pass; no overflow, no router marker | clean12 |
+| Slew at ss, tt, ff | 0.5 ns | 290, 42 and 25 pins over, worst 1.679 ns at ss (miss) | clean12 |
+| Load | library limits | pass | clean12 |
+| Clock-pin slew at tt, port registers | 150 ps; within 0.5 ns of the mean | 135.2 ps; port registers within 0.324 ns (pass) | clean12 |
+| Core clock insertion, skew | 4.5 ns, 0.6 ns | 6.453 ns and 1.256 ns at ss (miss); 2.232 ns and 0.367 ns at ff | own check, clean12 |
+| Lane skew, data minus clock | within 0.8 ns, aim -0.4 ns | -0.373 to +0.010 ns at ss; -0.151 to -0.040 ns at ff | own check, clean12 |
+| Idle standard-cell power | at most 15% of full load | 14.4%, 19.4 of 134.3 mW | own check, clean12 |
+| Flops behind a clock gate | at least 90% | 97.0% | own check, clean12 |
+| Static IR drop | 2.5% per rail | 0.92% | clean12 |
+| Scan shift, four-state | all chains shift, outputs known after reset | pass (16 chains) | own checks, clean12 |
+| Bench, coverage, equivalence, crossings, netlist simulation | pass | pass | clean12 |
+| Mutants | 26 of 30 and 14 of 20 | pass (28 of 30 and 17 of 20; survivors below) | clean12 |
+| Record of figures | within 2% of `runs/signoff.csv` | written by clean12 (`--record`) | clean12 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN; slack, electrical and the die-area goal open | clean12 |
 
-clean11 is `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit
-`8bf38a3`; it wrote `runs/signoff.csv`. Its verdict was SIGNOFF FAIL with 24
-checks passed, because the throughput goal passed (256 finger-chips per
-chip) while `signoff/pending` still listed it as open; the row is removed in
-the commit that records the run (`4023bfd`). With that commit in clean11's
-clone, `signoff run --only bench,size,placement,goals` reads the goals check
-OPEN with 2 of 3 items passed, the die area open. The layout equals that of trial an, on which sign-off's
-antenna and routing checks also passed (`runs/grant_paths.rst`). The commits
-after `8bf38a3` change documents and `signoff/pending`, except `b016ed9`,
-which shares one net walk among the flow's scripts and checks router markers
-after each antenna round of the ECO: rebuilt with it from clean11's netlist,
-the floorplan, placement, route, ECO and final DEF and netlist equal
-clean11's, so its figures hold for the head of the branch. The CI command
-(`.ci/run`) passed in a clean clone of `4023bfd` (51 minutes); it was not run
-again on `b016ed9`. The SRAMs have
-only a typical timing view, so every figure that includes them is an
-estimate with a 10% derate. Earlier runs are in [runs/](runs/) and
-[runs/runs.csv](runs/runs.csv).
+clean12 is `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit
+`3c9dfae`; it wrote `runs/signoff.csv`. Its layout equals that of trial lt
+(`runs/link_strip.rst`). The commits after `3c9dfae` change documents, the
+records and the project's bench script and its checks (the idle-gate and
+arbiter-order checkers, the mutant proofs), and add one line to sign-off's
+testbench that marks the idle run's parked window; the layout does not
+depend on them, and sign-off's bench, coverage and mutants checks ran on the
+testbench before that line. The CI command (`.ci/run`) was run in a clean
+clone of the head after clean12 (see Building and testing for its result).
+The SRAMs have only a typical timing view, so every figure that includes
+them is an estimate with a 10% derate. Earlier runs are in [runs/](runs/)
+and [runs/runs.csv](runs/runs.csv).
 
 ## Status
 
@@ -108,7 +101,7 @@ synthesis, the floorplan, power grid and IR drop, scan insertion, placement,
 global and detailed routing with no marker, DRC, antennas, LVS, equivalence
 of the flow's netlist with the RTL, hold, recovery and removal, lane skew at
 both corners, idle power, and the hand-off views with their checks. The
-throughput goal reads 256 finger-chips per chip in clean11 against 255.75 in
+throughput goal reads 256 finger-chips per chip in clean11 and clean12 against 255.75 in
 clean8: the bench's window probe reads 1,023 to 1,025 finger-symbols in
 four-symbol windows at 33 phases, 1,024 on average (`runs/throughput_window.rst`),
 so the workload window's phase against the engine rounds decides the figure
@@ -117,24 +110,21 @@ either way, and the RTL change of row 26 moved that phase.
 Open, each with its figure in `signoff/pending`:
 
 - the 56% outline and the die-area goal (above);
-- setup at ss, -1.085 ns on 216 endpoints: the engines' read requests to
-  port 0 of the sample buffers, whose pins face the link strip, so the last
-  net of the grant detours through the buffer channels; the path manager's
-  slot states to the path gate's enable; the loop unit's write-back into the
-  path manager; the combiner's user scan; and the grant back to the
-  engines. The grant is one cycle by the specification
-  (`runs/grant_paths.rst`);
+- setup at ss, -0.425 ns on 159 endpoints: the path manager's slot states
+  to the path gate's enable, whose clock pin sits at the top of its
+  subtree; engine 6's store request to the context store's row data; the
+  searcher port's hit registers to leaf gates of the path manager; and the
+  engines' read requests to port 0 of the sample buffers, whose pins face
+  the link strip. The grant is one cycle by the specification
+  (`runs/grant_paths.rst`, `runs/link_strip.rst`);
 - the core clock tree's insertion and skew; a tree built by branches gained
   0.3 to 0.5 ns at the tree stage but lost 2 ns of hold after global routing
   and was not taken (`runs/clock_tree_design.rst`);
-- slew at ss on 1,143 pins and two loads over their limit, on functional
-  nets that the router detours out of the link strip beside the sample
-  buffers; the two loads are on buffers that the ECO put in there to mend
-  two loads, whose new nets detoured too, because the ECO routes its patch
-  once without timing it again (`runs/grant_paths.rst`). Repair on every
-  net cost 0.4 ns of setup in an earlier round (`runs/eco_round.rst`);
-- clock-pin slew at tt on 11 pins at up to 193.2 ps, the loop unit's
-  row-result registers behind one leaf buffer.
+- slew at ss on 290 pins, on nets whose drivers are already the largest the
+  flow allows and that the router detours out of the link strip beside the
+  port-0 pins of the sample buffers. A wider strip cleared the strip but
+  crowded the buffer channels instead, in two trials, for reasons not yet
+  found (`runs/link_strip.rst`).
 
 ## Release 1.0
 
@@ -163,7 +153,7 @@ run shows no late contribution, but the worst case is not proven. The scan's
 read port reads at every edge, and the macros' share of the idle power is
 not measured. The combiner's comparison with an ungated copy looks at its
 outputs, not its registers, and runs in the project's bench script, not in
-sign-off's bench. The mutants check of clean11 passes with five
+sign-off's bench. The mutants check of clean11 (and of clean12, with the same draw) passes with five
 survivors, each of which was run with every bench run in a copy of the RTL
 that holds it; all five pass every run
 ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). Survivor 11 (the
@@ -185,9 +175,10 @@ change no output: `make mutant-proofs` proves the engine's front end equal
 to each of them from a start of zeros under any inputs. The path gate's
 assertion (row 26) checks that the gate passes the searcher port's steps,
 and the idle gate checker that it closes when every finger is parked.
-The equivalence proofs hold in function mode only, and the layout-to-RTL
-comparison rests 209 of its 73,022 compare points on random simulation
-(clean11). The hand-off model
+The equivalence proofs hold in function mode only, and sign-off's
+layout-to-RTL comparison proves the next state of 23,841 of 24,043
+registers and rests the other 202 on 64 random runs of 20,000 cycles
+(clean12). The hand-off model
 check does not reject its driving-cell case, because that model comes out
 the same as the normal one.
 
