@@ -87,7 +87,8 @@ arbiter-order checkers, the mutant proofs), and add one line to sign-off's
 testbench that marks the idle run's parked window; the layout does not
 depend on them, and sign-off's bench, coverage and mutants checks ran on the
 testbench before that line. The CI command (`.ci/run`) was run in a clean
-clone of the head after clean12 (see Building and testing for its result).
+clone of `06c0e42`, the commit that records clean12, and ran to its end in
+51 minutes with no failing target; the commits after it change documents only.
 The SRAMs have only a typical timing view, so every figure that includes
 them is an estimate with a 10% derate. Earlier runs are in [runs/](runs/)
 and [runs/runs.csv](runs/runs.csv).
@@ -225,7 +226,8 @@ and the `signoff` command, which is the project's sign-off and is installed
 with the machine. The synthesis, layout, simulation and equivalence tools,
 with their versions and the step each one runs, are listed in
 [tools/README.rst](tools/README.rst). `build/` is a scratch folder and may be
-a link to a cache.
+a link to a cache. The whole of `make ci` took 51 minutes at eight threads
+in a clean clone of `06c0e42`, its three added bench builds included.
 
 ## Documents
 
