@@ -126,3 +126,25 @@ The wider strip fixed the strip but moved the crowding into the buffer
 channels in both trials, for reasons not found; the global-route maps of
 ls2 and lw show the channels at x = 300 to 900 um over capacity where
 clean11's were not.
+
+Result
+------
+
+Run clean12 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+commit ``3c9dfae`` (changes 1 to 4); its layout equals trial lt's. From its
+log:
+
+.. code-block:: text
+
+   OPEN  electrical   13 of 19 items passed, 1473 s
+           fail slew/func/ss_100C_1v60: 290 pins over; worst rebuffer240303/A 1.679 ns (at most 0.5)
+   OPEN  slack        44 of 45 items passed, 1477 s
+           fail setup/func/ss_100C_1v60: -0.42471 ns (at least 0), u_path_manager.slot_state[189][0]$_DFF_PP0_/Q
+           to u_path_gate.u_cell/GATE; 159 of 52571 endpoints miss, by 20.66 ns in all
+   PASS  clocks       22 of 22 items passed, 2042 s
+   OPEN  goals        2 of 3 items passed, 0 s
+   SIGNOFF OPEN uluru_rake (not signed off): 25 passed; open: slack, electrical, goals
+
+The project's own checks on it: clk insertion 6.453 ns and skew 1.256 ns at
+ss (fail; 2.232 and 0.367 ns at ff), lanes -0.373 to +0.010 ns at ss and
+-0.151 to -0.040 ns at ff, idle power 14.4%, utilization 30.8% (fail).

@@ -84,3 +84,7 @@ le,2026-12-25,signoff slack electrical (lm and ECO repair by buffers on every sl
 lw,2026-12-25,flow with the link strip 220 um wide and a 110 um lane free of cells (not taken; ECO figures of the flow),-1.222,-85.894,-0.010,7335 congestion markers at global route,0,,link_strip.rst
 lz3,2026-12-25,signoff slack electrical clocks (lm and the two-pass driver sizing of the ECO; taken at be6d706),-0.965,-43.81,0.065,,0,,link_strip.rst
 lt,2026-12-25,signoff slack electrical clocks (lz3 and setup sizing in the ECO; taken at 9f006f0),-0.425,-20.66,,,0,,link_strip.rst
+eb,2026-12-25,ECO on clean11's route with repair by buffers on every slow net (stopped: detailed route at 1300 markers after 25 minutes),,,,,,,link_strip.rst
+es,2026-12-25,eb and setup sizing in the ECO (stopped as eb),,,,,,,link_strip.rst
+lz,2026-12-25,signoff slack electrical (lm and one pass of driver sizing in the ECO),-0.969,,,,0,,link_strip.rst
+clean12,2026-12-25,signoff (make signoff SIGNOFF_ARGS=--record in a clean clone of 3c9dfae; layout of lt; SIGNOFF OPEN),-0.425,-20.66,0.068,none,0,1517726,link_strip.rst

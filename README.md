@@ -100,8 +100,10 @@ model and generated test cases, the RTL at seven engines, the testbench (ten
 runs and eight assertion tests on the RTL), constraints for both modes,
 synthesis, the floorplan, power grid and IR drop, scan insertion, placement,
 global and detailed routing with no marker, DRC, antennas, LVS, equivalence
-of the flow's netlist with the RTL, hold, recovery and removal, lane skew at
-both corners, idle power, and the hand-off views with their checks. The
+of the flow's netlist with the RTL, hold, recovery and removal, sign-off's
+clocks check (clock-pin slew at tt and the port registers, since clean12),
+load limits (since clean12), lane skew at both corners, idle power, and the
+hand-off views with their checks. The
 throughput goal reads 256 finger-chips per chip in clean11 and clean12 against 255.75 in
 clean8: the bench's window probe reads 1,023 to 1,025 finger-symbols in
 four-symbol windows at 33 phases, 1,024 on average (`runs/throughput_window.rst`),
