@@ -91,16 +91,20 @@ set largest_clock_cell {
     sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_4
     sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
 }
-set clock_sink_buffer sky130_fd_sc_hd__clkbuf_8
+proc slow_clock_pins {} {
+    global clock_max_slew
+    set pins {}
+    foreach pin [get_pins -hierarchical {*/CLK */clk0 */clk1}] {
+        if {![string match *sdlclkp* [get_property [get_cells -of_objects $pin] ref_name]]
+            && [get_property $pin slew_max] > $clock_max_slew} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
 set slow_sinks 0
 set upsized [dict create]
-foreach pin [get_pins -hierarchical {*/CLK */clk0 */clk1}] {
-    if {[string match *sdlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        continue
-    }
-    if {[get_property $pin slew_max] <= $clock_max_slew} {
-        continue
-    }
+foreach pin [slow_clock_pins] {
     incr slow_sinks
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
     set master [get_property $driver ref_name]
@@ -119,14 +123,9 @@ puts "ECO: $slow_sinks clock pins over $clock_max_slew ns, [dict size $upsized] 
 # over the aim on such a net get a buffer of their own at their centre. The
 # wires keep their extracted values until they are routed again, so the
 # slews here are those of the larger drivers on the routed wires.
+set clock_sink_buffer sky130_fd_sc_hd__clkbuf_8
 set far_sinks [dict create]
-foreach pin [get_pins -hierarchical {*/CLK */clk0 */clk1}] {
-    if {[string match *sdlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        continue
-    }
-    if {[get_property $pin slew_max] <= $clock_max_slew} {
-        continue
-    }
+foreach pin [slow_clock_pins] {
     dict lappend far_sinks [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
 }
 set sink_buffers 0
@@ -374,10 +373,8 @@ proc route_patch {before} {
 size_slow_drivers 1
 
 # Setup
-# Sizes and pin swaps only, so that no net needs a route of its own. The
-# margin covers the difference between this extraction and sign-off's, which
-# read the worst slack at ss 0.13 to 0.36 ns lower in the trials.
-repair_timing -setup -sequence {size swap} -setup_margin 0.3 -skip_placing_again -skip_last_gasp
+# Sizes and pin swaps only, so that no net needs a route of its own.
+repair_timing -setup -sequence {size swap} -setup_margin $eco_setup_margin -skip_placing_again -skip_last_gasp
 route_patch $before
 
 # Second pass

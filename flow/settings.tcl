@@ -139,6 +139,10 @@ set hold_margin 0.1
 # it. Sign-off's extraction read the hold slack at ss up to 0.095 ns lower
 # than the ECO's on the ends that came closest (run clean7).
 set eco_hold_margin 0.1
+# Setup slack that the ECO's sizing aims for. Sign-off read the worst slack
+# at ss 0.13 to 0.36 ns lower than the ECO's extraction in the trials
+# (runs/link_strip.rst).
+set eco_setup_margin 0.3
 set lane_delay_cell sky130_fd_sc_hd__clkbuf_1
 
 # Global routing
