@@ -88,3 +88,4 @@ eb,2026-12-25,ECO on clean11's route with repair by buffers on every slow net (s
 es,2026-12-25,eb and setup sizing in the ECO (stopped as eb),,,,,,,link_strip.rst
 lz,2026-12-25,signoff slack electrical (lm and one pass of driver sizing in the ECO),-0.969,,,,0,,link_strip.rst
 clean12,2026-12-25,signoff (make signoff SIGNOFF_ARGS=--record in a clean clone of 3c9dfae; layout of lt; SIGNOFF OPEN),-0.425,-20.66,0.068,none,0,1517726,link_strip.rst
+rf2,2026-12-25,flow from clean12's netlist with ea38a77 (ECO refactor); every DEF and the final netlist equal clean12's,-0.425,-20.66,0.068,none,0,1517726,link_strip.rst

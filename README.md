@@ -86,9 +86,11 @@ records and the project's bench script and its checks (the idle-gate and
 arbiter-order checkers, the mutant proofs), and add one line to sign-off's
 testbench that marks the idle run's parked window; the layout does not
 depend on them, and sign-off's bench, coverage and mutants checks ran on the
-testbench before that line. The CI command (`.ci/run`) was run in a clean
-clone of `06c0e42`, the commit that records clean12, and ran to its end in
-51 minutes with no failing target; the commits after it change documents only.
+testbench before that line. Commit `ea38a77` shares one procedure in the
+ECO and moves its setup margin into the settings: rebuilt with it from
+clean12's netlist (run rf2), every DEF and the final netlist equal clean12's.
+The CI command (`.ci/run`) ran to its end with no failing target in a clean
+clone of `06c0e42`, the commit that records clean12, in 51 minutes.
 The SRAMs have only a typical timing view, so every figure that includes
 them is an estimate with a 10% derate. Earlier runs are in [runs/](runs/)
 and [runs/runs.csv](runs/runs.csv).
