@@ -89,8 +89,9 @@ depend on them, and sign-off's bench, coverage and mutants checks ran on the
 testbench before that line. Commit `ea38a77` shares one procedure in the
 ECO and moves its setup margin into the settings: rebuilt with it from
 clean12's netlist (run rf2), every DEF and the final netlist equal clean12's.
-The CI command (`.ci/run`) ran to its end with no failing target in a clean
-clone of `06c0e42`, the commit that records clean12, in 51 minutes.
+The CI command (`.ci/run`) exited 0 in a clean clone of `dd966ec` (about
+54 minutes), and ran to its end with no failing target in a clean clone of
+`06c0e42` before it; the commits after `dd966ec` change documents only.
 The SRAMs have only a typical timing view, so every figure that includes
 them is an estimate with a 10% derate. Earlier runs are in [runs/](runs/)
 and [runs/runs.csv](runs/runs.csv).
