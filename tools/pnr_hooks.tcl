@@ -30,3 +30,16 @@ proc route_in_detail {time_limit drc_file} {
 proc repair_hold_missed {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# Timing and limit repair on the routed design in rounds: each round repairs
+# on extracted wires, routes what changed, extracts again, and is taken back
+# if it lost. Cell area counts for little on this outline, so setup repair
+# may spend more of it for each share of the period.
+proc repair_routed_rounds {rounds setup_margin hold_margin rules time_limit} {
+    set_opt_config -area_per_period 20
+    repair_routed_timing -rounds $rounds -more_rounds -all_gains \
+        -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules] \
+        -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+            -droute_time_limit $time_limit]
+}
