@@ -221,13 +221,13 @@ set_dont_touch $held
 repair_design_both_modes "" $sram_load_margin
 unset_dont_touch $held
 
-# Drivers of slow functional nets
+# Drivers of slow nets
 # Buffers that repair puts on routed nets in the link strip detour again
-# once routed (one clkbuf_1 ended 2.8 ns slow in a trial), so the functional
-# nets still over a slew or load limit get a larger driver of the same
-# function instead, in up to three rounds, since a larger driver loads the
-# net before it. The wires keep their extracted values until they are routed
-# again.
+# once routed (one clkbuf_1 ended 2.8 ns slow in a trial), so the nets of
+# either mode still over a slew or load limit get a larger driver of the
+# same function instead, registers included, in up to three rounds, since a
+# larger driver loads the net before it. The wires keep their extracted
+# values until they are routed again.
 proc driver_sizes {master} {
     if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
         return {}
@@ -254,6 +254,12 @@ proc clock_net {net} {
 proc size_slow_drivers {pass} {
     global build_dir repair_slew_margin
     set slew_aim [expr {0.5 * (100 - $repair_slew_margin) / 100.0}]
+    # Sign-off holds the nets of both modes to the limit, so the case
+    # analysis of the function mode is lifted here: with it, the test-enable
+    # nets are constant and show no slew (33 SCE pins over the limit at ss in
+    # run clean12 went unseen).
+    set test_ports [get_ports {scan_mode scan_en}]
+    unset_case_analysis $test_ports
     for {set round 1} {$round <= 3} {incr round} {
         report_check_types -max_slew -max_capacitance -violators > $build_dir/5_eco_slew.rpt
         set channel [open $build_dir/5_eco_slew.rpt r]
@@ -277,7 +283,7 @@ proc size_slow_drivers {pass} {
         set count 0
         dict for {name net_name} $drivers {
             set cell [get_cells $name]
-            if {[[sta::sta_to_db_inst $cell] isDoNotTouch] || [get_property $cell is_sequential]
+            if {[[sta::sta_to_db_inst $cell] isDoNotTouch]
                 || [get_property $cell is_clock_gate] || [get_property $cell is_macro]} {
                 continue
             }
@@ -303,6 +309,7 @@ proc size_slow_drivers {pass} {
             break
         }
     }
+    set_case_analysis 0 $test_ports
 }
 
 # Routing the patch

@@ -164,3 +164,6 @@ set antenna_margin 30
 
 # Detailed routing and fill
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+# Setup slack that the repair rounds on the routed design aim for, on the
+# extraction that sign-off makes
+set eco_routed_setup_margin 0.05
