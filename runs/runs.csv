@@ -89,3 +89,10 @@ es,2026-12-25,eb and setup sizing in the ECO (stopped as eb),,,,,,,link_strip.rs
 lz,2026-12-25,signoff slack electrical (lm and one pass of driver sizing in the ECO),-0.969,,,,0,,link_strip.rst
 clean12,2026-12-25,signoff (make signoff SIGNOFF_ARGS=--record in a clean clone of 3c9dfae; layout of lt; SIGNOFF OPEN),-0.425,-20.66,0.068,none,0,1517726,link_strip.rst
 rf2,2026-12-25,flow from clean12's netlist with ea38a77 (ECO refactor); every DEF and the final netlist equal clean12's,-0.425,-20.66,0.068,none,0,1517726,link_strip.rst
+rr,2026-12-25,signoff clocks electrical slack (clean12's layout and repair rounds on the routed design; 230 slew pins at ss),-0.425,-20.74,0.068,,,1519818,routed_repair.rst
+mc,2026-12-25,ECO stage (rr and buffer channels of unequal height; stopped in the rounds; not taken),-0.895,-59.089,,,,1584098,routed_repair.rst
+sf,2026-12-25,tree stage (rr and one region for the path manager and the scheduler; stopped; not taken),-0.908,-33.915,0.025,,,1582846,routed_repair.rst
+sf2,2026-12-25,global route (sf without the hit registers; 22% of the die over capacity; not taken),,,,22% of die over capacity,,,routed_repair.rst
+ed,2026-12-25,ECO rounds (rr's route with length limits on 20 detoured nets; detailed route stayed at 22 to 45 violations; stopped; not taken),,,,,22,,routed_repair.rst
+ec,2026-12-25,signoff clocks electrical slack (rr and ECO driver sizing in both modes with registers; 166 slew pins at ss),-0.446,-21.12,0.068,,,1519997,routed_repair.rst
+eh,2026-12-25,ECO rounds (ec's rounds at the higher effort setting; the same three rounds kept with the same figures; not taken),-0.534,,,,,,routed_repair.rst
