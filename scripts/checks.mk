@@ -195,150 +195,107 @@ check-scan-test:
 	@grep -m1 -E '^(FAIL|[A-Z]+ FAIL)' $(TEST_DIR)/scan.out
 	@echo "scan check rejects chains 3 (scan enable tied low) and 9 (closed clock gate) of $(CASES)/scan_bad"
 
-# The bench's run must stop on the register file's read-path assertion, and on
-# nothing before it, when request_address moves on the edge into ACCESS_SELECT.
-MULTICYCLE_LOG := $(TEST_DIR)/multicycle/logs/test=regs.log
+# Broken cases of the bench's assertions and checkers. Each case is a deposit
+# that the bench compiles in (tests/cases/NAME_bad/deposit.sv); its run must
+# fail, and stop first on the assertion or checker whose message matches
+# PREFIX_MESSAGE (an extended regular expression). PREFIX_TEST names the run,
+# PREFIX_CHECK the assertion or checker and PREFIX_FAULT what the deposit
+# breaks.
+# $(call bench_case_test,NAME,PREFIX)
+define bench_case_test
+	@mkdir -p $(TEST_DIR)
+	@rm -f $(TEST_DIR)/$(1)/logs/test=$($(2)_TEST).log
+	@if BENCH_BUILD=$(TEST_DIR)/$(1) BENCH_EXTRA=$(CASES)/$(1)_bad/deposit.sv \
+	    tb/run_bench.sh +test=$($(2)_TEST) > $(TEST_DIR)/$(1).out 2>&1; then \
+	    echo "bench passed $(CASES)/$(1)_bad, see $(TEST_DIR)/$(1)/logs/test=$($(2)_TEST).log"; exit 1; fi
+	@[ -r $(TEST_DIR)/$(1)/logs/test=$($(2)_TEST).log ] \
+	    || { echo "bench for $(CASES)/$(1)_bad did not build, see $(TEST_DIR)/$(1)/logs/build.log"; exit 1; }
+	@grep -m1 -E '%Error|ERROR|BENCH FAIL' $(TEST_DIR)/$(1)/logs/test=$($(2)_TEST).log \
+	    | grep -qE 'Assertion failed.*$($(2)_MESSAGE)' \
+	    || { echo "bench did not stop on the $($(2)_CHECK) first, see $(TEST_DIR)/$(1)/logs/test=$($(2)_TEST).log"; exit 1; }
+	@grep -m1 'Assertion failed' $(TEST_DIR)/$(1)/logs/test=$($(2)_TEST).log
+	@echo "$($(2)_CHECK) rejects $(CASES)/$(1)_bad: $($(2)_FAULT)"
+endef
+
+# The register file's read-path assertion, when request_address moves on the
+# edge into ACCESS_SELECT
+MULTICYCLE_TEST := regs
 MULTICYCLE_MESSAGE := register file: request_address changed on the edge into ACCESS_SELECT
+MULTICYCLE_CHECK := read-path assertion
+MULTICYCLE_FAULT := the request address moves on the edge into ACCESS_SELECT
 
 check-multicycle-test:
-	@mkdir -p $(TEST_DIR)
-	@rm -f $(MULTICYCLE_LOG)
-	@if BENCH_BUILD=$(TEST_DIR)/multicycle BENCH_EXTRA=$(CASES)/multicycle_bad/deposit.sv \
-	    tb/run_bench.sh +test=regs > $(TEST_DIR)/multicycle.out 2>&1; then \
-	    echo "bench passed $(CASES)/multicycle_bad, see $(MULTICYCLE_LOG)"; exit 1; fi
-	@[ -r $(MULTICYCLE_LOG) ] \
-	    || { echo "bench for $(CASES)/multicycle_bad did not build, see $(TEST_DIR)/multicycle/logs/build.log"; exit 1; }
-	@grep -m1 -E '%Error|ERROR|BENCH FAIL' $(MULTICYCLE_LOG) | grep -q 'Assertion failed.*$(MULTICYCLE_MESSAGE)' \
-	    || { echo "bench did not stop on the read-path assertion first, see $(MULTICYCLE_LOG)"; exit 1; }
-	@grep -m1 'Assertion failed' $(MULTICYCLE_LOG)
-	@echo "read-path assertion rejects the request address moved into ACCESS_SELECT by $(CASES)/multicycle_bad"
+	$(call bench_case_test,multicycle,MULTICYCLE)
 
-# The bench's run must stop on the context store's ordering assertion, and on
-# nothing before it, when a write-back overtakes a store held in a row register.
-STORE_ORDER_LOG := $(TEST_DIR)/store_order/logs/test=workload.log
+# The context store's ordering assertion, when a write-back overtakes a store
+# held in a row register
+STORE_ORDER_TEST := workload
 STORE_ORDER_MESSAGE := context store: slot [0-9]+ accessed while its store waits in row register 0
+STORE_ORDER_CHECK := store-order assertion
+STORE_ORDER_FAULT := a write-back is granted ahead of the held store
 
 check-store-order-test:
-	@mkdir -p $(TEST_DIR)
-	@rm -f $(STORE_ORDER_LOG)
-	@if BENCH_BUILD=$(TEST_DIR)/store_order BENCH_EXTRA=$(CASES)/store_order_bad/deposit.sv \
-	    tb/run_bench.sh +test=workload > $(TEST_DIR)/store_order.out 2>&1; then \
-	    echo "bench passed $(CASES)/store_order_bad, see $(STORE_ORDER_LOG)"; exit 1; fi
-	@[ -r $(STORE_ORDER_LOG) ] \
-	    || { echo "bench for $(CASES)/store_order_bad did not build, see $(TEST_DIR)/store_order/logs/build.log"; exit 1; }
-	@grep -m1 -E '%Error|ERROR|BENCH FAIL' $(STORE_ORDER_LOG) | grep -qE 'Assertion failed.*$(STORE_ORDER_MESSAGE)' \
-	    || { echo "bench did not stop on the store-order assertion first, see $(STORE_ORDER_LOG)"; exit 1; }
-	@grep -m1 'Assertion failed' $(STORE_ORDER_LOG)
-	@echo "store-order assertion rejects the write-back granted ahead of the held store of $(CASES)/store_order_bad"
+	$(call bench_case_test,store_order,STORE_ORDER)
 
-# The bench's run must stop on the scheduler's scan assertion, and on nothing
-# before it, when the scheduler is kept from seeing the context writes.
-SCAN_HAZARD_LOG := $(TEST_DIR)/scan_hazard/logs/test=idle.log
+# The scheduler's scan assertion, when the scheduler is kept from seeing the
+# context writes
+SCAN_HAZARD_TEST := idle
 SCAN_HAZARD_MESSAGE := scheduler: slot [0-9]* queued on a read that a write to it overtook
+SCAN_HAZARD_CHECK := scan assertion
+SCAN_HAZARD_FAULT := the scheduler does not see the context writes
 
 check-scan-hazard-test:
-	@mkdir -p $(TEST_DIR)
-	@rm -f $(SCAN_HAZARD_LOG)
-	@if BENCH_BUILD=$(TEST_DIR)/scan_hazard BENCH_EXTRA=$(CASES)/scan_hazard_bad/deposit.sv \
-	    tb/run_bench.sh +test=idle > $(TEST_DIR)/scan_hazard.out 2>&1; then \
-	    echo "bench passed $(CASES)/scan_hazard_bad, see $(SCAN_HAZARD_LOG)"; exit 1; fi
-	@[ -r $(SCAN_HAZARD_LOG) ] \
-	    || { echo "bench for $(CASES)/scan_hazard_bad did not build, see $(TEST_DIR)/scan_hazard/logs/build.log"; exit 1; }
-	@grep -m1 -E '%Error|ERROR|BENCH FAIL' $(SCAN_HAZARD_LOG) | grep -q 'Assertion failed.*$(SCAN_HAZARD_MESSAGE)' \
-	    || { echo "bench did not stop on the scan assertion first, see $(SCAN_HAZARD_LOG)"; exit 1; }
-	@grep -m1 'Assertion failed' $(SCAN_HAZARD_LOG)
-	@echo "scan assertion rejects the scheduler that $(CASES)/scan_hazard_bad keeps from seeing context writes"
+	$(call bench_case_test,scan_hazard,SCAN_HAZARD)
 
-# The bench's run must stop on the context store's port-1 assertion, and on
-# nothing before it, when the scan read is never held off a write.
-SCAN_COLLISION_LOG := $(TEST_DIR)/scan_collision/logs/test=workload.log
+# The context store's port-1 assertion, when the scan read is never held off a
+# write
+SCAN_COLLISION_TEST := workload
 SCAN_COLLISION_MESSAGE := context store: u_ctx[06] read on port 1 at address [0-9]+ while port 0 writes it
+SCAN_COLLISION_CHECK := port-1 assertion
+SCAN_COLLISION_FAULT := the scan read is never held off a write
 
 check-scan-collision-test:
-	@mkdir -p $(TEST_DIR)
-	@rm -f $(SCAN_COLLISION_LOG)
-	@if BENCH_BUILD=$(TEST_DIR)/scan_collision BENCH_EXTRA=$(CASES)/scan_collision_bad/deposit.sv \
-	    tb/run_bench.sh +test=workload > $(TEST_DIR)/scan_collision.out 2>&1; then \
-	    echo "bench passed $(CASES)/scan_collision_bad, see $(SCAN_COLLISION_LOG)"; exit 1; fi
-	@[ -r $(SCAN_COLLISION_LOG) ] \
-	    || { echo "bench for $(CASES)/scan_collision_bad did not build, see $(TEST_DIR)/scan_collision/logs/build.log"; exit 1; }
-	@grep -m1 -E '%Error|ERROR|BENCH FAIL' $(SCAN_COLLISION_LOG) | grep -qE 'Assertion failed.*$(SCAN_COLLISION_MESSAGE)' \
-	    || { echo "bench did not stop on the port-1 assertion first, see $(SCAN_COLLISION_LOG)"; exit 1; }
-	@grep -m1 'Assertion failed' $(SCAN_COLLISION_LOG)
-	@echo "port-1 assertion rejects the scan read that $(CASES)/scan_collision_bad never holds off a write"
+	$(call bench_case_test,scan_collision,SCAN_COLLISION)
 
-# The bench's run must stop on the combiner's comparison with its ungated copy,
-# and on nothing before it, when the gate enable leaves out scan_release.
-COMBINER_GATE_LOG := $(TEST_DIR)/combiner_gate/logs/test=idle.log
+# The combiner's comparison with its ungated copy, when the gate enable leaves
+# out scan_release
+COMBINER_GATE_TEST := idle
 COMBINER_GATE_MESSAGE := combiner: gated outputs differ from the ungated reference
+COMBINER_GATE_CHECK := combiner comparison
+COMBINER_GATE_FAULT := the gate enable leaves out scan_release
 
 check-combiner-gate-test:
-	@mkdir -p $(TEST_DIR)
-	@rm -f $(COMBINER_GATE_LOG)
-	@if BENCH_BUILD=$(TEST_DIR)/combiner_gate BENCH_EXTRA=$(CASES)/combiner_gate_bad/deposit.sv \
-	    tb/run_bench.sh +test=idle > $(TEST_DIR)/combiner_gate.out 2>&1; then \
-	    echo "bench passed $(CASES)/combiner_gate_bad, see $(COMBINER_GATE_LOG)"; exit 1; fi
-	@[ -r $(COMBINER_GATE_LOG) ] \
-	    || { echo "bench for $(CASES)/combiner_gate_bad did not build, see $(TEST_DIR)/combiner_gate/logs/build.log"; exit 1; }
-	@grep -m1 -E '%Error|ERROR|BENCH FAIL' $(COMBINER_GATE_LOG) | grep -q 'Assertion failed.*$(COMBINER_GATE_MESSAGE)' \
-	    || { echo "bench did not stop on the combiner comparison first, see $(COMBINER_GATE_LOG)"; exit 1; }
-	@grep -m1 'Assertion failed' $(COMBINER_GATE_LOG)
-	@echo "combiner comparison rejects the gate enable without scan_release of $(CASES)/combiner_gate_bad"
+	$(call bench_case_test,combiner_gate,COMBINER_GATE)
 
-# The bench's run must stop on the path gate's assertion, and on nothing before
-# it, when the gate enable leaves out a low srch_ready.
-PATH_GATE_LOG := $(TEST_DIR)/path_gate/logs/test=limit.log
+# The path gate's assertion, when the gate enable leaves out a low srch_ready
+PATH_GATE_TEST := limit
 PATH_GATE_MESSAGE := path gate: a searcher hit is under way at an edge that the gate stops
+PATH_GATE_CHECK := path gate assertion
+PATH_GATE_FAULT := the gate enable leaves out a low srch_ready
 
 check-path-gate-test:
-	@mkdir -p $(TEST_DIR)
-	@rm -f $(PATH_GATE_LOG)
-	@if BENCH_BUILD=$(TEST_DIR)/path_gate BENCH_EXTRA=$(CASES)/path_gate_bad/deposit.sv \
-	    tb/run_bench.sh +test=limit > $(TEST_DIR)/path_gate.out 2>&1; then \
-	    echo "bench passed $(CASES)/path_gate_bad, see $(PATH_GATE_LOG)"; exit 1; fi
-	@[ -r $(PATH_GATE_LOG) ] \
-	    || { echo "bench for $(CASES)/path_gate_bad did not build, see $(TEST_DIR)/path_gate/logs/build.log"; exit 1; }
-	@grep -m1 -E '%Error|ERROR|BENCH FAIL' $(PATH_GATE_LOG) | grep -q 'Assertion failed.*$(PATH_GATE_MESSAGE)' \
-	    || { echo "bench did not stop on the path gate assertion first, see $(PATH_GATE_LOG)"; exit 1; }
-	@grep -m1 'Assertion failed' $(PATH_GATE_LOG)
-	@echo "path gate assertion rejects the gate enable without a low srch_ready of $(CASES)/path_gate_bad"
+	$(call bench_case_test,path_gate,PATH_GATE)
 
-# The bench's run must stop on the idle gate check, and on nothing before it,
-# when the path gate's event takes the state read request inverted and the loop
-# unit's busy flag its held-row term. Both gates must be named.
-IDLE_GATE_LOG := $(TEST_DIR)/idle_gate/logs/test=idle.log
+# The idle gate check, when the path gate's event takes the state read request
+# inverted and the loop unit's busy flag its held-row term. Both gates must be
+# named.
+IDLE_GATE_TEST := idle
 IDLE_GATE_MESSAGE := idle gates: open in more than 1% of the [0-9]+ parked-window cycles: loop .* path
+IDLE_GATE_CHECK := idle gate check
+IDLE_GATE_FAULT := the path and loop gates are held open in the parked window
 
 check-idle-gate-test:
-	@mkdir -p $(TEST_DIR)
-	@rm -f $(IDLE_GATE_LOG)
-	@if BENCH_BUILD=$(TEST_DIR)/idle_gate BENCH_EXTRA=$(CASES)/idle_gate_bad/deposit.sv \
-	    tb/run_bench.sh +test=idle > $(TEST_DIR)/idle_gate.out 2>&1; then \
-	    echo "bench passed $(CASES)/idle_gate_bad, see $(IDLE_GATE_LOG)"; exit 1; fi
-	@[ -r $(IDLE_GATE_LOG) ] \
-	    || { echo "bench for $(CASES)/idle_gate_bad did not build, see $(TEST_DIR)/idle_gate/logs/build.log"; exit 1; }
-	@grep -m1 -E '%Error|ERROR|BENCH FAIL' $(IDLE_GATE_LOG) | grep -qE 'Assertion failed.*$(IDLE_GATE_MESSAGE)' \
-	    || { echo "bench did not stop on the idle gate check first, see $(IDLE_GATE_LOG)"; exit 1; }
-	@grep -m1 'Assertion failed' $(IDLE_GATE_LOG)
-	@echo "idle gate check rejects the path and loop gates that $(CASES)/idle_gate_bad holds open"
+	$(call bench_case_test,idle_gate,IDLE_GATE)
 
-# The bench's run must stop on the arbiter order check, and on nothing before
-# it, when the context store's priority mask is held at zero.
-ARBITER_ORDER_LOG := $(TEST_DIR)/arbiter_order/logs/test=workload.log
+# The arbiter order check, when the context store's priority mask is held at
+# zero
+ARBITER_ORDER_TEST := workload
 ARBITER_ORDER_MESSAGE := context store: grant [01]+ with requests [01]+, round-robin after requester [0-9]+ gives
+ARBITER_ORDER_CHECK := arbiter order check
+ARBITER_ORDER_FAULT := the grant is fixed-priority
 
 check-arbiter-order-test:
-	@mkdir -p $(TEST_DIR)
-	@rm -f $(ARBITER_ORDER_LOG)
-	@if BENCH_BUILD=$(TEST_DIR)/arbiter_order BENCH_EXTRA=$(CASES)/arbiter_order_bad/deposit.sv \
-	    tb/run_bench.sh +test=workload > $(TEST_DIR)/arbiter_order.out 2>&1; then \
-	    echo "bench passed $(CASES)/arbiter_order_bad, see $(ARBITER_ORDER_LOG)"; exit 1; fi
-	@[ -r $(ARBITER_ORDER_LOG) ] \
-	    || { echo "bench for $(CASES)/arbiter_order_bad did not build, see $(TEST_DIR)/arbiter_order/logs/build.log"; exit 1; }
-	@grep -m1 -E '%Error|ERROR|BENCH FAIL' $(ARBITER_ORDER_LOG) | grep -qE 'Assertion failed.*$(ARBITER_ORDER_MESSAGE)' \
-	    || { echo "bench did not stop on the arbiter order check first, see $(ARBITER_ORDER_LOG)"; exit 1; }
-	@grep -m1 'Assertion failed' $(ARBITER_ORDER_LOG)
-	@echo "arbiter order check rejects the fixed-priority grant of $(CASES)/arbiter_order_bad"
+	$(call bench_case_test,arbiter_order,ARBITER_ORDER)
 
 # Proofs that the finger engine's step_held and sample_q enables, held at 1,
 # change no output. The broken case holds the theta_next enable at 1, which
