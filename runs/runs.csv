@@ -96,3 +96,4 @@ sf2,2026-12-25,global route (sf without the hit registers; 22% of the die over c
 ed,2026-12-25,ECO rounds (rr's route with length limits on 20 detoured nets; detailed route stayed at 22 to 45 violations; stopped; not taken),,,,,22,,routed_repair.rst
 ec,2026-12-25,signoff clocks electrical slack (rr and ECO driver sizing in both modes with registers; 166 slew pins at ss),-0.446,-21.12,0.068,,,1519997,routed_repair.rst
 eh,2026-12-25,ECO rounds (ec's rounds at the higher effort setting; the same three rounds kept with the same figures; not taken),-0.534,,,,,,routed_repair.rst
+clean13,2026-12-25,signoff (make signoff SIGNOFF_ARGS=--record in a clean clone of 83986c3; layout of ec; SIGNOFF OPEN),-0.446,-21.12,0.068,none,0,1519997,routed_repair.rst

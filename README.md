@@ -9,23 +9,26 @@ functional and a scan shift mode.
 
 ![Routed design](doc/figures/routed.png)
 
-Routed layout of run clean12 (`make routed-image` in its clone).
+Routed layout of run clean13 (`make routed-image` in its clone).
 
-The design is **not signed off**. The figures below come from run clean12,
-`make signoff SIGNOFF_ARGS=--record` in a clean clone of commit `3c9dfae`,
+The design is **not signed off**. The figures below come from run clean13,
+`make signoff SIGNOFF_ARGS=--record` in a clean clone of commit `83986c3`,
 which ends SIGNOFF OPEN with 25 checks passed: setup, slew and the die-area
 goal stay open, each with its figure in `signoff/pending`, and every other
-check of sign-off passes, the clocks check now included. The project's own
-checks fail on utilization and the core clock tree. The layout routes with
-no router marker and passes DRC, LVS and antennas, on a 3:2 outline at 30%
-utilization instead of the specification's 56%, where the route does not
-fit on met1 to met4 beside the SRAMs. Since clean11 the link FIFO's read
-multiplexer stands in the link region beside its words, and the ECO gives
-the nets still over a slew or load limit larger drivers in two passes and
-repairs setup by sizes and pin swaps: setup at ss went from -1.085 ns on
-216 endpoints to -0.425 ns on 159, slew misses at ss from 1,143 pins to
-290, no load is over its limit, and clock-pin slew at tt from 193.2 ps to
-135.2 ps ([runs/link_strip.rst](runs/link_strip.rst)).
+check of sign-off passes. The project's own checks fail on utilization and
+the core clock tree. The layout routes with no router marker and passes
+DRC, LVS and antennas, on a 3:2 outline at 30% utilization instead of the
+specification's 56%, where the route does not fit on met1 to met4 beside
+the SRAMs. Since clean12 a stage of repair rounds follows the ECO, each
+round routed and extracted again and taken back if it lost, and the ECO's
+driver sizing sees the test-enable nets, which sign-off holds to the slew
+limit in both modes, and sizes registers too: slew misses at ss went from
+290 pins to 166 (tt 42 to 40, ff 25 to 24), and setup at ss reads
+-0.446 ns on 162 endpoints against -0.425 ns on 159, on the same paths
+([runs/routed_repair.rst](runs/routed_repair.rst)). The trials of this
+round that were not taken are there too: taller middle buffer channel,
+one region for the path manager and the scheduler, and length limits on the
+detoured nets.
 
 ## RTL freeze
 
@@ -56,42 +59,34 @@ to seven engines to come nearer the size estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss | 110.592 MHz (9.042 ns) | -0.425 ns on 159 endpoints (miss); -1.085 ns on 216 in clean11 | clean12 |
-| Hold, ss, tt, ff | no negative slack | met; worst +0.068 ns | clean12 |
-| Recovery and removal | no negative slack | met at every corner and mode | clean12 |
-| Placed instances | about 88,000 (estimate) | 80,489 synthesized cells; 136,086 routed cells without taps and fill | clean12 |
-| Utilization | 56% | 30.8% placed on the 30% outline (miss) | own check, clean12 |
-| Outline | 3:2, at most 5.81 mm2 | 3389.22 x 2265.32 um, 7.68 mm2 (miss) | clean12 |
-| Finger-chips per chip | at least 256 | 256 (pass; 255.75 in clean8, see Status) | bench workload, clean12 |
-| Pin to sample-buffer write | at most 14 cycles | 9.81 cycles | bench workload, clean12 |
-| Routing, DRC, LVS, antennas | clean on met1 to met4 | pass; no overflow, no router marker | clean12 |
-| Slew at ss, tt, ff | 0.5 ns | 290, 42 and 25 pins over, worst 1.679 ns at ss (miss) | clean12 |
-| Load | library limits | pass | clean12 |
-| Clock-pin slew at tt, port registers | 150 ps; within 0.5 ns of the mean | 135.2 ps; port registers within 0.324 ns (pass) | clean12 |
-| Core clock insertion, skew | 4.5 ns, 0.6 ns | 6.453 ns and 1.256 ns at ss (miss); 2.232 ns and 0.367 ns at ff | own check, clean12 |
-| Lane skew, data minus clock | within 0.8 ns, aim -0.4 ns | -0.373 to +0.010 ns at ss; -0.151 to -0.040 ns at ff | own check, clean12 |
-| Idle standard-cell power | at most 15% of full load | 14.4%, 19.4 of 134.3 mW | own check, clean12 |
-| Flops behind a clock gate | at least 90% | 97.0% | own check, clean12 |
-| Static IR drop | 2.5% per rail | 0.92% | clean12 |
-| Scan shift, four-state | all chains shift, outputs known after reset | pass (16 chains) | own checks, clean12 |
-| Bench, coverage, equivalence, crossings, netlist simulation | pass | pass | clean12 |
-| Mutants | 26 of 30 and 14 of 20 | pass (28 of 30 and 17 of 20; survivors below) | clean12 |
-| Record of figures | within 2% of `runs/signoff.csv` | written by clean12 (`--record`) | clean12 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN; slack, electrical and the die-area goal open | clean12 |
+| Core clock, setup at ss | 110.592 MHz (9.042 ns) | -0.446 ns on 162 endpoints (miss); -0.425 ns on 159 in clean12 | clean13 |
+| Hold, ss, tt, ff | no negative slack | met; worst +0.068 ns | clean13 |
+| Recovery and removal | no negative slack | met at every corner and mode | clean13 |
+| Placed instances | about 88,000 (estimate) | 80,489 synthesized cells; 136,539 routed cells without taps and fill | clean13 |
+| Utilization | 56% | 30.8% placed on the 30% outline (miss) | own check, clean13 |
+| Outline | 3:2, at most 5.81 mm2 | 3389.22 x 2265.32 um, 7.68 mm2 (miss) | clean13 |
+| Finger-chips per chip | at least 256 | 256 (pass; 255.75 in clean8, see Status) | bench workload, clean13 |
+| Pin to sample-buffer write | at most 14 cycles | 9.81 cycles | bench workload, clean13 |
+| Routing, DRC, LVS, antennas | clean on met1 to met4 | pass; no overflow, no router marker | clean13 |
+| Slew at ss, tt, ff | 0.5 ns | 166, 40 and 24 pins over, worst 1.556 ns at ss (miss); 290, 42 and 25 in clean12 | clean13 |
+| Load | library limits | pass | clean13 |
+| Clock-pin slew at tt, port registers | 150 ps; within 0.5 ns of the mean | 138.0 ps; port registers within 0.324 ns (pass) | clean13 |
+| Core clock insertion, skew | 4.5 ns, 0.6 ns | 6.477 ns and 1.281 ns at ss (miss); 2.239 ns and 0.372 ns at ff | own check, clean13 |
+| Lane skew, data minus clock | within 0.8 ns, aim -0.4 ns | -0.370 to +0.010 ns at ss; -0.150 to -0.040 ns at ff | own check, clean13 |
+| Idle standard-cell power | at most 15% of full load | 14.4%, 19.4 of 134.3 mW | own check, clean13 |
+| Flops behind a clock gate | at least 90% | 97.0% | own check, clean13 |
+| Static IR drop | 2.5% per rail | 0.92% | clean13 |
+| Scan shift, four-state | all chains shift, outputs known after reset | pass (16 chains) | own checks, clean13 |
+| Bench, coverage, equivalence, crossings, netlist simulation | pass | pass | clean13 |
+| Mutants | 26 of 30 and 14 of 20 | pass (28 of 30 and 17 of 20; survivors below) | clean13 |
+| Record of figures | within 2% of `runs/signoff.csv` | written by clean13 (`--record`) | clean13 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN; slack, electrical and the die-area goal open | clean13 |
 
-clean12 is `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit
-`3c9dfae`; it wrote `runs/signoff.csv`. Its layout equals that of trial lt
-(`runs/link_strip.rst`). The commits after `3c9dfae` change documents, the
-records and the project's bench script and its checks (the idle-gate and
-arbiter-order checkers, the mutant proofs), and add one line to sign-off's
-testbench that marks the idle run's parked window; the layout does not
-depend on them, and sign-off's bench, coverage and mutants checks ran on the
-testbench before that line. Commit `ea38a77` shares one procedure in the
-ECO and moves its setup margin into the settings: rebuilt with it from
-clean12's netlist (run rf2), every DEF and the final netlist equal clean12's.
-The CI command (`.ci/run`) exited 0 in a clean clone of `dd966ec` (about
-54 minutes), and ran to its end with no failing target in a clean clone of
-`06c0e42` before it; the commits after `dd966ec` change documents only.
+clean13 is `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit
+`83986c3`; it wrote `runs/signoff.csv`. Its layout equals that of trial ec
+(`runs/routed_repair.rst`). The commits after `83986c3` change documents,
+the tool notes and the project's check recipes (one recipe for the eight
+broken bench cases); the layout does not depend on them.
 The SRAMs have only a typical timing view, so every figure that includes
 them is an estimate with a 10% derate. Earlier runs are in [runs/](runs/)
 and [runs/runs.csv](runs/runs.csv).
@@ -107,7 +102,7 @@ of the flow's netlist with the RTL, hold, recovery and removal, sign-off's
 clocks check (clock-pin slew at tt and the port registers, since clean12),
 load limits (since clean12), lane skew at both corners, idle power, and the
 hand-off views with their checks. The
-throughput goal reads 256 finger-chips per chip in clean11 and clean12 against 255.75 in
+throughput goal reads 256 finger-chips per chip in clean11 to clean13 against 255.75 in
 clean8: the bench's window probe reads 1,023 to 1,025 finger-symbols in
 four-symbol windows at 33 phases, 1,024 on average (`runs/throughput_window.rst`),
 so the workload window's phase against the engine rounds decides the figure
@@ -116,21 +111,26 @@ either way, and the RTL change of row 26 moved that phase.
 Open, each with its figure in `signoff/pending`:
 
 - the 56% outline and the die-area goal (above);
-- setup at ss, -0.425 ns on 159 endpoints: the path manager's slot states
-  to the path gate's enable, whose clock pin sits at the top of its
-  subtree; engine 6's store request to the context store's row data; the
+- setup at ss, -0.446 ns on 162 endpoints: engine 6's store request to the
+  context store's row data, whose select runs through a chain of eleven
+  repeaters to 128 multiplexers; the path manager's slot states to the path
+  gate's enable, whose clock pin sits at the top of its 3.1 ns subtree; the
   searcher port's hit registers to leaf gates of the path manager; and the
   engines' read requests to port 0 of the sample buffers, whose pins face
-  the link strip. The grant is one cycle by the specification
-  (`runs/grant_paths.rst`, `runs/link_strip.rst`);
+  the link strip. Sizing and pin swaps on sign-off's own parasitics stop at
+  -0.35 ns. The grant is one cycle by the specification
+  (`runs/grant_paths.rst`, `runs/routed_repair.rst`);
 - the core clock tree's insertion and skew; a tree built by branches gained
   0.3 to 0.5 ns at the tree stage but lost 2 ns of hold after global routing
-  and was not taken (`runs/clock_tree_design.rst`);
-- slew at ss on 290 pins, on nets whose drivers are already the largest the
-  flow allows and that the router detours out of the link strip beside the
-  port-0 pins of the sample buffers. A wider strip cleared the strip but
-  crowded the buffer channels instead, in two trials, for reasons not yet
-  found (`runs/link_strip.rst`).
+  and was not taken (`runs/clock_tree_design.rst`), and a region that held
+  the path manager and the scheduler together, to shorten the path gate's
+  subtree, did not route (`runs/routed_repair.rst`);
+- slew at ss on 166 pins, on long nets whose drivers are already the
+  largest the flow allows, among them nets that the router takes round a
+  sample buffer from the crowded mouths of the buffer channels. A wider
+  strip, a taller middle channel and length limits on those nets each
+  moved the crowding or left the route unclosed (`runs/link_strip.rst`,
+  `runs/routed_repair.rst`).
 
 ## Release 1.0
 
@@ -160,7 +160,7 @@ run shows no late contribution, but the worst case is not proven. The scan's
 read port reads at every edge, and the macros' share of the idle power is
 not measured. The combiner's comparison with an ungated copy looks at its
 outputs, not its registers, and runs in the project's bench script, not in
-sign-off's bench. The mutants check of clean11 (and of clean12, with the same draw) passes with five
+sign-off's bench. The mutants check of clean11 (and of clean12 and clean13, with the same mutations) passes with five
 survivors, each of which was run with every bench run in a copy of the RTL
 that holds it; all five pass every run
 ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). Survivor 11 (the
@@ -177,7 +177,7 @@ store's grants to round-robin order, the other holds the loop and path
 gates to 1% of the idle run's parked window. They reach into the design,
 so sign-off's bench leaves them out, and its mutants check still counts 11,
 15 and 97 as survivors. Survivors 98 (the derotator's `step_held` enable
-stuck at 1) and 109 (the interpolator's `sample_q` enable stuck at 1)
+stuck at 1) and 109 (the interpolator's `sample_q` enable stuck at 1; the same mutation is numbered 108 in clean13's draw)
 change no output: `make mutant-proofs` proves the engine's front end equal
 to each of them from a start of zeros under any inputs. The path gate's
 assertion (row 26) checks that the gate passes the searcher port's steps,
@@ -185,7 +185,7 @@ and the idle gate checker that it closes when every finger is parked.
 The equivalence proofs hold in function mode only, and sign-off's
 layout-to-RTL comparison proves the next state of 23,841 of 24,043
 registers and rests the other 202 on 64 random runs of 20,000 cycles
-(clean12). The hand-off model
+(clean12; in clean13 202 of 73,004 compare points rest on 20,000 random cycles). The hand-off model
 check does not reject its driving-cell case, because that model comes out
 the same as the normal one.
 
@@ -214,8 +214,9 @@ on the unchanged design too, and `make mutant-proofs` with its broken case in
 `make check-mutant-proofs-test`, which must reject an enable that does change the output. Other targets: `make model` (regenerate the test cases),
 `make bench` (every bench run in the simulator, outside sign-off),
 `make synth floorplan place place-report image wire-report`, `make eco` (the
-ECO on the routed design, which `make final` streams; `FINAL_SOURCE=5_route`
-streams the routed design instead), `make signoff`
+ECO on the routed design), `make eco-routed` (the repair rounds after it,
+which `make final` streams; `FINAL_SOURCE=5_eco` or `5_route` streams an
+earlier stage instead), `make signoff`
 (the whole sign-off and the project's own checks, outside CI; with
 `SIGNOFF_ARGS=--record` it also renews `runs/signoff.csv`), and
 `make handoff`, which writes the views for integration (GDS, LEF, Liberty at
