@@ -8,11 +8,11 @@ functional and a scan shift mode. The top level sees it through the views
 that ``make handoff`` writes from the final routed database into
 ``build/uluru_rake/handoff/``.
 
-The die, pins and figures below come from run clean12, ``make signoff
-SIGNOFF_ARGS=--record`` in a clean clone of commit ``3c9dfae``, and the
-hand-off check figures from ``make handoff-check`` on clean12's database.
+The die, pins and figures below come from run clean13, ``make signoff
+SIGNOFF_ARGS=--record`` in a clean clone of commit ``83986c3``, and the
+hand-off check figures from ``make handoff-check`` on clean13's database.
 Since release 1.0 (commit ``996c77c``) the flow ends with an ECO on the
-routed database. The die and each pin's edge and region are those of
+routed database, and since clean13 with repair rounds after the ECO. The die and each pin's edge and region are those of
 release 1.0; the pins' order and positions within a region are not. The
 design is not signed off, and every open miss is listed at the end.
 
@@ -177,10 +177,11 @@ each file on the netlist and SPEF of its corner and compares it with the
 flow's constraints on the routed design. Worst slacks must agree within 1
 ps, and port paths and total negative slacks within 10 ps. On clean8's
 database all six files passed, as they did on clean6's and clean11's. On
-clean12's database all six pass too (function mode at ss: worst setup
--0.423 ns, worst hold +0.330 ns, as with the flow's constraints). The three
-timing models of clean12 lie within 5.6 ps (ss), 5.2 ps (tt) and 2.3 ps (ff)
-of the routed design's port slacks (7.8, 6.5 and 2.9 ps in clean11). On the earlier
+clean12's and clean13's databases all six pass too (function mode at ss on
+clean13: worst setup -0.427 ns, worst hold +0.332 ns, as with the flow's
+constraints). The three timing models of clean13 lie within 5.7 ps (ss),
+5.3 ps (tt) and 2.3 ps (ff) of the routed design's port slacks (5.6, 5.2
+and 2.3 ps in clean12; 7.8, 6.5 and 2.9 ps in clean11). On the earlier
 signoff3 layout the largest gaps were 0.8 ps on the worst
 setup slack in shift mode at ss, which is an output path, and 2.8 ps on
 the total hold slack at tt. A function mode file written with all three
@@ -208,7 +209,7 @@ met5. The supply pins sit at both ends of every strap, at the die edge:
 met5 on the west and east edges, met4 on the north and south edges (108
 shapes of ``vccd1`` and 108 of ``vssd1``). The top must join them there.
 
-The static IR drop was 0.92% per rail in clean12, against a limit of 2.5%,
+The static IR drop was 0.92% per rail in clean13 (as in clean12), against a limit of 2.5%,
 with every strap end fed. It assumed 4.0 mW for each 1 KB SRAM and 6.0 mW
 for each 2 KB SRAM. The top's own drop comes on top of this.
 
@@ -218,12 +219,12 @@ Timing figures
 ========================== =========================== =========
 Figure                     Value                       Run
 ========================== =========================== =========
-Lane skew at ss            -0.373 to +0.010 ns         clean12
-Lane skew at ff            -0.151 to -0.040 ns         clean12
-Idle-to-full cell power    14.4% (19.4 of 134.3 mW)    clean12
-Flops behind a clock gate  97.0%                       clean12
-Worst setup, ss            -0.425 ns (miss)            clean12
-Worst hold, ss, tt, ff     met, worst +0.068 ns        clean12
+Lane skew at ss            -0.370 to +0.010 ns         clean13
+Lane skew at ff            -0.150 to -0.040 ns         clean13
+Idle-to-full cell power    14.4% (19.4 of 134.3 mW)    clean13
+Flops behind a clock gate  97.0%                       clean13
+Worst setup, ss            -0.446 ns (miss)            clean13
+Worst hold, ss, tt, ff     met, worst +0.068 ns        clean13
 ========================== =========================== =========
 
 Lane skew is the data-minus-clock skew of the sample link at its capture
@@ -244,9 +245,10 @@ Equivalence
 The equivalence proof of the layout netlist against the RTL holds in
 function mode only, with ``scan_mode`` and ``scan_en`` at 0. It rests 209 of
 its 73,022 compare points on random simulation, not on proof (clean11; not
-counted again for clean12). Sign-off's own comparison of clean12's layout
+counted again since). Sign-off's own comparison of clean12's layout
 with the RTL proves the next state of 23,841 of 24,043 registers and rests
-the other 202 on 64 random runs of 20,000 cycles.
+the other 202 on 64 random runs of 20,000 cycles; on clean13's layout it
+rests 202 of 73,004 compare points on 20,000 random cycles.
 The scan chains and the reset bypass are covered by the scan shift
 simulation alone.
 
@@ -254,17 +256,17 @@ Open misses
 -----------
 
 These are the misses that sign-off and the project's own checks list as
-open, with their clean12 figures (``signoff/pending`` holds the full rows).
+open, with their clean13 figures (``signoff/pending`` holds the full rows).
 
 ================ ==============================================================
 Item             Figure
 ================ ==============================================================
 outline          7.68 mm2 on the 30% outline, against at most 5.81 mm2 at 56%
-slack            setup -0.425 ns at ss on 159 endpoints
-electrical       290 pins over the 0.5 ns slew limit at ss, 42 at tt, 25 at
+slack            setup -0.446 ns at ss on 162 endpoints
+electrical       166 pins over the 0.5 ns slew limit at ss, 40 at tt, 24 at
                  ff
-clock tree       ``clk`` insertion 6.453 ns at ss (at most 4.5), skew
-                 1.256 ns (at most 0.6)
+clock tree       ``clk`` insertion 6.477 ns at ss (at most 4.5), skew
+                 1.281 ns (at most 0.6)
 utilization      30.8% placed, against 56%
 ================ ==============================================================
 

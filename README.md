@@ -149,7 +149,8 @@ flow's worst slacks within 1 ps. On clean8's database it passed too, with
 the models within 9.1 ps. On clean11's database (`make handoff
 handoff-check` in its clone) it passes as well: the three models lie within
 7.8 ps and all six SDC files pass. On clean12's database it passes with the
-models within 5.6 ps. In `make handoff-check-test` the layout and
+models within 5.6 ps, and on clean13's (`make handoff handoff-check` in its
+clone) with the models within 5.7 ps and all six SDC files passing. In `make handoff-check-test` the layout and
 SDC checks reject their broken cases, and the model check rejects the ss
 model timed at ff but passes the model written with the SDC's driving cells
 (listed below). The integration notes are in `doc/integration.rst`.
