@@ -269,9 +269,12 @@ and the reason is given in ``signoff/pending``.
        die edge, where the core margin leaves room for about 23 met1 and 11
        met3 tracks and no cells.
      - medium
-     - *Open*: route a trial, or move ``u_ctx0`` and ``u_ctx6`` 20 to 30 um in
-       from the edge.
-     - *Open*.
+     - ``u_ctx0`` and ``u_ctx6`` stand 27.6 um in from the core edge, a
+       multiple of the gcell step (``scan_macro_inset`` in
+       ``flow/settings.tcl``, since commit ``e4c49b5``), so the port-1 pins
+       face a channel with cells and tracks.
+     - Global and detailed routing of clean12 and clean13 with no overflow
+       and no router marker; sign-off's routing, DRC and LVS checks pass.
    * - 24
      - Review of rows 18 to 20: the specification and plan still say that a
        slot becomes active on its start write (it is one edge before it once
