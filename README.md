@@ -86,7 +86,9 @@ clean13 is `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit
 `83986c3`; it wrote `runs/signoff.csv`. Its layout equals that of trial ec
 (`runs/routed_repair.rst`). The commits after `83986c3` change documents,
 the tool notes and the project's check recipes (one recipe for the eight
-broken bench cases); the layout does not depend on them.
+broken bench cases); the layout does not depend on them. The CI command
+(`.ci/run`, with an empty `HOME`) exited 0 in a clean clone of `ff04344`
+in 54 minutes; the commits after it change documents only.
 The SRAMs have only a typical timing view, so every figure that includes
 them is an estimate with a 10% derate. Earlier runs are in [runs/](runs/)
 and [runs/runs.csv](runs/runs.csv).
@@ -233,8 +235,8 @@ and the `signoff` command, which is the project's sign-off and is installed
 with the machine. The synthesis, layout, simulation and equivalence tools,
 with their versions and the step each one runs, are listed in
 [tools/README.rst](tools/README.rst). `build/` is a scratch folder and may be
-a link to a cache. The whole of `make ci` took 51 minutes at eight threads
-in a clean clone of `06c0e42`, its three added bench builds included.
+a link to a cache. The whole of `.ci/run` took 54 minutes at eight threads
+in a clean clone of `ff04344`.
 
 ## Documents
 
