@@ -2,47 +2,24 @@
 
 source flow/setup.tcl
 source flow/report_stage.tcl
+source flow/routed_session.tcl
 set ::clock_tree_built 1
-load_stage 5_route
-
-set block [ord::get_db_block]
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $routing_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-set_placement_padding -masters $tie_master -left 1 -right 1
+set block [load_routed_stage 5_route]
 
 # Parasitics
 # Each corner's wires are extracted with the kit's rules for that corner, max
-# at ss and min at ff, and with the via resistances of its nominal technology
-# LEF, which the flow's technology LEF leaves out. The saved database keeps
-# the flow's technology.
+# at ss and min at ff, and with the kit's via resistances, as sign-off does.
 proc read_extracted_parasitics {} {
-    global build_dir pdk_ref
-    set kit_tech_lef $pdk_ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-    set channel [open $kit_tech_lef r]
-    set tech_text [read $channel]
-    close $channel
-    set flow_cut_resistance {}
-    foreach layer {mcon via via2 via3 via4} {
-        if {![regexp "\nLAYER $layer\n(.*?)\nEND $layer\n" $tech_text -> body]
-            || ![regexp {RESISTANCE\s+([0-9.]+)\s*;} $body -> ohms]} {
-            error "no resistance for $layer in $kit_tech_lef"
-        }
-        set cut_layer [[ord::get_db_tech] findLayer $layer]
-        lappend flow_cut_resistance $cut_layer [$cut_layer getResistance]
-        $cut_layer setResistance $ohms
-    }
+    global build_dir
+    set flow_cut_resistance [use_kit_cut_resistance]
     foreach {corner rules} {slow max fast min} {
         set spef $build_dir/5_eco_$corner.spef
-        extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+        extract_parasitics -ext_model_file [kit_extraction_rules $rules]
         write_spef $spef
         read_spef -corner $corner $spef
         file delete $spef
     }
-    foreach {cut_layer ohms} $flow_cut_resistance {
-        $cut_layer setResistance $ohms
-    }
+    restore_cut_resistance $flow_cut_resistance
 }
 define_process_corner -ext_model_index 0 X
 read_extracted_parasitics

@@ -145,13 +145,13 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.inputs
 FINAL_SOURCE ?= 5_eco_routed
 
 $(BUILD_DIR)/5_eco.inputs: $(BUILD_DIR)/5_route.odb FORCE
-	$(call record_inputs,$< flow/eco.tcl flow/report_stage.tcl $(FLOW_COMMON) $(SDC_FILE),$(PNR_VERSION) $(FLOW_ENV) $(ROUTE_TIME_LIMIT))
+	$(call record_inputs,$< flow/eco.tcl flow/routed_session.tcl flow/report_stage.tcl $(FLOW_COMMON) $(SDC_FILE),$(PNR_VERSION) $(FLOW_ENV) $(ROUTE_TIME_LIMIT))
 
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco.inputs
 	$(call run_stage,5_eco,$(PNR) flow/eco.tcl)
 
 $(BUILD_DIR)/5_eco_routed.inputs: $(BUILD_DIR)/5_eco.odb FORCE
-	$(call record_inputs,$< flow/eco_routed.tcl flow/report_stage.tcl $(FLOW_COMMON) $(SDC_FILE),$(PNR_VERSION) $(FLOW_ENV) $(ROUTE_TIME_LIMIT))
+	$(call record_inputs,$< flow/eco_routed.tcl flow/routed_session.tcl flow/report_stage.tcl $(FLOW_COMMON) $(SDC_FILE),$(PNR_VERSION) $(FLOW_ENV) $(ROUTE_TIME_LIMIT))
 
 $(BUILD_DIR)/5_eco_routed.odb: $(BUILD_DIR)/5_eco_routed.inputs
 	$(call run_stage,5_eco_routed,$(PNR) flow/eco_routed.tcl)
