@@ -99,6 +99,30 @@ ec's rounds were also run once at the place-and-route tool's higher effort
 setting, from ec's ECO database (trial eh): they kept the same three rounds
 with the same figures, so the setting stays at its default.
 
+Result
+------
+
+Run clean13 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+commit ``83986c3`` (trial ec's flow); its layout equals ec's. From its log
+(lines shortened):
+
+.. code-block:: text
+
+   OPEN  electrical   13 of 19 items passed, 769 s
+           fail slew/func/ss_100C_1v60: 166 pins over; worst load_slew201468/A 1.556 ns (at most 0.5)
+           fail slew/func/tt_025C_1v80: 40 pins over; worst load_slew201468/A 1.109 ns (at most 0.5)
+           fail slew/func/ff_n40C_1v95: 24 pins over; worst load_slew201468/A 0.8083 ns (at most 0.5)
+   OPEN  slack        44 of 45 items passed, 775 s
+           fail setup/func/ss_100C_1v60: -0.44588 ns (at least 0), gen_engine[6].u_engine.store_req$_DFFE_PN0P_/Q
+           to u_context_store.row_store_data[175]$_DFFE_PP_/D; 162 of 52572 endpoints miss, by 21.12 ns in all
+   PASS  clocks       22 of 22 items passed, 1428 s
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail die_area_um2: 7.6777e+06 (at most 5.81e+06)
+   SIGNOFF OPEN uluru_rake (not signed off): 25 passed; open: slack, electrical, goals
+   PASS power/tt: idle 19.403 mW / full 134.339 mW = 14.4% (limit 15%); 97.0% of flops behind a clock gate
+   FAIL clocks/func/ss: clk insertion 6.477 ns over 4.5 ns; clk skew 1.281 ns over 0.6 ns
+   OWN CHECKS FAIL: check-utilization check-clocks
+
 What is left
 ------------
 

@@ -97,3 +97,4 @@ ed,2026-12-25,ECO rounds (rr's route with length limits on 20 detoured nets; det
 ec,2026-12-25,signoff clocks electrical slack (rr and ECO driver sizing in both modes with registers; 166 slew pins at ss),-0.446,-21.12,0.068,,,1519997,routed_repair.rst
 eh,2026-12-25,ECO rounds (ec's rounds at the higher effort setting; the same three rounds kept with the same figures; not taken),-0.534,,,,,,routed_repair.rst
 clean13,2026-12-25,signoff (make signoff SIGNOFF_ARGS=--record in a clean clone of 83986c3; layout of ec; SIGNOFF OPEN),-0.446,-21.12,0.068,none,0,1519997,routed_repair.rst
+rs,2026-12-26,flow from clean13's routed design with ea04774 (shared routed-stage procedures); 5_eco and 5_eco_routed DEFs and the final netlist equal clean13's,-0.446,-21.12,0.068,none,0,1519997,routed_repair.rst

@@ -86,9 +86,12 @@ clean13 is `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit
 `83986c3`; it wrote `runs/signoff.csv`. Its layout equals that of trial ec
 (`runs/routed_repair.rst`). The commits after `83986c3` change documents,
 the tool notes and the project's check recipes (one recipe for the eight
-broken bench cases); the layout does not depend on them. The CI command
-(`.ci/run`, with an empty `HOME`) exited 0 in a clean clone of `ff04344`
-in 54 minutes; the commits after it change documents only.
+broken bench cases), and commit `ea04774` moves the loading and extraction
+settings that the two routed-design stages shared into
+`flow/routed_session.tcl`: rebuilt with it from clean13's routed design
+(run rs), the ECO's and the repair rounds' DEFs and the final netlist
+equal clean13's. The CI command (`.ci/run`, with an empty `HOME`) exited 0
+in a clean clone of `ff04344` in 54 minutes.
 The SRAMs have only a typical timing view, so every figure that includes
 them is an estimate with a 10% derate. Earlier runs are in [runs/](runs/)
 and [runs/runs.csv](runs/runs.csv).
