@@ -91,7 +91,8 @@ settings that the two routed-design stages shared into
 `flow/routed_session.tcl`: rebuilt with it from clean13's routed design
 (run rs), the ECO's and the repair rounds' DEFs and the final netlist
 equal clean13's. The CI command (`.ci/run`, with an empty `HOME`) exited 0
-in a clean clone of `ff04344` in 54 minutes.
+in a clean clone of `c10e170` (about 58 minutes), and in one of `ff04344`
+before it; the commits after `c10e170` change documents only.
 The SRAMs have only a typical timing view, so every figure that includes
 them is an estimate with a 10% derate. Earlier runs are in [runs/](runs/)
 and [runs/runs.csv](runs/runs.csv).
@@ -238,8 +239,8 @@ and the `signoff` command, which is the project's sign-off and is installed
 with the machine. The synthesis, layout, simulation and equivalence tools,
 with their versions and the step each one runs, are listed in
 [tools/README.rst](tools/README.rst). `build/` is a scratch folder and may be
-a link to a cache. The whole of `.ci/run` took 54 minutes at eight threads
-in a clean clone of `ff04344`.
+a link to a cache. The whole of `.ci/run` took about 58 minutes at eight threads
+in a clean clone of `c10e170`.
 
 ## Documents
 
