@@ -96,8 +96,10 @@ Searcher hits
 -------------
 
 A hit is transferred on a ``clk`` edge where ``srch_valid`` and ``srch_ready``
-are both 1. ``srch_ready`` is 0 while the core is in reset and for the first
-cycles after it, and while the previous hit is being processed (three cycles,
+are both 1. Only the word on a transfer edge is taken, so before a transfer the
+searcher may change ``srch_data`` or drop ``srch_valid``. ``srch_ready`` is 0
+while the core is in reset and rises on the fourth ``clk`` edge after ``rst_n``
+rises. It is also 0 while the previous hit is being processed (three cycles,
 and up to 16 while its context write waits for the context store). It never waits on a refusal: a hit that is refused is still taken.
 
 ========= ================= ==================================================
@@ -117,8 +119,9 @@ The finger slot is ``4 * user + finger``. A hit is refused and counted in
 ``HITS_REFUSED_BUSY`` if its slot is not free (active, in flight, parked, or
 retiring), and in ``HITS_REFUSED_LIMIT`` if the number of slots that are not
 free has reached ``FINGER_LIMIT``, or if ``CONTROL.hit_enable`` is 0 (then in
-``HITS_REFUSED_LIMIT`` too). Otherwise it is counted in ``HITS_ACCEPTED`` and
-the finger starts.
+``HITS_REFUSED_LIMIT`` too). A hit whose slot is not free is counted in
+``HITS_REFUSED_BUSY``, whatever the finger count and ``hit_enable``. Otherwise
+it is counted in ``HITS_ACCEPTED`` and the finger starts.
 
 The finger's first symbol starts at the first sample position p0 that is not
 before the current write position of its path and is congruent to ``phase``
@@ -157,11 +160,23 @@ its symbol n once the sample position of path 0 reaches
 Symbols of one user therefore come out every 256 samples (5760 ``clk``
 cycles), and a symbol with no contribution is sent as zero. A contribution
 that arrives after its symbol was sent is dropped and counted in
-``LATE_CONTRIBUTIONS``. A user with no finger left, and every user at a link
+``LATE_CONTRIBUTIONS``. A later finger whose start comes more than 512 samples
+before R begins at symbol number 12, the frame before symbol 0. Its
+contributions for symbols 12 to 15 are dropped as late and counted in
+``LATE_CONTRIBUTIONS`` too.
+A user with no finger left, and every user at a link
 restart, becomes inactive and sends nothing until a new finger starts it.
 
-The symbols wait in a 32-entry output queue. The engines never wait for the
-output. With every user active, the queue covers a ``sym_ready`` stall of 32
+A symbol enters the output queue at most 260 ``clk`` cycles after the
+sample-buffer write that brings path 0 to its send position, if no user starts
+in the 1100 cycles before that write or until the symbol is queued. Each user
+start adds a 16-cycle clear of the user's deskew slots to the combiner's scan
+of the users, and can make the scan pass over a due symbol until its next
+round.
+
+The symbols wait in a 32-entry output queue, and the 32 entries include the
+symbol held on ``sym_data``. The engines never wait for the output. With every
+user active, the queue covers a ``sym_ready`` stall of 32
 symbols (about 2880 ``clk`` cycles at the full rate of one symbol every 90
 cycles) from empty. A symbol that finds the queue full is dropped whole and
 counted in ``SYMBOLS_DROPPED``. Symbols leave the queue in the order in which
@@ -186,8 +201,9 @@ read returns the value after the reset. A core reset that comes less than two
 acted: a write is then undone by the reset and a read returns the value from
 before it. This window is the latency of the acknowledge's synchronizer. If ``reg_rst_n`` is asserted during a
 request, ``reg_ack`` falls, and a write whose request had already reached the
-core may or may not take effect. Addresses that the map does not list read as
-0 and ignore writes.
+core may or may not take effect. A request still raised when ``reg_rst_n``
+rises is taken as a new request, performed and acknowledged once. Addresses
+that the map does not list read as 0 and ignore writes.
 
 All registers are 32 bits. ``RW`` registers read back what was written, within
 their fields. Counters count up to ``0xFFFFFFFF`` and stay there. A write of
@@ -201,8 +217,9 @@ Address        Name                     Access Reset        Fields
 0x001          ``CONFIG``               RO     see fields   7:0 ``NUM_ENGINES``, 16:8 hardware
                                                             finger limit
 0x002          ``CONTROL``              RW     0x3          0 ``dispatch_enable``, 1 ``hit_enable``
-0x003          ``FINGER_LIMIT``         RW     hw limit     8:0, a written word above the hardware
-                                                            limit (taken whole) stores it
+0x003          ``FINGER_LIMIT``         RW     hw limit     8:0, a written value above the hardware
+                                                            limit, compared as a whole 32-bit
+                                                            word, stores the hardware limit
 0x004          ``LOOP_GAINS``           RW     0x0000C8EA   3:0 ``kf``, 7:4 ``kr``, 11:8 ``kcp``,
                                                             15:12 ``kci``
 0x005          ``LOCK_CONFIG``          RW     0x00080100   15:0 ``lock_threshold``,
@@ -242,6 +259,9 @@ RC marks a read-only counter that a write clears. A restart caused by
 with the core. The hardware finger limit is
 the lesser of 256 and ``floor(5760 * NUM_ENGINES / 135)``, which is 256 with
 seven engines, so ``CONFIG`` reads 0x00010007.
+
+While ``dispatch_enable`` is 0 no slot is handed to an engine, queued slots
+included. A finger already handed over finishes its symbol.
 
 Finger commands
 ---------------
