@@ -32,6 +32,7 @@ module finger_engine #(
   input  logic         rd_grant,
   input  logic         rd_data_valid,
   input  logic [31:0]  rd_data,
+  input  logic         rd_fault,
 
   input  logic [14:0]  pn_i_seed,
   input  logic [14:0]  pn_q_seed,
@@ -39,6 +40,7 @@ module finger_engine #(
 
   output logic         result_valid,
   input  logic         result_ready,
+  output logic         result_fault,
   output logic [7:0]   result_slot,
   output logic [5:0]   result_user,
   output logic [7:0]   result_symbol,
@@ -337,6 +339,26 @@ module finger_engine #(
     end
   end
 
+  // buffer faults
+  // A fault flag comes with each word. The words of one finger follow each
+  // other without a gap, so the flags are gathered up to the finger's last
+  // word and then held until its code states are captured, which is always
+  // before the next finger's last word.
+  logic words_faulted;
+  logic read_faulted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_faulted <= 1'b0;
+      read_faulted <= 1'b0;
+    end else if (rd_data_valid) begin
+      words_faulted <= !data_last && (words_faulted || rd_fault);
+      if (data_last) begin
+        read_faulted <= words_faulted || rd_fault;
+      end
+    end
+  end
+
   // result register
   // The code states are final once y[128] is in the product stage and are
   // taken then, because the next finger may load its own at the same edge. The
@@ -428,6 +450,7 @@ module finger_engine #(
       next_long <= final_long;
       result_user <= record_user;
       result_symbol <= record_symbol;
+      result_fault <= read_faulted;
       result_word4 <= record_word4;
       result_word5 <= record_word5;
     end

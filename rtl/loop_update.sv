@@ -6,7 +6,8 @@
 // update runs in seven steps of about one adder each, then words 4 and 5 are
 // written back through the context store. The traffic and prompt sums then go
 // to the combiner through a holding register, so the next result can start
-// while the combiner is still busy.
+// while the combiner is still busy. A finger-symbol that read an overwritten
+// buffer word leaves words 4 and 5 as they were and sends no contribution.
 
 module loop_update #(
   parameter int NE = 7
@@ -17,6 +18,7 @@ module loop_update #(
 
   input  logic [NE-1:0]        result_valid,
   output logic [NE-1:0]        result_ready,
+  input  logic [NE-1:0]        result_fault,
   input  logic [NE-1:0][7:0]   result_slot,
   input  logic [NE-1:0][5:0]   result_user,
   input  logic [NE-1:0][7:0]   result_symbol,
@@ -73,7 +75,7 @@ module loop_update #(
   // Result fields that the loop reads. Bits 31:20 of word 5 (code_step) are
   // recomputed, not read, so they stop at the port.
   localparam int SOUTH = NE / 2;
-  localparam int RESULT_BITS = 8 + 6 + 8 + 32 + 20 + 8 * 16;
+  localparam int RESULT_BITS = 1 + 8 + 6 + 8 + 32 + 20 + 8 * 16;
 
   step_t                state;
 
@@ -93,6 +95,7 @@ module loop_update #(
   logic [RESULT_BITS-1:0] selected;
 
   // Selected result
+  logic                 fault;
   logic [7:0]           slot;
   logic [5:0]           user;
   logic [7:0]           symbol;
@@ -108,6 +111,7 @@ module loop_update #(
   logic [19:0]          word5;
 
   // Captured result
+  logic                 fault_q;
   logic [7:0]           slot_q;
   logic [5:0]           user_q;
   logic [7:0]           symbol_q;
@@ -150,6 +154,7 @@ module loop_update #(
   logic signed [18:0]   code_step_sum;
   logic [11:0]          code_step_next;
 
+  logic                 write_done;
   logic                 load_contribution;
 
   function automatic logic [15:0] saturate16(input logic [18:0] value);
@@ -177,7 +182,7 @@ module loop_update #(
   // Packed results
   always_comb begin
     for (int e = 0; e < NE; e++) begin
-      engine_result[e] = {result_slot[e], result_user[e], result_symbol[e],
+      engine_result[e] = {result_fault[e], result_slot[e], result_user[e], result_symbol[e],
                           result_word4[e], result_word5[e][19:0],
                           early_i[e], early_q[e], prompt_i[e], prompt_q[e],
                           late_i[e], late_q[e], traffic_i[e], traffic_q[e]};
@@ -257,7 +262,7 @@ module loop_update #(
     for (int row = 0; row < 2; row++) begin
       selected = selected | (row_result[row] & {RESULT_BITS{row_take[row]}});
     end
-    {slot, user, symbol, word4, word5,
+    {fault, slot, user, symbol, word4, word5,
      early_in_phase, early_quadrature, prompt_in_phase, prompt_quadrature,
      late_in_phase, late_quadrature, traffic_in_phase, traffic_quadrature} = selected;
   end
@@ -290,7 +295,7 @@ module loop_update #(
         STEP6: state <= STEP7;
         STEP7: state <= WRITE;
         WRITE: begin
-          if (ctx_grant) begin
+          if (write_done) begin
             state <= load_contribution ? IDLE : HAND;
           end
         end
@@ -307,6 +312,7 @@ module loop_update #(
   // Capture, with the gains of this cycle
   always_ff @(posedge clk) begin
     if (state == OFFER) begin
+      fault_q <= fault;
       slot_q <= slot;
       user_q <= user;
       symbol_q <= symbol;
@@ -414,13 +420,17 @@ module loop_update #(
   assign ctx_data = {code_step_next, lock_next, code_rate_next, rate_next, frequency_next};
 
   // Write-back request
+  // A faulted symbol writes nothing, so the loops and the lock counter keep
+  // their values, and its write-back only hands the slot back.
+  assign write_done = ctx_grant || fault_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctx_req <= 1'b0;
       ctx_slot <= '0;
     end else begin
       if (state == STEP7) begin
-        ctx_req <= 1'b1;
+        ctx_req <= !fault_q;
         ctx_slot <= slot_q;
       end else if (ctx_grant) begin
         ctx_req <= 1'b0;
@@ -435,16 +445,16 @@ module loop_update #(
       writeback_slot <= '0;
       writeback_lock_lost <= 1'b0;
     end else begin
-      writeback_valid <= (state == WRITE) & ctx_grant;
-      if (state == WRITE && ctx_grant) begin
+      writeback_valid <= (state == WRITE) & write_done;
+      if (state == WRITE && write_done) begin
         writeback_slot <= slot_q;
-        writeback_lock_lost <= (lock_next == 4'd0);
+        writeback_lock_lost <= (lock_next == 4'd0) && !fault_q;
       end
     end
   end
 
   // Contribution to the combiner
-  assign load_contribution = ((state == WRITE && ctx_grant) || state == HAND)
+  assign load_contribution = ((state == WRITE && write_done) || state == HAND)
                            && (!contrib_valid || contrib_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -461,7 +471,7 @@ module loop_update #(
         contrib_valid <= 1'b0;
       end
       if (load_contribution) begin
-        contrib_valid <= 1'b1;
+        contrib_valid <= !fault_q;
         contrib_user <= user_q;
         contrib_symbol <= symbol_q;
         contrib_traffic_i <= traffic_i_q;

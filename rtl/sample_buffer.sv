@@ -24,6 +24,7 @@ module sample_buffer #(
   output logic [NUM_ENGINES-1:0]      rd_grant,
   output logic [NUM_ENGINES-1:0]      rd_data_valid,
   output logic [NUM_ENGINES-1:0][31:0] rd_data,
+  output logic [NUM_ENGINES-1:0]      rd_fault,
   output logic                        fault,
   output logic [15:0]                 link_wait_max,
   input  logic                        link_wait_clear
@@ -361,6 +362,20 @@ module sample_buffer #(
         overwritten = write_go && write_path == rd_path[e] && distance == 11'd512;
         fault_hit[e] <= rd_grant[e] && (distance == 11'd0 || distance > 11'd512 || overwritten);
       end
+    end
+  end
+
+  // Each engine also gets its own fault flag beside the read data, so that it
+  // can void the finger-symbol that the word belongs to.
+  logic [NE-1:0] fault_port;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fault_port <= '0;
+      rd_fault <= '0;
+    end else begin
+      fault_port <= fault_hit;
+      rd_fault <= fault_port;
     end
   end
 

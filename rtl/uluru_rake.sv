@@ -185,6 +185,7 @@ module uluru_rake #(
   logic [NE-1:0]      sample_read_grant;
   logic [NE-1:0]      sample_data_valid;
   logic [NE-1:0][31:0] sample_data;
+  logic [NE-1:0]      sample_fault;
   logic               buffer_fault;
   logic [15:0]        link_wait_max;
   logic               link_wait_clear;
@@ -205,6 +206,7 @@ module uluru_rake #(
   logic [NE-1:0]        store_grant;
   logic [NE-1:0]        result_valid;
   logic [NE-1:0]        result_ready;
+  logic [NE-1:0]        result_fault;
   logic [NE-1:0][7:0]   result_slot;
   logic [NE-1:0][5:0]   result_user;
   logic [NE-1:0][7:0]   result_symbol;
@@ -454,6 +456,7 @@ module uluru_rake #(
     .rd_grant        (sample_read_grant),
     .rd_data_valid   (sample_data_valid),
     .rd_data         (sample_data),
+    .rd_fault        (sample_fault),
     .fault           (buffer_fault),
     .link_wait_max   (link_wait_max),
     .link_wait_clear (link_wait_clear)
@@ -506,11 +509,13 @@ module uluru_rake #(
       .rd_grant         (sample_read_grant[e]),
       .rd_data_valid    (sample_data_valid[e]),
       .rd_data          (sample_data[e]),
+      .rd_fault         (sample_fault[e]),
       .pn_i_seed        (pn_i_seed),
       .pn_q_seed        (pn_q_seed),
       .long_seed        (long_seed),
       .result_valid     (result_valid[e]),
       .result_ready     (result_ready[e]),
+      .result_fault     (result_fault[e]),
       .result_slot      (result_slot[e]),
       .result_user      (result_user[e]),
       .result_symbol    (result_symbol[e]),
@@ -565,6 +570,7 @@ module uluru_rake #(
     .busy                (loop_busy),
     .result_valid        (result_valid),
     .result_ready        (result_ready),
+    .result_fault        (result_fault),
     .result_slot         (result_slot),
     .result_user         (result_user),
     .result_symbol       (result_symbol),
