@@ -5,6 +5,9 @@
 // visits one user a cycle and asks the same sequencer to clear a new user's
 // slots or to release a due symbol into the output queue. The scanner runs on
 // the free clock, so the unit's gated clock only runs while there is work.
+// A contribution carries only its user and symbol number, so one that is
+// still on its way when its user starts again, or at a link restart, is
+// voided there and then.
 module combiner
   import uluru_pkg::*;
 (
@@ -139,10 +142,19 @@ module combiner
   logic        contrib_accept;
   logic        result_load;
   logic        result_take;
+  logic        result_void;
+  logic        contrib_discard;
+  logic        multiply_discard;
+  logic        result_discard;
 
   assign contrib_ready = !multiply_busy;
   assign contrib_accept = contrib_valid && !multiply_busy;
   assign result_load = multiply_busy && multiply_step == 4'd9 && !result_valid;
+
+  // contributions of an ended session
+  assign contrib_discard = link_restart || (user_start && contrib_user == user_start_id);
+  assign multiply_discard = link_restart || (user_start && multiply_user == user_start_id);
+  assign result_discard = link_restart || (user_start && result_user == user_start_id);
 
   assign digit_i = {prompt_i_bits[1:0], prompt_i_previous};
   assign digit_q = {prompt_q_bits[1:0], prompt_q_previous};
@@ -162,9 +174,9 @@ module combiner
       multiply_busy <= 1'b0;
       multiply_step <= 4'd0;
     end else if (contrib_accept) begin
-      multiply_busy <= 1'b1;
+      multiply_busy <= !contrib_discard;
       multiply_step <= 4'd0;
-    end else if (result_load) begin
+    end else if (result_load || (multiply_busy && multiply_discard)) begin
       multiply_busy <= 1'b0;
     end else if (multiply_busy && multiply_step != 4'd9) begin
       multiply_step <= multiply_step + 4'd1;
@@ -205,14 +217,24 @@ module combiner
     end
   end
 
-  // finished contribution, waiting for the sequencer
+  // Finished contribution, waiting for the sequencer
+  // A waiting result is only marked void, not removed, because the sequencer
+  // may already be adding it. That add is harmless, because the slot clear of
+  // the user's new session comes after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
+      result_void <= 1'b0;
     end else if (result_load) begin
-      result_valid <= 1'b1;
-    end else if (result_take) begin
-      result_valid <= 1'b0;
+      result_valid <= !multiply_discard;
+      result_void <= 1'b0;
+    end else begin
+      if (result_take) begin
+        result_valid <= 1'b0;
+      end
+      if (result_valid && result_discard) begin
+        result_void <= 1'b1;
+      end
     end
   end
 
@@ -241,7 +263,8 @@ module combiner
 
   // Scanner, in two register stages: the entry of one user is fetched, then
   // its flags are checked, so that the sequencer starts from registers alone.
-  // A user start flushes both stages, because they may hold its old entry.
+  // A user start or a link restart flushes both stages, because they may hold
+  // an entry from before it.
   // These registers are on free_clk and move on every cycle while the table
   // is held by the gated clock. A step that hands work to the sequencer is
   // taken as done (scan_taken), so busy must open the gate in that cycle.
@@ -265,6 +288,9 @@ module combiner
   logic        scan_deactivate;
   logic        scan_taken;
   logic        scan_advance;
+  logic        scan_flush;
+
+  assign scan_flush = user_start || link_restart;
 
   assign scan_clear = check_valid && check_clear;
   assign scan_release = check_valid && !check_clear && check_active && check_present && check_due;
@@ -276,7 +302,7 @@ module combiner
       scan_user <= 6'd0;
       fetch_valid <= 1'b0;
       check_valid <= 1'b0;
-    end else if (user_start) begin
+    end else if (scan_flush) begin
       fetch_valid <= 1'b0;
       check_valid <= 1'b0;
     end else if (scan_advance) begin
@@ -287,7 +313,7 @@ module combiner
   end
 
   always_ff @(posedge free_clk) begin
-    if (!user_start && scan_advance) begin
+    if (!scan_flush && scan_advance) begin
       fetch_user <= scan_user;
       fetch_position <= release_position[scan_user];
       fetch_next <= next_symbol[scan_user];
@@ -359,22 +385,25 @@ module combiner
 
   // Load these only while a result waits. Otherwise a table write before the
   // gate closes would change them on an edge that the gated clock never gives.
+  // A user whose last finger is gone takes no more contributions, even before
+  // the scanner finds it inactive.
   always_ff @(posedge clk) begin
     if (result_valid) begin
       result_late <= symbol_late(result_slot, next_symbol[result_user]);
-      result_live <= active[result_user];
+      result_live <= active[result_user] && user_active[result_user];
     end
   end
 
   // scanner work first, then contributions; nothing from the scanner in the
-  // cycle of a user start, whose table write the fetched entry has not seen
+  // cycle of a user start or a link restart, whose table write the fetched
+  // entry has not seen
   assign choose = sequence_state == SEQUENCE_IDLE;
-  assign start_clear = choose && !user_start && scan_clear;
-  assign start_release = choose && !user_start && scan_release;
+  assign start_clear = choose && !scan_flush && scan_clear;
+  assign start_release = choose && !scan_flush && scan_release;
   assign scan_taken = start_clear || start_release;
-  assign start_contribution = choose && !scan_taken && result_valid && result_checked && result_live && !result_late;
-  assign drop_late = choose && !scan_taken && result_valid && result_checked && result_live && result_late;
-  assign drop_inactive = choose && !scan_taken && result_valid && result_checked && !result_live;
+  assign start_contribution = choose && !scan_taken && result_valid && result_checked && !result_void && !result_discard && result_live && !result_late;
+  assign drop_late = choose && !scan_taken && result_valid && result_checked && !result_void && !result_discard && result_live && result_late;
+  assign drop_inactive = choose && !scan_taken && result_valid && result_checked && (result_void || !result_live);
   assign result_take = drop_late || drop_inactive || (sequence_state == SEQUENCE_MODIFY && !operation_release);
 
   assign table_write = user_start || start_clear || start_release || scan_deactivate || (sequence_state == SEQUENCE_CLEAR && clear_count == 4'd15);

@@ -7,7 +7,8 @@
 // written back through the context store. The traffic and prompt sums then go
 // to the combiner through a holding register, so the next result can start
 // while the combiner is still busy. A finger-symbol that read an overwritten
-// buffer word leaves words 4 and 5 as they were and sends no contribution.
+// buffer word leaves words 4 and 5 as they were and sends no contribution, and
+// one whose session ended before it reaches the combiner is dropped here.
 
 module loop_update #(
   parameter int NE = 7
@@ -47,6 +48,12 @@ module loop_update #(
   output logic                 writeback_valid,
   output logic [7:0]           writeback_slot,
   output logic                 writeback_lock_lost,
+
+  output logic [7:0]           stale_slot,
+  input  logic                 stale_read,
+  input  logic                 user_start,
+  input  logic [5:0]           user_start_id,
+  input  logic                 link_restart,
 
   output logic                 contrib_valid,
   input  logic                 contrib_ready,
@@ -156,6 +163,9 @@ module loop_update #(
 
   logic                 write_done;
   logic                 load_contribution;
+  logic                 contribution_void;
+  logic                 void_now;
+  logic                 contrib_discard;
 
   function automatic logic [15:0] saturate16(input logic [18:0] value);
     if (value[18:15] == 4'b0000 || value[18:15] == 4'b1111) begin
@@ -453,6 +463,24 @@ module loop_update #(
     end
   end
 
+  // Session check
+  // A contribution is void if its finger-symbol faulted, if its slot was in
+  // flight at a link restart (stale_read, which answers for the slot one edge
+  // late, hence not in STEP1), or if its user starts a new session before the
+  // combiner has taken it. Each later restart or user start voids it too, up
+  // to the output register.
+  assign stale_slot = slot_q;
+  assign void_now = contribution_void || link_restart || (user_start && user_q == user_start_id);
+  assign contrib_discard = link_restart || (user_start && contrib_user == user_start_id);
+
+  always_ff @(posedge clk) begin
+    if (state == OFFER) begin
+      contribution_void <= fault;
+    end else begin
+      contribution_void <= void_now || (stale_read && state != STEP1);
+    end
+  end
+
   // Contribution to the combiner
   assign load_contribution = ((state == WRITE && write_done) || state == HAND)
                            && (!contrib_valid || contrib_ready);
@@ -467,11 +495,11 @@ module loop_update #(
       contrib_prompt_i <= '0;
       contrib_prompt_q <= '0;
     end else begin
-      if (contrib_valid && contrib_ready) begin
+      if (contrib_valid && (contrib_ready || contrib_discard)) begin
         contrib_valid <= 1'b0;
       end
       if (load_contribution) begin
-        contrib_valid <= !fault_q;
+        contrib_valid <= !void_now;
         contrib_user <= user_q;
         contrib_symbol <= symbol_q;
         contrib_traffic_i <= traffic_i_q;

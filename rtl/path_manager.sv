@@ -2,7 +2,9 @@
 //
 // Each slot is free, active, in flight or parked, with retire and park pending
 // flags, and every event of a cycle is applied in a fixed order: hit, pick,
-// write-back, command, link restart. A hit is judged in the cycle after it is
+// write-back, command, link restart. A slot in flight at a link restart is
+// also marked stale until its write-back frees it, because it belongs to a
+// session that has ended. A hit is judged in the cycle after it is
 // taken, started in the next (its start position and the user's reference),
 // and its eight context words go out in the third. A started slot stays hidden
 // from the scheduler until its start write has been granted, so no engine can
@@ -43,6 +45,9 @@ module path_manager (
   input  logic               writeback_valid,
   input  logic [7:0]         writeback_slot,
   input  logic               writeback_lock_lost,
+
+  input  logic [7:0]         stale_slot,
+  output logic               stale_read,
 
   input  logic               command_valid,
   input  logic [7:0]         command_slot,
@@ -85,11 +90,13 @@ module path_manager (
   logic [1:0]       slot_state [256];
   logic [255:0]     retire_pending;
   logic [255:0]     park_pending;
+  logic [255:0]     stale;
   logic [255:0]     written;
   logic [255:0]     slot_active;
   logic [1:0]       next_state [256];
   logic [255:0]     next_retire;
   logic [255:0]     next_park;
+  logic [255:0]     next_stale;
   logic [255:0]     freed_by_writeback;
   logic [255:0]     freed_by_command;
 
@@ -159,9 +166,11 @@ module path_manager (
       logic [1:0] state;
       logic       retire;
       logic       park;
+      logic       ended;
       state = slot_state[f];
       retire = retire_pending[f];
       park = park_pending[f];
+      ended = stale[f];
       freed_by_writeback[f] = 1'b0;
       freed_by_command[f] = 1'b0;
 
@@ -220,12 +229,14 @@ module path_manager (
           state = FREE;
         end else if (state == IN_FLIGHT) begin
           retire = 1'b1;
+          ended = 1'b1;
         end
       end
 
       next_state[f] = state;
       next_retire[f] = retire;
       next_park[f] = park;
+      next_stale[f] = ended && state != FREE;
     end
   end
 
@@ -236,13 +247,22 @@ module path_manager (
       end
       retire_pending <= '0;
       park_pending <= '0;
+      stale <= '0;
     end else begin
       for (int f = 0; f < 256; f++) begin
         slot_state[f] <= next_state[f];
       end
       retire_pending <= next_retire;
       park_pending <= next_park;
+      stale <= next_stale;
     end
+  end
+
+  // Stale read for the loop unit
+  // On the free clock, because the loop unit asks while no event may be
+  // holding this unit's gate open.
+  always_ff @(posedge free_clk) begin
+    stale_read <= stale[stale_slot];
   end
 
   // Start write tracking
@@ -275,16 +295,16 @@ module path_manager (
   assign head_active = slot_active[head_slot];
   assign any_active = (slot_active != '0);
 
-  // Users with a slot that is not free
+  // Users with a slot that is neither free nor stale
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       user_active <= '0;
     end else begin
       for (int u = 0; u < 64; u++) begin
-        user_active[u] <= (slot_state[4*u] != FREE)
-                        | (slot_state[4*u+1] != FREE)
-                        | (slot_state[4*u+2] != FREE)
-                        | (slot_state[4*u+3] != FREE);
+        user_active[u] <= ((slot_state[4*u] != FREE) & ~stale[4*u])
+                        | ((slot_state[4*u+1] != FREE) & ~stale[4*u+1])
+                        | ((slot_state[4*u+2] != FREE) & ~stale[4*u+2])
+                        | ((slot_state[4*u+3] != FREE) & ~stale[4*u+3]);
       end
     end
   end
@@ -340,7 +360,9 @@ module path_manager (
       hit_refused_busy <= 1'b0;
       hit_refused_limit <= 1'b0;
     end else begin
-      if (step_judge) begin
+      if (link_restart) begin
+        accepted <= 1'b0;
+      end else if (step_judge) begin
         accepted <= slot_is_free & ~over_limit;
       end
       hit_accepted <= step_judge & slot_is_free & ~over_limit;
@@ -359,14 +381,16 @@ module path_manager (
 
   // Place the finger
   // The slot stays free between judging and placing, because only a hit can
-  // take a free slot and hits are handled one at a time.
+  // take a free slot and hits are handled one at a time. A link restart in
+  // the judging or placing cycle cancels the hit, because its start position
+  // counts from the old write position.
   assign hit_start = step_place & accepted;
   assign first_position = position + {2'b00, offset};
   assign frame = 2'((first_position - reference + 12'd512) >> 10);
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      user_slot_busy[k] = (slot_state[{hit_user, k[1:0]}] != FREE) && (k[1:0] != hit_finger);
+      user_slot_busy[k] = (slot_state[{hit_user, k[1:0]}] != FREE) && !stale[{hit_user, k[1:0]}] && (k[1:0] != hit_finger);
     end
   end
 
@@ -389,8 +413,8 @@ module path_manager (
       user_start_id <= '0;
       user_start_reference <= '0;
     end else begin
-      user_first <= hit_start & first_finger;
-      user_start <= user_first;
+      user_first <= hit_start & first_finger & ~link_restart;
+      user_start <= user_first & ~link_restart;
       if (hit_start && first_finger) begin
         user_start_id <= hit_user;
         user_start_reference <= first_position;

@@ -231,6 +231,8 @@ module uluru_rake #(
   logic         writeback_valid;
   logic [7:0]   writeback_slot;
   logic         writeback_lock_lost;
+  logic [7:0]   stale_slot;
+  logic         stale_read;
   logic         contrib_valid;
   logic         contrib_ready;
   logic [5:0]   contrib_user;
@@ -596,6 +598,11 @@ module uluru_rake #(
     .writeback_valid     (writeback_valid),
     .writeback_slot      (writeback_slot),
     .writeback_lock_lost (writeback_lock_lost),
+    .stale_slot          (stale_slot),
+    .stale_read          (stale_read),
+    .user_start          (user_start),
+    .user_start_id       (user_start_id),
+    .link_restart        (link_restart),
     .contrib_valid       (contrib_valid),
     .contrib_ready       (contrib_ready),
     .contrib_user        (contrib_user),
@@ -669,6 +676,8 @@ module uluru_rake #(
     .writeback_valid      (writeback_valid),
     .writeback_slot       (writeback_slot),
     .writeback_lock_lost  (writeback_lock_lost),
+    .stale_slot           (stale_slot),
+    .stale_read           (stale_read),
     .command_valid        (command_valid),
     .command_slot         (command_slot),
     .command              (command),
