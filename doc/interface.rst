@@ -129,8 +129,9 @@ symbols), so the frame start that the searcher reports lies in the user's
 code, not in absolute time.
 
 The first finger started for a user that has no other finger sets the user's
-reference position R to p0 and begins at symbol number 0. A later finger of
-the same user begins at symbol number
+reference position R to p0 and begins at symbol number 0. A finger still in
+flight from before a link restart does not count as another finger here. A
+later finger of the same user begins at symbol number
 ``4 * (((p0 - R + 512) mod 4096) div 1024) mod 16``, that is, at the frame of
 the user that lies nearest its start. Fingers of one user must lie within 512
 samples (128 chips) of the reference.
@@ -159,6 +160,15 @@ cycles), and a symbol with no contribution is sent as zero. A contribution
 that arrives after its symbol was sent is dropped and counted in
 ``LATE_CONTRIBUTIONS``. A user with no finger left, and every user at a link
 restart, becomes inactive and sends nothing until a new finger starts it.
+
+A user's session starts with its first finger (R = p0, symbols from 0) and
+ends when its last finger is freed (retire or lock loss) or at a link restart.
+Every finger-symbol belongs to the session of the finger that despread it. One
+whose session has ended before it is combined is dropped and not counted, so a
+new session's symbols hold only its own fingers. A finger-symbol during which
+any sample-buffer read found its word overwritten or not yet written adds
+nothing to its symbol and is not counted in ``LATE_CONTRIBUTIONS``. The finger
+goes on with its next symbol, and its loops and lock count keep their values.
 
 The symbols wait in a 32-entry output queue. The engines never wait for the
 output. With every user active, the queue covers a ``sym_ready`` stall of 32
@@ -277,9 +287,15 @@ Each gives the outcome, or says that the order is free.
   free, waits at most three cycles for it, and then takes it from the engine,
   which waits one cycle. No result depends on it.
 * A read of a sample-buffer word that was overwritten or not yet written is
-  counted in ``BUFFER_FAULTS``. It never happens in normal operation.
+  counted in ``BUFFER_FAULTS``, and its finger-symbol adds nothing (see
+  Combined symbols). It happens only to a finger that falls more than the
+  buffer (1024 samples) behind, after a long park or pause of
+  ``dispatch_enable``, or that is in flight at a link restart. Such a finger
+  catches up a symbol at a time.
 * A retire or park command against a finger in flight: see the table above.
-  The finger's last symbol is despread and combined in full.
+  The finger's last symbol is despread, and combined in full if its user keeps
+  another finger. If it was the user's last finger, the session has ended and
+  the symbol is dropped without being counted.
 * A hit for a slot that is being retired (retire pending): refused and counted
   in ``HITS_REFUSED_BUSY``. The searcher sends it again after the slot is free
   (``FINGER_STATE`` reads 0).
@@ -293,6 +309,22 @@ Each gives the outcome, or says that the order is free.
   the write-back is applied first, then the command.
 * A finger command and a hit for the same slot in the same cycle: the hit is
   applied first, then the command.
+* A hit and a link restart: a hit taken before the cycle in which the core
+  sees the restart, including one judged or being placed in that cycle, is
+  freed by the restart. Its slot is free afterwards, it sends nothing, and it
+  stays counted as it was judged. A hit taken from that cycle on is judged
+  against the new write positions (0).
+* A finger command and a link restart: a command that takes effect in the
+  restart's cycle is applied first, and the restart then frees the slot or sets
+  retire pending. A command that takes effect later acts on the slot as it is
+  then. It has no effect on a freed slot, and a park of a finger still in
+  flight from before the restart only sets park pending, which the retire
+  overrides. No command brings back a slot that the restart freed.
+* A new finger of a user whose finger from before a link restart is still in
+  flight: the new finger starts the user (R = its p0, symbol 0). The old
+  finger's last symbol is dropped, and its write-back frees its slot without
+  ending the new session or counting as one of its fingers. A hit for the old
+  finger's own slot is refused busy until that slot is free.
 * Resets during a crossing: see Resets.
 
 Resets

@@ -96,7 +96,9 @@ crossbar passes it to the engine.
 
 A read of word u of path p is a fault, counted in ``BUFFER_FAULTS``, if
 ``(W[p] - u) mod 2048`` is 0 or more than 512: the word is not written yet or
-has been overwritten.
+has been overwritten. The buffer also returns a fault flag to the engine with
+the word's data, and the engine passes the OR of the flags of a finger-symbol's
+reads to the loop unit with its sums.
 
 Context
 -------
@@ -212,6 +214,13 @@ is one edge before the write reaches the macros from the access registers.
 Every later access of the slot is granted later and reaches the macros in
 grant order, so an engine's load still finds the new words.
 
+The path manager judges a hit in the cycle after it is taken and places it in
+the next. A link restart in either cycle cancels the hit, because its start
+position counts from the old write position: a placed slot is freed by the
+restart, no user start is sent and no start write follows. A start write
+already under way still goes to the freed slot, which is harmless, because
+the slot is written again before it is used.
+
 ``USER_WALSH`` and ``USER_MASK`` are held in the register file, which has a
 read port on them for the start. The path manager drives the port with the
 hit's user and loads the returned Walsh index and mask into its start
@@ -298,6 +307,12 @@ It writes words 4 and 5 with the new values. If ``lock'`` is 0 the finger has
 lost lock: at this write-back the slot is freed and ``LOCK_LOSSES`` counts it.
 The gains are read from ``LOOP_GAINS`` when the update is computed.
 
+A finger-symbol with a buffer fault in any of its reads is not used. The loop
+unit writes nothing, so words 4 and 5 keep their values and the finger cannot
+lose lock at this write-back, and it sends no contribution to the combiner.
+The write-back still goes to the path manager, and the finger goes on with its
+next symbol, because the engine has already stored words 0 to 3.
+
 The results reach the loop unit through one holding register for each engine
 row. The south row has engines 0 to ``NUM_ENGINES / 2 - 1`` and the north row
 the others, so the north row has the extra engine when the count is odd. A row
@@ -324,7 +339,10 @@ active, in flight, parked, with two flags, retire pending and park pending.
 * active to parked: a park command, at once. Parked to active: unpark.
 * in flight: a retire or park command sets its flag.
 * A link restart frees every active and parked slot and sets retire pending on
-  every slot in flight.
+  every slot in flight. It also marks that slot stale until its write-back
+  frees it. A stale slot belongs to a session that has ended, so it counts
+  neither as a finger of its user nor against a new first finger of that
+  user.
 
 A started slot counts as active only from the edge after its start write is
 granted, one edge before the macros take the write. The
@@ -350,7 +368,11 @@ port 1 of the context macros. Its ready position ``(pos + 257) & ~1`` (12 bits)
 is the sample position after the last word the next symbol needs. A slot is
 ready when it is active, dispatch is enabled and
 ``(S[path] - ready) mod 4096 < 2048``. The scheduler puts every ready slot that
-is not yet queued at the tail of a 256-entry ready queue. An engine whose
+is not yet queued at the tail of a 256-entry ready queue. A finger whose
+words have been overwritten during a long park or pause of dispatch still
+passes this test while its ready position is less than 2048 samples behind.
+It is dispatched, its reads fault, its symbol is not used (see Loop update),
+and it catches up one symbol a dispatch. An engine whose
 shadow register is free takes the slot at the head of the queue, and the slot
 goes in flight. A queued slot that is no longer active when it reaches the head
 is dropped from the queue.
@@ -411,7 +433,9 @@ then:
   and the arbiter can grant it on the thirteenth. The path manager makes the
   slot active on the edge after that grant. Both writes reach the macros one
   edge after their grants, so a store at k+1 or later leaves the slot inactive
-  up to edge k+14, well after the decision at k+5.
+  up to edge k+14, well after the decision at k+5. A faulted symbol's
+  write-back writes nothing and comes one edge earlier, which leaves the slot
+  inactive up to edge k+13.
 
 The drop rule looks only at the slot that a write names, not at its words, so
 it acts on start writes and on loop write-backs. For a start write it is
@@ -465,11 +489,26 @@ the output queue (or drops it if the queue is full), and advances ``next``.
 The offset of 1088 samples covers 512 samples of skew between the fingers of
 a user, one symbol (256 samples) to despread after the symbol is complete, and
 the loop and combiner latency, as counted in :doc:`plan` (Release offset). A
-user becomes inactive, and sends no more, when all four of its slots are free,
-and every user becomes inactive at a link restart, because the sample
-positions start again from 0. A contribution for an inactive user is dropped
-and not counted. If several send positions have passed at once, the symbols go
-out back to back.
+user becomes inactive, and sends no more, when each of its four slots is free
+or stale, and every user becomes inactive at a link restart, because
+the sample positions start again from 0. A contribution for an inactive user
+is dropped and not counted. If several send positions have passed at once, the
+symbols go out back to back.
+
+A user's session runs from its start to the free of its last finger or the
+next link restart, and each contribution belongs to the session of the finger
+that despread it. The contribution carries only its user and symbol number,
+so one whose session has ended must be stopped on its way. The loop unit drops
+a finger-symbol with a buffer fault, one of a stale slot, and one whose user
+starts again or meets a link restart before the combiner takes it. The
+combiner voids a contribution of a starting user, and every contribution at a
+link restart, in its multiplier and in its result register, and it drops a
+waiting result whose user has no finger left. A dropped contribution is not
+counted in ``LATE_CONTRIBUTIONS``. An add that the sequencer has already begun
+completes, which is harmless, because the slot clear of the user's next start
+comes after it. A link restart also flushes the scanner's fetch and check
+stages, as a user start does, so no release comes from an entry fetched before
+it. Symbols already in the output queue still go out.
 
 Clocks and clock gating
 -----------------------
@@ -488,7 +527,9 @@ flags of its judging, placing and starting steps, 36 bits) is clocked by
 registers only and no gate enable. A transfer drops ``srch_ready``, which
 stays low until the hit has been started and holds the gate open for the
 three steps. The gate does not open for the transfer edge itself, which the
-scheduler then counts as an edge its clock skipped.
+scheduler then counts as an edge its clock skipped. The flop that answers the
+loop unit's question whether a slot is stale is on ``clk`` too, because the
+loop unit asks while no event may hold the gate open.
 
 The combiner's user scanner steps to the next user on every cycle while any
 user is active, so it cannot share the combiner's gate without holding it open
