@@ -23,6 +23,10 @@ RELEASE_OFFSET = 1088
 HARDWARE_FINGER_LIMIT = min(SLOTS, 5760 * NUM_ENGINES // 135)
 CLK_PER_SL_CYCLE = 5.625
 
+# A hit is judged, placed and started in the three cycles after its transfer, so back
+# to back hits are at least four clk cycles apart.
+HIT_TRAIN_SPACING = 4 / CLK_PER_SL_CYCLE
+
 # register map
 ID = 0x000
 CONFIG = 0x001
@@ -65,6 +69,9 @@ TIMING_FREE_COUNTERS = (
 # finger commands and slot states
 RETIRE, PARK, UNPARK = 1, 2, 3
 FREE, ACTIVE, IN_FLIGHT, PARKED = 0, 1, 2, 3
+
+# what the testbench does to a finger once it reads it in flight: RETIRE or LINK_RESET
+LINK_RESET = 4
 
 
 # arithmetic
@@ -565,6 +572,7 @@ class Timing:
     finger_latency: tuple = (23.0, 71.0)
     release_scan: float = 16.0
     sustained: bool = False
+    flight_poll: float = 22.75
 
 
 @dataclass
@@ -575,6 +583,38 @@ class Stimulus:
     register_writes: list = field(default_factory=list)
     core_resets: list = field(default_factory=list)
     link_resets: list = field(default_factory=list)
+    flight_events: list = field(default_factory=list)
+    hit_trains: list = field(default_factory=list)
+
+
+@dataclass
+class FlightEvent:
+    """The testbench reads FINGER_STATE of slot back to back from cycle on and acts as
+    soon as it reads in flight, after it has unparked the slot if unpark is set. A
+    retire (action RETIRE) is followed by count copies of hit, back to back. A link
+    reset (action LINK_RESET) takes the link down over reset, given in sl_clk cycles
+    around the dispatch, and is followed by hit once, and then by the same hit for slot
+    if count is 2."""
+    cycle: int
+    slot: int
+    action: int
+    hit: int = 0
+    count: int = 0
+    reset: tuple = None
+    unpark: bool = False
+
+
+@dataclass
+class HitTrain:
+    """count copies of one hit, back to back from sl_clk cycle cycle on."""
+    cycle: int
+    word: int
+    count: int
+
+    @property
+    def end(self):
+        return self.cycle + self.count * HIT_TRAIN_SPACING
+
 
 
 @dataclass
@@ -585,6 +625,10 @@ class Slot:
     generation: int = 0
     writeback_window: tuple = (-1.0, -1.0)
     dispatches: int = 0
+    activation: int = 0
+    stale: bool = False
+    armed: FlightEvent = None
+    train: tuple = None
 
 
 @dataclass
@@ -630,6 +674,9 @@ class FingerSymbol:
     sums: Sums
     lock: int
     late: bool = False
+    faults: int = 0
+    combined: bool = False
+    activation: int = 0
 
 
 @dataclass
@@ -725,7 +772,8 @@ class Core:
         for address, data in stimulus.register_writes:
             self.registers.write(address, data)
 
-        down = list(stimulus.core_resets) + list(stimulus.link_resets)
+        triggered = [event.reset for event in stimulus.flight_events if event.action == LINK_RESET]
+        down = list(stimulus.core_resets) + list(stimulus.link_resets) + triggered
         self.sessions, errors = receive_link(stimulus.link, down, timing.link_up)
         self.write_times = []
         for index, session in enumerate(self.sessions):
@@ -750,11 +798,21 @@ class Core:
             self.push(cycle + timing.hit[0], 4, "hit", cycle, data)
         for cycle, value in stimulus.commands:
             self.push(cycle + timing.command[0], 5, "command", cycle, value)
+        for event in stimulus.flight_events:
+            self.push(event.cycle, 5, "arm", event)
+        for train in stimulus.hit_trains:
+            self.push(train.cycle, 4, "train", train)
 
         while self.queue:
             time, _, _, kind, data = heapq.heappop(self.queue)
             getattr(self, "on_" + kind)(time, *data)
 
+        for slot, state in enumerate(self.slots):
+            if state.armed is not None:
+                self.hazard(f"slot {slot} was never seen in flight after cycle {state.armed.cycle}")
+            if state.train is not None:
+                self.hazard(f"the hits for slot {slot} from cycle {state.train[0].cycle} ended "
+                            "before it became free")
         self.check_hazards()
         return self
 
@@ -778,8 +836,8 @@ class Core:
         if path == 0:
             self.release(time, (window[0], window[1] + self.timing.release_scan))
 
-    def on_restart(self, time, window, core_reset):
-        self.restart_windows.append((window, core_reset))
+    def on_restart(self, time, window, core_reset, trigger=None):
+        self.restart_windows.append((window, core_reset, trigger))
         self.session = None
         self.session_index = -1
         self.word_count = [0] * PATHS
@@ -801,6 +859,7 @@ class Core:
                 self.free_slot(slot, window)
             elif state.state == IN_FLIGHT:
                 state.retire_pending = True
+                state.stale = True
 
         # Sample positions start again from 0, so every user stops sending.
         for user_index, user in enumerate(self.users):
@@ -818,6 +877,12 @@ class Core:
     def user_nonfree(self, user):
         return any(self.slots[slot].state != FREE for slot in self.user_slots(user))
 
+    def user_live(self, user, without=None):
+        """The user has a finger of its current session, other than slot without. A slot
+        still in flight at a link restart belongs to the session that the restart ended."""
+        return any(self.slots[slot].state != FREE and not self.slots[slot].stale
+                   for slot in self.user_slots(user) if slot != without)
+
     def user_alone(self, user, slot):
         """No slot of the user other than slot is taken."""
         return all(self.slots[other].state == FREE for other in self.user_slots(user) if other != slot)
@@ -825,23 +890,32 @@ class Core:
     def free_slot(self, slot, window):
         state = self.slots[slot]
         state.state = FREE
-        state.retire_pending = state.park_pending = False
+        state.retire_pending = state.park_pending = state.stale = False
+        if state.armed is not None:
+            self.hazard(f"slot {slot} is freed while the testbench waits to see it in flight")
+            state.armed = None
         self.free_windows[slot].append(window)
 
     def deactivate_free_users(self, window):
         for user_index, user in enumerate(self.users):
-            if user.active and not self.user_nonfree(user_index):
+            if user.active and not self.user_live(user_index):
                 user.active = False
                 self.deactivation_windows.append((user_index, user.activation, window))
 
     def on_hit(self, time, cycle, data):
-        timing = self.timing
-        window = (cycle + timing.hit[0], cycle + timing.hit[1])
+        window = (cycle + self.timing.hit[0], cycle + self.timing.hit[1])
+        self.judge_hit(time, cycle, data, window)
+
+    def judge_hit(self, time, cycle, data, window, recorded=True):
+        """A hit taken within window. Hits of a train or after a restart that the testbench
+        times from a finger in flight are not recorded for the hazard checks, because they
+        are meant to meet the slot becoming free or the restart."""
         hit = Hit.from_word(data)
         slot = hit.slot
         registers = self.registers
-        self.hit_windows.append(HitRecord(slot, cycle, window, data, self.user_alone(hit.user, slot),
-                                          self.session_index))
+        if recorded:
+            self.hit_windows.append(HitRecord(slot, cycle, window, data, self.user_alone(hit.user, slot),
+                                              self.session_index))
 
         count = self.nonfree_count()
         if count >= registers.finger_limit - 1:
@@ -866,7 +940,7 @@ class Core:
             self.hazard(f"hit for slot {slot} starts at position {start}, before the first word")
 
         user = self.users[hit.user]
-        if not self.user_nonfree(hit.user):
+        if not self.user_live(hit.user):
             self.activations += 1
             user.active = True
             user.reference = start
@@ -882,9 +956,79 @@ class Core:
         self.contexts[slot] = start_context(hit, start, symbol, registers)
         state = self.slots[slot]
         state.state = ACTIVE
-        state.retire_pending = state.park_pending = False
+        state.retire_pending = state.park_pending = state.stale = False
         state.dispatches = 0
+        state.activation = user.activation
         self.try_dispatch(time, slot, window)
+
+    # hits and commands that the testbench times from what it reads
+    def on_train(self, time, train):
+        """The slot of a train must become free while the train runs. The first hit after
+        that starts the finger, and every other hit is refused as busy."""
+        slot = Hit.from_word(train.word).slot
+        state = self.slots[slot]
+        if state.state == FREE or state.train is not None:
+            self.hazard(f"the hits for slot {slot} from cycle {train.cycle} find it free or "
+                        "already waited on")
+            return
+        state.train = (train, (train.cycle, train.end))
+
+    def take_train(self, time, slot, window):
+        train, span = self.slots[slot].train
+        self.slots[slot].train = None
+        if span is not None and (window[0] < span[0] + 2 or window[1] > span[1] - 2):
+            self.hazard(f"slot {slot} becomes free at {window[0]:.0f} to {window[1]:.0f}, not well "
+                        f"inside its hits from {span[0]:.0f} to {span[1]:.0f}")
+        self.registers.count(HITS_REFUSED_BUSY, train.count - 1)
+        self.judge_hit(time, int(window[1]), train.word,
+                       (window[0], window[1] + HIT_TRAIN_SPACING), recorded=False)
+
+    def on_arm(self, time, event):
+        state = self.slots[event.slot]
+        if event.unpark and state.state != PARKED:
+            self.hazard(f"slot {event.slot} is not parked at cycle {event.cycle}, where the testbench "
+                        "unparks it")
+        if state.state not in (ACTIVE, PARKED) or state.armed is not None:
+            self.hazard(f"slot {event.slot} is not active or parked at cycle {event.cycle}, where "
+                        "the testbench starts to wait for its flight")
+            return
+        if state.writeback_window[1] + 4 > event.cycle:
+            self.hazard(f"slot {event.slot} may still be in flight at cycle {event.cycle}")
+        pending = self.pending_window(event.slot)
+        if state.state == ACTIVE and (pending is None or pending[0] < event.cycle + 4):
+            self.hazard(f"slot {event.slot} may be dispatched before cycle {event.cycle}")
+        state.armed = event
+        if event.unpark:
+            self.on_command(time, event.cycle, event.slot | UNPARK << 8)
+
+    def fly(self, time, slot, window):
+        """Acts on the finger that the testbench waits on, which has just been dispatched."""
+        state = self.slots[slot]
+        event = state.armed
+        state.armed = None
+        # The testbench acts within flight_poll of the dispatch, and a hit train that
+        # follows is timed from there, so it is checked against the finger's latency
+        # rather than against the dispatch window.
+        timing = self.timing
+        if timing.flight_poll >= timing.finger_latency[0]:
+            self.hazard(f"slot {slot} may be written back before the testbench acts on its flight")
+        if event.action == RETIRE:
+            state.retire_pending = True
+            if event.count:
+                if event.count * HIT_TRAIN_SPACING < timing.flight_poll + timing.finger_latency[1] + 4:
+                    self.hazard(f"the hits for slot {slot} may end before its write-back")
+                state.train = (HitTrain(window[0], event.hit, event.count), None)
+        else:
+            reset = (event.reset[0], event.reset[1] + self.timing.restart[1])
+            self.push(time, 1, "restart", reset, False, window)
+            self.push(time, 4, "flight_hit", event)
+
+    def on_flight_hit(self, time, event):
+        window = (time, time + self.timing.hit[1])
+        self.judge_hit(time, int(time), event.hit, window, recorded=False)
+        if event.count == 2:
+            word = event.hit & ~(0x3 << 24) | (event.slot & 0x3) << 24
+            self.judge_hit(time, int(time), word, window, recorded=False)
 
     def on_command(self, time, cycle, value):
         window = (cycle + self.timing.command[0], cycle + self.timing.command[1])
@@ -938,7 +1082,11 @@ class Core:
         window = (trigger[0], latest + timing.dispatch_wait)
         self.dispatch_windows[slot].append(window)
 
-        samples = self.read_symbol(context.path, context.pos)
+        samples, faults = self.read_symbol(context.path, context.pos)
+        reading = (window[0], window[1] + timing.finger_latency[0])
+        if self.read_faults(context.pos, self.position_range(context.path, reading)[1] // 2) != faults:
+            self.hazard(f"slot {slot} at cycle {trigger[0]:.0f}: whether a read of its symbol at "
+                        f"{context.pos} finds its word overwritten depends on the dispatch")
         seeds = (self.registers.pn_i_seed, self.registers.pn_q_seed, self.registers.long_seed)
         sums, advanced = despread(context, samples, seeds)
         self.registers.count(FINGER_SYMBOLS)
@@ -947,17 +1095,27 @@ class Core:
         state.dispatches += 1
         writeback_window = (window[0] + timing.finger_latency[0], window[1] + timing.finger_latency[1])
         self.push(time + timing.finger_latency[0], 3, "writeback", slot, state.generation,
-                  context, advanced, sums, writeback_window)
+                  context, advanced, sums, faults, writeback_window)
+        if state.armed is not None:
+            self.fly(time, slot, window)
+
+    def read_faults(self, position, written):
+        """Reads of the symbol at position that find their word not yet written or
+        overwritten, with written words of the path in the buffer."""
+        first, count = symbol_words(position)
+        faults = 0
+        for n in range(count):
+            age = (written - first - n) & WORD_MASK
+            faults += age == 0 or age > BUFFER_DEPTH
+        return faults
 
     def read_symbol(self, path, position):
         first, count = symbol_words(position)
-        written = self.word_count[path] & WORD_MASK
+        faults = self.read_faults(position, self.word_count[path])
+        self.registers.count(BUFFER_FAULTS, faults)
         samples = []
         for n in range(count):
             word = (first + n) & WORD_MASK
-            age = (written - word) & WORD_MASK
-            if age == 0 or age > BUFFER_DEPTH:
-                self.registers.count(BUFFER_FAULTS)
             macro, address = buffer_location(path, word)
             data = self.buffer[macro][address]
             if data is None:
@@ -967,10 +1125,10 @@ class Core:
             samples.append(unpack_sample(data >> 16))
         if (position - 2) & 1:
             samples = samples[1:]
-        return samples[:2 * HALF_CHIP_SAMPLES]
+        return samples[:2 * HALF_CHIP_SAMPLES], faults
 
     # loop unit
-    def on_writeback(self, time, slot, generation, loaded, advanced, sums, window):
+    def on_writeback(self, time, slot, generation, loaded, advanced, sums, faults, window):
         state = self.slots[slot]
         if generation != state.generation:
             return
@@ -986,16 +1144,30 @@ class Core:
         if lock_lost:
             self.registers.count(LOCK_LOSSES)
         record = FingerSymbol(time, slot, loaded.user, loaded.finger, loaded.path, loaded.symbol,
-                              loaded, sums, context.lock)
+                              loaded, sums, context.lock, faults=faults, activation=state.activation)
         self.finger_symbols.append(record)
+        freed = state.retire_pending or lock_lost
 
-        # The symbol that loses lock is still combined, like the last symbol of a
-        # finger that is retired in flight.
-        self.combine(time, loaded.user, loaded.symbol, sums, window, record)
+        # Whether the loops take a symbol with a buffer fault is left open, so a case
+        # must free the finger at that write-back, with its lock count clear of 0.
+        if faults and (not state.retire_pending or lock_lost or loaded.lock <= 1):
+            self.hazard(f"slot {slot} goes on after a symbol with a buffer fault, and its loops "
+                        "would decide the rest")
 
-        if state.retire_pending or lock_lost:
+        # A contribution belongs to the session of the finger that despread it. The
+        # session ends at the write-back that frees its last finger, or at a restart
+        # (stale), so such a contribution is dropped and not counted. The symbol that
+        # loses lock is combined while the user keeps another finger, like the last
+        # symbol of a finger that is retired in flight.
+        ends = freed and not state.stale and not self.user_live(loaded.user, without=slot)
+        if not (faults or state.stale or ends):
+            self.combine(time, loaded.user, state.activation, loaded.symbol, sums, window, record)
+
+        if freed:
             self.free_slot(slot, window)
             self.deactivate_free_users(window)
+            if state.train is not None:
+                self.take_train(time, slot, window)
         elif state.park_pending:
             state.state = PARKED
             state.park_pending = False
@@ -1004,15 +1176,16 @@ class Core:
             self.try_dispatch(time, slot, window)
 
     # combiner
-    def combine(self, time, user_index, symbol, sums, window, record):
+    def combine(self, time, user_index, activation, symbol, sums, window, record):
         user = self.users[user_index]
-        if not user.active:
+        if not user.active or user.activation != activation:
             return
         self.contribution_windows.append((user_index, user.activation, symbol % DESKEW_SLOTS, window))
         if (symbol - user.next) % DESKEW_SLOTS >= 8:
             self.registers.count(LATE_CONTRIBUTIONS)
             record.late = True
             return
+        record.combined = True
         value = contribution(sums)
         index = symbol % DESKEW_SLOTS
         current = user.slots[index]
@@ -1089,12 +1262,14 @@ class Core:
 
         # A core reset abandons the work in flight and clears the counters, so only the
         # events that leave a trace after it are checked against it.
-        for restart, core_reset in self.restart_windows:
+        # A restart that the testbench gives once it sees a finger in flight is meant to
+        # meet that finger's dispatch.
+        for restart, core_reset, trigger in self.restart_windows:
             busy = [w for *_, w in self.release_windows]
             busy += [record.window for record in self.hit_windows]
             busy += [record.window for record in self.command_windows]
             if not core_reset:
-                busy += [w for windows in self.dispatch_windows for w in windows]
+                busy += [w for windows in self.dispatch_windows for w in windows if w is not trigger]
                 busy += [w for *_, w in self.contribution_windows]
             for window in busy:
                 if overlaps(restart, window, 2.0):
