@@ -56,6 +56,11 @@ class Scenario:
     samples: list = None
     echoes: list = field(default_factory=list)
     sweep: list = field(default_factory=list)
+    link_resets: list = field(default_factory=list)
+    flight_events: list = field(default_factory=list)
+    hit_trains: list = field(default_factory=list)
+    swept: list = field(default_factory=list)
+    buffer_faults: bool = False
 
     def __post_init__(self):
         self.rng = random.Random("uluru-rake-" + self.name)
@@ -113,8 +118,15 @@ class Scenario:
         link += [rm.link_word(0, 0, int(path == 0), epoch * int(path == 0))
                  for path in range(rm.PATHS)]
         self.link = link
-        self.stimulus = rm.Stimulus(link, sorted(self.hits), sorted(self.commands),
-                                    list(self.register_writes), list(self.core_resets))
+
+        # The model takes each swept hit just after its restart, and the testbench takes
+        # whichever of the two outcomes it finds.
+        self.bench_hits = sorted(self.hits + [(hit.cycle, hit.word) for hit in self.swept])
+        model_hits = sorted(self.hits + [(hit.model_cycle, hit.word) for hit in self.swept])
+        link_resets = [(cycle, cycle + LINK_RESET_SPAN) for cycle, _ in self.link_resets]
+        self.stimulus = rm.Stimulus(link, model_hits, sorted(self.commands),
+                                    list(self.register_writes), list(self.core_resets), link_resets,
+                                    list(self.flight_events), list(self.hit_trains))
         self.core = rm.Core(self.timing).run(self.stimulus)
         return self
 
@@ -627,6 +639,241 @@ def resets():
     return scenario
 
 
+# user sessions
+# The testbench acts on some fingers once it reads them in flight, retires them or
+# resets the link, and it sends some hits back to back until one is taken. These
+# bounds, in sl_clk cycles, keep those events apart in the model.
+LINK_RESET_SPAN = 8
+FLIGHT_HIT_DELAY = 24
+TRAIN_HITS = 200
+LOCK_LOSS_TRAIN_HITS = 400
+
+
+@dataclass
+class SweptHit:
+    cycle: int
+    word: int
+    model_cycle: int
+    read_cycle: int
+
+
+def strong_finger(scenario, user, finger, path, position, pilot=None):
+    """A finger whose frame starts at position of the first session, on a user whose
+    origin is set."""
+    rng = scenario.rng
+    origin = scenario.users[user].origin
+    pilot = pilot or rng.randint(120, 200)
+    delay = 16 * (FIRST_EPOCH + position - origin) + rng.randint(0, 15)
+    return scenario.finger(user, finger, path, delay, pilot, pilot * 2 // 3, rng.randint(-2560, 2560))
+
+
+def retire_in_flight(scenario, record, start, number):
+    """Retires a finger in flight with its symbol number and sends the same hit back to
+    back until the freed slot takes it again."""
+    cycle = Track(scenario, record, start).ready(number) - 100
+    scenario.flight_events.append(rm.FlightEvent(cycle, 4 * record.user + record.finger, rm.RETIRE,
+                                                 scenario.hit_of(record).word(), TRAIN_HITS))
+
+
+# Each point of the sessions run frees the last finger of a user and takes its slot
+# again at once. Whether a combiner that kept the old contribution would add it to the
+# new session depends on where its user scanner stands, so the run has many points.
+SESSION_POINTS = 24
+SESSION_POINT_SPACING = 100
+
+
+def sessions():
+    """Users whose last finger is retired in flight or loses lock, with the slot taken
+    again by the next hit, a few cycles after the write-back that frees it, and two
+    fingers parked for longer than the buffer holds."""
+    scenario = Scenario("sessions", FIRST_EPOCH, light_timing(40), signal="loaded")
+    scenario.write(rm.LOCK_CONFIG, 0x00020100)
+    scenario.buffer_faults = True
+    rng = scenario.rng
+    events = []
+
+    def clear(time):
+        return all(abs(time - other) >= SESSION_POINT_SPACING for other in events)
+
+    # a burst: eight fingers share a start position, and two of them are retired in
+    # flight at symbols 2 and 9
+    burst = []
+    for index, user in enumerate(range(1, 7)):
+        scenario.user(user, FIRST_EPOCH + 420)
+        burst.append(strong_finger(scenario, user, index % 4, index % 3, 420))
+    scenario.user(7, FIRST_EPOCH + 420)
+    second = strong_finger(scenario, 7, 1, 2, 420)
+    scenario.user(8, FIRST_EPOCH + 420)
+    ninth = strong_finger(scenario, 8, 3, 1, 420)
+    retires = [(second, 420, 2), (ninth, 420, 9)]
+    events += [420 + 256 * 2 + 257, 420 + 256 * 9 + 257]
+
+    # alone, retired at symbol 10
+    scenario.user(9, FIRST_EPOCH + 40)
+    retires.append((strong_finger(scenario, 9, 2, 1, 40), 40, 10))
+    events.append(40 + 256 * 10 + 257)
+
+    # Lock loss at symbol 1 of a finger on path 3, where the user sends a strong traffic
+    # channel with no pilot and nobody else is heard, so that its last contribution is
+    # large. The slot is hit again on the user's pilot of path 0.
+    scenario.user(10, FIRST_EPOCH + 300)
+    silent = Component(10, 3, 0, 0, 640, rng.randint(-2560, 2560), rng.getrandbits(32))
+    scenario.echoes.append(silent)
+    decoy = Finger(10, 1, silent, signal=False)
+    scenario.fingers.append(decoy)
+    rehit = strong_finger(scenario, 10, 1, 0, 980)
+    events.append(300 + 256 + 257)
+
+    cycle = cycle_of(FIRST_EPOCH) + 24
+    for record in [decoy] + [record for record, _, _ in retires] + burst:
+        scenario.hit(cycle, record)
+        cycle += 4
+
+    # Alone, retired at symbol 1 or 2, each started shortly before its first symbol.
+    # The hits that follow a retire hold the searcher port for up to 150 samples, and
+    # no other hit may wait for it.
+    hits = []
+
+    def quiet(time):
+        return all(not -30 <= time - other <= 150 for other in events)
+
+    def free(time):
+        return clear(time) and all(not -30 <= hit - time <= 150 for hit in hits)
+
+    position = 200
+    for index, user in enumerate(range(11, 11 + SESSION_POINTS)):
+        number = 1 + index % 2
+        while not (free(position + 256 * number + 257) and quiet(position - 64)
+                   and position % rm.POSITION_MASK > 16):
+            position += 4
+        events.append(position + 256 * number + 257)
+        hits.append(position - 64)
+        scenario.user(user, FIRST_EPOCH + position)
+        record = strong_finger(scenario, user, index % 4, index % 3, position)
+        retires.append((record, position, number))
+        scenario.hit(cycle_of(FIRST_EPOCH + position - 64), record)
+        position += 24
+
+    # Two users with a finger that is parked after its first symbol and unparked
+    # when its second symbol starts 1470 or 1300 samples behind the write position,
+    # and retired in flight with it. User 46 starts slot 186 458 samples before its
+    # reference at slot 185, so the symbol is still due. User 47 starts slot 189 at
+    # its reference with slot 188 100 samples after, so the symbol has been sent.
+    base = 600
+    while not (free(base + 142 + 256 + 1470) and free(base + 100 + 256 + 1300)
+               and quiet(base + 36) and quiet(base + 78)):
+        base += 8
+    events += [base + 142 + 256 + 1470, base + 100 + 256 + 1300]
+    scenario.user(46, FIRST_EPOCH + base + 600)
+    reference = strong_finger(scenario, 46, 1, 0, base + 600)
+    early = strong_finger(scenario, 46, 2, 1, base + 142)
+    scenario.user(47, FIRST_EPOCH + base + 100)
+    parked = strong_finger(scenario, 47, 1, 2, base + 100)
+    helper = strong_finger(scenario, 47, 0, 0, base + 200)
+    for offset, record in enumerate((parked, helper)):
+        scenario.hit(cycle_of(FIRST_EPOCH + base + 36) + 4 * offset, record)
+    for offset, record in enumerate((reference, early)):
+        scenario.hit(cycle_of(FIRST_EPOCH + base + 78) + 4 * offset, record)
+    overrun = [(early, base + 142, 1470), (parked, base + 100, 1300)]
+
+    # The hit after the retire starts the finger again at its next frame. The new
+    # session must send the symbol with the old number where that is below 8, and one
+    # symbol otherwise.
+    ends = [base + 2700]
+    for record, start, number in retires:
+        again = start + rm.EPOCH_SAMPLES * -(-(256 * number + 272) // rm.EPOCH_SAMPLES)
+        ends.append(again + rm.RELEASE_OFFSET + 256 * (number % 16 if number % 16 < 8 else 0) + 64)
+    end = FIRST_EPOCH + max(ends)
+    scenario.end_sample = end + (end & 1)
+
+    scenario.synthesize(scenario.end_sample)
+    for record, start, number in retires:
+        retire_in_flight(scenario, record, start, number)
+    lock_loss = Track(scenario, decoy, 300).ready(1)
+    scenario.hit_trains.append(rm.HitTrain(lock_loss, scenario.hit_of(rehit).word(), LOCK_LOSS_TRAIN_HITS))
+
+    # The testbench unparks the finger itself before it waits for the flight, so that
+    # no read of the slot goes unseen between the two.
+    for record, start, behind in overrun:
+        track = Track(scenario, record, start)
+        slot = 4 * record.user + record.finger
+        scenario.command(track.ready(0) + 400, slot, rm.PARK)
+        unpark = track.ready(1) - 4 * 257 + 4 * behind
+        scenario.flight_events.append(rm.FlightEvent(unpark, slot, rm.RETIRE, unpark=True))
+    return scenario
+
+
+# The restart run has seven sessions of the link. The first ends with a reset while
+# a finger is in flight, the second with a reset while every user's next send
+# position lies in the last quarter of the positions, and the next four with resets
+# that eight hits for free slots are swept across. Each session starts at an epoch
+# mark, at these sample numbers.
+RESTART_SESSIONS = (FIRST_EPOCH, 2 * rm.EPOCH_SAMPLES, 5 * rm.EPOCH_SAMPLES, 6 * rm.EPOCH_SAMPLES,
+                    8 * rm.EPOCH_SAMPLES, 10 * rm.EPOCH_SAMPLES, 12 * rm.EPOCH_SAMPLES)
+LAST_QUARTER_RESTART = 2984
+
+# The sweeps of four restarts are eight hits back to back, and the link reset goes
+# in 12 to 15 clk cycles after the sl_clk edge that starts them, so that over the
+# four a hit is transferred in every cycle around the one where the core sees the
+# restart.
+SWEEP_HITS = 8
+SWEEP_RESET_OFFSET = 12
+SWEEP_RESTARTS = (936, 1960, 1960, 1960)
+
+
+def restarts():
+    """User 4 is started again while its finger from before a link reset is still in
+    flight, 64 users are active at a reset that comes while their next send positions
+    lie in the last quarter, and hits are swept across four resets."""
+    end = RESTART_SESSIONS[-1] + 1900
+    scenario = Scenario("restarts", end, light_timing(64), signal="loaded")
+    rng = scenario.rng
+    records = []
+    for user in range(rm.USERS):
+        position = 200 + 2 * user
+        scenario.user(user, FIRST_EPOCH + position)
+        pilot = rng.randint(60, 90)
+        records.append(scenario.finger(user, 1 if user == 4 else 0, user % 4, rng.randint(0, 15), pilot,
+                                       pilot * 2 // 3, rng.randint(-2560, 2560)))
+
+    # Session 1: user 4's second finger, on path 1 53 samples before its first, is in
+    # flight with symbol 2 when the link is reset, and the hit of the first follows.
+    # The same hit for the finger in flight is refused as busy.
+    first = records[4]
+    flying = strong_finger(scenario, 4, 3, 1, 155, pilot=90)
+    cycle = cycle_of(FIRST_EPOCH) + 24
+    for record in [first, flying] + records[5:11]:
+        scenario.hit(cycle, record)
+        cycle += 4
+
+    # Session 2: every other user starts again, and the link is reset at 2984, while
+    # every next send position lies between 3080 and 3206.
+    session = RESTART_SESSIONS[1]
+    cycle = cycle_of(session) + 24
+    for record in records[:4] + records[5:]:
+        scenario.hit(cycle, record)
+        cycle += HIT_SPACING
+    scenario.link_resets.append((cycle_of(session + LAST_QUARTER_RESTART), 2))
+
+    # Sessions 3 to 7: each sweep hits another finger of users 16 to 23, so that a hit
+    # before its restart never finds its slot taken by the finger of the last sweep.
+    for index, (session, restart) in enumerate(zip(RESTART_SESSIONS[2:], SWEEP_RESTARTS)):
+        cycle = cycle_of(session + restart)
+        scenario.link_resets.append((cycle, SWEEP_RESET_OFFSET + index))
+        for record in records[16:16 + SWEEP_HITS]:
+            hit = scenario.hit_of(record)
+            hit.finger = index
+            scenario.swept.append(SweptHit(cycle, hit.word(), cycle + LINK_RESET_SPAN + 8, cycle + 64))
+
+    scenario.synthesize(scenario.end_sample)
+    ready = Track(scenario, flying, 155).ready(2)
+    timing = scenario.timing
+    reset = (ready + 1, ready + 1 + round(timing.dispatch_wait + timing.flight_poll) + LINK_RESET_SPAN)
+    scenario.flight_events.append(rm.FlightEvent(ready - 100, 19, rm.LINK_RESET,
+                                                 scenario.hit_of(first).word(), 2, reset))
+    return scenario
+
+
 RUNS = {
     "workload": workload,
     "idle": idle,
@@ -636,6 +883,8 @@ RUNS = {
     "stall": stall,
     "frame": frame,
     "regs": regs,
+    "sessions": sessions,
+    "restarts": restarts,
 }
 
 
@@ -662,6 +911,57 @@ def sweep_outcomes(scenario):
     return counted
 
 
+# bench events
+EVENT_RETIRE_IN_FLIGHT = 1
+EVENT_RESET_IN_FLIGHT = 2
+EVENT_RESET = 3
+EVENT_HIT_TRAIN = 4
+EVENT_SWEPT_HIT = 5
+
+
+def event_word(cycle, kind, slot=0, first=0, second=0, word=0):
+    assert first < 1 << 12 and second < 1 << 8
+    return f"{cycle << 64 | kind << 60 | slot << 52 | first << 40 | second << 32 | word:024x}"
+
+
+def swept_outcome(scenario, hit):
+    """Finger-symbols and symbols sent that the swept hit adds when it starts in the new
+    count of positions, and a word with the index of its user's first symbol from it
+    (31:16) and whether its finger is still taken at the end (0)."""
+    core = scenario.core
+    slot = rm.Hit.from_word(hit.word).slot
+    user = slot // rm.FINGERS_PER_USER
+    activation = next(entry[1] for entry in core.activation_log
+                      if entry[4] == slot and entry[6] == hit.model_cycle)
+    finger_symbols = sum(1 for r in core.finger_symbols if r.slot == slot and r.activation == activation)
+    sent = [s.activation for s in core.sent if s.user == user]
+    symbols = sent.count(activation)
+    first = sent.index(activation) if symbols else len(sent)
+    assert sent[first:first + symbols] == [activation] * symbols
+    taken = int(core.slots[slot].state != rm.FREE and core.slots[slot].activation == activation)
+    return finger_symbols, symbols, first << 16 | taken
+
+
+def event_lines(scenario):
+    events = []
+    for event in scenario.flight_events:
+        if event.action == rm.RETIRE:
+            events.append((event.cycle, EVENT_RETIRE_IN_FLIGHT, event.slot, event.count, int(event.unpark),
+                           event.hit))
+        else:
+            events.append((event.cycle, EVENT_RESET_IN_FLIGHT, event.slot, event.count, FLIGHT_HIT_DELAY,
+                           event.hit))
+    for cycle, offset in scenario.link_resets:
+        events.append((cycle, EVENT_RESET, 0, 0, offset, 0))
+    for train in scenario.hit_trains:
+        events.append((train.cycle, EVENT_HIT_TRAIN, rm.Hit.from_word(train.word).slot, train.count, 0,
+                       train.word))
+    for hit in scenario.swept:
+        slot = rm.Hit.from_word(hit.word).slot
+        events.append((hit.read_cycle, EVENT_SWEPT_HIT, slot, *swept_outcome(scenario, hit)))
+    return [event_word(*event) for event in sorted(events)]
+
+
 def case_files(scenario):
     core = scenario.core
     unseen = sweep_outcomes(scenario)
@@ -682,7 +982,7 @@ def case_files(scenario):
         sweep.append(f"{word:016x}")
     files = {
         "link.mem": [f"{word:05x}" for word in scenario.link],
-        "hits.mem": [f"{cycle << 32 | data:016x}" for cycle, data in scenario.stimulus.hits],
+        "hits.mem": [f"{cycle << 32 | data:016x}" for cycle, data in scenario.bench_hits],
         "regs.mem": [f"{address << 32 | data:016x}" for address, data in scenario.register_writes],
         "commands.mem": [f"{cycle << 32 | value:016x}" for cycle, value in scenario.stimulus.commands],
         "expected.mem": expected,
@@ -690,8 +990,12 @@ def case_files(scenario):
         "minimum.mem": minimum,
         "sweep.mem": sweep,
     }
-    order = ("link.mem", "hits.mem", "regs.mem", "commands.mem", "expected.mem", "counters.mem",
-             "sweep.mem")
+    order = ["link.mem", "hits.mem", "regs.mem", "commands.mem", "expected.mem", "counters.mem",
+             "sweep.mem"]
+    events = event_lines(scenario)
+    if events:
+        files["events.mem"] = events
+        order.append("events.mem")
     files["count.mem"] = [f"{len(files[name]):08x}" for name in order]
     return {name: mem_text(lines) for name, lines in files.items()}
 
@@ -810,6 +1114,9 @@ def signal_statistics(scenario):
         if scenario.registers.user_walsh[user] == 0:
             continue
         origin = scenario.users[user].origin
+        if session < 0:
+            # taken while the link was down, so the finger counts from the next session
+            session = next(index for index, s in enumerate(core.sessions) if s.lock_cycle > cycle)
         lock_cycle = core.sessions[session].lock_cycle
         first_sample = FIRST_SAMPLE + lock_cycle // 4
         # Positions count modulo 4096, and a run can be longer.
@@ -838,7 +1145,10 @@ def self_test(scenario, report):
     core = scenario.core
     require(not core.hazards, f"{scenario.name}: result depends on cycle timing:\n  "
             + "\n  ".join(core.hazards[:20]))
-    require(core.read_register(rm.BUFFER_FAULTS) == 0, f"{scenario.name}: buffer faults")
+    if scenario.buffer_faults:
+        require(core.read_register(rm.BUFFER_FAULTS) > 0, f"{scenario.name}: no buffer fault")
+    else:
+        require(core.read_register(rm.BUFFER_FAULTS) == 0, f"{scenario.name}: buffer faults")
     require(core.read_register(rm.LATE_CONTRIBUTIONS) == 0, f"{scenario.name}: late contributions")
 
     ratios, aggregate, agree, total, lowest_prompt, lowest_lock = signal_statistics(scenario)
@@ -879,6 +1189,28 @@ def self_test(scenario, report):
                         and r.context.symbol == point.symbol for r in core.finger_symbols),
                     f"{scenario.name}: slot {point.slot} did not lose lock at symbol {point.symbol}")
 
+    # The testbench's own hits hold the searcher port, and a hit of hits.mem that
+    # waited for them would be taken late.
+    spacing = 1.25 * rm.HIT_TRAIN_SPACING
+    busy = [(t.cycle - 2, t.cycle + t.count * spacing + 8) for t in scenario.hit_trains]
+    busy += [(e.cycle, e.cycle + 400 + e.count * spacing) for e in scenario.flight_events]
+    for cycle, _ in scenario.bench_hits:
+        require(not any(low <= cycle <= high for low, high in busy),
+                f"{scenario.name}: the hit at cycle {cycle} meets hits that the testbench sends itself")
+
+    # A retire in flight followed by hits takes the slot again, and the new session
+    # must reach the symbol number of the dropped contribution, where it would land.
+    for event in scenario.flight_events:
+        if event.action != rm.RETIRE or not event.count:
+            continue
+        user = event.slot // rm.FINGERS_PER_USER
+        dropped = [r for r in core.finger_symbols if r.slot == event.slot and r.lock and not r.combined]
+        sessions = [entry[1] for entry in core.activation_log if entry[0] == user]
+        sent = [s for s in core.sent if s.user == user and s.activation == sessions[-1]]
+        require(len(dropped) == 1 and len(sessions) >= 2
+                and len(sent) > (dropped[0].symbol % 16 if dropped[0].symbol % 16 < 8 else 0),
+                f"{scenario.name}: the new session of slot {event.slot} does not reach its old symbol")
+
     threshold = core.registers.lock_threshold
     below = sum(1 for r in core.finger_symbols
                 if (r.slot, r.path) in keys and rm.magnitude(r.sums.prompt) < threshold)
@@ -887,7 +1219,7 @@ def self_test(scenario, report):
 
 
 def print_report(report, sizes):
-    print(f"{'run':10} {'sl_clk':>7} {'clk':>7} {'bytes':>8} {'symbols':>8} {'per user':>9} "
+    print(f"{'run':14} {'sl_clk':>7} {'clk':>7} {'bytes':>8} {'symbols':>8} {'per user':>9} "
           f"{'P/E,L':>9} {'signs':>7} {'min |P|':>8} {'below':>6} {'lock':>5}")
     for (name, cycles, core, ratios, aggregate, agree, total, lowest_prompt, lowest_lock,
          threshold, below) in report:
@@ -899,7 +1231,7 @@ def print_report(report, sizes):
         symbols = len(core.finger_symbols)
         fraction = f"{100 * below / symbols:.1f}%" if symbols else "-"
         lock = str(lowest_lock) if symbols else "-"
-        print(f"{name:10} {cycles:7} {round(cycles * rm.CLK_PER_SL_CYCLE):7} {sizes[name]:8} "
+        print(f"{name:14} {cycles:7} {round(cycles * rm.CLK_PER_SL_CYCLE):7} {sizes[name]:8} "
               f"{len(core.sent):8} {per_user:>9} {ratio:>9} {signs:>7} {prompt:>8} {fraction:>6} "
               f"{lock:>5}")
 
