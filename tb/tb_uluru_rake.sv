@@ -56,6 +56,7 @@ package tb_uluru_pkg;
   localparam int EXPECTED_MAX      = 64 * SYMBOLS_PER_USER_MAX;
   localparam int COUNTERS_MAX      = 1024;
   localparam int SWEEP_MAX         = 1024;
+  localparam int EVENTS_MAX        = 256;
   localparam int USERS = 64;
   localparam int SLOTS = 256;
 
@@ -297,8 +298,9 @@ module tb_uluru_rake;
   // sl_clk cycle of link.mem whose rising edge came last
   int link_rise_index = -1;
 
-  // errors and the verdict
+  // errors and the verdict, with +error_limit=N to see more than the first few
   int error_count = 0;
+  int error_limit = ERROR_LIMIT;
   bit run_finished = 0;
 
   function automatic void finish_run();
@@ -322,7 +324,7 @@ module tb_uluru_rake;
       return;
     error_count++;
     $display("ERROR at %0.3f ns, sl_clk cycle %0d [%s] %s", $realtime, link_rise_index, check, message);
-    if (error_count >= ERROR_LIMIT) begin
+    if (error_count >= error_limit) begin
       $display("stopping after %0d errors", error_count);
       finish_run();
     end
@@ -338,6 +340,7 @@ module tb_uluru_rake;
   logic [63:0] counter_words [COUNTERS_MAX];
   logic [31:0] minimum_words [USERS];
   logic [63:0] sweep_words [SWEEP_MAX];
+  logic [95:0] event_words [EVENTS_MAX];
   int link_count = 0;
   int hit_count = 0;
   int register_count = 0;
@@ -345,6 +348,7 @@ module tb_uluru_rake;
   int expected_total = 0;
   int counter_count = 0;
   int sweep_count = 0;
+  int event_count = 0;
 
   // expected symbols per user
   logic [31:0] expected_symbol [USERS][SYMBOLS_PER_USER_MAX];
@@ -812,16 +816,29 @@ module tb_uluru_rake;
     slot_hit_ns[data[31:24]] = $realtime;
   endtask
 
+  // the event process sends hits of its own
+  bit searcher_busy = 0;
+
+  task automatic searcher_acquire();
+    while (searcher_busy)
+      @(posedge clk);
+    searcher_busy = 1;
+  endtask
+
   task automatic hits_process();
     bit continuing;
     continuing = 0;
     for (int i = 0; i < hit_count; i++) begin
-      if (!continuing)
+      if (!continuing) begin
         wait_link_cycle(int'(hit_words[i][63:32]));
+        searcher_acquire();
+      end
       present_hit(hit_words[i][31:0], continuing);
       continuing = (i + 1 < hit_count) && (int'(hit_words[i + 1][63:32]) <= link_rise_index);
-      if (!continuing)
+      if (!continuing) begin
         srch_valid = 1'b0;
+        searcher_busy = 0;
+      end
     end
     hits_done = 1;
   endtask
@@ -1430,6 +1447,227 @@ module tb_uluru_rake;
              slot, hit_cycle, offset, sweep_labels[outcome]);
   endtask
 
+  // user sessions
+  // Each line of events.mem is an action that the testbench times itself. Some
+  // wait for a finger in flight: FINGER_STATE is read back to back until it reads
+  // in flight, then the finger is retired or the link is reset. A finger stays in
+  // flight for at least the 128 clk cycles of despreading, so an action that is
+  // done within that time of the last read that did not see the flight lands
+  // while the finger is still in flight. Others reset the link at a clk offset
+  // from an sl_clk edge, send one hit back to back until its slot takes it, or
+  // read which way a hit swept across a restart went. A swept hit is either freed
+  // by its restart, or starts in the new count of positions, which is what
+  // expected.mem holds. A freed one takes its symbols and finger-symbols off the
+  // expected results.
+  localparam logic [3:0] EVENT_RETIRE_IN_FLIGHT = 4'd1;
+  localparam logic [3:0] EVENT_RESET_IN_FLIGHT  = 4'd2;
+  localparam logic [3:0] EVENT_RESET            = 4'd3;
+  localparam logic [3:0] EVENT_HIT_TRAIN        = 4'd4;
+  localparam logic [3:0] EVENT_SWEPT_HIT        = 4'd5;
+  localparam int FLIGHT_WAIT_LIMIT = 2048;
+
+  // A finger in flight at a link reset goes on reading its symbol, and every read
+  // after the reset finds the write position at 0 and counts as a buffer fault.
+  // The model cannot tell how many of the symbol's 130 words that leaves.
+  localparam int SYMBOL_WORDS_MAX = 130;
+
+  bit events_done = 0;
+  int flight_resets = 0;
+  int swept_freed = 0;
+  int swept_started = 0;
+  int swept_finger_symbols = 0;
+  int swept_symbols = 0;
+  int swept_taken = 0;
+
+  task automatic send_hits(input logic [31:0] data, input int count);
+    searcher_acquire();
+    for (int i = 0; i < count; i++)
+      present_hit(data, i > 0);
+    srch_valid = 1'b0;
+    searcher_busy = 0;
+  endtask
+
+  // Returns when the slot reads in flight, with the time at which the last read
+  // that did not see the flight was raised, or with found 0. A slot that is
+  // unparked first cannot fly before the unpark is raised.
+  task automatic wait_in_flight(input int slot, input int cycle, input bit unpark, output real last_quiet,
+                                output bit found);
+    logic [31:0] state;
+    logic [31:0] unused;
+    real raised;
+    real acked;
+    bit completed;
+    int reads;
+    found = 0;
+    last_quiet = -1.0;
+    reads = 0;
+    if (link_rise_index >= cycle)
+      report_error("events", $sformatf("the reads of FINGER_STATE[%0d] for cycle %0d start late", slot, cycle));
+    wait_link_cycle(cycle);
+    if (unpark) begin
+      host_acquire();
+      host_raise(1, FINGER_COMMAND_ADDRESS, {22'd0, COMMAND_UNPARK, 8'(slot)});
+      last_quiet = $realtime;
+      reads = 1;
+      host_wait_ack(unused, completed);
+      host_drop(completed);
+      host_release();
+      if (!completed)
+        report_error("events", $sformatf("the unpark of slot %0d did not complete", slot));
+    end
+    while (link_rise_index < cycle + FLIGHT_WAIT_LIMIT) begin
+      state_read(slot, state, raised, acked);
+      reads++;
+      if (state[2:0] == STATE_IN_FLIGHT) begin
+        found = (reads > 1);
+        if (!found)
+          report_error("events", $sformatf("FINGER_STATE[%0d] reads in flight at the first read from cycle %0d", slot, cycle));
+        return;
+      end
+      last_quiet = raised;
+      // let a waiting command have the port
+      @(posedge reg_clk);
+      #(DRIVE_DELAY);
+    end
+    report_error("events", $sformatf("slot %0d was not seen in flight within %0d cycles of cycle %0d",
+                 slot, FLIGHT_WAIT_LIMIT, cycle));
+  endtask
+
+  function automatic void flight_margin(int slot, real last_quiet, real done, string action);
+    if (done - last_quiet >= real'(FLIGHT_MIN_CLK) * clk_period)
+      report_error("events", $sformatf("slot %0d: the %s came %0.0f ns after the last read that found the finger not in flight, so it may have missed the flight",
+                   slot, action, done - last_quiet));
+  endfunction
+
+  task automatic retire_in_flight(input int index);
+    int cycle;
+    int slot;
+    int count;
+    real last_quiet;
+    bit found;
+    cycle = int'(event_words[index][95:64]);
+    slot = int'(event_words[index][59:52]);
+    count = int'(event_words[index][51:40]);
+    wait_in_flight(slot, cycle, event_words[index][32], last_quiet, found);
+    if (!found)
+      return;
+    write_register(FINGER_COMMAND_ADDRESS, {22'd0, COMMAND_RETIRE, 8'(slot)});
+    flight_margin(slot, last_quiet, last_ack_ns, "retire");
+    $display("events: slot %0d retired in flight at cycle %0d, then %0d hits for it", slot, link_rise_index, count);
+    if (count > 0)
+      send_hits(event_words[index][31:0], count);
+  endtask
+
+  task automatic reset_in_flight(input int index);
+    logic [31:0] data;
+    int cycle;
+    int slot;
+    int count;
+    int delay;
+    real last_quiet;
+    bit found;
+    cycle = int'(event_words[index][95:64]);
+    slot = int'(event_words[index][59:52]);
+    count = int'(event_words[index][51:40]);
+    delay = int'(event_words[index][39:32]);
+    data = event_words[index][31:0];
+    wait_in_flight(slot, cycle, 1'b0, last_quiet, found);
+    if (!found)
+      return;
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    assert_resets(3'b010);
+    flight_resets++;
+    $display("events: link reset at cycle %0d with slot %0d in flight", link_rise_index, slot);
+    fork
+      release_resets(3'b010);
+      begin
+        repeat (delay) @(posedge clk);
+        searcher_acquire();
+        present_hit(data, 0);
+        if (count > 1)
+          present_hit({data[31:26], slot[1:0], data[23:0]}, 1);
+        srch_valid = 1'b0;
+        searcher_busy = 0;
+        flight_margin(slot, last_quiet, $realtime, "hit after the link reset");
+      end
+    join
+  endtask
+
+  task automatic link_reset(input int index);
+    int cycle;
+    int offset;
+    cycle = int'(event_words[index][95:64]);
+    offset = int'(event_words[index][39:32]);
+    if (link_rise_index >= cycle)
+      report_error("events", $sformatf("the link reset for cycle %0d starts late", cycle));
+    wait_link_cycle(cycle);
+    repeat (offset) @(posedge clk);
+    #(DRIVE_DELAY);
+    assert_resets(3'b010);
+    $display("events: link reset at cycle %0d, %0d clk cycles after its edge", cycle, offset);
+    release_resets(3'b010);
+  endtask
+
+  task automatic hit_train(input int index);
+    int cycle;
+    int count;
+    cycle = int'(event_words[index][95:64]);
+    count = int'(event_words[index][51:40]);
+    if (link_rise_index >= cycle)
+      report_error("events", $sformatf("the hits for slot %0d at cycle %0d start late", event_words[index][59:52], cycle));
+    wait_link_cycle(cycle);
+    $display("events: %0d hits for slot %0d from cycle %0d", count, event_words[index][59:52], cycle);
+    send_hits(event_words[index][31:0], count);
+  endtask
+
+  task automatic swept_hit(input int index);
+    logic [31:0] state;
+    int slot;
+    int user;
+    int finger_symbols;
+    int symbols;
+    int first;
+    slot = int'(event_words[index][59:52]);
+    user = slot / 4;
+    finger_symbols = int'(event_words[index][51:40]);
+    symbols = int'(event_words[index][39:32]);
+    first = int'(event_words[index][31:16]);
+    wait_link_cycle(int'(event_words[index][95:64]));
+    read_register(FINGER_STATE_BASE + 12'(slot), state);
+    if (state[4:0] == 5'(STATE_FREE)) begin
+      swept_freed++;
+      swept_finger_symbols += finger_symbols;
+      swept_symbols += symbols;
+      swept_taken += int'(event_words[index][0]);
+      if (received_count[user] > first)
+        report_error("events", $sformatf("user %0d sent symbol %0d last_quiet its swept hit was read", user, first));
+      for (int k = first; k + symbols < expected_count[user]; k++)
+        expected_symbol[user][k] = expected_symbol[user][k + symbols];
+      expected_count[user] -= symbols;
+      minimum_count[user] -= symbols;
+      $display("events: swept hit for slot %0d freed by its restart", slot);
+    end else if (state[4:0] == 5'(STATE_ACTIVE)) begin
+      swept_started++;
+      $display("events: swept hit for slot %0d started after its restart", slot);
+    end else begin
+      report_error("events", $sformatf("FINGER_STATE[%0d] reads 0x%0h after its swept hit, with the link down", slot, state));
+    end
+  endtask
+
+  task automatic events_process();
+    for (int i = 0; i < event_count; i++) begin
+      case (event_words[i][63:60])
+        EVENT_RETIRE_IN_FLIGHT: retire_in_flight(i);
+        EVENT_RESET_IN_FLIGHT:  reset_in_flight(i);
+        EVENT_RESET:            link_reset(i);
+        EVENT_HIT_TRAIN:        hit_train(i);
+        EVENT_SWEPT_HIT:        swept_hit(i);
+        default: report_error("case", $sformatf("events.mem line %0d has kind %0d", i, event_words[i][63:60]));
+      endcase
+    end
+  endtask
+
   // sustained throughput over whole symbols
   task automatic workload_window();
     logic [31:0] start_count;
@@ -1539,6 +1777,7 @@ module tb_uluru_rake;
       4: $readmemh(path, expected_words, 0, count - 1);
       5: $readmemh(path, counter_words, 0, count - 1);
       6: $readmemh(path, sweep_words, 0, count - 1);
+      8: $readmemh(path, event_words, 0, count - 1);
       default: $readmemh(path, minimum_words);
     endcase
   endtask
@@ -1567,6 +1806,9 @@ module tb_uluru_rake;
     expected_total = case_count(4, EXPECTED_MAX, "expected.mem");
     counter_count = case_count(5, COUNTERS_MAX, "counters.mem");
     sweep_count = case_count(6, SWEEP_MAX, "sweep.mem");
+    // events.mem is only in the runs that have one
+    if (count_words[7] !== 32'hFFFF_FFFF)
+      event_count = case_count(7, EVENTS_MAX, "events.mem");
 
     if (link_count > 0)
       load_file({folder, "link.mem"}, link_count, 0);
@@ -1582,6 +1824,8 @@ module tb_uluru_rake;
       load_file({folder, "counters.mem"}, counter_count, 5);
     if (sweep_count > 0)
       load_file({folder, "sweep.mem"}, sweep_count, 6);
+    if (event_count > 0)
+      load_file({folder, "events.mem"}, event_count, 8);
     load_file({folder, "minimum.mem"}, USERS, 7);
     if (link_count == 0)
       report_error("case", "link.mem is empty");
@@ -1637,9 +1881,16 @@ module tb_uluru_rake;
       if (!user_seen[u] && expected_count[u] == 0)
         spare_user = u;
 
-    $display("case %s: %0d link cycles, %0d hits, %0d register writes, %0d commands, %0d expected symbols, %0d counters, %0d sweep points, %0d framing errors",
+    previous = 0;
+    for (int i = 0; i < event_count; i++) begin
+      if (int'(event_words[i][95:64]) < previous || int'(event_words[i][95:64]) >= link_count)
+        report_error("case", $sformatf("events.mem line %0d: cycle %0d out of order or past the link", i, event_words[i][95:64]));
+      previous = int'(event_words[i][95:64]);
+    end
+
+    $display("case %s: %0d link cycles, %0d hits, %0d register writes, %0d commands, %0d expected symbols, %0d counters, %0d sweep points, %0d events, %0d framing errors",
              test_name, link_count, hit_count, register_count, command_count, expected_total, counter_count,
-             sweep_count, framing_error_cycles.size());
+             sweep_count, event_count, framing_error_cycles.size());
   endtask
 
   // end of a case run
@@ -1652,6 +1903,8 @@ module tb_uluru_rake;
     int expected_active;
     bit states_known;
     int state;
+    logic [31:0] faults_expected;
+    faults_expected = '0;
 
     // The case files assume sym_ready stays high, so the symbols that the
     // stall run dropped move from SYMBOLS_SENT to SYMBOLS_DROPPED. FINGER_SYMBOLS
@@ -1664,15 +1917,27 @@ module tb_uluru_rake;
       if (address == SYMBOLS_DROPPED_ADDRESS)
         expected = expected + 32'(symbols_skipped);
       if (address == FINGER_SYMBOLS_ADDRESS)
-        expected = expected + 32'(sweep_despread);
+        expected = expected + 32'(sweep_despread) - 32'(swept_finger_symbols);
+      if (address == SYMBOLS_SENT_ADDRESS)
+        expected = expected - 32'(swept_symbols);
+      if (address == ACTIVE_FINGERS_ADDRESS)
+        expected = expected - 32'(swept_taken);
       read_register(address, value);
+      if (address == BUFFER_FAULTS_ADDRESS) begin
+        faults_expected = expected;
+        if (value >= expected && value <= expected + 32'(SYMBOL_WORDS_MAX * flight_resets)) begin
+          if (flight_resets > 0)
+            $display("BUFFER_FAULTS reads %0d, %0d expected and the rest from fingers in flight at a link reset", value, expected);
+          continue;
+        end
+      end
       if (value !== expected)
         report_error("counters", $sformatf("%s reads %0d (0x%08h), expected %0d (0x%08h)",
                      register_name(address), value, value, expected, expected));
     end
 
     read_register(BUFFER_FAULTS_ADDRESS, value);
-    if (value != 0)
+    if (value != 0 && faults_expected == 0 && flight_resets == 0)
       report_error("buffer", $sformatf("BUFFER_FAULTS reads %0d", value));
     read_register(LATE_CONTRIBUTIONS_ADDRESS, value);
     if (value != 0)
@@ -1767,6 +2032,12 @@ module tb_uluru_rake;
                        (kind == 0) ? "retire" : "lock-loss"));
     end
 
+    if (swept_freed + swept_started > 0 && (swept_freed == 0 || swept_started == 0))
+      report_error("events", $sformatf("the swept hits did not cross their restarts: %0d freed, %0d started after",
+                   swept_freed, swept_started));
+    if (swept_freed + swept_started > 0)
+      $display("swept hits: %0d freed by their restart, %0d started after it", swept_freed, swept_started);
+
     if (!hits_done || hits_taken < hit_count)
       report_error("searcher port", $sformatf("%0d of %0d hits were taken", hits_taken, hit_count));
     if (!commands_done)
@@ -1785,7 +2056,7 @@ module tb_uluru_rake;
     // let the link come up before cycle 0
     repeat (LINK_SETTLE) @(posedge sl_clk);
     link_go = 1;
-    wait (hits_done && commands_done && frame_checks_done && sequence_done && sweep_done && link_done);
+    wait (hits_done && commands_done && frame_checks_done && sequence_done && sweep_done && events_done && link_done);
     repeat (DRAIN_CYCLES) @(posedge clk);
     end_checks();
   endtask
@@ -1808,6 +2079,12 @@ module tb_uluru_rake;
     wait (link_go);
     frame_checks_process();
     frame_checks_done = 1;
+  end
+
+  initial begin : event_player
+    wait (link_go);
+    events_process();
+    events_done = 1;
   end
 
   initial begin : sweeper
@@ -2139,6 +2416,7 @@ module tb_uluru_rake;
     end
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("error_limit=%d", error_limit));
     random_state = seed * 32'h9E37_79B9 + 32'h7F4A_7C15;
     if (random_state == 0)
       random_state = 1;
