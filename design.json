@@ -55,7 +55,9 @@
       "+test=limit",
       "+test=stall",
       "+test=frame",
-      "+test=regs"
+      "+test=regs",
+      "+test=sessions",
+      "+test=restarts"
     ]
   },
   "spec": "doc/spec.rst",
