@@ -1148,10 +1148,11 @@ class Core:
         self.finger_symbols.append(record)
         freed = state.retire_pending or lock_lost
 
-        # Whether the loops take a symbol with a buffer fault is left open, so a case
-        # must free the finger at that write-back, with its lock count clear of 0.
+        # A case must free a finger at the write-back of a symbol with a buffer fault,
+        # with its lock count clear of 0, so that no result depends on what its loops
+        # take from that symbol.
         if faults and (not state.retire_pending or lock_lost or loaded.lock <= 1):
-            self.hazard(f"slot {slot} goes on after a symbol with a buffer fault, and its loops "
+            self.hazard(f"slot {slot} goes on after a symbol with a buffer fault, so its loops "
                         "would decide the rest")
 
         # A contribution belongs to the session of the finger that despread it. The
