@@ -28,7 +28,7 @@ EQUIV_DIR := build/equiv
 EQUIV_BAD := tests/cases/equiv_bad
 
 .PHONY: ci ci-function ci-flow ci-early ci-floorplan check-floorplan-test
-.PHONY: ci-equiv equiv check-equiv-test ci-layout
+.PHONY: ci-equiv equiv check-equiv-test ci-layout check-pending-test
 
 ci: ci-function bench ci-early ci-layout ci-floorplan check-floorplan-test ci-equiv check-multicycle-test check-store-order-test check-scan-hazard-test \
     check-scan-collision-test check-combiner-gate-test check-path-gate-test check-idle-gate-test check-arbiter-order-test \
@@ -51,6 +51,29 @@ ci-early: ci-flow
 # layout, each failing unless signoff/pending lists it
 ci-layout: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,constrained,sdc,slack --out build/signoff/ci-layout
+
+# The layout step must fail on a hold miss that signoff/pending does not list.
+# The broken copy of the final layout has the shortest delay gate in place of
+# every longer one, so the hold repairs fall short. Its slack check alone is
+# run (about 10 minutes), outside make ci.
+PENDING_BAD := tests/cases/pending_bad
+PENDING_BAD_DIR := build/pending_bad
+
+check-pending-test: $(CI_LAYOUT)
+	@mkdir -p $(PENDING_BAD_DIR) build/ci
+	@sed -f $(PENDING_BAD)/shorten.sed $(CI_LAYOUT) > $(PENDING_BAD_DIR)/6_final.def
+	@if cmp -s $(CI_LAYOUT) $(PENDING_BAD_DIR)/6_final.def; then \
+	    echo "$(PENDING_BAD)/shorten.sed found no delay gate to shorten in $(CI_LAYOUT)"; exit 1; fi
+	@ln -sfn $(abspath $(BUILD_DIR))/1_synth.v $(PENDING_BAD_DIR)/1_synth.v
+	@ln -sfn $(abspath $(BUILD_DIR))/6_final.gds $(PENDING_BAD_DIR)/6_final.gds
+	@status=0; signoff run $(SIGNOFF_CONFIG) -D layout=$(PENDING_BAD_DIR) --only slack \
+	    --out build/signoff/pending_bad > build/ci/pending_bad.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	    echo "the slack check gave exit $$status on the broken layout, not a failure, see build/ci/pending_bad.log"; exit 1; fi
+	@grep "^ *fail hold/" build/ci/pending_bad.log | grep -qv "\[open:" || \
+	    { echo "the slack check failed the broken layout, but on no unlisted hold item, see build/ci/pending_bad.log"; exit 1; }
+	@grep "^ *fail hold/" build/ci/pending_bad.log | cut -c1-160
+	@tail -1 build/ci/pending_bad.log
 
 ci-floorplan: ci-flow
 	DEF=$(CI_PLACED_LAYOUT) FLOW_CONFIG=flow/flow.mk PENDING=signoff/pending $(FLOORPLAN_CHECK)
