@@ -53,9 +53,9 @@ ci-layout: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,constrained,sdc,slack --out build/signoff/ci-layout
 
 # The layout step must fail on a hold miss that signoff/pending does not list.
-# The broken copy of the final layout has the shortest delay gate in place of
-# every longer one, so the hold repairs fall short. Its slack check alone is
-# run (about 10 minutes), outside make ci.
+# The broken copy of the final layout has a shorter delay cell of the same
+# footprint in place of each dlygate4sd3_1, so the hold repairs fall short.
+# Its slack check alone is run (about 10 minutes), outside make ci.
 PENDING_BAD := tests/cases/pending_bad
 PENDING_BAD_DIR := build/pending_bad
 
