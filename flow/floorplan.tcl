@@ -284,6 +284,12 @@ foreach inst $sample_buffers {
 set box [[lindex $sample_buffers 3] getBBox]
 blockage $buffer_left [expr {[um [$box yMax]] + $macro_halo}] $buffer_right [expr {$core_top}] 50
 blockage $deskew_left [expr {$lower_y + $deskew_height + $macro_halo}] [expr {$deskew_left + $deskew_width}] [expr {$upper_y - $macro_halo}] 50
+# The deskew pair's outer edges and west sides are kept from filling up too,
+# because the router could not reach their pins there once the ECO had grown
+# the drivers beside them.
+blockage $deskew_left [expr {$lower_y - $deskew_pin_margin}] [expr {$deskew_left + $deskew_width}] [expr {$lower_y - $macro_halo}] 50
+blockage $deskew_left [expr {$upper_y + $deskew_height + $macro_halo}] [expr {$deskew_left + $deskew_width}] [expr {$upper_y + $deskew_height + $deskew_pin_margin}] 50
+blockage [expr {$deskew_left - $deskew_pin_margin}] [expr {$lower_y - $deskew_pin_margin}] [expr {$deskew_left - $macro_halo}] [expr {$upper_y + $deskew_height + $deskew_pin_margin}] 50
 blockage $buffer_right $core_bottom $row_west $south_row_top 50
 blockage $buffer_right $north_row_bottom $row_west $core_top 50
 

@@ -68,6 +68,7 @@ set deskew_gap 60.0
 # The symbol pins and the deskew macros' east pins share this channel. At
 # 40 um it crowded over its whole height in the trial route.
 set deskew_east_channel 80.0
+set deskew_pin_margin 25.0
 set band_margin 20.0
 # Share of an engine region that the engine's cells fill after scan. The
 # engines route easily, and the band between the two engine rows, which
