@@ -6,32 +6,8 @@ source flow/routed_session.tcl
 set ::clock_tree_built 1
 set block [load_routed_stage 5_route]
 
-# Parasitics
-# Each corner's wires are extracted with the kit's rules for that corner, max
-# at ss and min at ff, and with the kit's via resistances, as sign-off does.
-proc read_extracted_parasitics {} {
-    global build_dir
-    set flow_cut_resistance [use_kit_cut_resistance]
-    foreach {corner rules} {slow max fast min} {
-        set spef $build_dir/5_eco_$corner.spef
-        extract_parasitics -ext_model_file [kit_extraction_rules $rules]
-        write_spef $spef
-        read_spef -corner $corner $spef
-        file delete $spef
-    }
-    restore_cut_resistance $flow_cut_resistance
-}
 define_process_corner -ext_model_index 0 X
-read_extracted_parasitics
-
-# Cells as they stand, to find the nets that the repair touches
-proc cell_states {} {
-    set states [dict create]
-    foreach inst [$::block getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    return $states
-}
+read_extracted_parasitics 5_eco
 
 remove_fillers
 set before [cell_states]
@@ -289,88 +265,23 @@ proc size_slow_drivers {pass} {
     set_case_analysis 0 $test_ports
 }
 
-# Routing the patch
-# Nets of new, resized or moved cells lose their wires and are routed again.
-# The router goes on from its own wires when called again, which closed the
-# last knots of the patch in the trial. It mends antennas at its end, but on
-# clean10's patch it left 12 rerouted nets over the met3 ratio, so diodes go
-# in by the antenna repair and the router routes their nets again, up to
-# three rounds.
-proc route_again_on_markers {time_limit drc_file} {
-    set channel [open $drc_file r]
-    set markers [regexp -all -line {^violation type:} [read $channel]]
-    close $channel
-    if {$markers > 0} {
-        puts "ECO: $markers router markers left, routing again"
-        route_in_detail $time_limit $drc_file
-    }
-}
-
-proc antenna_nets {report_file} {
-    check_antennas -report_file $report_file
-    set channel [open $report_file r]
-    set count [regexp -all -line {^Net:} [read $channel]]
-    close $channel
-    return $count
-}
-
-proc route_patch {before} {
-    global block build_dir global_route_options antenna_diode antenna_margin
-    detailed_placement
-    check_placement
-    set touched [dict create]
-    dict for {name state} [cell_states] {
-        if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-            continue
-        }
-        foreach iterm [[$block findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "ECO: [dict size $touched] nets to route again"
-    global_route -end_incremental {*}$global_route_options
-
-    set time_limit [expr {[info exists ::env(ROUTE_TIME_LIMIT)] ? $::env(ROUTE_TIME_LIMIT) : 3600}]
-    route_in_detail $time_limit $build_dir/5_eco_drc.rpt
-    route_again_on_markers $time_limit $build_dir/5_eco_drc.rpt
-    for {set round 1} {$round <= 3} {incr round} {
-        set broken [antenna_nets $build_dir/5_eco_antennas.rpt]
-        if {$broken == 0} {
-            break
-        }
-        puts "ECO: $broken nets break an antenna rule, antenna repair round $round"
-        repair_antennas $antenna_diode -ratio_margin $antenna_margin
-        route_in_detail $time_limit $build_dir/5_eco_drc.rpt
-        route_again_on_markers $time_limit $build_dir/5_eco_drc.rpt
-    }
-}
-
 size_slow_drivers 1
 
 # Setup
 # Sizes and pin swaps only, so that no net needs a route of its own.
 repair_timing -setup -sequence {size swap} -setup_margin $eco_setup_margin -skip_placing_again -skip_last_gasp
-route_patch $before
+route_patch $before 5_eco
 
 # Second pass
 # Some nets of the patch detour once routed, among them the output of a
 # buffer that the repair above had put in (431 fF against 199 fF at ss in a
 # trial, where the repair had read it within its limit). Their drivers grow
 # on the new wires, and the router takes only those.
-read_extracted_parasitics
+read_extracted_parasitics 5_eco
 set before [cell_states]
 global_route -start_incremental {*}$global_route_options
 size_slow_drivers 2
-route_patch $before
+route_patch $before 5_eco
 
 filler_placement $fill_cells
 global_connect

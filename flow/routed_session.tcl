@@ -1,6 +1,7 @@
 # Shared by the stages that work on the routed design (flow/eco.tcl and
-# flow/eco_routed.tcl): loading the stage with its routing settings, and the
-# extraction rules and via resistances that sign-off extracts with
+# flow/eco_routed.tcl): loading the stage with its routing settings, the
+# extraction rules and via resistances that sign-off extracts with, and the
+# routing of a patch
 
 # The database of a routed stage, with the routing layers, the global-route
 # adjustments and the tie cells' padding that the earlier stages used
@@ -46,5 +47,96 @@ proc use_kit_cut_resistance {} {
 proc restore_cut_resistance {flow_cut_resistance} {
     foreach {cut_layer ohms} $flow_cut_resistance {
         $cut_layer setResistance $ohms
+    }
+}
+
+# Parasitics of a stage's wires
+# Each corner's wires are extracted with the kit's rules for that corner, max
+# at ss and min at ff, and with the kit's via resistances, as sign-off does.
+proc read_extracted_parasitics {stage} {
+    global build_dir
+    set flow_cut_resistance [use_kit_cut_resistance]
+    foreach {corner rules} {slow max fast min} {
+        set spef $build_dir/${stage}_$corner.spef
+        extract_parasitics -ext_model_file [kit_extraction_rules $rules]
+        write_spef $spef
+        read_spef -corner $corner $spef
+        file delete $spef
+    }
+    restore_cut_resistance $flow_cut_resistance
+}
+
+# Cells as they stand, to find the nets that the repair touches
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [$::block getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+
+
+# Routing the patch
+# Nets of new, resized or moved cells lose their wires and are routed again.
+# The router goes on from its own wires when called again, which closed the
+# last knots of the patch in the trial. It mends antennas at its end, but on
+# clean10's patch it left 12 rerouted nets over the met3 ratio, so diodes go
+# in by the antenna repair and the router routes their nets again, up to
+# three rounds.
+proc route_again_on_markers {time_limit drc_file} {
+    set channel [open $drc_file r]
+    set markers [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    if {$markers > 0} {
+        puts "ECO: $markers router markers left, routing again"
+        route_in_detail $time_limit $drc_file
+    }
+}
+
+proc antenna_nets {report_file} {
+    check_antennas -report_file $report_file
+    set channel [open $report_file r]
+    set count [regexp -all -line {^Net:} [read $channel]]
+    close $channel
+    return $count
+}
+
+proc route_patch {before stage} {
+    global block build_dir global_route_options antenna_diode antenna_margin
+    detailed_placement
+    check_placement
+    set touched [dict create]
+    dict for {name state} [cell_states] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+            continue
+        }
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "ECO: [dict size $touched] nets to route again"
+    global_route -end_incremental {*}$global_route_options
+
+    set time_limit [expr {[info exists ::env(ROUTE_TIME_LIMIT)] ? $::env(ROUTE_TIME_LIMIT) : 3600}]
+    route_in_detail $time_limit $build_dir/${stage}_drc.rpt
+    route_again_on_markers $time_limit $build_dir/${stage}_drc.rpt
+    for {set round 1} {$round <= 3} {incr round} {
+        set broken [antenna_nets $build_dir/${stage}_antennas.rpt]
+        if {$broken == 0} {
+            break
+        }
+        puts "ECO: $broken nets break an antenna rule, antenna repair round $round"
+        repair_antennas $antenna_diode -ratio_margin $antenna_margin
+        route_in_detail $time_limit $build_dir/${stage}_drc.rpt
+        route_again_on_markers $time_limit $build_dir/${stage}_drc.rpt
     }
 }
