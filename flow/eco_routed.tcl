@@ -30,10 +30,9 @@ repair_routed_rounds 4 $eco_routed_setup_margin $eco_hold_margin [kit_extraction
 restore_cut_resistance $flow_cut_resistance
 
 # Hold at ff and the input ports
-# The rounds read hold at ff on the slow corner's wires, and on the layout of
-# d28fa50 sign-off then found scan_in[10] 0.014 ns short of hold at ff. Here
-# each corner's wires are extracted with its own rules, and the ends that miss
-# the margin get cells. The tree stage had also hung the link reset's
+# The rounds read hold at ff on the slow corner's wires. Here each corner's
+# wires are extracted with its own rules, and the ends that miss the margin
+# get cells. The tree stage had also hung the link reset's
 # synchroniser on sl_rst_n itself, beside the port's buffer, where sign-off
 # wants a buffer between every port and its logic.
 proc buffer_port_loads {} {
@@ -72,6 +71,16 @@ proc buffer_port_loads {} {
 read_extracted_parasitics 5_eco_routed
 set before [cell_states]
 global_route -start_incremental {*}$global_route_options
+
+# Sign-off times the inputs against the mean clock arrival of each corner on
+# its own, the flow against one register for all corners. On the layout of
+# d28fa50 five core inputs that the flow read above the hold margin at ff
+# came within 0.02 ns in sign-off (scan_in[10] 0.014 ns short), so for this
+# repair their minimum input delay is taken earlier by the difference and
+# some.
+set core_inputs [get_ports {srch_valid srch_data* sym_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+    scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]}]
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_hold_allowance}] $core_inputs
 repair_hold_missed $eco_hold_margin
 buffer_port_loads
 route_patch $before 5_eco_routed

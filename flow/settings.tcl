@@ -144,6 +144,7 @@ set eco_hold_margin 0.1
 # at ss 0.13 to 0.36 ns lower than the ECO's extraction in the trials
 # (runs/link_strip.rst).
 set eco_setup_margin 0.3
+set input_hold_allowance 0.2
 set lane_delay_cell sky130_fd_sc_hd__clkbuf_1
 
 # Global routing
