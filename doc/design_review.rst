@@ -329,3 +329,24 @@ and the reason is given in ``signoff/pending``.
        ``make check-path-gate-test``, in which the bench must stop on that
        assertion when the gate enable leaves out a low ``srch_ready``.
 
+   * - 27
+     - Sessions of a user. A contribution carried only its user and symbol
+       number, so one of a retired or lock-lost last finger that was still
+       on its way when the user started again went into the new session;
+       at a link restart the scanner released a symbol fetched before it; a
+       finger unparked more than a buffer behind added a despread of
+       overwritten words; a finger still in flight at a restart kept its
+       user from starting again; and a hit judged in the restart's cycle
+       started from the old write position.
+     - high
+     - A stale bit per slot marks the slots in flight at a restart, which
+       no longer block a new first finger. A contribution of an ended
+       session is voided in the loop unit's hand-over and output register,
+       the multiplier and the result register, and dropped uncounted. A
+       finger-symbol with a buffer fault adds nothing and leaves its loops
+       as they were. A restart flushes the scanner and cancels a hit being
+       judged or placed.
+     - ``+test=sessions`` (retire and lock loss as a session's end, and the
+       long park) and ``+test=restarts`` (restart with fingers in flight,
+       with all users due, and hits swept across ``sl_rst_n``). Both fail on
+       the RTL before the change.
