@@ -8,13 +8,16 @@ functional and a scan shift mode. The top level sees it through the views
 that ``make handoff`` writes from the final routed database into
 ``build/uluru_rake/handoff/``.
 
-The die, pins and figures below come from run clean13, ``make signoff
-SIGNOFF_ARGS=--record`` in a clean clone of commit ``83986c3``, and the
-hand-off check figures from ``make handoff-check`` on clean13's database.
-Since release 1.0 (commit ``996c77c``) the flow ends with an ECO on the
-routed database, and since clean13 with repair rounds after the ECO. The die and each pin's edge and region are those of
-release 1.0; the pins' order and positions within a region are not. The
-design is not signed off, and every open miss is listed at the end.
+The die, pins and figures below come from run clean16, ``make signoff
+SIGNOFF_ARGS=--record`` in a clean clone of commit ``67ea7a0``, unless a
+figure names another run, and the hand-off check figures from ``make
+handoff-check`` on clean16's database. Since release 1.0 (commit
+``996c77c``) the flow ends with an ECO on the routed database, since clean13
+with repair rounds after the ECO, and since clean16 with a hold repair on
+each corner's own wires after the rounds. The die and each pin's edge and
+region are those of release 1.0; the pins' order and positions within a
+region are not. The design is not signed off, and every open miss is listed
+at the end.
 
 Views
 -----
@@ -177,11 +180,11 @@ each file on the netlist and SPEF of its corner and compares it with the
 flow's constraints on the routed design. Worst slacks must agree within 1
 ps, and port paths and total negative slacks within 10 ps. On clean8's
 database all six files passed, as they did on clean6's and clean11's. On
-clean12's and clean13's databases all six pass too (function mode at ss on
-clean13: worst setup -0.427 ns, worst hold +0.332 ns, as with the flow's
-constraints). The three timing models of clean13 lie within 5.7 ps (ss),
-5.3 ps (tt) and 2.3 ps (ff) of the routed design's port slacks (5.6, 5.2
-and 2.3 ps in clean12; 7.8, 6.5 and 2.9 ps in clean11). On the earlier
+clean12's, clean13's and clean16's databases all six pass too (function
+mode at ss on clean16: worst setup -0.618 ns, worst hold +0.290 ns, as with
+the flow's constraints). The three timing models of clean16 lie within
+5.4 ps (ss), 4.1 ps (tt) and 2.3 ps (ff) of the routed design's port slacks
+(5.7, 5.3 and 2.3 ps in clean13). On the earlier
 signoff3 layout the largest gaps were 0.8 ps on the worst
 setup slack in shift mode at ss, which is an output path, and 2.8 ps on
 the total hold slack at tt. A function mode file written with all three
@@ -219,12 +222,12 @@ Timing figures
 ========================== =========================== =========
 Figure                     Value                       Run
 ========================== =========================== =========
-Lane skew at ss            -0.370 to +0.010 ns         clean13
-Lane skew at ff            -0.150 to -0.040 ns         clean13
-Idle-to-full cell power    14.4% (19.4 of 134.3 mW)    clean13
-Flops behind a clock gate  97.0%                       clean13
-Worst setup, ss            -0.446 ns (miss)            clean13
-Worst hold, ss, tt, ff     met, worst +0.068 ns        clean13
+Lane skew at ss            -0.427 to +0.036 ns         clean16
+Lane skew at ff            -0.176 to -0.030 ns         clean16
+Idle-to-full cell power    14.2% (21.3 of 149.9 mW)    clean16
+Flops behind a clock gate  96.8%                       clean16
+Worst setup, ss            -0.622 ns (miss)            clean16
+Worst hold, ss, tt, ff     met, worst +0.065 ns        clean16
 ========================== =========================== =========
 
 Lane skew is the data-minus-clock skew of the sample link at its capture
@@ -256,20 +259,20 @@ Open misses
 -----------
 
 These are the misses that sign-off and the project's own checks list as
-open, with their clean13 figures (``signoff/pending`` holds the full rows).
+open, with their clean16 figures (``signoff/pending`` holds the full rows).
 
 ================ ==============================================================
 Item             Figure
 ================ ==============================================================
 outline          7.68 mm2 on the 30% outline, against at most 5.81 mm2 at 56%
-slack            setup -0.446 ns at ss on 162 endpoints
-electrical       166 pins over the 0.5 ns slew limit at ss, 40 at tt, 24 at
-                 ff
-clock tree       ``clk`` insertion 6.477 ns at ss (at most 4.5), skew
-                 1.281 ns (at most 0.6)
-utilization      30.8% placed, against 56%
+slack            setup -0.622 ns at ss on 78 endpoints
+electrical       66 pins over the 0.5 ns slew limit at ss, 9 at tt, 3 at ff
+clock tree       ``clk`` insertion 7.614 ns at ss (at most 4.5), skew
+                 1.167 ns (at most 0.6)
+utilization      31.9% placed, against 56%
 ================ ==============================================================
 
-The layout routes with no router marker and passes DRC, antennas and LVS, so the
-hand-off views describe a connected layout. Its setup and clock-tree misses
+The layout routes with no router marker in the flow and passes antennas;
+DRC and LVS passed on clean13's layout and have not been run on clean16's,
+whose sign-off was stopped after the power check. Its setup and clock-tree misses
 remain, so the views serve to start the top level, not to tape it out.

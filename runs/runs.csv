@@ -98,3 +98,14 @@ ec,2026-12-25,signoff clocks electrical slack (rr and ECO driver sizing in both 
 eh,2026-12-25,ECO rounds (ec's rounds at the higher effort setting; the same three rounds kept with the same figures; not taken),-0.534,,,,,,routed_repair.rst
 clean13,2026-12-25,signoff (make signoff SIGNOFF_ARGS=--record in a clean clone of 83986c3; layout of ec; SIGNOFF OPEN),-0.446,-21.12,0.068,none,0,1519997,routed_repair.rst
 rs,2026-12-26,flow from clean13's routed design with ea04774 (shared routed-stage procedures); 5_eco and 5_eco_routed DEFs and the final netlist equal clean13's,-0.446,-21.12,0.068,none,0,1519997,routed_repair.rst
+base,2026-12-26,signoff (make signoff in a clean clone of 44bab43; every sign-off figure as clean13's; its layout served the pending-rows broken case),-0.446,-21.12,0.068,none,0,1519997,pending_keys.rst
+lay1,2026-12-26,route (session mends in the RTL; flow of 44bab43; ECO detailed route cycled at 9 to 45 violations; stopped),-1.188,-56.46,,,9,,session_layout.rst
+lay2,2026-12-26,grt (lay1 with any_active registered; global route failed; not taken),,,,4% of die over; up to 214%,,,session_layout.rst
+t1,2026-12-26,ECO (lay1's route; router seed 1; 19 then 27 to 54 violations; stopped),,,,,19,,session_layout.rst
+t2,2026-12-26,ECO (lay1's route; off-track spreading; 25 then 49 violations; stopped),,,,,25,,session_layout.rst
+t4,2026-12-26,ECO (lay1's route; setup margin 0; 38 to 54 violations; stopped),,,,,38,,session_layout.rst
+t3,2026-12-26,route and ECO (density band round the deskew pair; d28fa50; ECO clean),-0.399,-10.94,,none,0,,session_layout.rst
+so_t3,2026-12-26,signoff clocks electrical slack (t3 final; hold -0.014 at ff on scan_in[10]; port_buffers fail on sl_rst_n),-0.622,-15.7,-0.014,none,0,,session_layout.rst
+fix2,2026-12-26,signoff slack (t3 with the hold and port-buffer step of 67ea7a0; final DEF equal to clean16's),-0.622,-15.7,0.065,none,0,,session_layout.rst
+clean14,2026-12-26,signoff (make signoff SIGNOFF_ARGS=--record in a clean clone of d28fa50; stopped after the power and macros checks once 2ef57ed was due; hold and port_buffers failed as in so_t3; runs/signoff.csv not written),-0.622,-15.7,-0.014,none,,,session_layout.rst
+clean16,2026-12-26,signoff (make signoff SIGNOFF_ARGS=--record in a clean clone of 67ea7a0; stopped by the out-of-memory handler after the power check; record not written; own checks in full),-0.622,-15.7,0.065,none,0,1639419,session_layout.rst
