@@ -9,35 +9,44 @@ functional and a scan shift mode.
 
 ![Routed design](doc/figures/routed.png)
 
-Routed layout of run clean13 (`make routed-image` in its clone).
+Routed layout of run clean16 (`make routed-image` in its clone).
 
-The design is **not signed off**. The figures below come from run clean13,
-`make signoff SIGNOFF_ARGS=--record` in a clean clone of commit `83986c3`,
-which ends SIGNOFF OPEN with 25 checks passed: setup, slew and the die-area
-goal stay open, each with its figure in `signoff/pending`, and every other
-check of sign-off passes. The project's own checks fail on utilization and
-the core clock tree. The layout routes with no router marker and passes
-DRC, LVS and antennas, on a 3:2 outline at 30% utilization instead of the
+The design is **not signed off**. The figures below come from run clean16,
+`make signoff SIGNOFF_ARGS=--record` in a clean clone of commit `67ea7a0`,
+whose sign-off the machine's out-of-memory handler stopped after the power
+check (see below). Of the checks that ran, setup at ss and slew stay open,
+each keyed to its failing items in `signoff/pending` with the die-area goal,
+and every other one passes. The project's own checks fail on utilization
+and the core clock tree. The layout routes with no router marker and passes
+antennas, on a 3:2 outline at 30% utilization instead of the
 specification's 56%, where the route does not fit on met1 to met4 beside
-the SRAMs. Since clean12 a stage of repair rounds follows the ECO, each
-round routed and extracted again and taken back if it lost, and the ECO's
-driver sizing sees the test-enable nets, which sign-off holds to the slew
-limit in both modes, and sizes registers too: slew misses at ss went from
-290 pins to 166 (tt 42 to 40, ff 25 to 24), and setup at ss reads
--0.446 ns on 162 endpoints against -0.425 ns on 159, on the same paths
-([runs/routed_repair.rst](runs/routed_repair.rst)). The trials of this
-round that were not taken are there too: taller middle buffer channel,
-one region for the path manager and the scheduler, and length limits on the
-detoured nets.
+the SRAMs.
+
+Since clean13 the RTL ends a user's combining session cleanly at a retire,
+a lock loss or a link restart, drops a finger-symbol that read an
+overwritten buffer word, and cancels a hit that meets a link restart (row
+27 of the design review, with the bench runs `sessions` and `restarts`).
+The mends added 2,921 cells to synthesis, and the first layout of them did
+not close its ECO route beside the deskew macros; density blockages round
+the deskew pair cured that and moved the placement as a whole, so setup at
+ss now reads -0.622 ns on 78 endpoints (15.7 ns in all) against -0.446 ns on
+162 (21.1 ns) in clean13, and slew misses at ss fell from 166 pins to 66 (tt
+40 to 9, ff 24 to 3). The repair rounds now end with a hold repair on each
+corner's own wires and a buffer for port loads, which cleared a hold miss at
+ff on two scan inputs and an unbuffered `sl_rst_n` that the first sign-off
+of this layout found ([runs/session_layout.rst](runs/session_layout.rst)).
+The pending rows name the items that fail, so a new hold, recovery,
+removal, gating, capacitance or fanout failure fails CI and `make signoff`
+([runs/pending_keys.rst](runs/pending_keys.rst)).
 
 ## RTL freeze
 
-The RTL is frozen at commit `e34a96e`, with seven finger engines. That commit
-clocks the path manager's searcher port ahead of its gate, so that
-`srch_valid` reaches registers only and no gate enable (row 26 of the design
-review); the freezes before it were `0f24f53` and `7d95b73`. Synthesis gives
-80,489 cells and 24,054 registers, about 9% short of the estimate of 88,000
-instances; nothing is padded to close the gap. The outline below was derived
+The RTL is frozen at commit `4278b31`, with seven finger engines and the
+session mends of row 27 of the design review; the freezes before it were
+`e34a96e`, which clocks the path manager's searcher port ahead of its gate
+(row 26), `0f24f53` and `7d95b73`. Synthesis gives 83,410 cells and 24,351
+registers, about 5% short of the estimate of 88,000 instances; nothing is
+padded to close the gap. The outline below was derived
 from the netlist of `7d95b73` (81,034 cells), and the die stays as it was.
 From that netlist the 3:2 outline at 56% is a die of about 2888 x 1925 um
 (5.56 mm2), within the specification's goal of 5.81 mm2, but its global
@@ -59,40 +68,42 @@ to seven engines to come nearer the size estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss | 110.592 MHz (9.042 ns) | -0.446 ns on 162 endpoints (miss); -0.425 ns on 159 in clean12 | clean13 |
-| Hold, ss, tt, ff | no negative slack | met; worst +0.068 ns | clean13 |
-| Recovery and removal | no negative slack | met at every corner and mode | clean13 |
-| Placed instances | about 88,000 (estimate) | 80,489 synthesized cells; 136,539 routed cells without taps and fill | clean13 |
-| Utilization | 56% | 30.8% placed on the 30% outline (miss) | own check, clean13 |
-| Outline | 3:2, at most 5.81 mm2 | 3389.22 x 2265.32 um, 7.68 mm2 (miss) | clean13 |
-| Finger-chips per chip | at least 256 | 256 (pass; 255.75 in clean8, see Status) | bench workload, clean13 |
-| Pin to sample-buffer write | at most 14 cycles | 9.81 cycles | bench workload, clean13 |
-| Routing, DRC, LVS, antennas | clean on met1 to met4 | pass; no overflow, no router marker | clean13 |
-| Slew at ss, tt, ff | 0.5 ns | 166, 40 and 24 pins over, worst 1.556 ns at ss (miss); 290, 42 and 25 in clean12 | clean13 |
-| Load | library limits | pass | clean13 |
-| Clock-pin slew at tt, port registers | 150 ps; within 0.5 ns of the mean | 138.0 ps; port registers within 0.324 ns (pass) | clean13 |
-| Core clock insertion, skew | 4.5 ns, 0.6 ns | 6.477 ns and 1.281 ns at ss (miss); 2.239 ns and 0.372 ns at ff | own check, clean13 |
-| Lane skew, data minus clock | within 0.8 ns, aim -0.4 ns | -0.370 to +0.010 ns at ss; -0.150 to -0.040 ns at ff | own check, clean13 |
-| Idle standard-cell power | at most 15% of full load | 14.4%, 19.4 of 134.3 mW | own check, clean13 |
-| Flops behind a clock gate | at least 90% | 97.0% | own check, clean13 |
-| Static IR drop | 2.5% per rail | 0.92% | clean13 |
-| Scan shift, four-state | all chains shift, outputs known after reset | pass (16 chains) | own checks, clean13 |
-| Bench, coverage, equivalence, crossings, netlist simulation | pass | pass | clean13 |
-| Mutants | 26 of 30 and 14 of 20 | pass (28 of 30 and 17 of 20; survivors below) | clean13 |
-| Record of figures | within 2% of `runs/signoff.csv` | written by clean13 (`--record`) | clean13 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN; slack, electrical and the die-area goal open | clean13 |
+| Core clock, setup at ss | 110.592 MHz (9.042 ns) | -0.622 ns on 78 endpoints, 15.7 ns in all (miss); -0.446 ns on 162 in clean13 | clean16 |
+| Hold, ss, tt, ff | no negative slack | met; worst +0.065 ns at ff | clean16 |
+| Recovery and removal | no negative slack | met at every corner and mode | clean16 |
+| Placed instances | about 88,000 (estimate) | 83,410 synthesized cells; 150,983 routed cells without taps and fill | clean16 |
+| Utilization | 56% | 31.9% placed on the 30% outline (miss) | own check, clean16 |
+| Outline | 3:2, at most 5.81 mm2 | 3389.22 x 2265.32 um, 7.68 mm2 (miss) | clean16 |
+| Finger-chips per chip | at least 256 | 256 (pass) | bench workload, clean16 |
+| Pin to sample-buffer write | at most 14 cycles | not read in clean16 (9.81 cycles in clean13) | bench workload, clean13 |
+| Routing, DRC, LVS, antennas | clean on met1 to met4 | no router marker in the flow; antennas pass; DRC and LVS not run in clean16 (pass in clean13) | clean16 |
+| Slew at ss, tt, ff | 0.5 ns | 66, 9 and 3 pins over, worst 1.425 ns at ss on a gated clock tree's leaf buffer input (miss); 166, 40 and 24 in clean13 | clean16 |
+| Load, fanout, port buffers | library limits; a buffer at every port | pass | clean16 |
+| Clock-pin slew at tt, port registers | 150 ps; within 0.5 ns of the mean | not run in clean16 (138.0 ps and 0.324 ns in clean13) | clean13 |
+| Core clock insertion, skew | 4.5 ns, 0.6 ns | 7.614 ns and 1.167 ns at ss (miss); 2.718 ns and 0.399 ns at ff | own check, clean16 |
+| Lane skew, data minus clock | within 0.8 ns, aim -0.4 ns | -0.427 to +0.036 ns at ss; -0.176 to -0.030 ns at ff | own check, clean16 |
+| Idle standard-cell power | at most 15% of full load | 14.2%, 21.3 of 149.9 mW | own check, clean16 |
+| Flops behind a clock gate | at least 90% | 96.8% | own check, clean16 |
+| Static IR drop | 2.5% per rail | not run in clean16 (0.92% in clean13) | clean13 |
+| Scan shift, four-state | all chains shift, outputs known after reset | pass (16 chains) | own checks, clean16 |
+| Bench, coverage, equivalence, crossings | pass | pass (twelve bench runs) | clean16 |
+| Netlist simulation, mutants, layout-to-RTL | pass | not run in clean16 (pass in clean13) | clean13 |
+| Record of figures | within 2% of `runs/signoff.csv` | not written: clean16 was stopped before its end | clean16 |
+| Sign-off | SIGNOFF PASS | no verdict in clean16; slack, electrical and the die-area goal open | clean16 |
 
-clean13 is `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit
-`83986c3`; it wrote `runs/signoff.csv`. Its layout equals that of trial ec
-(`runs/routed_repair.rst`). The commits after `83986c3` change documents,
-the tool notes and the project's check recipes (one recipe for the eight
-broken bench cases), and commit `ea04774` moves the loading and extraction
-settings that the two routed-design stages shared into
-`flow/routed_session.tcl`: rebuilt with it from clean13's routed design
-(run rs), the ECO's and the repair rounds' DEFs and the final netlist
-equal clean13's. The CI command (`.ci/run`, with an empty `HOME`) exited 0
-in a clean clone of `c10e170` (about 58 minutes), and in one of `ff04344`
-before it; the commits after `c10e170` change documents only.
+clean16 is `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit
+`67ea7a0`. The machine's out-of-memory handler stopped its sign-off after
+the power check, while the CI command and the hand-off views ran beside it,
+so the checks after it (LVS, DRC, routing, clocks, IR, netlist simulation,
+mutants, layout-to-RTL, goals and record) have no result for clean16 yet,
+and `runs/signoff.csv` still holds clean13's figures. The project's own
+checks ran in full. The final DEF of clean16 equals that of trial fix2 and
+that of the CI run below. `make handoff handoff-check` passes on clean16's
+database, with the three timing models within 5.4, 4.1 and 2.3 ps of the
+routed design's port slacks. The CI command (`.ci/run`, with an empty
+`HOME`) exited 0 in a clean clone of `c5e04d5`, whose layout equals
+clean16's; its routing check passed on that layout. The commits after
+`c5e04d5` change records and documents only.
 The SRAMs have only a typical timing view, so every figure that includes
 them is an estimate with a 10% derate. Earlier runs are in [runs/](runs/)
 and [runs/runs.csv](runs/runs.csv).
@@ -100,42 +111,44 @@ and [runs/runs.csv](runs/runs.csv).
 ## Status
 
 Closed: specification, interface and design review ([doc/](doc/)), reference
-model and generated test cases, the RTL at seven engines, the testbench (ten
-runs and eight assertion tests on the RTL), constraints for both modes,
-synthesis, the floorplan, power grid and IR drop, scan insertion, placement,
-global and detailed routing with no marker, DRC, antennas, LVS, equivalence
-of the flow's netlist with the RTL, hold, recovery and removal, sign-off's
-clocks check (clock-pin slew at tt and the port registers, since clean12),
-load limits (since clean12), lane skew at both corners, idle power, and the
-hand-off views with their checks. The
-throughput goal reads 256 finger-chips per chip in clean11 to clean13 against 255.75 in
-clean8: the bench's window probe reads 1,023 to 1,025 finger-symbols in
-four-symbol windows at 33 phases, 1,024 on average (`runs/throughput_window.rst`),
-so the workload window's phase against the engine rounds decides the figure
-either way, and the RTL change of row 26 moved that phase.
+model and generated test cases, the RTL at seven engines with the session
+mends, the testbench (twelve runs and eight assertion tests on the RTL),
+constraints for both modes, synthesis, the floorplan and power grid, scan
+insertion, placement, global and detailed routing with no marker in the
+flow, antennas, equivalence of the flow's netlist with the RTL, hold,
+recovery and removal, load, fanout and port buffers, lane skew at both
+corners, idle power, the pending rows keyed to their failing items, and the
+hand-off views with their checks. The throughput goal reads 256
+finger-chips per chip in clean11 to clean16; the bench's window probe reads
+1,023 to 1,025 finger-symbols in four-symbol windows at 33 phases, 1,024 on
+average (`runs/throughput_window.rst`), so the workload window's phase
+against the engine rounds decides the figure.
+
+Not yet run on the clean16 layout, because its sign-off was stopped after
+the power check: DRC, LVS, the routing check, sign-off's clocks check, IR
+drop, netlist simulation, mutants, the layout-to-RTL comparison, the goals
+and the record. All of them passed on clean13's layout, and the CI command
+passed the routing check on the same final DEF (run ci16).
 
 Open, each with its figure in `signoff/pending`:
 
 - the 56% outline and the die-area goal (above);
-- setup at ss, -0.446 ns on 162 endpoints: engine 6's store request to the
-  context store's row data, whose select runs through a chain of eleven
-  repeaters to 128 multiplexers; the path manager's slot states to the path
-  gate's enable, whose clock pin sits at the top of its 3.1 ns subtree; the
-  searcher port's hit registers to leaf gates of the path manager; and the
-  engines' read requests to port 0 of the sample buffers, whose pins face
-  the link strip. Sizing and pin swaps on sign-off's own parasitics stop at
-  -0.35 ns. The grant is one cycle by the specification
-  (`runs/grant_paths.rst`, `runs/routed_repair.rst`);
-- the core clock tree's insertion and skew; a tree built by branches gained
-  0.3 to 0.5 ns at the tree stage but lost 2 ns of hold after global routing
-  and was not taken (`runs/clock_tree_design.rst`), and a region that held
-  the path manager and the scheduler together, to shorten the path gate's
-  subtree, did not route (`runs/routed_repair.rst`);
-- slew at ss on 166 pins, on long nets whose drivers are already the
-  largest the flow allows, among them nets that the router takes round a
-  sample buffer from the crowded mouths of the buffer channels. A wider
-  strip, a taller middle channel and length limits on those nets each
-  moved the crowding or left the route unclosed (`runs/link_strip.rst`,
+- setup at ss, -0.622 ns on 78 endpoints: the scheduler's head slot to the
+  path gate's enable, whose clock pin sits at the top of its subtree, and to
+  the path manager's `late_command_free`; the engines' read words to the
+  sample buffers' port-0 pins and to engine 0's finger count; and sample
+  buffer 0's read data to its port registers. The grant is one cycle by the
+  specification (`runs/grant_paths.rst`, `runs/session_layout.rst`);
+- the core clock tree's insertion (7.614 ns at ss) and skew (1.167 ns); a
+  tree built by branches gained 0.3 to 0.5 ns at the tree stage but lost
+  2 ns of hold after global routing and was not taken
+  (`runs/clock_tree_design.rst`), and a region that held the path manager
+  and the scheduler together, to shorten the path gate's subtree, did not
+  route (`runs/routed_repair.rst`);
+- slew on 66 pins at ss (9 at tt, 3 at ff), the worst two on a gated clock
+  tree's leaf buffer input and a clock gate's clock pin; the other pins have
+  not been broken down for this layout (in clean13 they lay on long nets
+  whose drivers were already the largest the flow allows,
   `runs/routed_repair.rst`).
 
 ## Release 1.0
@@ -231,7 +244,10 @@ ss, tt and ff, netlists, SPEF and each mode's SDC at each corner) from the
 final database into `build/uluru_rake/handoff/` without starting any flow stage.
 `make handoff-check` checks those views against the layout and the flow's
 constraints, and `make handoff-check-test` runs each of its checks on broken
-cases, which the check must reject. [doc/integration.rst](doc/integration.rst) describes the
+cases, which the check must reject. `make check-pending-test` (about ten minutes, outside `make ci`) runs
+sign-off's slack check on a copy of the final layout with shorter delay
+cells, and passes only if the check fails on a hold item that
+`signoff/pending` does not list. [doc/integration.rst](doc/integration.rst) describes the
 views and the block's integration.
 
 The build needs the sky130A PDK in `$PDK_ROOT`, OpenROAD, Verilator, KLayout
@@ -240,7 +256,8 @@ with the machine. The synthesis, layout, simulation and equivalence tools,
 with their versions and the step each one runs, are listed in
 [tools/README.rst](tools/README.rst). `build/` is a scratch folder and may be
 a link to a cache. The whole of `.ci/run` took about 58 minutes at eight threads
-in a clean clone of `c10e170`.
+in a clean clone of `c10e170`, and 105 minutes in one of `c5e04d5` while
+a sign-off and the hand-off views ran beside it.
 
 ## Documents
 
