@@ -76,7 +76,7 @@ to seven engines to come nearer the size estimate.
 | Outline | 3:2, at most 5.81 mm2 | 3389.22 x 2265.32 um, 7.68 mm2 (miss) | clean16 |
 | Finger-chips per chip | at least 256 | 256 (pass) | bench workload, clean16 |
 | Pin to sample-buffer write | at most 14 cycles | not read in clean16 (9.81 cycles in clean13) | bench workload, clean13 |
-| Routing, DRC, LVS, antennas | clean on met1 to met4 | no router marker in the flow; antennas pass; DRC and LVS not run in clean16 (pass in clean13) | clean16 |
+| Routing, DRC, LVS, antennas | clean on met1 to met4 | no router marker; routing check and antennas pass (routing in CI on the same DEF); DRC and LVS not run in clean16 (pass in clean13) | clean16, ci16 |
 | Slew at ss, tt, ff | 0.5 ns | 66, 9 and 3 pins over, worst 1.425 ns at ss on a gated clock tree's leaf buffer input (miss); 166, 40 and 24 in clean13 | clean16 |
 | Load, fanout, port buffers | library limits; a buffer at every port | pass | clean16 |
 | Clock-pin slew at tt, port registers | 150 ps; within 0.5 ns of the mean | not run in clean16 (138.0 ps and 0.324 ns in clean13) | clean13 |
@@ -103,7 +103,8 @@ database, with the three timing models within 5.4, 4.1 and 2.3 ps of the
 routed design's port slacks. The CI command (`.ci/run`, with an empty
 `HOME`) exited 0 in a clean clone of `c5e04d5`, whose layout equals
 clean16's; its routing check passed on that layout. The commits after
-`c5e04d5` change records and documents only.
+`c5e04d5` change records, documents and the figures in the pending rows'
+reasons, not their keys.
 The SRAMs have only a typical timing view, so every figure that includes
 them is an estimate with a 10% derate. Earlier runs are in [runs/](runs/)
 and [runs/runs.csv](runs/runs.csv).
@@ -169,7 +170,7 @@ the models within 9.1 ps. On clean11's database (`make handoff
 handoff-check` in its clone) it passes as well: the three models lie within
 7.8 ps and all six SDC files pass. On clean12's database it passes with the
 models within 5.6 ps, and on clean13's (`make handoff handoff-check` in its
-clone) with the models within 5.7 ps and all six SDC files passing. In `make handoff-check-test` the layout and
+clone) with the models within 5.7 ps and all six SDC files passing. On clean16's it passes with the models within 5.4 ps. In `make handoff-check-test` the layout and
 SDC checks reject their broken cases, and the model check rejects the ss
 model timed at ff but passes the model written with the SDC's driving cells
 (listed below). The integration notes are in `doc/integration.rst`.
