@@ -9,8 +9,9 @@ that ``make handoff`` writes from the final routed database into
 ``build/uluru_rake/handoff/``.
 
 The die, pins and figures below come from run clean16, ``make signoff
-SIGNOFF_ARGS=--record`` in a clean clone of commit ``67ea7a0``, unless a
-figure names another run, and the hand-off check figures from ``make
+SIGNOFF_ARGS=--record`` in a clean clone of commit ``67ea7a0``, and clean16b,
+its sign-off run again in that clone after the out-of-memory handler had
+stopped it, unless a figure names another run, and the hand-off check figures from ``make
 handoff-check`` on clean16's database. Since release 1.0 (commit
 ``996c77c``) the flow ends with an ECO on the routed database, since clean13
 with repair rounds after the ECO, and since clean16 with a hold repair on
@@ -212,7 +213,7 @@ met5. The supply pins sit at both ends of every strap, at the die edge:
 met5 on the west and east edges, met4 on the north and south edges (108
 shapes of ``vccd1`` and 108 of ``vssd1``). The top must join them there.
 
-The static IR drop was 0.92% per rail in clean13 (as in clean12), against a limit of 2.5%,
+The static IR drop was 0.96% per rail in clean16b (0.92% in clean13), against a limit of 2.5%,
 with every strap end fed. It assumed 4.0 mW for each 1 KB SRAM and 6.0 mW
 for each 2 KB SRAM. The top's own drop comes on top of this.
 
@@ -272,7 +273,7 @@ clock tree       ``clk`` insertion 7.614 ns at ss (at most 4.5), skew
 utilization      31.9% placed, against 56%
 ================ ==============================================================
 
-The layout routes with no router marker in the flow and passes antennas;
-DRC and LVS passed on clean13's layout and have not been run on clean16's,
-whose sign-off was stopped after the power check. Its setup and clock-tree misses
+The layout routes with no router marker and passes DRC, antennas and LVS
+(run clean16b, sign-off run again on clean16's layout), so the hand-off
+views describe a connected layout. Its setup and clock-tree misses
 remain, so the views serve to start the top level, not to tape it out.

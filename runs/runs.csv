@@ -109,3 +109,4 @@ so_t3,2026-12-26,signoff clocks electrical slack (t3 final; hold -0.014 at ff on
 fix2,2026-12-26,signoff slack (t3 with the hold and port-buffer step of 67ea7a0; final DEF equal to clean16's),-0.622,-15.7,0.065,none,0,,session_layout.rst
 clean14,2026-12-26,signoff (make signoff SIGNOFF_ARGS=--record in a clean clone of d28fa50; stopped after the power and macros checks once 2ef57ed was due; hold and port_buffers failed as in so_t3; runs/signoff.csv not written),-0.622,-15.7,-0.014,none,,,session_layout.rst
 clean16,2026-12-26,signoff (make signoff SIGNOFF_ARGS=--record in a clean clone of 67ea7a0; stopped by the out-of-memory handler after the power check; record not written; own checks in full),-0.622,-15.7,0.065,none,0,1639419,session_layout.rst
+clean16b,2026-12-26,signoff (signoff run --record in clean16's clone on its layout; SIGNOFF OPEN with 25 passed; wrote runs/signoff.csv),-0.622,-15.7,0.065,none,0,1639419,session_layout.rst

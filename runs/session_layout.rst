@@ -137,3 +137,28 @@ placed utilization              30.8%       31.9%
 idle power share, gated flops   14.4%       14.2%
                                 97.0%       96.8%
 =============================== =========== ===========
+
+Run clean16b
+------------
+
+``signoff run signoff/uluru_rake.toml --record`` in clean16's clone, on the
+same layout, with nothing else running. It wrote ``runs/signoff.csv``::
+
+    OPEN  electrical   13 of 19 items passed, 1621 s
+    OPEN  slack        44 of 45 items passed, 1628 s
+    PASS  lvs          11 of 11 items passed, 2567 s
+    PASS  mutants      2 of 2 items passed, 3104 s
+    PASS  clocks       22 of 22 items passed, 3129 s
+    PASS  rtl          7 of 7 items passed, 3330 s
+    PASS  ir           2 of 2 items passed, 3355 s
+    PASS  routing      6 of 6 items passed, 3599 s
+    PASS  gatesim      24 of 24 items passed, 3648 s
+    PASS  drc          3 of 3 items passed, 4272 s
+    OPEN  goals        2 of 3 items passed, 0 s
+    SIGNOFF OPEN uluru_rake (not signed off): 25 passed; open: slack, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its slack and electrical items read as clean16's. Clock-pin slew at tt is
+127.8 ps and the port registers lie within 0.325 ns; IR drop 0.96%;
+mutants 28 of 30 and 17 of 20, with the survivors of clean13 (11, 15, 97,
+98 and 108); the layout-to-RTL comparison rests 204 of 73,895 compare
+points on 20,000 random cycles.

@@ -13,12 +13,14 @@ Routed layout of run clean16 (`make routed-image` in its clone).
 
 The design is **not signed off**. The figures below come from run clean16,
 `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit `67ea7a0`,
-whose sign-off the machine's out-of-memory handler stopped after the power
-check (see below). Of the checks that ran, setup at ss and slew stay open,
-each keyed to its failing items in `signoff/pending` with the die-area goal,
-and every other one passes. The project's own checks fail on utilization
-and the core clock tree. The layout routes with no router marker and passes
-antennas, on a 3:2 outline at 30% utilization instead of the
+and run clean16b, the same sign-off run again with `--record` in that
+clone after the machine's out-of-memory handler had stopped clean16's
+sign-off after the power check. clean16b ends SIGNOFF OPEN with 25 checks
+passed: setup at ss, slew and the die-area goal stay open, each keyed to
+its failing items in `signoff/pending`, and every other check of sign-off
+passes. The project's own checks (clean16) fail on utilization and the
+core clock tree. The layout routes with no router marker and passes DRC,
+LVS and antennas, on a 3:2 outline at 30% utilization instead of the
 specification's 56%, where the route does not fit on met1 to met4 beside
 the SRAMs.
 
@@ -75,29 +77,29 @@ to seven engines to come nearer the size estimate.
 | Utilization | 56% | 31.9% placed on the 30% outline (miss) | own check, clean16 |
 | Outline | 3:2, at most 5.81 mm2 | 3389.22 x 2265.32 um, 7.68 mm2 (miss) | clean16 |
 | Finger-chips per chip | at least 256 | 256 (pass) | bench workload, clean16 |
-| Pin to sample-buffer write | at most 14 cycles | not read in clean16 (9.81 cycles in clean13) | bench workload, clean13 |
-| Routing, DRC, LVS, antennas | clean on met1 to met4 | no router marker; routing check and antennas pass (routing in CI on the same DEF); DRC and LVS not run in clean16 (pass in clean13) | clean16, ci16 |
+| Pin to sample-buffer write | at most 14 cycles | 9.81 cycles | bench workload, clean16b |
+| Routing, DRC, LVS, antennas | clean on met1 to met4 | pass; no overflow, no router marker | clean16b |
 | Slew at ss, tt, ff | 0.5 ns | 66, 9 and 3 pins over, worst 1.425 ns at ss on a gated clock tree's leaf buffer input (miss); 166, 40 and 24 in clean13 | clean16 |
 | Load, fanout, port buffers | library limits; a buffer at every port | pass | clean16 |
-| Clock-pin slew at tt, port registers | 150 ps; within 0.5 ns of the mean | not run in clean16 (138.0 ps and 0.324 ns in clean13) | clean13 |
+| Clock-pin slew at tt, port registers | 150 ps; within 0.5 ns of the mean | 127.8 ps; port registers within 0.325 ns (pass) | clean16b |
 | Core clock insertion, skew | 4.5 ns, 0.6 ns | 7.614 ns and 1.167 ns at ss (miss); 2.718 ns and 0.399 ns at ff | own check, clean16 |
 | Lane skew, data minus clock | within 0.8 ns, aim -0.4 ns | -0.427 to +0.036 ns at ss; -0.176 to -0.030 ns at ff | own check, clean16 |
 | Idle standard-cell power | at most 15% of full load | 14.2%, 21.3 of 149.9 mW | own check, clean16 |
 | Flops behind a clock gate | at least 90% | 96.8% | own check, clean16 |
-| Static IR drop | 2.5% per rail | not run in clean16 (0.92% in clean13) | clean13 |
+| Static IR drop | 2.5% per rail | 0.96% | clean16b |
 | Scan shift, four-state | all chains shift, outputs known after reset | pass (16 chains) | own checks, clean16 |
 | Bench, coverage, equivalence, crossings | pass | pass (twelve bench runs) | clean16 |
-| Netlist simulation, mutants, layout-to-RTL | pass | not run in clean16 (pass in clean13) | clean13 |
-| Record of figures | within 2% of `runs/signoff.csv` | not written: clean16 was stopped before its end | clean16 |
-| Sign-off | SIGNOFF PASS | no verdict in clean16; slack, electrical and the die-area goal open | clean16 |
+| Netlist simulation, layout-to-RTL | pass | pass | clean16b |
+| Mutants | 26 of 30 and 14 of 20 | pass (28 of 30 and 17 of 20; survivors 11, 15, 97, 98 and 108, as in clean13) | clean16b |
+| Record of figures | within 2% of `runs/signoff.csv` | written by clean16b (`--record`) | clean16b |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN; slack, electrical and the die-area goal open | clean16b |
 
 clean16 is `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit
 `67ea7a0`. The machine's out-of-memory handler stopped its sign-off after
-the power check, while the CI command and the hand-off views ran beside it,
-so the checks after it (LVS, DRC, routing, clocks, IR, netlist simulation,
-mutants, layout-to-RTL, goals and record) have no result for clean16 yet,
-and `runs/signoff.csv` still holds clean13's figures. The project's own
-checks ran in full. The final DEF of clean16 equals that of trial fix2 and
+the power check, while the CI command and the hand-off views ran beside it;
+the project's own checks ran in full. clean16b is `signoff run
+signoff/uluru_rake.toml --record` in the same clone on the same layout, run
+alone; it wrote `runs/signoff.csv`. The final DEF of clean16 equals that of trial fix2 and
 that of the CI run below. `make handoff handoff-check` passes on clean16's
 database, with the three timing models within 5.4, 4.1 and 2.3 ps of the
 routed design's port slacks. The CI command (`.ci/run`, with an empty
@@ -114,9 +116,9 @@ and [runs/runs.csv](runs/runs.csv).
 Closed: specification, interface and design review ([doc/](doc/)), reference
 model and generated test cases, the RTL at seven engines with the session
 mends, the testbench (twelve runs and eight assertion tests on the RTL),
-constraints for both modes, synthesis, the floorplan and power grid, scan
-insertion, placement, global and detailed routing with no marker in the
-flow, antennas, equivalence of the flow's netlist with the RTL, hold,
+constraints for both modes, synthesis, the floorplan, power grid and IR
+drop, scan insertion, placement, global and detailed routing with no
+marker, DRC, antennas, LVS, sign-off's clocks check, equivalence of the flow's netlist with the RTL, hold,
 recovery and removal, load, fanout and port buffers, lane skew at both
 corners, idle power, the pending rows keyed to their failing items, and the
 hand-off views with their checks. The throughput goal reads 256
@@ -124,12 +126,6 @@ finger-chips per chip in clean11 to clean16; the bench's window probe reads
 1,023 to 1,025 finger-symbols in four-symbol windows at 33 phases, 1,024 on
 average (`runs/throughput_window.rst`), so the workload window's phase
 against the engine rounds decides the figure.
-
-Not yet run on the clean16 layout, because its sign-off was stopped after
-the power check: DRC, LVS, the routing check, sign-off's clocks check, IR
-drop, netlist simulation, mutants, the layout-to-RTL comparison, the goals
-and the record. All of them passed on clean13's layout, and the CI command
-passed the routing check on the same final DEF (run ci16).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -206,7 +202,7 @@ and the idle gate checker that it closes when every finger is parked.
 The equivalence proofs hold in function mode only, and sign-off's
 layout-to-RTL comparison proves the next state of 23,841 of 24,043
 registers and rests the other 202 on 64 random runs of 20,000 cycles
-(clean12; in clean13 202 of 73,004 compare points rest on 20,000 random cycles). The hand-off model
+(clean12; in clean13 202 of 73,004 compare points rest on 20,000 random cycles, in clean16b 204 of 73,895). The hand-off model
 check does not reject its driving-cell case, because that model comes out
 the same as the normal one.
 
