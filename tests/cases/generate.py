@@ -769,8 +769,8 @@ def sessions():
     early = strong_finger(scenario, 46, 2, 1, base + 142)
     scenario.user(47, FIRST_EPOCH + base + 100)
     parked = strong_finger(scenario, 47, 1, 2, base + 100)
-    helper = strong_finger(scenario, 47, 0, 0, base + 200)
-    for offset, record in enumerate((parked, helper)):
+    companion = strong_finger(scenario, 47, 0, 0, base + 200)
+    for offset, record in enumerate((parked, companion)):
         scenario.hit(cycle_of(FIRST_EPOCH + base + 36) + 4 * offset, record)
     for offset, record in enumerate((reference, early)):
         scenario.hit(cycle_of(FIRST_EPOCH + base + 78) + 4 * offset, record)
