@@ -105,8 +105,9 @@ database, with the three timing models within 5.4, 4.1 and 2.3 ps of the
 routed design's port slacks. The CI command (`.ci/run`, with an empty
 `HOME`) exited 0 in a clean clone of `c5e04d5`, whose layout equals
 clean16's; its routing check passed on that layout. The commits after
-`c5e04d5` change records, documents and the figures in the pending rows'
-reasons, not their keys.
+`c5e04d5` change records, documents, the figures in the pending rows'
+reasons (not their keys) and one variable name in the case generator,
+whose cases stay unchanged.
 The SRAMs have only a typical timing view, so every figure that includes
 them is an estimate with a 10% derate. Earlier runs are in [runs/](runs/)
 and [runs/runs.csv](runs/runs.csv).
