@@ -386,13 +386,19 @@ module combiner
   // Load these only while a result waits. Otherwise a table write before the
   // gate closes would change them on an edge that the gated clock never gives.
   // A user whose last finger is gone takes no more contributions, even before
-  // the scanner finds it inactive.
+  // the scanner finds it inactive. result_live holds user_active as it was a
+  // cycle ago, so the decision also takes user_active itself, which follows
+  // the slot table with no lag: a contribution that reaches the decision in
+  // any cycle after its session's last slot was freed is dropped uncounted.
   always_ff @(posedge clk) begin
     if (result_valid) begin
       result_late <= symbol_late(result_slot, next_symbol[result_user]);
       result_live <= active[result_user] && user_active[result_user];
     end
   end
+
+  logic result_present;
+  assign result_present = result_live && user_active[result_user];
 
   // scanner work first, then contributions; nothing from the scanner in the
   // cycle of a user start or a link restart, whose table write the fetched
@@ -401,9 +407,9 @@ module combiner
   assign start_clear = choose && !scan_flush && scan_clear;
   assign start_release = choose && !scan_flush && scan_release;
   assign scan_taken = start_clear || start_release;
-  assign start_contribution = choose && !scan_taken && result_valid && result_checked && !result_void && !result_discard && result_live && !result_late;
-  assign drop_late = choose && !scan_taken && result_valid && result_checked && !result_void && !result_discard && result_live && result_late;
-  assign drop_inactive = choose && !scan_taken && result_valid && result_checked && (result_void || !result_live);
+  assign start_contribution = choose && !scan_taken && result_valid && result_checked && !result_void && !result_discard && result_present && !result_late;
+  assign drop_late = choose && !scan_taken && result_valid && result_checked && !result_void && !result_discard && result_present && result_late;
+  assign drop_inactive = choose && !scan_taken && result_valid && result_checked && (result_void || !result_present);
   assign result_take = drop_late || drop_inactive || (sequence_state == SEQUENCE_MODIFY && !operation_release);
 
   assign table_write = user_start || start_clear || start_release || scan_deactivate || (sequence_state == SEQUENCE_CLEAR && clear_count == 4'd15);

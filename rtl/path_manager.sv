@@ -295,16 +295,18 @@ module path_manager (
   assign head_active = slot_active[head_slot];
   assign any_active = (slot_active != '0);
 
-  // Users with a slot that is neither free nor stale
+  // Users with a slot that is neither free nor stale. Loaded from the next
+  // slot states, so it changes on the edge at which the slot table does: a
+  // session ends for the combiner on the edge that frees its last slot.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       user_active <= '0;
     end else begin
       for (int u = 0; u < 64; u++) begin
-        user_active[u] <= ((slot_state[4*u] != FREE) & ~stale[4*u])
-                        | ((slot_state[4*u+1] != FREE) & ~stale[4*u+1])
-                        | ((slot_state[4*u+2] != FREE) & ~stale[4*u+2])
-                        | ((slot_state[4*u+3] != FREE) & ~stale[4*u+3]);
+        user_active[u] <= ((next_state[4*u] != FREE) & ~next_stale[4*u])
+                        | ((next_state[4*u+1] != FREE) & ~next_stale[4*u+1])
+                        | ((next_state[4*u+2] != FREE) & ~next_stale[4*u+2])
+                        | ((next_state[4*u+3] != FREE) & ~next_stale[4*u+3]);
       end
     end
   end
@@ -404,8 +406,12 @@ module path_manager (
     end
   end
 
-  // The pulse waits one cycle so that it meets user_active, which follows the
-  // slot table a cycle late.
+  // The pulse reaches the combiner two edges after the hit starts the slot.
+  // A contribution of the user's old session that the combiner judges before
+  // then is dropped all the same: a first finger starts only when every slot
+  // of the user is free or stale, so user_active showed no session in the
+  // cycle before the start: a result waiting then has result_live loaded from
+  // that cycle, and one that arrives later meets the pulse.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       user_first <= 1'b0;
