@@ -310,6 +310,7 @@ module uluru_rake #(
   logic path_clk;
   logic crossbar_clk;
   logic path_event;
+  logic path_other_event;
   logic [1:0] path_event_delay;
   logic path_enable;
   logic path_ran;
@@ -324,10 +325,9 @@ module uluru_rake #(
   // A searcher hit needs no term of its own: the path manager takes it in
   // registers on the free clock, and srch_ready stays low from the transfer
   // until the hit has been started, which holds the gate open meanwhile.
-  assign path_event = link_restart
+  assign path_other_event = link_restart
                    || command_valid
                    || writeback_valid
-                   || pick_valid
                    || (|assign_valid)
                    || start_req
                    || write_valid
@@ -337,6 +337,7 @@ module uluru_rake #(
                    || hit_refused_busy
                    || lock_loss
                    || state_read_enable;
+  assign path_event = path_other_event || pick_valid;
 
   always_ff @(posedge clk or negedge top_rst_n) begin
     if (!top_rst_n) begin
@@ -346,7 +347,17 @@ module uluru_rake #(
     end
   end
 
-  assign path_enable = path_event || (|path_event_delay) || !srch_ready || any_active;
+  // A pick needs an active slot at the head, so any_active already opens the
+  // gate in its cycle. The pick is left out of the enable because it is the
+  // latest term of all (the head slot's lookup), and only the delay line
+  // takes it.
+  assign path_enable = path_other_event || (|path_event_delay) || !srch_ready || any_active;
+
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!top_rst_n)
+                   pick_valid |-> any_active)
+    else $error("path gate: a pick with no active slot");
+  /* verilator lint_on SYNCASYNCNET */
 
   // The path manager judges, places and starts a hit on three gated edges
   // after the transfer, which its free-clock registers take.
