@@ -31,7 +31,7 @@ EQUIV_BAD := tests/cases/equiv_bad
 .PHONY: ci-equiv equiv check-equiv-test ci-layout check-pending-test
 
 ci: ci-function bench ci-early ci-layout ci-floorplan check-floorplan-test ci-equiv check-multicycle-test check-store-order-test check-scan-hazard-test \
-    check-scan-collision-test check-combiner-gate-test check-path-gate-test check-idle-gate-test check-arbiter-order-test \
+    check-scan-collision-test check-combiner-gate-test check-path-gate-test check-pick-active-test check-idle-gate-test check-arbiter-order-test \
     mutant-proofs check-mutant-proofs-test
 
 # Lock, design.json, every testbench run on the RTL, coverage and mutants

@@ -20,7 +20,7 @@ OWN_CHECKS := check-utilization check-fourstate check-scan check-lanes check-clo
 
 .PHONY: own-checks check-tests check-activity $(OWN_CHECKS) $(addsuffix -test,$(OWN_CHECKS))
 .PHONY: check-multicycle-test check-store-order-test check-scan-hazard-test check-scan-collision-test
-.PHONY: check-combiner-gate-test check-path-gate-test check-idle-gate-test check-arbiter-order-test
+.PHONY: check-combiner-gate-test check-path-gate-test check-pick-active-test check-idle-gate-test check-arbiter-order-test
 .PHONY: mutant-proofs check-mutant-proofs-test
 
 # $(call verdict,TARGET): the last command of a check's recipe, which keeps its exit status
@@ -275,6 +275,15 @@ PATH_GATE_FAULT := the gate enable leaves out a low srch_ready
 
 check-path-gate-test:
 	$(call bench_case_test,path_gate,PATH_GATE)
+
+# The path gate's pick assertion, when any_active reads low in a pick's cycle
+PICK_ACTIVE_TEST := workload
+PICK_ACTIVE_MESSAGE := path gate: a pick with no active slot
+PICK_ACTIVE_CHECK := path gate pick assertion
+PICK_ACTIVE_FAULT := any_active reads low in the cycle of a pick
+
+check-pick-active-test:
+	$(call bench_case_test,pick_active,PICK_ACTIVE)
 
 # The idle gate check, when the path gate's event takes the state read request
 # inverted and the loop unit's busy flag its held-row term. Both gates must be

@@ -225,7 +225,8 @@ in which it must stop on the context store's ordering assertion, `make check-sca
 which it must stop on the scheduler's scan assertion, `make check-scan-collision-test`, in which it
 must stop on the context store's port-1 assertion, `make check-combiner-gate-test`, in which it
 must stop on the comparison of the combiner with its ungated copy, `make check-path-gate-test`,
-in which it must stop on the path gate's assertion, `make check-idle-gate-test`, in which it must
+in which it must stop on the path gate's assertion, `make check-pick-active-test`, in which it must
+stop on the path gate's pick assertion, `make check-idle-gate-test`, in which it must
 stop on the idle gate checker, and `make check-arbiter-order-test`, in which it must stop on the
 arbiter order checker. It runs `make bench`, so that the checkers bound in by the bench script run
 on the unchanged design too, and `make mutant-proofs` with its broken case in
