@@ -571,6 +571,7 @@ class Timing:
     dispatch_wait: float = 50.0
     finger_latency: tuple = (23.0, 71.0)
     release_scan: float = 16.0
+    combine_wait: float = 16.0
     sustained: bool = False
     flight_poll: float = 22.75
 
@@ -585,6 +586,8 @@ class Stimulus:
     link_resets: list = field(default_factory=list)
     flight_events: list = field(default_factory=list)
     hit_trains: list = field(default_factory=list)
+    register_events: list = field(default_factory=list)
+    probes: list = field(default_factory=list)
 
 
 @dataclass
@@ -712,6 +715,7 @@ class Core:
         self.hazards = []
         self.queue = []
         self.sequence = 0
+        self.now = 0.0
         self.activations = 0
         self.activation_log = []
 
@@ -726,6 +730,13 @@ class Core:
         self.hit_windows = []
         self.limit_decisions = []
         self.retire_races = []
+        self.writeback_windows = []
+        self.register_windows = []
+        self.probes = []
+        self.session_ends = {}
+        self.pair_drops = []
+        self.late_windows = []
+        self.train_windows = []
 
     # event queue
     def push(self, time, order, kind, *data):
@@ -802,9 +813,14 @@ class Core:
             self.push(event.cycle, 5, "arm", event)
         for train in stimulus.hit_trains:
             self.push(train.cycle, 4, "train", train)
+        for cycle, address, value in stimulus.register_events:
+            self.push(cycle + timing.command[0], 5, "register", cycle, address, value)
+        for cycle, address in stimulus.probes:
+            self.push(cycle + timing.command[0], 6, "probe", cycle, address)
 
         while self.queue:
             time, _, _, kind, data = heapq.heappop(self.queue)
+            self.now = time
             getattr(self, "on_" + kind)(time, *data)
 
         for slot, state in enumerate(self.slots):
@@ -901,6 +917,7 @@ class Core:
             if user.active and not self.user_live(user_index):
                 user.active = False
                 self.deactivation_windows.append((user_index, user.activation, window))
+                self.session_ends[user_index, user.activation] = (self.now, window)
 
     def on_hit(self, time, cycle, data):
         window = (cycle + self.timing.hit[0], cycle + self.timing.hit[1])
@@ -972,6 +989,7 @@ class Core:
                         "already waited on")
             return
         state.train = (train, (train.cycle, train.end))
+        self.train_windows.append((train.cycle, train.end))
 
     def take_train(self, time, slot, window):
         train, span = self.slots[slot].train
@@ -1018,6 +1036,8 @@ class Core:
                 if event.count * HIT_TRAIN_SPACING < timing.flight_poll + timing.finger_latency[1] + 4:
                     self.hazard(f"the hits for slot {slot} may end before its write-back")
                 state.train = (HitTrain(window[0], event.hit, event.count), None)
+                self.train_windows.append((window[0], window[1] + timing.flight_poll
+                                           + event.count * HIT_TRAIN_SPACING))
         else:
             reset = (event.reset[0], event.reset[1] + self.timing.restart[1])
             self.push(time, 1, "restart", reset, False, window)
@@ -1057,6 +1077,33 @@ class Core:
             elif state.state == IN_FLIGHT:
                 state.park_pending = False
 
+    # register writes and reads that the testbench times itself
+    def on_register(self, time, cycle, address, value):
+        """A write of CONTROL, LOCK_CONFIG or LOOP_GAINS during the run. Turning dispatch
+        on hands every ready finger to the engines at once."""
+        window = (cycle + self.timing.command[0], cycle + self.timing.command[1])
+        if address not in (CONTROL, LOCK_CONFIG, LOOP_GAINS):
+            self.hazard(f"the write of register 0x{address:03x} at cycle {cycle} is not timed by the model")
+        enabled = self.registers.dispatch_enable
+        self.registers.write(address, value)
+        triggered = []
+        if address == CONTROL and not enabled and self.registers.dispatch_enable:
+            for slot in range(SLOTS):
+                dispatch = self.try_dispatch(time, slot, window)
+                if dispatch is not None:
+                    triggered.append(dispatch)
+        elif address == CONTROL and enabled and not self.registers.dispatch_enable:
+            for slot in range(SLOTS):
+                pending = self.pending_window(slot)
+                if pending is not None and overlaps(window, pending, 2.0):
+                    self.hazard(f"slot {slot} becomes ready at {pending[0]:.0f} next to the write "
+                                f"of CONTROL at cycle {cycle}")
+        self.register_windows.append((address, window, triggered))
+
+    def on_probe(self, time, cycle, address):
+        window = (cycle + self.timing.command[0], cycle + self.timing.command[1])
+        self.probes.append((cycle, address, self.read_register(address), window))
+
     def pending_window(self, slot):
         """When an active slot would next be dispatched."""
         if self.slots[slot].state != ACTIVE:
@@ -1071,9 +1118,9 @@ class Core:
         state = self.slots[slot]
         context = self.contexts[slot]
         if state.state != ACTIVE or not self.registers.dispatch_enable or self.session is None:
-            return
+            return None
         if not reached(self.write_position(context.path), context.ready):
-            return
+            return None
 
         timing = self.timing
         latest = trigger[1]
@@ -1098,6 +1145,7 @@ class Core:
                   context, advanced, sums, faults, writeback_window)
         if state.armed is not None:
             self.fly(time, slot, window)
+        return window
 
     def read_faults(self, position, written):
         """Reads of the symbol at position that find their word not yet written or
@@ -1139,6 +1187,7 @@ class Core:
             updated.code_rate, updated.code_step, updated.lock)
         self.contexts[slot] = context
         state.writeback_window = window
+        self.writeback_windows.append((slot, window))
 
         lock_lost = context.lock == 0
         if lock_lost:
@@ -1160,9 +1209,14 @@ class Core:
         # (stale), so such a contribution is dropped and not counted. The symbol that
         # loses lock is combined while the user keeps another finger, like the last
         # symbol of a finger that is retired in flight.
+        # The combiner judges a contribution only after the write-backs that come with
+        # it from one dispatch, because it takes at least 12 clk cycles, and the loop
+        # unit writes the next result back 10 or 11 cycles later while nothing else
+        # waits for the context store.
         ends = freed and not state.stale and not self.user_live(loaded.user, without=slot)
         if not (faults or state.stale or ends):
-            self.combine(time, loaded.user, state.activation, loaded.symbol, sums, window, record)
+            self.push(time, 3, "combine", slot, loaded.user, state.activation, loaded.symbol, sums,
+                      window, record)
 
         if freed:
             self.free_slot(slot, window)
@@ -1177,14 +1231,18 @@ class Core:
             self.try_dispatch(time, slot, window)
 
     # combiner
-    def combine(self, time, user_index, activation, symbol, sums, window, record):
+    def on_combine(self, time, slot, user_index, activation, symbol, sums, window, record):
         user = self.users[user_index]
         if not user.active or user.activation != activation:
+            ended = self.session_ends.get((user_index, activation))
+            if ended is not None and ended[0] == time:
+                self.pair_drops.append((slot, user_index, window))
             return
         self.contribution_windows.append((user_index, user.activation, symbol % DESKEW_SLOTS, window))
         if (symbol - user.next) % DESKEW_SLOTS >= 8:
             self.registers.count(LATE_CONTRIBUTIONS)
             record.late = True
+            self.late_windows.append((user_index, activation, symbol % DESKEW_SLOTS, window))
             return
         record.combined = True
         value = contribution(sums)
@@ -1260,6 +1318,58 @@ class Core:
                 if overlaps(window, release_window):
                     self.hazard(f"user {user} goes inactive at {window[0]:.0f} next to the "
                                 f"release of symbol {released}")
+
+        # A late contribution judged close to the write-back or command that ends its
+        # session may find the session ended, and go uncounted, or not. One that is not
+        # late would only add to a symbol that the ended session never sends.
+        for user, activation, number, window in self.late_windows:
+            ended = self.session_ends.get((user, activation))
+            judged = (window[0], window[1] + self.timing.combine_wait)
+            if ended is not None and overlaps(judged, ended[1]):
+                self.hazard(f"contribution of user {user} symbol {number} at {window[0]:.0f} to "
+                            f"{window[1]:.0f} meets the end of its session at {ended[1][0]:.0f}")
+
+        # A contribution dropped because the next write-back ended its session is judged
+        # after that write-back only if nothing else comes to the loop unit or the
+        # context store meanwhile. The two fingers count once in the write-backs and once
+        # in the dispatches.
+        hits = [record.window for record in self.hit_windows] + self.train_windows
+        for slot, user, window in self.pair_drops:
+            near = sum(1 for _, other in self.writeback_windows if overlaps(window, other, 2.0))
+            near += sum(1 for windows in self.dispatch_windows for other in windows
+                        if overlaps(window, other, 2.0))
+            near += sum(1 for other in hits if overlaps(window, other, 2.0))
+            if near != 4:
+                self.hazard(f"slot {slot} of user {user} is written back at {window[0]:.0f} to "
+                            f"{window[1]:.0f} beside other accesses of the context store, so its "
+                            "contribution may be judged before its session ends")
+
+        # A write of CONTROL meets no dispatch but its own, and a write of LOCK_CONFIG or
+        # LOOP_GAINS no loop update and no hit.
+        writebacks = [window for _, window in self.writeback_windows]
+        for address, window, triggered in self.register_windows:
+            if address == CONTROL:
+                busy = [w for windows in self.dispatch_windows for w in windows
+                        if all(w is not own for own in triggered)]
+            else:
+                busy = writebacks + [record.window for record in self.hit_windows]
+            for other in busy:
+                if overlaps(window, other, 2.0):
+                    self.hazard(f"the write of register 0x{address:03x} at cycle {window[0]:.0f} "
+                                f"meets activity at {other[0]:.0f} to {other[1]:.0f}")
+                    break
+
+        # A register read must find every count that it takes settled.
+        busy = [(w[0], w[1] + self.timing.combine_wait) for w in writebacks]
+        busy += [w for windows in self.dispatch_windows for w in windows]
+        busy += [w for *_, w in self.release_windows]
+        busy += [record.window for record in self.hit_windows]
+        for cycle, address, value, window in self.probes:
+            for other in busy:
+                if overlaps(window, other, 2.0):
+                    self.hazard(f"the read of register 0x{address:03x} at cycle {cycle} meets "
+                                f"activity at {other[0]:.0f} to {other[1]:.0f}")
+                    break
 
         # A core reset abandons the work in flight and clears the counters, so only the
         # events that leave a trace after it are checked against it.

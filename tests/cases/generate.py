@@ -146,7 +146,8 @@ def between_symbols(start, number, path=0):
 # workload
 def workload():
     scenario = Scenario("workload", FIRST_EPOCH + 3520,
-                        rm.Timing(dispatch_wait=1280.0, sustained=True), signal="loaded")
+                        rm.Timing(dispatch_wait=1280.0, combine_wait=120.0, sustained=True),
+                        signal="loaded")
     rng = scenario.rng
     reference = 200
     late_users = [u for u in range(rm.USERS) if u % 8 == 5]
