@@ -1458,12 +1458,15 @@ module tb_uluru_rake;
   // read which way a hit swept across a restart went. A swept hit is either freed
   // by its restart, or starts in the new count of positions, which is what
   // expected.mem holds. A freed one takes its symbols and finger-symbols off the
-  // expected results.
+  // expected results. The last two write a register or read one back against
+  // the model's value at that cycle.
   localparam logic [3:0] EVENT_RETIRE_IN_FLIGHT = 4'd1;
   localparam logic [3:0] EVENT_RESET_IN_FLIGHT  = 4'd2;
   localparam logic [3:0] EVENT_RESET            = 4'd3;
   localparam logic [3:0] EVENT_HIT_TRAIN        = 4'd4;
   localparam logic [3:0] EVENT_SWEPT_HIT        = 4'd5;
+  localparam logic [3:0] EVENT_REGISTER_WRITE   = 4'd6;
+  localparam logic [3:0] EVENT_REGISTER_READ    = 4'd7;
   localparam int FLIGHT_WAIT_LIMIT = 2048;
 
   // A finger in flight at a link reset goes on reading its symbol, and every read
@@ -1655,6 +1658,30 @@ module tb_uluru_rake;
     end
   endtask
 
+  task automatic register_event(input int index);
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [11:0] address;
+    int cycle;
+    cycle = int'(event_words[index][95:64]);
+    address = event_words[index][51:40];
+    expected = event_words[index][31:0];
+    if (link_rise_index >= cycle)
+      report_error("events", $sformatf("the access of %s for cycle %0d starts late", register_name(address), cycle));
+    wait_link_cycle(cycle);
+    if (event_words[index][63:60] == EVENT_REGISTER_WRITE) begin
+      write_register(address, expected);
+      $display("events: %s written with 0x%08h at cycle %0d", register_name(address), expected, cycle);
+    end else begin
+      read_register(address, value);
+      if (value !== expected)
+        report_error("events", $sformatf("%s reads %0d at cycle %0d, expected %0d",
+                     register_name(address), value, cycle, expected));
+      else
+        $display("events: %s reads %0d at cycle %0d", register_name(address), value, cycle);
+    end
+  endtask
+
   task automatic events_process();
     for (int i = 0; i < event_count; i++) begin
       case (event_words[i][63:60])
@@ -1663,6 +1690,8 @@ module tb_uluru_rake;
         EVENT_RESET:            link_reset(i);
         EVENT_HIT_TRAIN:        hit_train(i);
         EVENT_SWEPT_HIT:        swept_hit(i);
+        EVENT_REGISTER_WRITE,
+        EVENT_REGISTER_READ:    register_event(i);
         default: report_error("case", $sformatf("events.mem line %0d has kind %0d", i, event_words[i][63:60]));
       endcase
     end
