@@ -60,6 +60,8 @@ class Scenario:
     flight_events: list = field(default_factory=list)
     hit_trains: list = field(default_factory=list)
     swept: list = field(default_factory=list)
+    register_events: list = field(default_factory=list)
+    probes: list = field(default_factory=list)
     buffer_faults: bool = False
 
     def __post_init__(self):
@@ -126,7 +128,8 @@ class Scenario:
         link_resets = [(cycle, cycle + LINK_RESET_SPAN) for cycle, _ in self.link_resets]
         self.stimulus = rm.Stimulus(link, model_hits, sorted(self.commands),
                                     list(self.register_writes), list(self.core_resets), link_resets,
-                                    list(self.flight_events), list(self.hit_trains))
+                                    list(self.flight_events), list(self.hit_trains),
+                                    list(self.register_events), list(self.probes))
         self.core = rm.Core(self.timing).run(self.stimulus)
         return self
 
@@ -682,16 +685,58 @@ def retire_in_flight(scenario, record, start, number):
 SESSION_POINTS = 24
 SESSION_POINT_SPACING = 100
 
+# The run opens with user 40, whose last two fingers lose lock together. It stops
+# dispatch for a while, so the other points start this many samples later.
+PAIR_USER = 40
+PAIR_SPAN = 1536
+
+
+def ending_pair(scenario):
+    """The first finger starts the user at R = 40, and two more begin at symbol 0 from
+    R + 400. Dispatch stops before these are ready, the first finger is retired and
+    the lock threshold is raised. Dispatch starts again once symbol 0 has been sent,
+    so that both fingers go to the engines together and lose lock with a late symbol.
+    The second write-back ends the session before the combiner judges the first
+    contribution, and neither may be counted late."""
+    reference = 40
+    user = PAIR_USER
+    scenario.user(user, FIRST_EPOCH + reference)
+    first = strong_finger(scenario, user, 0, 0, reference)
+    pair = []
+    for finger in (1, 2):
+        delay = 16 * 400 + scenario.rng.randint(0, 15)
+        pair.append(scenario.finger(user, finger, 0, delay, 0, 0, 0, signal=False))
+
+    # A threshold of 0 holds every lock, and the pair starts with a lock count of 1.
+    scenario.register_events.append((cycle_of(FIRST_EPOCH) - 32, rm.LOCK_CONFIG, 0x00080000))
+    scenario.hit(cycle_of(FIRST_EPOCH) + 24, first)
+    scenario.register_events.append((cycle_of(FIRST_EPOCH + 200), rm.LOCK_CONFIG, 0x00010000))
+    for offset, record in enumerate(pair):
+        scenario.hit(cycle_of(FIRST_EPOCH + 250) + 4 * offset, record)
+
+    pause = cycle_of(FIRST_EPOCH + reference + 600)
+    scenario.register_events.append((pause, rm.CONTROL, 0x2))
+    scenario.register_events.append((pause + 16, rm.LOCK_CONFIG, 0x0001FFFF))
+    scenario.command(pause + 80, 4 * user, rm.RETIRE)
+    scenario.register_events.append((cycle_of(FIRST_EPOCH + reference + 1130), rm.CONTROL, 0x3))
+
+    after = cycle_of(FIRST_EPOCH + reference + 1240)
+    for offset, address in enumerate((rm.LATE_CONTRIBUTIONS, rm.LOCK_LOSSES, rm.BUFFER_FAULTS)):
+        scenario.probes.append((after + 16 * offset, address))
+    scenario.register_events.append((after + 64, rm.LOCK_CONFIG, 0x00020100))
+
 
 def sessions():
-    """Users whose last finger is retired in flight or loses lock, with the slot taken
-    again by the next hit, a few cycles after the write-back that frees it, and two
-    fingers parked for longer than the buffer holds."""
+    """A user whose last two fingers lose lock together with a late symbol, then users
+    whose last finger is retired in flight or loses lock, with the slot taken again by
+    the next hit, a few cycles after the write-back that frees it, and two fingers
+    parked for longer than the buffer holds."""
     scenario = Scenario("sessions", FIRST_EPOCH, light_timing(40), signal="loaded")
     scenario.write(rm.LOCK_CONFIG, 0x00020100)
     scenario.buffer_faults = True
     rng = scenario.rng
     events = []
+    begin = PAIR_SPAN
 
     def clear(time):
         return all(abs(time - other) >= SESSION_POINT_SPACING for other in events)
@@ -699,33 +744,34 @@ def sessions():
     # a burst: eight fingers share a start position, and two of them are retired in
     # flight at symbols 2 and 9
     burst = []
+    burst_start = begin + 420
     for index, user in enumerate(range(1, 7)):
-        scenario.user(user, FIRST_EPOCH + 420)
-        burst.append(strong_finger(scenario, user, index % 4, index % 3, 420))
-    scenario.user(7, FIRST_EPOCH + 420)
-    second = strong_finger(scenario, 7, 1, 2, 420)
-    scenario.user(8, FIRST_EPOCH + 420)
-    ninth = strong_finger(scenario, 8, 3, 1, 420)
-    retires = [(second, 420, 2), (ninth, 420, 9)]
-    events += [420 + 256 * 2 + 257, 420 + 256 * 9 + 257]
+        scenario.user(user, FIRST_EPOCH + burst_start)
+        burst.append(strong_finger(scenario, user, index % 4, index % 3, burst_start))
+    scenario.user(7, FIRST_EPOCH + burst_start)
+    second = strong_finger(scenario, 7, 1, 2, burst_start)
+    scenario.user(8, FIRST_EPOCH + burst_start)
+    ninth = strong_finger(scenario, 8, 3, 1, burst_start)
+    retires = [(second, burst_start, 2), (ninth, burst_start, 9)]
+    events += [burst_start + 256 * 2 + 257, burst_start + 256 * 9 + 257]
 
     # alone, retired at symbol 10
-    scenario.user(9, FIRST_EPOCH + 40)
-    retires.append((strong_finger(scenario, 9, 2, 1, 40), 40, 10))
-    events.append(40 + 256 * 10 + 257)
+    scenario.user(9, FIRST_EPOCH + begin + 40)
+    retires.append((strong_finger(scenario, 9, 2, 1, begin + 40), begin + 40, 10))
+    events.append(begin + 40 + 256 * 10 + 257)
 
     # Lock loss at symbol 1 of a finger on path 3, where the user sends a strong traffic
     # channel with no pilot and nobody else is heard, so that its last contribution is
     # large. The slot is hit again on the user's pilot of path 0.
-    scenario.user(10, FIRST_EPOCH + 300)
+    scenario.user(10, FIRST_EPOCH + begin + 300)
     silent = Component(10, 3, 0, 0, 640, rng.randint(-2560, 2560), rng.getrandbits(32))
     scenario.echoes.append(silent)
     decoy = Finger(10, 1, silent, signal=False)
     scenario.fingers.append(decoy)
-    rehit = strong_finger(scenario, 10, 1, 0, 980)
-    events.append(300 + 256 + 257)
+    rehit = strong_finger(scenario, 10, 1, 0, begin + 980)
+    events.append(begin + 300 + 256 + 257)
 
-    cycle = cycle_of(FIRST_EPOCH) + 24
+    cycle = cycle_of(FIRST_EPOCH + begin) + 24
     for record in [decoy] + [record for record, _, _ in retires] + burst:
         scenario.hit(cycle, record)
         cycle += 4
@@ -741,7 +787,7 @@ def sessions():
     def free(time):
         return clear(time) and all(not -30 <= hit - time <= 150 for hit in hits)
 
-    position = 200
+    position = begin + 200
     for index, user in enumerate(range(11, 11 + SESSION_POINTS)):
         number = 1 + index % 2
         while not (free(position + 256 * number + 257) and quiet(position - 64)
@@ -760,7 +806,7 @@ def sessions():
     # and retired in flight with it. User 46 starts slot 186 458 samples before its
     # reference at slot 185, so the symbol is still due. User 47 starts slot 189 at
     # its reference with slot 188 100 samples after, so the symbol has been sent.
-    base = 600
+    base = begin + 600
     while not (free(base + 142 + 256 + 1470) and free(base + 100 + 256 + 1300)
                and quiet(base + 36) and quiet(base + 78)):
         base += 8
@@ -777,6 +823,8 @@ def sessions():
         scenario.hit(cycle_of(FIRST_EPOCH + base + 78) + 4 * offset, record)
     overrun = [(early, base + 142, 1470), (parked, base + 100, 1300)]
 
+    ending_pair(scenario)
+
     # The hit after the retire starts the finger again at its next frame. The new
     # session must send the symbol with the old number where that is below 8, and one
     # symbol otherwise.
@@ -790,7 +838,7 @@ def sessions():
     scenario.synthesize(scenario.end_sample)
     for record, start, number in retires:
         retire_in_flight(scenario, record, start, number)
-    lock_loss = Track(scenario, decoy, 300).ready(1)
+    lock_loss = Track(scenario, decoy, begin + 300).ready(1)
     scenario.hit_trains.append(rm.HitTrain(lock_loss, scenario.hit_of(rehit).word(), LOCK_LOSS_TRAIN_HITS))
 
     # The testbench unparks the finger itself before it waits for the flight, so that
@@ -918,6 +966,8 @@ EVENT_RESET_IN_FLIGHT = 2
 EVENT_RESET = 3
 EVENT_HIT_TRAIN = 4
 EVENT_SWEPT_HIT = 5
+EVENT_REGISTER_WRITE = 6
+EVENT_REGISTER_READ = 7
 
 
 def event_word(cycle, kind, slot=0, first=0, second=0, word=0):
@@ -960,6 +1010,10 @@ def event_lines(scenario):
     for hit in scenario.swept:
         slot = rm.Hit.from_word(hit.word).slot
         events.append((hit.read_cycle, EVENT_SWEPT_HIT, slot, *swept_outcome(scenario, hit)))
+    for cycle, address, value in scenario.register_events:
+        events.append((cycle, EVENT_REGISTER_WRITE, 0, address, 0, value))
+    for cycle, address, value, _ in scenario.core.probes:
+        events.append((cycle, EVENT_REGISTER_READ, 0, address, 0, value))
     return [event_word(*event) for event in sorted(events)]
 
 
