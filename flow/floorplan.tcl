@@ -569,8 +569,55 @@ while {[llength $queue] > 0} {
 if {$read_mux == 0} {
     error "no read multiplexer found for the link FIFO"
 }
-puts [format "region link: %.0f x %.0f um at (%.0f, %.0f), %d registers of sl_clk, %d cells of the read multiplexer" \
-    [expr {$buffer_left - $core_left}] $link_region_height $core_left $link_bottom $link_flops $read_mux]
+
+# The logic that feeds only registers of sl_clk joins them: the word write
+# multiplexers and their select decode. Placed by the placer alone, these
+# stood at the mouth of the buffer channel beside the region, so each word
+# bit crossed the region's edge twice there, and global routing overflowed
+# at that mouth.
+proc in_link_group {cell} {
+    set group [$cell getGroup]
+    return [expr {$group ne "NULL" && [$group getName] eq "link"}]
+}
+set link_logic 0
+set added 1
+while {$added > 0} {
+    set added 0
+    foreach member [$link_group getInsts] {
+        foreach iterm [$member getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach driver [[$iterm getNet] getITerms] {
+                if {![$driver isOutputSignal]} {
+                    continue
+                }
+                set cell [$driver getInst]
+                if {[$cell getGroup] ne "NULL" || [[$cell getMaster] isSequential] || [[$cell getMaster] isBlock]} {
+                    continue
+                }
+                set sinks [output_sinks $cell]
+                if {[llength $sinks] == 0} {
+                    continue
+                }
+                set inside 1
+                foreach sink $sinks {
+                    if {![in_link_group [$sink getInst]]} {
+                        set inside 0
+                        break
+                    }
+                }
+                if {$inside} {
+                    $link_group addInst $cell
+                    incr link_logic
+                    incr added
+                }
+            }
+        }
+    }
+}
+puts [format "region link: %.0f x %.0f um at (%.0f, %.0f), %d registers of sl_clk, %d cells of the read multiplexer, %d of the write logic" \
+    [expr {$buffer_left - $core_left}] $link_region_height $core_left $link_bottom $link_flops $read_mux $link_logic]
 
 # Pins
 # Sample link at mid-height on the west edge, symbols at mid-height on the
