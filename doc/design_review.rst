@@ -350,3 +350,20 @@ and the reason is given in ``signoff/pending``.
        long park) and ``+test=restarts`` (restart with fingers in flight,
        with all users due, and hits swept across ``sl_rst_n``). Both fail on
        the RTL before the change.
+   * - 28
+     - A session's end reached the combiner two edges late. The combiner
+       judged a waiting contribution by ``result_live``, a register loaded
+       from ``user_active``, itself a register of the slot states. A
+       contribution taken in the two cycles after its user's last finger
+       was freed was counted in ``LATE_CONTRIBUTIONS`` if it was late, and
+       added to the ended session's deskew slot if not. Two fingers of one
+       user that lose lock eleven cycles apart on a symbol already sent
+       showed it.
+     - medium
+     - ``user_active`` is loaded from the next slot states, so it changes on
+       the edge that frees the last slot, and the combiner takes a waiting
+       result only while ``user_active`` still shows its user.
+     - ``+test=sessions``, which opens with that user and reads
+       ``LATE_CONTRIBUTIONS`` 0, ``LOCK_LOSSES`` 2 and ``BUFFER_FAULTS`` 0
+       just after the two write-backs. It fails on the RTL before the
+       change.

@@ -503,7 +503,10 @@ a finger-symbol with a buffer fault, one of a stale slot, and one whose user
 starts again or meets a link restart before the combiner takes it. The
 combiner voids a contribution of a starting user, and every contribution at a
 link restart, in its multiplier and in its result register, and it drops a
-waiting result whose user has no finger left. A dropped contribution is not
+waiting result whose user has no finger left. The path manager's
+``user_active`` follows the slot table with no lag, so a waiting result is
+dropped from the cycle after the edge that frees its user's last finger. A
+dropped contribution is not
 counted in ``LATE_CONTRIBUTIONS``. An add that the sequencer has already begun
 completes, which is harmless, because the slot clear of the user's next start
 comes after it. A link restart also flushes the scanner's fetch and check
