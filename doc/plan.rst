@@ -54,8 +54,10 @@ The arrangement follows the data flow from west to east:
 * A link strip 110 um wide, between the west edge of the core and the buffer
   column, holds the ``sl_`` pins at mid-height. A region of the strip 400 um
   high, centred on the core's mid-height, holds every ``sl_clk`` register, the
-  capture flops and the link FIFO's words among them, and the multiplexer that
-  reads the words, so that only the FIFO's 34-bit output leaves the strip.
+  capture flops and the link FIFO's words among them, the logic that feeds
+  only those registers (the words' write multiplexers and their select), and
+  the multiplexer that reads the words, so that only the FIFO's 34-bit output
+  leaves the strip.
 * The four sample buffers stand in one column east of the strip, with channels
   of about 40 um at both ends and between them for the port registers. Port 0
   pins face the strip and port 1 pins face the centre.
