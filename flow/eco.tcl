@@ -34,7 +34,7 @@ if {$lane_count != $lane_ports} {
 }
 
 # Register clock pins
-# Clock-pin slew is held to 150 ps at tt, about the tree's slew aim at ss. The
+# Clock-pin slew is held to 150 ps at tt, which the aim at ss keeps. The
 # leaf buffer or leaf gate of a register or SRAM clock pin above that aim
 # becomes the largest of its kind. Clock pins of gates inside the tree are
 # held to the general slew limit instead.
@@ -45,11 +45,11 @@ set largest_clock_cell {
     sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
 }
 proc slow_clock_pins {} {
-    global clock_max_slew
+    global clock_pin_slew_aim
     set pins {}
     foreach pin [get_pins -hierarchical {*/CLK */clk0 */clk1}] {
         if {![string match *sdlclkp* [get_property [get_cells -of_objects $pin] ref_name]]
-            && [get_property $pin slew_max] > $clock_max_slew} {
+            && [get_property $pin slew_max] > $clock_pin_slew_aim} {
             lappend pins $pin
         }
     }
@@ -68,7 +68,7 @@ foreach pin [slow_clock_pins] {
 dict for {name master} $upsized {
     replace_cell $name $master
 }
-puts "ECO: $slow_sinks clock pins over $clock_max_slew ns, [dict size $upsized] drivers made larger"
+puts "ECO: $slow_sinks clock pins over $clock_pin_slew_aim ns, [dict size $upsized] drivers made larger"
 
 # A clock pin still over the aim behind a driver of the largest size lies far
 # down a long leaf wire (run clean11: 11 row-result registers of the loop
@@ -97,7 +97,7 @@ dict for {net pins} $far_sinks {
         -buffer_name clock_sink_buffer -net_name clock_sink
     incr sink_buffers
 }
-puts "ECO: [dict size $far_sinks] clock nets still over $clock_max_slew ns at a pin, $sink_buffers sink buffers"
+puts "ECO: [dict size $far_sinks] clock nets still over $clock_pin_slew_aim ns at a pin, $sink_buffers sink buffers"
 
 # Hold
 # Only the ends that miss the margin get cells. The margin covers the
