@@ -83,12 +83,65 @@ proc cell_states {} {
 # clean10's patch it left 12 rerouted nets over the met3 ratio, so diodes go
 # in by the antenna repair and the router routes their nets again, up to
 # three rounds.
+#
+# A patch beside a macro corner can also leave the router cycling between a
+# few markers until its time limit (an hour), going on from its own wires
+# each time (runs/session_end_layout.rst). So each route of a patch stops
+# at eco_route_time_limit, and the nets that the markers name, with every
+# net of a cell within eco_knot_margin of a marker, lose their wires and
+# are routed afresh, up to three rounds.
 proc route_again_on_markers {time_limit drc_file} {
-    set channel [open $drc_file r]
-    set markers [regexp -all -line {^violation type:} [read $channel]]
-    close $channel
-    if {$markers > 0} {
-        puts "ECO: $markers router markers left, routing again"
+    global block global_route_options eco_knot_margin
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {round($eco_knot_margin * $dbu)}]
+    for {set round 1} {$round <= 3} {incr round} {
+        set channel [open $drc_file r]
+        set text [read $channel]
+        close $channel
+        set markers [regexp -all -line {^violation type:} $text]
+        if {$markers == 0} {
+            return
+        }
+        set nets [dict create]
+        foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+            set net [$block findNet [string map {\\ {}} $name]]
+            if {$net eq "NULL"} {
+                set net [$block findNet $name]
+            }
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+        set boxes {}
+        foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+            lappend boxes [list [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
+                [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
+        }
+        foreach inst [$block getInsts] {
+            set cell_box [$inst getBBox]
+            foreach box $boxes {
+                lassign $box x1 y1 x2 y2
+                if {[$cell_box xMax] < $x1 || [$cell_box xMin] > $x2 || [$cell_box yMax] < $y1 || [$cell_box yMin] > $y2} {
+                    continue
+                }
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial]} {
+                        dict set nets [$net getName] $net
+                    }
+                }
+                break
+            }
+        }
+        puts "ECO: $markers router markers left, round $round: [dict size $nets] nets on and beside them lose their wires and are routed again"
+        global_route -start_incremental {*}$global_route_options
+        dict for {name net} $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental {*}$global_route_options
         route_in_detail $time_limit $drc_file
     }
 }
@@ -126,7 +179,8 @@ proc route_patch {before stage} {
     puts "ECO: [dict size $touched] nets to route again"
     global_route -end_incremental {*}$global_route_options
 
-    set time_limit [expr {[info exists ::env(ROUTE_TIME_LIMIT)] ? $::env(ROUTE_TIME_LIMIT) : 3600}]
+    global eco_route_time_limit
+    set time_limit [expr {[info exists ::env(ROUTE_TIME_LIMIT)] ? min($::env(ROUTE_TIME_LIMIT), $eco_route_time_limit) : $eco_route_time_limit}]
     route_in_detail $time_limit $build_dir/${stage}_drc.rpt
     route_again_on_markers $time_limit $build_dir/${stage}_drc.rpt
     for {set round 1} {$round <= 3} {incr round} {

@@ -171,6 +171,12 @@ set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 
 # Detailed routing and fill
+# Wall time of each detailed route of a patch, in seconds. The patches of
+# the session-mend layouts routed in 2 to 5 minutes where they closed.
+set eco_route_time_limit 600
+# Reach round a marker left by such a route within which the nets of every
+# cell are routed again, in microns
+set eco_knot_margin 10.0
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 # Setup slack that the repair rounds on the routed design aim for, on the
 # extraction that sign-off makes
