@@ -266,7 +266,9 @@ proc driven_inputs {net} {
 # port is an ordinary load of the chain, so those ports are only noted.
 proc chain_stops {net {depth 0} {inversions 0}} {
     set stops {}
-    if {$depth > 20} { return $stops }
+    # Hold repair in shift mode strings up to 24 cells between the last flop in the
+    # link strip and its scan output on the south edge.
+    if {$depth > 64} { return $stops }
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] ne "OUTPUT"} continue
         if {[string match {scan_out\[*\]} [$bterm getName]]} {
