@@ -125,13 +125,11 @@ set repair_slew_margin 20
 # The builder's skew limit counts its own reserve for routing: at 0.45 ns the
 # core tree came out at 0.66 ns, at 0.3 ns at 0.47 ns, against the
 # specification's 0.6 ns. Clock-pin slew is held to 150 ps at the typical
-# corner, where it reads about 0.6 times the slow corner's. The builder
-# aims at 4/5 of its limit of 0.25 ns at the slow corner, so each leaf
-# buffer drives more registers: at the tree stage the core tree had 1,748
-# leaf buffers and 13 to 20 levels against 2,678 and 16 to 24 at 0.22 ns,
-# and came 0.85 ns earlier. The ECO holds register clock pins to 0.23 ns at
-# the slow corner, which keeps the typical corner under 150 ps. The largest
-# clock buffer, kept out of placement and repair, serves the trunk.
+# corner, about 0.22 ns at the slow one where the tree is built, and the
+# ECO holds register clock pins to the same aim. A limit of 0.25 ns built
+# a tree 0.85 ns earlier, but left 44 register clock pins at up to 213 ps
+# at tt after routing (runs/session_end_layout.rst). The largest clock
+# buffer, kept out of placement and repair, serves the trunk.
 set unit_gate_pattern {*_gate.u_cell}
 set unit_gate_count 11
 set unit_gate_master sky130_fd_sc_hd__sdlclkp_4
@@ -139,8 +137,8 @@ set leaf_gate_span 40.0
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.3
-set clock_max_slew 0.25
-set clock_pin_slew_aim 0.23
+set clock_max_slew 0.22
+set clock_pin_slew_aim 0.22
 set hold_margin 0.1
 # Hold slack that the ECO on the routed wires aims for at the ends that miss
 # it. Sign-off's extraction read the hold slack at ss up to 0.095 ns lower
