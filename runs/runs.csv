@@ -110,3 +110,8 @@ fix2,2026-12-26,signoff slack (t3 with the hold and port-buffer step of 67ea7a0;
 clean14,2026-12-26,signoff (make signoff SIGNOFF_ARGS=--record in a clean clone of d28fa50; stopped after the power and macros checks once 2ef57ed was due; hold and port_buffers failed as in so_t3; runs/signoff.csv not written),-0.622,-15.7,-0.014,none,,,session_layout.rst
 clean16,2026-12-26,signoff (make signoff SIGNOFF_ARGS=--record in a clean clone of 67ea7a0; stopped by the out-of-memory handler after the power check; record not written; own checks in full),-0.622,-15.7,0.065,none,0,1639419,session_layout.rst
 clean16b,2026-12-26,signoff (signoff run --record in clean16's clone on its layout; SIGNOFF OPEN with 25 passed; wrote runs/signoff.csv),-0.622,-15.7,0.065,none,0,1639419,session_layout.rst
+tA,2026-12-26,grt (flow of clean16 on the session-end mend db691a9; global route failed at the middle buffer channel's west mouth; setup at the tree stage),-0.254,,,6% of die over; up to 149%,,,session_end_layout.rst
+tC,2026-12-26,grt (tA with placement density 0.45; not taken),-2.130,-93.388,-0.265,9227 gcell edges over adjusted capacity,,1597251,session_end_layout.rst
+tD,2026-12-26,final (fa17ec4 and 5a873d3; tree limit 0.22 ns; own check insertion 8.096 ns at ss; not taken),-0.083,-0.635,0.076,none,0,1628142,session_end_layout.rst
+tG,2026-12-26,grt (tD with a region for the slot table and the queue; global route failed; not taken; setup at the tree stage),-0.448,-17.774,,19% of die over; up to 1240%,,,session_end_layout.rst
+E1,2026-12-26,signoff (signoff run --record on trial E1's layout, make at b99fcb1; tree limit 0.25 ns; SIGNOFF FAIL: recovery -0.181 ns and tt clock-pin slew 213 ps besides the open items; not taken),-0.521,-40.68,0.050,none,0,1602559,session_end_layout.rst
