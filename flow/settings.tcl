@@ -124,12 +124,15 @@ set repair_slew_margin 20
 # Clock trees
 # The builder's skew limit counts its own reserve for routing: at 0.45 ns the
 # core tree came out at 0.66 ns, at 0.3 ns at 0.47 ns, against the
-# specification's 0.6 ns. Clock-pin slew is held to 150 ps at the typical
-# corner, about 0.22 ns at the slow one where the tree is built, and the
-# ECO holds register clock pins to the same aim. A limit of 0.25 ns built
-# a tree 0.85 ns earlier, but left 44 register clock pins at up to 213 ps
-# at tt after routing (runs/session_end_layout.rst). The largest clock
-# buffer, kept out of placement and repair, serves the trunk.
+# specification's 0.6 ns. The builder aims at 4/5 of its register-pin
+# slew limit. At 0.22 ns its leaf buffers drove about six registers each;
+# at 0.25 ns the core tree has a third fewer leaf buffers and reaches its
+# registers 0.6 to 0.85 ns earlier, and the idle power stays within its
+# share (at 0.22 ns on the same placement it read 15.9%). Sign-off holds
+# register clock pins to 150 ps at tt, about 0.6 times their slew at ss, so
+# the ECO holds them to 0.23 ns at ss; 44 engine registers still read up to
+# 213 ps at tt in the routed layout (runs/session_end_layout.rst). The
+# largest clock buffer, kept out of placement and repair, serves the trunk.
 set unit_gate_pattern {*_gate.u_cell}
 set unit_gate_count 11
 set unit_gate_master sky130_fd_sc_hd__sdlclkp_4
@@ -137,8 +140,8 @@ set leaf_gate_span 40.0
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.3
-set clock_max_slew 0.22
-set clock_pin_slew_aim 0.22
+set clock_max_slew 0.25
+set clock_pin_slew_aim 0.23
 set hold_margin 0.1
 # Hold slack that the ECO on the routed wires aims for at the ends that miss
 # it. Sign-off's extraction read the hold slack at ss up to 0.095 ns lower
