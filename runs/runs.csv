@@ -114,4 +114,5 @@ tA,2026-12-26,grt (flow of clean16 on the session-end mend db691a9; global route
 tC,2026-12-26,grt (tA with placement density 0.45; not taken),-2.130,-93.388,-0.265,9227 gcell edges over adjusted capacity,,1597251,session_end_layout.rst
 tD,2026-12-26,final (fa17ec4 and 5a873d3; tree limit 0.22 ns; own check insertion 8.096 ns at ss; not taken),-0.083,-0.635,0.076,none,0,1628142,session_end_layout.rst
 tG,2026-12-26,grt (tD with a region for the slot table and the queue; global route failed; not taken; setup at the tree stage),-0.448,-17.774,,19% of die over; up to 1240%,,,session_end_layout.rst
-E1,2026-12-26,signoff (signoff run --record on trial E1's layout, make at b99fcb1; tree limit 0.25 ns; SIGNOFF FAIL: recovery -0.181 ns and tt clock-pin slew 213 ps besides the open items; not taken),-0.521,-40.68,0.050,none,0,1602559,session_end_layout.rst
+E1,2026-12-26,signoff (signoff run --record on trial E1's layout, make at b99fcb1; tree limit 0.25 ns; SIGNOFF FAIL: recovery -0.181 ns and tt clock-pin slew 213 ps besides the open items; the layout of the record),-0.521,-40.68,0.050,none,0,1602559,session_end_layout.rst
+tD own checks,2026-12-26,own checks on tD's final layout (idle power 15.9% of full load against 15%; clk insertion 8.096 ns and skew 1.322 ns at ss; its sign-off stopped after the crossings check; not taken),,,,,,,session_end_layout.rst

@@ -77,9 +77,9 @@ tC           placement density 0.45 in place of 0.33          6.113       -0.087
                                                                                      gcell edges over; setup at
                                                                                      global route -2.130 ns
 tD           ``fa17ec4``, ``5a873d3``, tree limit 0.22 ns at  7.032       -0.009     routed; final setup -0.083 ns
-             register pins                                                           (flow's extraction); own check:
+             register pins                                                           (flow's extraction); own checks:
                                                                                      insertion 8.096 ns, skew 1.322
-                                                                                     ns at ss
+                                                                                     ns at ss, idle power 15.9%
 tE           tD with placement density 0.40                   6.497       -0.103     setup at global route -1.321
                                                                                      ns; stopped
 tF           tD's placement, unit gates may be copied         --          --         tree builder had not ended
@@ -138,5 +138,26 @@ state into the path gate's enable (through ``state_read_enable``), and the
 path manager's reset register, on the free clock, now reaches the hit
 registers' resets through 22 buffers behind a tree branch 0.76 ns later than
 theirs. The clock-pin slew at tt fails on 44 engine registers that the ECO's
-aim at ss did not catch. E1 was not taken: commit ``6671e90`` sets the
-limit and the ECO's aim back to 0.22 ns, which gives tD's tree.
+aim at ss did not catch.
+
+Commit ``6671e90`` set the limit and the ECO's aim back to 0.22 ns, which
+gives tD's tree, and sign-off was started on tD's final layout. The
+project's own checks on that layout found the idle power at 15.9% of full
+load (24.6 of 155.1 mW) against the 15% limit, besides ``clk`` insertion of
+8.096 ns and skew of 1.322 ns at ss. tD's tree had 2,678 leaf buffers at
+the tree stage against E1's 1,748, and its idle power is 3.6 mW higher; the
+power was not broken down by net, so the share of the tree is not measured.
+Its sign-off was stopped after
+the crossings check, and commit ``51c73b8`` takes E1's limits again. E1 is
+the layout of the record, with its recovery and clock-pin slew misses open
+in ``signoff/pending``. The hand-off views of E1's database pass ``make
+handoff-check``, with the timing models within 7.3, 6.4 and 3.1 ps of the
+routed design at ss, tt and ff.
+
+Neither setup at ss (-0.521 ns against -0.446 ns in clean13) nor ``clk``
+insertion at ss (6.975 ns against 6.477 ns) is back at the figures before
+the session mends, both are better than clean16's (-0.622 ns, 7.614 ns),
+and the skew (1.252 ns against 1.167 ns), the recovery and the clock-pin
+slew at tt are worse. Not tried for lack of time: a scripted ECO on E1's
+routed database that feeds the two hit registers' resets from higher in the
+reset tree and gives the slow engine clock pins a buffer of their own.

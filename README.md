@@ -9,45 +9,54 @@ functional and a scan shift mode.
 
 ![Routed design](doc/figures/routed.png)
 
-Routed layout of run clean16 (`make routed-image` in its clone).
+Routed layout of run E1, drawn from its final DEF by the commands of
+`make routed-image`.
 
-The design is **not signed off**. The figures below come from run clean16,
-`make signoff SIGNOFF_ARGS=--record` in a clean clone of commit `67ea7a0`,
-and run clean16b, the same sign-off run again with `--record` in that
-clone after the machine's out-of-memory handler had stopped clean16's
-sign-off after the power check. clean16b ends SIGNOFF OPEN with 25 checks
-passed: setup at ss, slew and the die-area goal stay open, each keyed to
-its failing items in `signoff/pending`, and every other check of sign-off
-passes. The project's own checks (clean16) fail on utilization and the
-core clock tree. The layout routes with no router marker and passes DRC,
-LVS and antennas, on a 3:2 outline at 30% utilization instead of the
-specification's 56%, where the route does not fit on met1 to met4 beside
-the SRAMs.
+The design is **not signed off**. The figures below come from run E1:
+`signoff run signoff/uluru_rake.toml --record` on the layout that make
+builds at commit `51c73b8` (the same flow files as `b99fcb1`, where E1 was
+built in a worktree with no other change), and the project's own checks
+on that layout. E1 ends SIGNOFF FAIL. Setup at ss, slew and the die-area
+goal stay open as before, and two items are new with this layout's clock
+tree: a recovery miss of -0.181 ns on two of the path manager's hit
+registers and register clock-pin slew of 213 ps at tt on 44 pins (150 ps
+allowed). `signoff/pending` now lists these too; E1's sign-off ran
+before those rows were written, and no whole sign-off has read them yet
+(CI's layout check reads the slack rows). Every other check of sign-off
+passes. The
+project's own checks fail on utilization and the core clock tree. The
+layout routes with no router marker and passes DRC, LVS and antennas, on
+a 3:2 outline at 30% utilization instead of the specification's 56%, where
+the route does not fit on met1 to met4 beside the SRAMs.
 
-Since clean13 the RTL ends a user's combining session cleanly at a retire,
-a lock loss or a link restart, drops a finger-symbol that read an
-overwritten buffer word, and cancels a hit that meets a link restart (row
-27 of the design review, with the bench runs `sessions` and `restarts`).
-The mends added 2,921 cells to synthesis, and the first layout of them did
-not close its ECO route beside the deskew macros; density blockages round
-the deskew pair cured that and moved the placement as a whole, so setup at
-ss now reads -0.622 ns on 78 endpoints (15.7 ns in all) against -0.446 ns on
-162 (21.1 ns) in clean13, and slew misses at ss fell from 166 pins to 66 (tt
-40 to 9, ff 24 to 3). The repair rounds now end with a hold repair on each
-corner's own wires and a buffer for port loads, which cleared a hold miss at
-ff on two scan inputs and an unbuffered `sl_rst_n` that the first sign-off
-of this layout found ([runs/session_layout.rst](runs/session_layout.rst)).
-The pending rows name the items that fail, so a new hold, recovery,
-removal, gating, capacitance or fanout failure fails CI and `make signoff`
+Since clean16 the combiner drops a contribution whose session ended in the
+two cycles before it is taken (row 28 of the design review; the `sessions`
+run now opens with that case). The layout of that RTL did not route, at the
+mouth of the buffer channel beside the link region, until the link FIFO's
+write logic joined the region. The path gate's enable no longer takes the
+scheduler's pick, which `any_active` covers. The core clock tree's
+register-pin slew limit is 0.25 ns at ss, which gave a tree 0.85 ns
+earlier at the tree stage and 1.1 ns earlier after routing than 0.22 ns did
+on the same placement, and kept the idle power within its share, and the
+ECO's detailed route now stops after 600 s and reroutes the nets round any
+marker left. Against clean16, setup at ss reads -0.521 ns on 252 endpoints
+(-0.622 ns on 78), `clk` insertion 6.975 ns (7.614 ns) and skew 1.252 ns
+(1.167 ns) at ss, and slew misses at ss, tt and ff 65, 5 and 0 pins (66, 9
+and 3). Neither setup nor insertion is back at clean13's -0.446 ns and
+6.477 ns, and the skew and the two new items above are worse than in clean16
+([runs/session_end_layout.rst](runs/session_end_layout.rst)). The pending
+rows name the items that fail, so a new hold, recovery, removal, gating,
+capacitance or fanout failure fails CI and `make signoff`
 ([runs/pending_keys.rst](runs/pending_keys.rst)).
 
 ## RTL freeze
 
-The RTL is frozen at commit `4278b31`, with seven finger engines and the
-session mends of row 27 of the design review; the freezes before it were
-`e34a96e`, which clocks the path manager's searcher port ahead of its gate
-(row 26), `0f24f53` and `7d95b73`. Synthesis gives 83,410 cells and 24,351
-registers, about 5% short of the estimate of 88,000 instances; nothing is
+The RTL is frozen at commit `fa17ec4`, with seven finger engines, the
+session mends of rows 27 and 28 of the design review (`4278b31`, `db691a9`)
+and the path gate's enable without the pick; the freezes before it were
+`4278b31`, `e34a96e`, which clocks the path manager's searcher port ahead
+of its gate (row 26), `0f24f53` and `7d95b73`. Synthesis gives 83,294 cells
+and 24,351 registers, about 5% short of the estimate of 88,000 instances; nothing is
 padded to close the gap. The outline below was derived
 from the netlist of `7d95b73` (81,034 cells), and the die stays as it was.
 From that netlist the 3:2 outline at 56% is a die of about 2888 x 1925 um
@@ -70,44 +79,40 @@ to seven engines to come nearer the size estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss | 110.592 MHz (9.042 ns) | -0.622 ns on 78 endpoints, 15.7 ns in all (miss); -0.446 ns on 162 in clean13 | clean16 |
-| Hold, ss, tt, ff | no negative slack | met; worst +0.065 ns at ff | clean16 |
-| Recovery and removal | no negative slack | met at every corner and mode | clean16 |
-| Placed instances | about 88,000 (estimate) | 83,410 synthesized cells; 150,983 routed cells without taps and fill | clean16 |
-| Utilization | 56% | 31.9% placed on the 30% outline (miss) | own check, clean16 |
-| Outline | 3:2, at most 5.81 mm2 | 3389.22 x 2265.32 um, 7.68 mm2 (miss) | clean16 |
-| Finger-chips per chip | at least 256 | 256 (pass) | bench workload, clean16 |
-| Pin to sample-buffer write | at most 14 cycles | 9.81 cycles | bench workload, clean16b |
-| Routing, DRC, LVS, antennas | clean on met1 to met4 | pass; no overflow, no router marker | clean16b |
-| Slew at ss, tt, ff | 0.5 ns | 66, 9 and 3 pins over, worst 1.425 ns at ss on a gated clock tree's leaf buffer input (miss); 166, 40 and 24 in clean13 | clean16 |
-| Load, fanout, port buffers | library limits; a buffer at every port | pass | clean16 |
-| Clock-pin slew at tt, port registers | 150 ps; within 0.5 ns of the mean | 127.8 ps; port registers within 0.325 ns (pass) | clean16b |
-| Core clock insertion, skew | 4.5 ns, 0.6 ns | 7.614 ns and 1.167 ns at ss (miss); 2.718 ns and 0.399 ns at ff | own check, clean16 |
-| Lane skew, data minus clock | within 0.8 ns, aim -0.4 ns | -0.427 to +0.036 ns at ss; -0.176 to -0.030 ns at ff | own check, clean16 |
-| Idle standard-cell power | at most 15% of full load | 14.2%, 21.3 of 149.9 mW | own check, clean16 |
-| Flops behind a clock gate | at least 90% | 96.8% | own check, clean16 |
-| Static IR drop | 2.5% per rail | 0.96% | clean16b |
-| Scan shift, four-state | all chains shift, outputs known after reset | pass (16 chains) | own checks, clean16 |
-| Bench, coverage, equivalence, crossings | pass | pass (twelve bench runs) | clean16 |
-| Netlist simulation, layout-to-RTL | pass | pass | clean16b |
-| Mutants | 26 of 30 and 14 of 20 | pass (28 of 30 and 17 of 20; survivors 11, 15, 97, 98 and 108, as in clean13) | clean16b |
-| Record of figures | within 2% of `runs/signoff.csv` | written by clean16b (`--record`) | clean16b |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN; slack, electrical and the die-area goal open | clean16b |
+| Core clock, setup at ss | 110.592 MHz (9.042 ns) | -0.521 ns on 252 endpoints, 40.68 ns in all (miss); -0.622 ns on 78 in clean16, -0.446 ns on 162 in clean13 | E1 |
+| Hold, ss, tt, ff | no negative slack | met; worst +0.050 ns at ff | E1 |
+| Recovery and removal | no negative slack | recovery -0.181 ns at ss on 2 endpoints, the path manager's hit registers (miss, new); removal met | E1 |
+| Placed instances | about 88,000 (estimate) | 83,294 synthesized cells; 142,345 routed cells without taps and fill | E1 |
+| Utilization | 56% | 32.0% placed on the 30% outline (miss) | own check, E1 |
+| Outline | 3:2, at most 5.81 mm2 | 3389.22 x 2265.32 um, 7.68 mm2 (miss) | E1 |
+| Finger-chips per chip | at least 256 | 256 (pass) | bench workload, E1 |
+| Pin to sample-buffer write | at most 14 cycles | 9.81 cycles | bench workload, E1 |
+| Routing, DRC, LVS, antennas | clean on met1 to met4 | pass; no overflow, no router marker | E1 |
+| Slew at ss, tt, ff | 0.5 ns | 65, 5 and 0 pins over, worst 0.863 ns at ss (miss); 66, 9 and 3 in clean16 | E1 |
+| Load, fanout, port buffers | library limits; a buffer at every port | pass | E1 |
+| Clock-pin slew at tt, port registers | 150 ps; within 0.5 ns of the mean | 213.3 ps on 44 engine registers (miss, new; 127.8 ps in clean16); port registers within 0.439 ns (pass) | E1 |
+| Core clock insertion, skew | 4.5 ns, 0.6 ns | 6.975 ns and 1.252 ns at ss (miss); 2.462 ns and 0.411 ns at ff; 7.614 ns and 1.167 ns at ss in clean16 | own check, E1 |
+| Lane skew, data minus clock | within 0.8 ns, aim -0.4 ns | -0.672 to -0.310 ns at ss; -0.262 to -0.150 ns at ff | own check, E1 |
+| Idle standard-cell power | at most 15% of full load | 14.2%, 20.9 of 147.0 mW | own check, E1 |
+| Flops behind a clock gate | at least 90% | 96.8% | own check, E1 |
+| Static IR drop | 2.5% per rail | 0.94% | E1 |
+| Scan shift, four-state | all chains shift, outputs known after reset | pass (16 chains) | own checks, E1 |
+| Bench, coverage, equivalence, crossings | pass | pass (twelve bench runs) | E1 |
+| Netlist simulation, layout-to-RTL | pass | pass | E1 |
+| Mutants | 26 of 30 and 14 of 20 | pass (28 of 30 and 17 of 20; survivors 11 and 19, and 97, 98 and 109 among the control draw) | E1 |
+| Record of figures | within 2% of `runs/signoff.csv` | written by E1 (`--record`) | E1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (judged with the pending rows of clean16): slack, clocks, electrical and the die-area goal | E1 |
 
-clean16 is `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit
-`67ea7a0`. The machine's out-of-memory handler stopped its sign-off after
-the power check, while the CI command and the hand-off views ran beside it;
-the project's own checks ran in full. clean16b is `signoff run
-signoff/uluru_rake.toml --record` in the same clone on the same layout, run
-alone; it wrote `runs/signoff.csv`. The final DEF of clean16 equals that of trial fix2 and
-that of the CI run below. `make handoff handoff-check` passes on clean16's
-database, with the three timing models within 5.4, 4.1 and 2.3 ps of the
-routed design's port slacks. The CI command (`.ci/run`, with an empty
-`HOME`) exited 0 in a clean clone of `c5e04d5`, whose layout equals
-clean16's; its routing check passed on that layout. The commits after
-`c5e04d5` change records, documents, the figures in the pending rows'
-reasons (not their keys) and one variable name in the case generator,
-whose cases stay unchanged.
+E1 is `signoff run signoff/uluru_rake.toml --record` on the final layout
+of trial E1, which make built at eight threads in a worktree at commit
+`b99fcb1` with no other change; it wrote `runs/signoff.csv`. The flow files
+of `51c73b8` and later differ from `b99fcb1` in comments only, and a
+rebuild at `bda1e35` gave the same tree-stage DEF, byte for byte. The own
+checks are `make own-checks` on the same layout; the scan check was run
+again after `e55f484`, which lets the chain trace pass the 24 repair cells
+between the last flop of chain 13 and its scan output. The figures of
+clean16 and clean13 are in `runs/session_layout.rst` and
+`runs/routed_repair.rst`.
 The SRAMs have only a typical timing view, so every figure that includes
 them is an estimate with a 10% derate. Earlier runs are in [runs/](runs/)
 and [runs/runs.csv](runs/runs.csv).
@@ -116,38 +121,43 @@ and [runs/runs.csv](runs/runs.csv).
 
 Closed: specification, interface and design review ([doc/](doc/)), reference
 model and generated test cases, the RTL at seven engines with the session
-mends, the testbench (twelve runs and eight assertion tests on the RTL),
-constraints for both modes, synthesis, the floorplan, power grid and IR
-drop, scan insertion, placement, global and detailed routing with no
-marker, DRC, antennas, LVS, sign-off's clocks check, equivalence of the flow's netlist with the RTL, hold,
-recovery and removal, load, fanout and port buffers, lane skew at both
-corners, idle power, the pending rows keyed to their failing items, and the
-hand-off views with their checks. The throughput goal reads 256
-finger-chips per chip in clean11 to clean16; the bench's window probe reads
-1,023 to 1,025 finger-symbols in four-symbol windows at 33 phases, 1,024 on
-average (`runs/throughput_window.rst`), so the workload window's phase
-against the engine rounds decides the figure.
+mends of rows 27 and 28, the testbench (twelve runs and nine assertion
+tests on the RTL), constraints for both modes, synthesis, the floorplan,
+power grid and IR drop, scan insertion, placement, global and detailed
+routing with no marker, DRC, antennas, LVS, equivalence of the flow's
+netlist with the RTL, hold, removal, load, fanout and port buffers, port
+register skew, lane skew at both corners, idle power, the pending rows
+keyed to their failing items, and the hand-off views with their checks. The throughput goal reads 256 finger-chips
+per chip in clean11 to E1; the bench's window probe reads 1,023 to 1,025
+finger-symbols in four-symbol windows at 33 phases, 1,024 on average
+(`runs/throughput_window.rst`), so the workload window's phase against the
+engine rounds decides the figure.
 
 Open, each with its figure in `signoff/pending`:
 
 - the 56% outline and the die-area goal (above);
-- setup at ss, -0.622 ns on 78 endpoints: the scheduler's head slot to the
-  path gate's enable, whose clock pin sits at the top of its subtree, and to
-  the path manager's `late_command_free`; the engines' read words to the
-  sample buffers' port-0 pins and to engine 0's finger count; and sample
-  buffer 0's read data to its port registers. The grant is one cycle by the
-  specification (`runs/grant_paths.rst`, `runs/session_layout.rst`);
-- the core clock tree's insertion (7.614 ns at ss) and skew (1.167 ns); a
-  tree built by branches gained 0.3 to 0.5 ns at the tree stage but lost
-  2 ns of hold after global routing and was not taken
-  (`runs/clock_tree_design.rst`), and a region that held the path manager
-  and the scheduler together, to shorten the path gate's subtree, did not
-  route (`runs/routed_repair.rst`);
-- slew on 66 pins at ss (9 at tt, 3 at ff), the worst two on a gated clock
-  tree's leaf buffer input and a clock gate's clock pin; the other pins have
-  not been broken down for this layout (in clean13 they lay on long nets
-  whose drivers were already the largest the flow allows,
-  `runs/routed_repair.rst`).
+- setup at ss, -0.521 ns on 252 endpoints: the register file's access
+  state through `state_read_enable` to the path gate's enable, whose clock
+  pin sits at the top of its subtree; the path manager's hit registers to a
+  leaf gate's enable; an engine's read words to another engine's finger
+  count; the slot states through the pick to `user_active` and
+  `late_command_free`. The grant is one cycle by the specification
+  (`runs/grant_paths.rst`, `runs/session_end_layout.rst`);
+- recovery at ss, -0.181 ns on the RESET_B pins of the path manager's
+  `hit[0]` and `hit[2]`, whose reset comes through 22 buffers of the unit's
+  reset tree from a register clocked 0.76 ns after them; new with this
+  layout's tree;
+- register clock-pin slew at tt, 213.3 ps on 44 engine registers (150 ps
+  allowed), which the ECO's aim at ss did not catch; new with this layout's
+  tree;
+- the core clock tree's insertion (6.975 ns at ss) and skew (1.252 ns); the
+  builder balances every branch to the slowest, and its top tree takes 9 to
+  10 levels to reach a unit gate. A tree built by branches gained 0.3 to 0.5
+  ns at the tree stage but lost 2 ns of hold after global routing
+  (`runs/clock_tree_design.rst`), and regions that held the slot table
+  together, to shorten the path gate's subtree, did not route
+  (`runs/routed_repair.rst`, `runs/session_end_layout.rst`);
+- slew on 65 pins at ss and 5 at tt, not broken down for this layout.
 
 ## Release 1.0
 
@@ -167,7 +177,7 @@ the models within 9.1 ps. On clean11's database (`make handoff
 handoff-check` in its clone) it passes as well: the three models lie within
 7.8 ps and all six SDC files pass. On clean12's database it passes with the
 models within 5.6 ps, and on clean13's (`make handoff handoff-check` in its
-clone) with the models within 5.7 ps and all six SDC files passing. On clean16's it passes with the models within 5.4 ps. In `make handoff-check-test` the layout and
+clone) with the models within 5.7 ps and all six SDC files passing. On clean16's it passes with the models within 5.4 ps, and on E1's with the models within 7.3 ps (ss), 6.4 ps (tt) and 3.1 ps (ff). In `make handoff-check-test` the layout and
 SDC checks reject their broken cases, and the model check rejects the ss
 model timed at ff but passes the model written with the SDC's driving cells
 (listed below). The integration notes are in `doc/integration.rst`.
@@ -178,32 +188,34 @@ run shows no late contribution, but the worst case is not proven. The scan's
 read port reads at every edge, and the macros' share of the idle power is
 not measured. The combiner's comparison with an ungated copy looks at its
 outputs, not its registers, and runs in the project's bench script, not in
-sign-off's bench. The mutants check of clean11 (and of clean12 and clean13, with the same mutations) passes with five
-survivors, each of which was run with every bench run in a copy of the RTL
-that holds it; all five pass every run
-([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). Survivor 11 (the
-context store arbiter's `grant != 0` inverted in its priority update) turns
-the round-robin into a fixed priority, 15 (`state_read_enable` inverted in
-`path_event`) holds the path gate open in every cycle, and 97 (the loop
-unit's `row_held != 0` inverted in its busy flag) holds the loop gate open
-whenever no row is held. None of them changes a value that the bench
-checks. Survivor 15 does move outputs: some symbols leave one cycle earlier
-or later, and `LINK_WAIT_MAX` reads 3 instead of 2 at the end of the limit
-run, both within the specification's bounds. Two checkers that the bench
-script binds into the design now catch the three: one holds the context
-store's grants to round-robin order, the other holds the loop and path
-gates to 1% of the idle run's parked window. They reach into the design,
-so sign-off's bench leaves them out, and its mutants check still counts 11,
-15 and 97 as survivors. Survivors 98 (the derotator's `step_held` enable
-stuck at 1) and 109 (the interpolator's `sample_q` enable stuck at 1; the same mutation is numbered 108 in clean13's draw)
-change no output: `make mutant-proofs` proves the engine's front end equal
-to each of them from a start of zeros under any inputs. The path gate's
+sign-off's bench. The mutants check of E1 passes with two survivors in the
+whole draw and three in the control draw. Survivor 11 (the context store
+arbiter's `grant != 0` inverted in its priority update) turns the
+round-robin into a fixed priority, and a checker that the bench script
+binds into the design holds the grants to round-robin order
+([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). Survivor 19
+(`link_restart` inverted in the path gate's event) holds the path gate open
+in nearly every cycle and changes no value that the bench checks; the idle
+gate checker of the bench script, which holds the loop and path gates to 1%
+of the idle run's parked window, is expected to catch it, as it caught the
+same kind of survivor (15) in clean13, but it has not been run on this
+mutant. Control survivor 97 (the loop unit's `row_held != 0` inverted in its
+busy flag) is caught by the same idle gate checker in clean13's draw.
+Survivors 98 (the derotator's `step_held` enable stuck at 1) and 109 (the
+interpolator's `sample_q` enable stuck at 1) change no output: `make
+mutant-proofs` proves the engine's front end equal to each of them from a
+start of zeros under any inputs. The case of row 28 in the `sessions` run
+rests on a margin of one cycle in this RTL: the combiner decides on a result
+at least 12 cycles after its write-back, and the pair's second write-back
+comes 11 cycles after the first; the reference model's bounds on the
+combiner's decision (90 cycles in the directed runs, 675 in the workload)
+were measured, not derived. The path gate's
 assertion (row 26) checks that the gate passes the searcher port's steps,
 and the idle gate checker that it closes when every finger is parked.
 The equivalence proofs hold in function mode only, and sign-off's
 layout-to-RTL comparison proves the next state of 23,841 of 24,043
 registers and rests the other 202 on 64 random runs of 20,000 cycles
-(clean12; in clean13 202 of 73,004 compare points rest on 20,000 random cycles, in clean16b 204 of 73,895). The hand-off model
+(clean12; in clean13 202 of 73,004 compare points rest on 20,000 random cycles, in clean16b and E1 204 of 73,895). The hand-off model
 check does not reject its driving-cell case, because that model comes out
 the same as the normal one.
 
