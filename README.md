@@ -112,7 +112,12 @@ checks are `make own-checks` on the same layout; the scan check was run
 again after `e55f484`, which lets the chain trace pass the 24 repair cells
 between the last flop of chain 13 and its scan output. The figures of
 clean16 and clean13 are in `runs/session_layout.rst` and
-`runs/routed_repair.rst`.
+`runs/routed_repair.rst`. `make handoff handoff-check` passes on E1's
+database. The CI command (`.ci/run`, with an empty `HOME`) exited 0 in a
+clean clone of `bda1e35` after 82 minutes, with the hand-off views and a
+picture being made beside it; its flow built a final DEF equal to E1's byte
+for byte, and its slack check read the setup and recovery rows as open. The
+commits after `bda1e35` change records and documents only.
 The SRAMs have only a typical timing view, so every figure that includes
 them is an estimate with a 10% derate. Earlier runs are in [runs/](runs/)
 and [runs/runs.csv](runs/runs.csv).
@@ -267,8 +272,9 @@ with the machine. The synthesis, layout, simulation and equivalence tools,
 with their versions and the step each one runs, are listed in
 [tools/README.rst](tools/README.rst). `build/` is a scratch folder and may be
 a link to a cache. The whole of `.ci/run` took about 58 minutes at eight threads
-in a clean clone of `c10e170`, and 105 minutes in one of `c5e04d5` while
-a sign-off and the hand-off views ran beside it.
+in a clean clone of `c10e170`, 105 minutes in one of `c5e04d5` while
+a sign-off and the hand-off views ran beside it, and 82 minutes in one of
+`bda1e35` beside the hand-off views.
 
 ## Documents
 
