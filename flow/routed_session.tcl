@@ -75,18 +75,15 @@ proc cell_states {} {
     return $states
 }
 
-
 # Routing the patch
 # Nets of new, resized or moved cells lose their wires and are routed again.
-# The router goes on from its own wires when called again, which closed the
-# last knots of the patch in the trial. It mends antennas at its end, but on
-# clean10's patch it left 12 rerouted nets over the met3 ratio, so diodes go
-# in by the antenna repair and the router routes their nets again, up to
-# three rounds.
+# The router mends antennas at its end, but on clean10's patch it left 12
+# rerouted nets over the met3 ratio, so diodes go in by the antenna repair
+# and the router routes their nets again, up to three rounds.
 #
-# A patch beside a macro corner can also leave the router cycling between a
-# few markers until its time limit (an hour), going on from its own wires
-# each time (runs/session_end_layout.rst). So each route of a patch stops
+# A patch beside a macro corner can leave the router cycling between a few
+# markers until its time limit (an hour), going on from its own wires each
+# time it is called (runs/session_end_layout.rst). So each route of a patch stops
 # at eco_route_time_limit, and the nets that the markers name, with every
 # net of a cell within eco_knot_margin of a marker, lose their wires and
 # are routed afresh, up to three rounds.
@@ -94,12 +91,16 @@ proc route_again_on_markers {time_limit drc_file} {
     global block global_route_options eco_knot_margin
     set dbu [$block getDbUnitsPerMicron]
     set margin [expr {round($eco_knot_margin * $dbu)}]
-    for {set round 1} {$round <= 3} {incr round} {
+    for {set round 1} {1} {incr round} {
         set channel [open $drc_file r]
         set text [read $channel]
         close $channel
         set markers [regexp -all -line {^violation type:} $text]
         if {$markers == 0} {
+            return
+        }
+        if {$round > 3} {
+            puts "ECO: $markers router markers left after three rounds, see $drc_file"
             return
         }
         set nets [dict create]

@@ -127,8 +127,9 @@ set repair_slew_margin 20
 # specification's 0.6 ns. The builder aims at 4/5 of its register-pin
 # slew limit. At 0.22 ns its leaf buffers drove about six registers each;
 # at 0.25 ns the core tree has a third fewer leaf buffers and reaches its
-# registers 0.6 to 0.85 ns earlier, and the idle power stays within its
-# share (at 0.22 ns on the same placement it read 15.9%). Sign-off holds
+# registers 0.85 ns earlier at the tree stage and 1.1 ns earlier once
+# routed, and the idle power stays within its share (at 0.22 ns on the
+# same placement it read 15.9%). Sign-off holds
 # register clock pins to 150 ps at tt, about 0.6 times their slew at ss, so
 # the ECO holds them to 0.23 ns at ss; 44 engine registers still read up to
 # 213 ps at tt in the routed layout (runs/session_end_layout.rst). The

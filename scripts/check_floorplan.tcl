@@ -266,8 +266,8 @@ proc driven_inputs {net} {
 # port is an ordinary load of the chain, so those ports are only noted.
 proc chain_stops {net {depth 0} {inversions 0}} {
     set stops {}
-    # Hold repair in shift mode strings up to 24 cells between the last flop in the
-    # link strip and its scan output on the south edge.
+    # Repair strings up to 24 buffers and inverters between the last flop of chain 13,
+    # in the link strip, and its scan output on the south edge.
     if {$depth > 64} { return $stops }
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] ne "OUTPUT"} continue

@@ -117,7 +117,9 @@ database. The CI command (`.ci/run`, with an empty `HOME`) exited 0 in a
 clean clone of `bda1e35` after 82 minutes, with the hand-off views and a
 picture being made beside it; its flow built a final DEF equal to E1's byte
 for byte, and its slack check read the setup and recovery rows as open. The
-commits after `bda1e35` change records and documents only.
+commits after `bda1e35` change records, documents, comments in flow
+scripts, and the ECO's route step, which now says how many markers are left
+after its third round instead of ending in silence; CI has not run on them.
 The SRAMs have only a typical timing view, so every figure that includes
 them is an estimate with a 10% derate. Earlier runs are in [runs/](runs/)
 and [runs/runs.csv](runs/runs.csv).
