@@ -133,6 +133,27 @@ lanes at ss (ns)                 -0.427, +0.036  -0.672, -0.310
 idle power, gated flops          14.2%, 96.8%    14.2%, 96.8%
 ================================ =============== ===============
 
+The run's output went to a pipe that was closed, so these lines are taken
+from its ``report.json`` (the shift mode's items, the same as the function
+mode's, left out; long lines cut)::
+
+    verdict: FAIL
+    fail  slack      43 of 45 items passed
+            fail recovery/func/ss_100C_1v60: -0.18102 ns (at least 0), u_path_manager_reset.released$_DFF_PN0_/Q to u_path_manager.hit[0]$_DFFE_PP0P_/RESET_B; 2 of 6600 endpoints miss, by 0.3611 
+            fail setup/func/ss_100C_1v60: -0.52104 ns (at least 0), u_register_port.u_register_file.access_state[1]$_DFFE_PP0P_/Q to u_path_gate.u_cell/GATE; 252 of 53163 endpoints miss, by 40
+    fail  clocks     20 of 22 items passed
+            fail slew/func/tt_025C_1v80: 213.31 ps (at most 150), gen_engine[4].u_engine.need_finger$_DFFE_PN1P_/CLK; 44 of 24351 pins over
+    fail  electrical 15 of 20 items passed
+            fail slew/func/ss_100C_1v60: 65 pins over; worst rebuffer315015/A 0.863 ns (at most 0.5), hold392596/X 0.8629 ns (at most 0.5)
+            fail slew/func/tt_025C_1v80: 5 pins over; worst clkbuf_leaf_13_clk/A 0.5615 ns (at most 0.5), clkbuf_12_5_0_clk/A 0.5165 ns (at most 0.5)
+            fail pending/slew/*/ff_n40C_1v95: nothing fails under the pending row uluru_rake:electrical:slew/*/ff_n40C_1v95: remove the row
+    open  goals      2 of 3 items passed
+            fail die_area_um2: 7.6777e+06 (at most 5.81e+06)
+
+Every other check passed, among them bench, coverage, mutants (28 of 30
+and 17 of 20), netlist simulation, equivalence, layout-to-RTL, crossings,
+routing, antennas, DRC, LVS, IR drop (0.94%) and hold (+0.050 ns at ff).
+
 The earlier tree moved the worst setup path to the register file's access
 state into the path gate's enable (through ``state_read_enable``), and the
 path manager's reset register, on the free clock, now reaches the hit
