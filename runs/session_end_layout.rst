@@ -133,8 +133,9 @@ lanes at ss (ns)                 -0.427, +0.036  -0.672, -0.310
 idle power, gated flops          14.2%, 96.8%    14.2%, 96.8%
 ================================ =============== ===============
 
-The run's output went to a pipe that was closed, so these lines are taken
-from its ``report.json`` (the shift mode's items, the same as the function
+The run was started by a dry run of ``make signoff``, which still runs a
+recipe line that calls make, with its output piped into a filter, so these
+lines are taken from its ``report.json`` (the shift mode's items, the same as the function
 mode's, left out; long lines cut)::
 
     verdict: FAIL
