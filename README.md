@@ -119,7 +119,8 @@ picture being made beside it; its flow built a final DEF equal to E1's byte
 for byte, and its slack check read the setup and recovery rows as open. The
 commits after `bda1e35` change records, documents, comments in flow
 scripts, and the ECO's route step, which now says how many markers are left
-after its third round instead of ending in silence; CI has not run on them.
+after its third round instead of ending in silence; CI has not run on them,
+but make at `da7bfe3` rebuilt E1's final DEF byte for byte.
 The SRAMs have only a typical timing view, so every figure that includes
 them is an estimate with a 10% derate. Earlier runs are in [runs/](runs/)
 and [runs/runs.csv](runs/runs.csv).
