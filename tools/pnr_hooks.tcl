@@ -43,3 +43,31 @@ proc repair_routed_rounds {rounds setup_margin hold_margin rules time_limit} {
         -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
             -droute_time_limit $time_limit]
 }
+
+# Trials of changes on the routed design. open_trial marks the design as it
+# stands; close_trial 1 keeps what was changed since, close_trial 0 takes it
+# back with its wiring, parasitics and constraints.
+proc open_trial {} {
+    begin_trial
+}
+
+proc close_trial {keep} {
+    if {$keep} {
+        end_trial -keep
+    } else {
+        end_trial -undo
+    }
+}
+
+# Places the cells changed since the last call, routes the changed nets
+# globally and in detail, extracts them, and returns a dict with the worst
+# setup and hold slack, setup TNS, global-route overflow and router markers
+# (keys setup, hold, tns, overflow, violations). The first call opens an
+# incremental routing session, which end_edit_routing closes.
+proc route_and_time_edits {route_args extract_args} {
+    return [follow_edits -detailed -route_args $route_args -extract_args $extract_args]
+}
+
+proc end_edit_routing {} {
+    global_route -end_incremental
+}
