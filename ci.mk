@@ -19,6 +19,7 @@ CI_STAGE_grt := 5_grt
 CI_STAGE_route := 5_route
 CI_STAGE_eco := 5_eco
 CI_STAGE_eco-routed := 5_eco_routed
+CI_STAGE_eco-tree := 5_eco_tree
 CI_STAGE_final := 6_final
 
 EQUIV_NETLIST ?= $(BUILD_DIR)/$(CI_STAGE_$(CI_FLOW_TARGET)).v

@@ -35,7 +35,8 @@ if {$lane_count != $lane_ports} {
 
 # Register clock pins
 # Clock-pin slew is held to 150 ps at tt, about 0.6 times the slew at ss
-# that the aim holds; it misses on some pins (signoff/pending). The
+# that the aim holds; the pins that still miss it at tt once the design is
+# routed and repaired are mended by flow/eco_tree.tcl. The
 # leaf buffer or leaf gate of a register or SRAM clock pin above that aim
 # becomes the largest of its kind. Clock pins of gates inside the tree are
 # held to the general slew limit instead.

@@ -23,7 +23,7 @@ SRAM_VIEWS := $(foreach macro,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kby
     $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(macro)_TT_1p8V_25C.lib \
     $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(macro).lef)
 
-.PHONY: synth floorplan place place-report image cts grt route eco eco-routed final routed-image wire-report FORCE
+.PHONY: synth floorplan place place-report image cts grt route eco eco-routed eco-tree final routed-image wire-report FORCE
 FORCE:
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -36,6 +36,7 @@ grt: $(BUILD_DIR)/5_grt.odb
 route: $(BUILD_DIR)/5_route.odb
 eco: $(BUILD_DIR)/5_eco.odb
 eco-routed: $(BUILD_DIR)/5_eco_routed.odb
+eco-tree: $(BUILD_DIR)/5_eco_tree.odb
 final: $(BUILD_DIR)/6_final.gds
 routed-image: doc/figures/routed.png
 
@@ -138,11 +139,12 @@ $(BUILD_DIR)/5_route.inputs: $(BUILD_DIR)/5_grt.odb FORCE
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.inputs
 	$(call run_stage,5_route,$(PNR) flow/route.tcl)
 
-# ECO round on the routed design (flow/eco.tcl), then repair rounds on its
-# extracted wires (flow/eco_routed.tcl). The final stage streams the
-# database that FINAL_SOURCE names, that of the repair rounds unless an
-# earlier one is asked for (FINAL_SOURCE=5_eco or 5_route).
-FINAL_SOURCE ?= 5_eco_routed
+# ECO round on the routed design (flow/eco.tcl), repair rounds on its
+# extracted wires (flow/eco_routed.tcl), then the ECO for what the clock tree
+# leaves behind (flow/eco_tree.tcl). The final stage streams the database
+# that FINAL_SOURCE names, that of the last ECO unless an earlier one is
+# asked for (FINAL_SOURCE=5_eco_routed, 5_eco or 5_route).
+FINAL_SOURCE ?= 5_eco_tree
 
 $(BUILD_DIR)/5_eco.inputs: $(BUILD_DIR)/5_route.odb FORCE
 	$(call record_inputs,$< flow/eco.tcl flow/routed_session.tcl flow/report_stage.tcl $(FLOW_COMMON) $(SDC_FILE),$(PNR_VERSION) $(FLOW_ENV) $(ROUTE_TIME_LIMIT))
@@ -155,6 +157,12 @@ $(BUILD_DIR)/5_eco_routed.inputs: $(BUILD_DIR)/5_eco.odb FORCE
 
 $(BUILD_DIR)/5_eco_routed.odb: $(BUILD_DIR)/5_eco_routed.inputs
 	$(call run_stage,5_eco_routed,$(PNR) flow/eco_routed.tcl)
+
+$(BUILD_DIR)/5_eco_tree.inputs: $(BUILD_DIR)/5_eco_routed.odb FORCE
+	$(call record_inputs,$< flow/eco_tree.tcl flow/routed_session.tcl flow/report_stage.tcl $(FLOW_COMMON) $(SDC_FILE),$(PNR_VERSION) $(FLOW_ENV))
+
+$(BUILD_DIR)/5_eco_tree.odb: $(BUILD_DIR)/5_eco_tree.inputs
+	$(call run_stage,5_eco_tree,$(PNR) flow/eco_tree.tcl)
 
 # Final database, DEF, netlist and GDS
 # The GDS is streamed from the DEF by KLayout, with the cells' and the SRAMs'

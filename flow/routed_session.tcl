@@ -52,11 +52,15 @@ proc restore_cut_resistance {flow_cut_resistance} {
 
 # Parasitics of a stage's wires
 # Each corner's wires are extracted with the kit's rules for that corner, max
-# at ss and min at ff, and with the kit's via resistances, as sign-off does.
+# at ss, nom at tt and min at ff, and with the kit's via resistances, as
+# sign-off does.
 proc read_extracted_parasitics {stage} {
-    global build_dir
+    global build_dir timing_corners
     set flow_cut_resistance [use_kit_cut_resistance]
-    foreach {corner rules} {slow max fast min} {
+    foreach {corner rules} {slow max fast min typ nom} {
+        if {$corner ni $timing_corners} {
+            continue
+        }
         set spef $build_dir/${stage}_$corner.spef
         extract_parasitics -ext_model_file [kit_extraction_rules $rules]
         write_spef $spef

@@ -132,7 +132,8 @@ set repair_slew_margin 20
 # same placement it read 15.9%). Sign-off holds
 # register clock pins to 150 ps at tt, about 0.6 times their slew at ss, so
 # the ECO holds them to 0.23 ns at ss; 44 engine registers still read up to
-# 213 ps at tt in the routed layout (runs/session_end_layout.rst). The
+# 213 ps at tt in E1's routed layout (runs/session_end_layout.rst), and the
+# ECO after the repair rounds holds them at tt itself. The
 # largest clock buffer, kept out of placement and repair, serves the trunk.
 set unit_gate_pattern {*_gate.u_cell}
 set unit_gate_count 11
@@ -183,3 +184,32 @@ set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd_
 # Setup slack that the repair rounds on the routed design aim for, on the
 # extraction that sign-off makes
 set eco_routed_setup_margin 0.05
+
+# Resets and register clock pins behind the routed tree (flow/eco_tree.tcl)
+# Recovery slack at ss, on the stage's own extraction, under which the clears
+# of a reset tree get a feed of their own from its root. That extraction read
+# the worst recovery of E1 0.14 ns lower than sign-off's.
+set recovery_margin 0.2
+set reset_feed_cell sky130_fd_sc_hd__buf_8
+# Length of wire in um that each cell of a feed drives
+set reset_feed_step 400.0
+# Slew at tt that register and SRAM clock pins are held to; sign-off's limit
+# is 150 ps
+set clock_pin_slew_aim_typical 0.135
+set eco_tree_rounds 3
+# Clock tree trials on the routed design (flow/eco_tree.tcl): the clk
+# arrival at ss, on the trials' extraction, above which a register's clock
+# branch is tried one level higher; the most trials; the router's wall time
+# for each, in seconds; and the hold slack, on the trials' extraction, that
+# a kept trial must leave (the hold repair after the trials aims at
+# eco_hold_margin on each corner's own extraction)
+set clock_latency_aim 6.35
+set clock_trial_count 150
+set clock_trial_route_time 120
+set clock_trial_hold_floor 0.02
+# Worst setup ends whose launching and capturing clock leaves are tried
+# earlier and later, in up to clock_skew_passes passes that each find the
+# worst ends again, and the cell put in front of a capturing leaf
+set clock_skew_ends 40
+set clock_skew_passes 3
+set clock_skew_delay_cell sky130_fd_sc_hd__clkbuf_2

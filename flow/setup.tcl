@@ -10,11 +10,21 @@ read_lef $kit_dir/$sram_512x32.lef
 
 # Timing corners
 # Setup is met at the slow corner and hold at both. The SRAMs have a typical
-# view only, which the SDC derates by 10%, so it stands in at both corners.
-define_corners slow fast
+# view only, which the SDC derates by 10%, so it stands in at every corner.
+# The typical corner is loaded only by a stage that sets with_typical_corner
+# before it sources this file (flow/eco_tree.tcl, for sign-off's clock-pin
+# slew limit at tt).
+set timing_corners {slow fast}
+if {[info exists with_typical_corner] && $with_typical_corner} {
+    lappend timing_corners typ
+}
+define_corners {*}$timing_corners
 read_liberty -corner slow $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty -corner fast $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-foreach corner {slow fast} {
+if {"typ" in $timing_corners} {
+    read_liberty -corner typ $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+}
+foreach corner $timing_corners {
     read_liberty -corner $corner $kit_dir/${sram_256x32}_TT_1p8V_25C.lib
     read_liberty -corner $corner $kit_dir/${sram_512x32}_TT_1p8V_25C.lib
 }
