@@ -116,3 +116,6 @@ tD,2026-12-26,final (fa17ec4 and 5a873d3; tree limit 0.22 ns; own check insertio
 tG,2026-12-26,grt (tD with a region for the slot table and the queue; global route failed; not taken; setup at the tree stage),-0.448,-17.774,,19% of die over; up to 1240%,,,session_end_layout.rst
 E1,2026-12-26,signoff (signoff run --record on trial E1's layout, make at b99fcb1; tree limit 0.25 ns; SIGNOFF FAIL: recovery -0.181 ns and tt clock-pin slew 213 ps besides the open items; the layout of the record),-0.521,-40.68,0.050,none,0,1602559,session_end_layout.rst
 tD own checks,2026-12-26,own checks on tD's final layout (idle power 15.9% of full load against 15%; clk insertion 8.096 ns and skew 1.322 ns at ss; its sign-off stopped after the crossings check; not taken),,,,,,,session_end_layout.rst
+S1,2026-12-27,final (trial: the routed-tree ECO without the skew moves on E1's 5_eco_routed; signoff --only slack;clocks;electrical: recovery and tt clock-pin slew met; own check insertion 6.887 ns and skew 1.160 ns at ss; not taken),-0.450,-35.44,0.054,none,,,tree_eco.rst
+S1b,2026-12-27,final (trial: S1 with one pass of skew moves; signoff --only slack; not taken),-0.441,-34.66,0.054,none,,,tree_eco.rst
+F1,2026-12-27,signoff (signoff run --record on the layout that .ci/run built in a clean clone of 71acdc2; the routed-tree ECO; own check insertion 6.886 ns and skew 1.159 ns at ss; the layout of the record),-0.441,-34.65,0.054,none,0,1603372,tree_eco.rst

@@ -183,3 +183,6 @@ and the skew (1.252 ns against 1.167 ns), the recovery and the clock-pin
 slew at tt are worse. Not tried for lack of time: a scripted ECO on E1's
 routed database that feeds the two hit registers' resets from higher in the
 reset tree and gives the slow engine clock pins a buffer of their own.
+
+The ECO on E1's routed database that this record leaves untried was
+built into the flow afterwards as its own stage (``runs/tree_eco.rst``).
