@@ -197,8 +197,12 @@ and the reason is given in ``signoff/pending``.
        ``rst_n`` and fed the synchronizer's output as data. Every unit leaves
        reset on the same ``clk`` edge, one edge after the synchronizer.
      - Sign-off recovery timing at ss: -0.114 ns on 22 endpoints in
-       ``runs/second_signoff.rst`` (*open*, from -1.17 ns), and
-       ``+test=resets`` for the behaviour around the release.
+       ``runs/second_signoff.rst`` (from -1.17 ns), met in clean13 and clean16;
+       -0.181 ns on two clears in E1, whose tree clocked the path
+       manager's reset register 0.76 ns after them; met in F1, where the
+       routed-tree ECO feeds the clears under 0.2 ns of recovery from the
+       tree's root (``runs/tree_eco.rst``). ``+test=resets`` for the
+       behaviour around the release.
    * - 18
      - Row 16 continued: the scheduler held its own copy of every slot's ready
        position and path (3,584 flops) behind 256-way selects, and took the

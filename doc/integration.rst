@@ -8,14 +8,15 @@ functional and a scan shift mode. The top level sees it through the views
 that ``make handoff`` writes from the final routed database into
 ``build/uluru_rake/handoff/``.
 
-The die, pins and figures below come from run E1, sign-off of the layout
-that make builds at commit ``b99fcb1`` (and at every later commit up to
-this document's, whose flow files differ only in comments), unless a
-figure names another run, and the hand-off check figures from ``make
-handoff-check`` on E1's database. Since release 1.0 (commit ``996c77c``)
-the flow ends with an ECO on the routed database, since clean13 with repair
-rounds after the ECO, and since clean16 with a hold repair on each corner's
-own wires after the rounds. The die and each pin's edge and
+The die, pins and figures below come from run F1, sign-off of the layout
+that make builds at commit ``71acdc2`` (in a clean clone, by ``.ci/run``),
+unless a figure names another run, and the hand-off check figures from
+``make handoff-check`` on F1's database. Since release 1.0 (commit
+``996c77c``) the flow ends with an ECO on the routed database, since
+clean13 with repair rounds after the ECO, since clean16 with a hold repair
+on each corner's own wires after the rounds, and since F1 with an ECO on
+the routed clock tree after them (recovery, clock-pin slew at tt, the path
+gate below its buffer, late branches and skew at the worst setup ends). The die and each pin's edge and
 region are those of release 1.0; the pins' order and positions within a
 region are not. The design is not signed off, and every open miss is listed
 at the end.
@@ -181,11 +182,11 @@ each file on the netlist and SPEF of its corner and compares it with the
 flow's constraints on the routed design. Worst slacks must agree within 1
 ps, and port paths and total negative slacks within 10 ps. On clean8's
 database all six files passed, as they did on clean6's and clean11's. On
-clean12's, clean13's, clean16's and E1's databases all six pass too
-(function mode at ss on E1: worst setup -0.514 ns, worst hold +0.296 ns,
-as with the flow's constraints). The three timing models of E1 lie within
-7.3 ps (ss), 6.4 ps (tt) and 3.1 ps (ff) of the routed design's port slacks
-(5.4, 4.1 and 2.3 ps in clean16). On the earlier
+clean12's, clean13's, clean16's, E1's and F1's databases all six pass too
+(function mode at ss on F1: worst setup -0.431 ns, worst hold +0.296 ns,
+as with the flow's constraints). The three timing models of F1 lie within
+7.3 ps (ss), 6.4 ps (tt) and 3.0 ps (ff) of the routed design's port slacks
+(7.3, 6.4 and 3.1 ps in E1, 5.4, 4.1 and 2.3 ps in clean16). On the earlier
 signoff3 layout the largest gaps were 0.8 ps on the worst
 setup slack in shift mode at ss, which is an output path, and 2.8 ps on
 the total hold slack at tt. A function mode file written with all three
@@ -213,7 +214,7 @@ met5. The supply pins sit at both ends of every strap, at the die edge:
 met5 on the west and east edges, met4 on the north and south edges (108
 shapes of ``vccd1`` and 108 of ``vssd1``). The top must join them there.
 
-The static IR drop was 0.94% per rail in E1 (0.96% in clean16b), against a limit of 2.5%,
+The static IR drop was 0.94% per rail in F1 (0.94% in E1), against a limit of 2.5%,
 with every strap end fed. It assumed 4.0 mW for each 1 KB SRAM and 6.0 mW
 for each 2 KB SRAM. The top's own drop comes on top of this.
 
@@ -223,13 +224,13 @@ Timing figures
 ========================== =========================== =========
 Figure                     Value                       Run
 ========================== =========================== =========
-Lane skew at ss            -0.672 to -0.310 ns         E1
-Lane skew at ff            -0.262 to -0.150 ns         E1
-Idle-to-full cell power    14.2% (20.9 of 147.0 mW)    E1
-Flops behind a clock gate  96.8%                       E1
-Worst setup, ss            -0.521 ns (miss)            E1
-Worst recovery, ss         -0.181 ns (miss)            E1
-Worst hold, ss, tt, ff     met, worst +0.050 ns        E1
+Lane skew at ss            -0.672 to -0.310 ns         F1
+Lane skew at ff            -0.262 to -0.150 ns         F1
+Idle-to-full cell power    14.3% (21.0 of 147.1 mW)    F1
+Flops behind a clock gate  96.8%                       F1
+Worst setup, ss            -0.441 ns (miss)            F1
+Worst recovery, ss         met                         F1
+Worst hold, ss, tt, ff     met, worst +0.054 ns       F1
 ========================== =========================== =========
 
 Lane skew is the data-minus-clock skew of the sample link at its capture
@@ -253,8 +254,8 @@ its 73,022 compare points on random simulation, not on proof (clean11; not
 counted again since). Sign-off's own comparison of clean12's layout
 with the RTL proves the next state of 23,841 of 24,043 registers and rests
 the other 202 on 64 random runs of 20,000 cycles; on clean13's layout it
-rests 202 of 73,004 compare points on 20,000 random cycles, and on E1's
-204 of 73,895.
+rests 202 of 73,004 compare points on 20,000 random cycles, on E1's
+204 of 73,895, and on F1's 204 of 73,895.
 The scan chains and the reset bypass are covered by the scan shift
 simulation alone.
 
@@ -262,23 +263,20 @@ Open misses
 -----------
 
 These are the misses that sign-off and the project's own checks list as
-open, with their E1 figures (``signoff/pending`` holds the full rows).
+open, with their F1 figures (``signoff/pending`` holds the full rows).
 
 ================ ==============================================================
 Item             Figure
 ================ ==============================================================
 outline          7.68 mm2 on the 30% outline, against at most 5.81 mm2 at 56%
-slack            setup -0.521 ns at ss on 252 endpoints; recovery -0.181 ns at
-                 ss on two of the path manager's hit registers
-clocks           register clock-pin slew 213.3 ps at tt on 44 pins (at most
-                 150 ps)
-electrical       65 pins over the 0.5 ns slew limit at ss, 5 at tt
-clock tree       ``clk`` insertion 6.975 ns at ss (at most 4.5), skew
-                 1.252 ns (at most 0.6)
+slack            setup -0.441 ns at ss on 226 endpoints
+electrical       67 pins over the 0.5 ns slew limit at ss, 5 at tt
+clock tree       ``clk`` insertion 6.886 ns at ss (at most 4.5), skew
+                 1.159 ns (at most 0.6)
 utilization      32.0% placed, against 56%
 ================ ==============================================================
 
 The layout routes with no router marker and passes DRC, antennas and LVS
-(run E1), so the hand-off views describe a connected layout. Its setup,
-recovery, clock-pin slew and clock-tree misses remain, so the views serve
-to start the top level, not to tape it out.
+(run F1), so the hand-off views describe a connected layout. Its setup,
+slew and clock-tree misses remain, so the views serve to start the top
+level, not to tape it out.

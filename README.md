@@ -9,44 +9,38 @@ functional and a scan shift mode.
 
 ![Routed design](doc/figures/routed.png)
 
-Routed layout of run E1, drawn from its final DEF by the commands of
+Routed layout of run F1, drawn from its final DEF by the commands of
 `make routed-image`.
 
-The design is **not signed off**. The figures below come from run E1:
-`signoff run signoff/uluru_rake.toml --record` on the layout that make
-builds at commit `51c73b8` (the same flow files as `b99fcb1`, where E1 was
-built in a worktree with no other change), and the project's own checks
-on that layout. E1 ends SIGNOFF FAIL. Setup at ss, slew and the die-area
-goal stay open as before, and two items are new with this layout's clock
-tree: a recovery miss of -0.181 ns on two of the path manager's hit
-registers and register clock-pin slew of 213 ps at tt on 44 pins (150 ps
-allowed). `signoff/pending` now lists these too; E1's sign-off ran
-before those rows were written, and no whole sign-off has read them yet
-(CI's layout check reads the slack rows). Every other check of sign-off
-passes. The
-project's own checks fail on utilization and the core clock tree. The
-layout routes with no router marker and passes DRC, LVS and antennas, on
-a 3:2 outline at 30% utilization instead of the specification's 56%, where
+The design is **not signed off**. The figures below come from run F1:
+`signoff run signoff/uluru_rake.toml --record` on the layout that `.ci/run`
+built in a clean clone of commit `71acdc2`, and the project's own checks
+(`make own-checks`) on that layout. Sign-off ends SIGNOFF OPEN: no check
+fails, and setup at ss, slew and the die-area goal stay open under their
+rows in `signoff/pending`. Recovery and register clock-pin slew at tt,
+which E1 failed, pass again. Every other check of sign-off passes.
+The project's own checks fail on utilization and the core clock tree. The
+layout routes with no router marker and passes DRC, LVS and antennas, on a
+3:2 outline at 30% utilization instead of the specification's 56%, where
 the route does not fit on met1 to met4 beside the SRAMs.
 
-Since clean16 the combiner drops a contribution whose session ended in the
-two cycles before it is taken (row 28 of the design review; the `sessions`
-run now opens with that case). The layout of that RTL did not route, at the
-mouth of the buffer channel beside the link region, until the link FIFO's
-write logic joined the region. The path gate's enable no longer takes the
-scheduler's pick, which `any_active` covers. The core clock tree's
-register-pin slew limit is 0.25 ns at ss, which gave a tree 0.85 ns
-earlier at the tree stage and 1.1 ns earlier after routing than 0.22 ns did
-on the same placement, and kept the idle power within its share, and the
-ECO's detailed route now stops after 600 s and reroutes the nets round any
-marker left. Against clean16, setup at ss reads -0.521 ns on 252 endpoints
-(-0.622 ns on 78), `clk` insertion 6.975 ns (7.614 ns) and skew 1.252 ns
-(1.167 ns) at ss, and slew misses at ss, tt and ff 65, 5 and 0 pins (66, 9
-and 3). Neither setup nor insertion is back at clean13's -0.446 ns and
-6.477 ns, and the skew and the two new items above are worse than in clean16
-([runs/session_end_layout.rst](runs/session_end_layout.rst)). The pending
-rows name the items that fail, so a new hold, recovery, removal, gating,
-capacitance or fanout failure fails CI and `make signoff`
+Since E1 the flow has one more stage after the repair rounds, the ECO on the
+routed clock tree (`make eco-tree`, `flow/eco_tree.tcl`), which `make final`
+now streams. It times reset recovery at ss and register clock-pin slew at
+tt on each corner's own extraction, feeds the clears of a late reset tree
+from the tree's root and mends the clock pins, then tries clock tree moves
+one at a time, each routed and timed on its own and kept only where it
+gains without losing setup or hold: the path gate below the buffer it
+drives, late branches one level higher, and earlier or later clock leaves
+at the worst setup ends. Against E1 (and clean13, before the session
+mends), setup at ss reads -0.441 ns on 226 endpoints (-0.521 ns on 252;
+-0.446 ns on 162), recovery and the tt clock-pin slew pass, and `clk`
+insertion and skew at ss read 6.886 ns and 1.159 ns (6.975 ns and 1.252 ns;
+6.477 ns and 1.281 ns). Insertion is not back at clean13's figure: the
+latest registers, the context store's at 6.886 ns, are as late as in E1
+([runs/tree_eco.rst](runs/tree_eco.rst)). The pending rows name the items
+that fail, so a new hold, recovery, removal, gating, capacitance or fanout
+failure fails CI and `make signoff`
 ([runs/pending_keys.rst](runs/pending_keys.rst)).
 
 ## RTL freeze
@@ -79,48 +73,44 @@ to seven engines to come nearer the size estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss | 110.592 MHz (9.042 ns) | -0.521 ns on 252 endpoints, 40.68 ns in all (miss); -0.622 ns on 78 in clean16, -0.446 ns on 162 in clean13 | E1 |
-| Hold, ss, tt, ff | no negative slack | met; worst +0.050 ns at ff | E1 |
-| Recovery and removal | no negative slack | recovery -0.181 ns at ss on 2 endpoints, the path manager's hit registers (miss, new); removal met | E1 |
-| Placed instances | about 88,000 (estimate) | 83,294 synthesized cells; 142,345 routed cells without taps and fill | E1 |
-| Utilization | 56% | 32.0% placed on the 30% outline (miss) | own check, E1 |
-| Outline | 3:2, at most 5.81 mm2 | 3389.22 x 2265.32 um, 7.68 mm2 (miss) | E1 |
-| Finger-chips per chip | at least 256 | 256 (pass) | bench workload, E1 |
-| Pin to sample-buffer write | at most 14 cycles | 9.81 cycles | bench workload, E1 |
-| Routing, DRC, LVS, antennas | clean on met1 to met4 | pass; no overflow, no router marker | E1 |
-| Slew at ss, tt, ff | 0.5 ns | 65, 5 and 0 pins over, worst 0.863 ns at ss (miss); 66, 9 and 3 in clean16 | E1 |
-| Load, fanout, port buffers | library limits; a buffer at every port | pass | E1 |
-| Clock-pin slew at tt, port registers | 150 ps; within 0.5 ns of the mean | 213.3 ps on 44 engine registers (miss, new; 127.8 ps in clean16); port registers within 0.439 ns (pass) | E1 |
-| Core clock insertion, skew | 4.5 ns, 0.6 ns | 6.975 ns and 1.252 ns at ss (miss); 2.462 ns and 0.411 ns at ff; 7.614 ns and 1.167 ns at ss in clean16 | own check, E1 |
-| Lane skew, data minus clock | within 0.8 ns, aim -0.4 ns | -0.672 to -0.310 ns at ss; -0.262 to -0.150 ns at ff | own check, E1 |
-| Idle standard-cell power | at most 15% of full load | 14.2%, 20.9 of 147.0 mW | own check, E1 |
-| Flops behind a clock gate | at least 90% | 96.8% | own check, E1 |
-| Static IR drop | 2.5% per rail | 0.94% | E1 |
-| Scan shift, four-state | all chains shift, outputs known after reset | pass (16 chains) | own checks, E1 |
-| Bench, coverage, equivalence, crossings | pass | pass (twelve bench runs) | E1 |
-| Netlist simulation, layout-to-RTL | pass | pass | E1 |
-| Mutants | 26 of 30 and 14 of 20 | pass (28 of 30 and 17 of 20; survivors 11 and 19, and 97, 98 and 109 among the control draw) | E1 |
-| Record of figures | within 2% of `runs/signoff.csv` | written by E1 (`--record`) | E1 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (judged with the pending rows of clean16): slack, clocks, electrical and the die-area goal | E1 |
+| Core clock, setup at ss | 110.592 MHz (9.042 ns) | -0.441 ns on 226 endpoints, 34.65 ns in all (miss); -0.521 ns on 252 in E1, -0.446 ns on 162 in clean13 | F1 |
+| Hold, ss, tt, ff | no negative slack | met; worst +0.054 ns at ff | F1 |
+| Recovery and removal | no negative slack | met (recovery -0.181 ns at ss in E1) | F1 |
+| Placed instances | about 88,000 (estimate) | 83,294 synthesized cells; 142,457 routed cells without taps and fill | F1 |
+| Utilization | 56% | 32.0% placed on the 30% outline (miss) | own check, F1 |
+| Outline | 3:2, at most 5.81 mm2 | 3389.22 x 2265.32 um, 7.68 mm2 (miss) | F1 |
+| Finger-chips per chip | at least 256 | 256 (pass) | bench workload, F1 |
+| Pin to sample-buffer write | at most 14 cycles | 9.81 cycles | bench workload, F1 |
+| Routing, DRC, LVS, antennas | clean on met1 to met4 | pass; no overflow, no router marker | F1 |
+| Slew at ss, tt, ff | 0.5 ns | 67, 5 and 0 pins over, worst 0.863 ns at ss (miss); 65, 5 and 0 in E1 | F1 |
+| Load, fanout, port buffers | library limits; a buffer at every port | pass | F1 |
+| Clock-pin slew at tt, port registers | 150 ps; within 0.5 ns of the mean | at most 134.9 ps, 0 of 24,351 pins over (pass; 213.3 ps on 44 pins in E1); port registers within 0.459 ns (pass) | F1 |
+| Core clock insertion, skew | 4.5 ns, 0.6 ns | 6.886 ns and 1.159 ns at ss (miss); 2.462 ns and 0.405 ns at ff; 6.975 ns and 1.252 ns at ss in E1, 6.477 ns and 1.281 ns in clean13 | own check, F1 |
+| Lane skew, data minus clock | within 0.8 ns, aim -0.4 ns | -0.672 to -0.310 ns at ss; -0.262 to -0.150 ns at ff | own check, F1 |
+| Idle standard-cell power | at most 15% of full load | 14.3%, 21.0 of 147.1 mW | own check, F1 |
+| Flops behind a clock gate | at least 90% | 96.8% | own check, F1 |
+| Static IR drop | 2.5% per rail | 0.94% | F1 |
+| Scan shift, four-state | all chains shift, outputs known after reset | pass (16 chains) | own checks, F1 |
+| Bench, coverage, equivalence, crossings | pass | pass (twelve bench runs) | F1 |
+| Netlist simulation, layout-to-RTL | pass | pass | F1 |
+| Mutants | 26 of 30 and 14 of 20 | pass (28 of 30 and 17 of 20; survivors 11 and 19, and 97, 98 and 108 among the control draw) | F1 |
+| Record of figures | within 2% of `runs/signoff.csv` | written by F1 (`--record`) | F1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack, electrical and the die-area goal open under their pending rows; no check fails | F1 |
 
-E1 is `signoff run signoff/uluru_rake.toml --record` on the final layout
-of trial E1, which make built at eight threads in a worktree at commit
-`b99fcb1` with no other change; it wrote `runs/signoff.csv`. The flow files
-of `51c73b8` and later differ from `b99fcb1` in comments only, and a
-rebuild at `bda1e35` gave the same tree-stage DEF, byte for byte. The own
-checks are `make own-checks` on the same layout; the scan check was run
-again after `e55f484`, which lets the chain trace pass the 24 repair cells
-between the last flop of chain 13 and its scan output. The figures of
-clean16 and clean13 are in `runs/session_layout.rst` and
-`runs/routed_repair.rst`. `make handoff handoff-check` passes on E1's
-database. The CI command (`.ci/run`, with an empty `HOME`) exited 0 in a
-clean clone of `bda1e35` after 82 minutes, with the hand-off views and a
-picture being made beside it; its flow built a final DEF equal to E1's byte
-for byte, and its slack check read the setup and recovery rows as open. The
-commits after `bda1e35` change records, documents, comments in flow
-scripts, and the ECO's route step, which now says how many markers are left
-after its third round instead of ending in silence; CI has not run on them,
-but make at `da7bfe3` rebuilt E1's final DEF byte for byte.
+F1 is `signoff run signoff/uluru_rake.toml --record` on the final layout
+that `.ci/run` built, at eight threads, in a clean clone of `71acdc2` with an
+empty `HOME` (it exited 0 after 91 minutes); it wrote `runs/signoff.csv`.
+That build's `5_eco_routed` DEF equals E1's byte for byte, so F1 is E1 with
+the new stage. The clone has no lock folder beside it, so F1's lock item
+read "not applicable"; `signoff run --only lock` in this checkout
+compares the lock (it passes, 2 of 2 items). The own checks are `make
+own-checks` on the same layout. The figures of E1, clean16 and clean13 are in
+`runs/session_end_layout.rst`, `runs/session_layout.rst` and
+`runs/routed_repair.rst`. `make handoff handoff-check` passes on F1's
+database in the same clone, with the timing models within 7.3 ps (ss),
+6.4 ps (tt) and 3.0 ps (ff) of the routed design. The commits after
+`71acdc2` change tool notes, records and documents only; CI has not run on
+them.
 The SRAMs have only a typical timing view, so every figure that includes
 them is an estimate with a 10% derate. Earlier runs are in [runs/](runs/)
 and [runs/runs.csv](runs/runs.csv).
@@ -133,10 +123,11 @@ mends of rows 27 and 28, the testbench (twelve runs and nine assertion
 tests on the RTL), constraints for both modes, synthesis, the floorplan,
 power grid and IR drop, scan insertion, placement, global and detailed
 routing with no marker, DRC, antennas, LVS, equivalence of the flow's
-netlist with the RTL, hold, removal, load, fanout and port buffers, port
-register skew, lane skew at both corners, idle power, the pending rows
-keyed to their failing items, and the hand-off views with their checks. The throughput goal reads 256 finger-chips
-per chip in clean11 to E1; the bench's window probe reads 1,023 to 1,025
+netlist with the RTL, hold, recovery and removal, register clock-pin slew
+at tt, load, fanout and port buffers, port register skew, lane skew at both
+corners, idle power, the pending rows keyed to their failing items, and the
+hand-off views with their checks. The throughput goal reads 256 finger-chips
+per chip in clean11 to F1; the bench's window probe reads 1,023 to 1,025
 finger-symbols in four-symbol windows at 33 phases, 1,024 on average
 (`runs/throughput_window.rst`), so the workload window's phase against the
 engine rounds decides the figure.
@@ -144,28 +135,24 @@ engine rounds decides the figure.
 Open, each with its figure in `signoff/pending`:
 
 - the 56% outline and the die-area goal (above);
-- setup at ss, -0.521 ns on 252 endpoints: the register file's access
-  state through `state_read_enable` to the path gate's enable, whose clock
-  pin sits at the top of its subtree; the path manager's hit registers to a
-  leaf gate's enable; an engine's read words to another engine's finger
-  count; the slot states through the pick to `user_active` and
-  `late_command_free`. The grant is one cycle by the specification
-  (`runs/grant_paths.rst`, `runs/session_end_layout.rst`);
-- recovery at ss, -0.181 ns on the RESET_B pins of the path manager's
-  `hit[0]` and `hit[2]`, whose reset comes through 22 buffers of the unit's
-  reset tree from a register clocked 0.76 ns after them; new with this
-  layout's tree;
-- register clock-pin slew at tt, 213.3 ps on 44 engine registers (150 ps
-  allowed), which the ECO's aim at ss did not catch; new with this layout's
-  tree;
-- the core clock tree's insertion (6.975 ns at ss) and skew (1.252 ns); the
+- setup at ss, -0.441 ns on 226 endpoints: the path manager's slot states to
+  the path gate's enable, whose clock pin sits at the top of its subtree;
+  the context store's pending flags and the path manager's hit registers to
+  leaf gates' enables; an engine's read path to the crossbar gate's enable,
+  to the sample buffer's SRAMs and to other engines' finger counts; the
+  slot states to `user_active` and `late_command_free`. The grant is one
+  cycle by the specification (`runs/grant_paths.rst`, `runs/tree_eco.rst`);
+- the core clock tree's insertion (6.886 ns at ss) and skew (1.159 ns); the
   builder balances every branch to the slowest, and its top tree takes 9 to
-  10 levels to reach a unit gate. A tree built by branches gained 0.3 to 0.5
-  ns at the tree stage but lost 2 ns of hold after global routing
+  10 levels to reach a unit gate. The routed-tree ECO keeps a move that
+  pulls a late branch earlier only where setup does not lose, and the
+  latest registers (the context store's, then engine 6, whose subtree runs
+  820 um west and back) kept their arrival. A tree built by branches gained
+  0.3 to 0.5 ns at the tree stage but lost 2 ns of hold after global routing
   (`runs/clock_tree_design.rst`), and regions that held the slot table
   together, to shorten the path gate's subtree, did not route
   (`runs/routed_repair.rst`, `runs/session_end_layout.rst`);
-- slew on 65 pins at ss and 5 at tt, not broken down for this layout.
+- slew on 67 pins at ss (65 in E1: the two new pins, a driver and its load at 0.567 ns, lie on one net whose route the routed-tree ECO's patch lengthened) and 5 at tt, not broken down for this layout.
 
 ## Release 1.0
 
@@ -185,7 +172,7 @@ the models within 9.1 ps. On clean11's database (`make handoff
 handoff-check` in its clone) it passes as well: the three models lie within
 7.8 ps and all six SDC files pass. On clean12's database it passes with the
 models within 5.6 ps, and on clean13's (`make handoff handoff-check` in its
-clone) with the models within 5.7 ps and all six SDC files passing. On clean16's it passes with the models within 5.4 ps, and on E1's with the models within 7.3 ps (ss), 6.4 ps (tt) and 3.1 ps (ff). In `make handoff-check-test` the layout and
+clone) with the models within 5.7 ps and all six SDC files passing. On clean16's it passes with the models within 5.4 ps, on E1's with the models within 7.3 ps (ss), 6.4 ps (tt) and 3.1 ps (ff), and on F1's within 7.3, 6.4 and 3.0 ps. In `make handoff-check-test` the layout and
 SDC checks reject their broken cases, and the model check rejects the ss
 model timed at ff but passes the model written with the SDC's driving cells
 (listed below). The integration notes are in `doc/integration.rst`.
@@ -196,7 +183,7 @@ run shows no late contribution, but the worst case is not proven. The scan's
 read port reads at every edge, and the macros' share of the idle power is
 not measured. The combiner's comparison with an ungated copy looks at its
 outputs, not its registers, and runs in the project's bench script, not in
-sign-off's bench. The mutants check of E1 passes with two survivors in the
+sign-off's bench. The mutants check of F1 passes with two survivors in the
 whole draw and three in the control draw. Survivor 11 (the context store
 arbiter's `grant != 0` inverted in its priority update) turns the
 round-robin into a fixed priority, and a checker that the bench script
@@ -209,8 +196,8 @@ of the idle run's parked window, is expected to catch it, as it caught the
 same kind of survivor (15) in clean13, but it has not been run on this
 mutant. Control survivor 97 (the loop unit's `row_held != 0` inverted in its
 busy flag) is caught by the same idle gate checker in clean13's draw.
-Survivors 98 (the derotator's `step_held` enable stuck at 1) and 109 (the
-interpolator's `sample_q` enable stuck at 1) change no output: `make
+Survivors 98 (the derotator's `step_held` enable stuck at 1) and 108 (the
+interpolator's `sample_q` enable stuck at 1; 109 in E1's draw) change no output: `make
 mutant-proofs` proves the engine's front end equal to each of them from a
 start of zeros under any inputs. The case of row 28 in the `sessions` run
 rests on a margin of one cycle in this RTL: the combiner decides on a result
@@ -220,10 +207,23 @@ combiner's decision (90 cycles in the directed runs, 675 in the workload)
 were measured, not derived. The path gate's
 assertion (row 26) checks that the gate passes the searcher port's steps,
 and the idle gate checker that it closes when every finger is parked.
+The routed-tree ECO judges its clock moves on the router's own extraction
+with the slow corner's rules at every corner: it read the latest `clk`
+arrival 6.65 ns where the own check reads 6.886 ns, on the context store,
+so its latency trials worked on branches of engines 1, 4, 5 and 6 and the
+loop unit and left the context store's branch as it was; its hold is judged again on each corner's own extraction after
+the trials. Its screen for clock pins at tt rests on the tt-to-ss slew ratio
+of E1's sign-off report (at most 0.67 on every register clock pin), and its
+recovery margin (0.2 ns) and latency aim (6.35 ns) were set on E1's layout
+alone. It has no slew round after its patches, as the first ECO has: the
+router gave one net that the stage did not change a longer route, and its
+driver and load are two pins over the slew limit at ss that E1 did not
+have (67 against 65), so that listed miss is two pins worse. Insertion at
+ss (6.886 ns) is not back at clean13's 6.477 ns.
 The equivalence proofs hold in function mode only, and sign-off's
 layout-to-RTL comparison proves the next state of 23,841 of 24,043
 registers and rests the other 202 on 64 random runs of 20,000 cycles
-(clean12; in clean13 202 of 73,004 compare points rest on 20,000 random cycles, in clean16b and E1 204 of 73,895). The hand-off model
+(clean12; in clean13 202 of 73,004 compare points rest on 20,000 random cycles, in clean16b, E1 and F1 204 of 73,895). The hand-off model
 check does not reject its driving-cell case, because that model comes out
 the same as the normal one.
 
@@ -253,8 +253,9 @@ on the unchanged design too, and `make mutant-proofs` with its broken case in
 `make check-mutant-proofs-test`, which must reject an enable that does change the output. Other targets: `make model` (regenerate the test cases),
 `make bench` (every bench run in the simulator, outside sign-off),
 `make synth floorplan place place-report image wire-report`, `make eco` (the
-ECO on the routed design), `make eco-routed` (the repair rounds after it,
-which `make final` streams; `FINAL_SOURCE=5_eco` or `5_route` streams an
+ECO on the routed design), `make eco-routed` (the repair rounds after it),
+`make eco-tree` (the ECO on the routed clock tree after them, which `make
+final` streams; `FINAL_SOURCE=5_eco_routed`, `5_eco` or `5_route` streams an
 earlier stage instead), `make signoff`
 (the whole sign-off and the project's own checks, outside CI; with
 `SIGNOFF_ARGS=--record` it also renews `runs/signoff.csv`), and
@@ -276,8 +277,10 @@ with their versions and the step each one runs, are listed in
 [tools/README.rst](tools/README.rst). `build/` is a scratch folder and may be
 a link to a cache. The whole of `.ci/run` took about 58 minutes at eight threads
 in a clean clone of `c10e170`, 105 minutes in one of `c5e04d5` while
-a sign-off and the hand-off views ran beside it, and 82 minutes in one of
-`bda1e35` beside the hand-off views.
+a sign-off and the hand-off views ran beside it, 82 minutes in one of
+`bda1e35` beside the hand-off views, and 91 minutes in one of `71acdc2`
+(the routed-tree ECO took 28 of them), with the own checks running beside it
+for about its last half hour.
 
 ## Documents
 
