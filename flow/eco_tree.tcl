@@ -76,8 +76,11 @@ proc late_clears {margin} {
 
 # The clears of each tree root get a feed of their own: a buffer beside the
 # root's driver, repeaters every reset_feed_step um on the straight line, and a
-# buffer at the clears' middle that drives them. An inverting tree keeps its
-# sense, since the feed starts behind the last cell that is not a buffer.
+# buffer at the clears' middle that drives them. The walk to the root passes
+# inverters as it passes buffers, so the feed, which has none, keeps the
+# tree's sense only where the tree holds an even number of them; the two
+# trees fed in F1 held buffers alone between the scan multiplexer and the
+# clears.
 set reset_feeds 0
 proc feed_clears {root_name pins} {
     global reset_feed_cell reset_feed_step reset_feeds

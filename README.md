@@ -109,8 +109,8 @@ own-checks` on the same layout. The figures of E1, clean16 and clean13 are in
 `runs/routed_repair.rst`. `make handoff handoff-check` passes on F1's
 database in the same clone, with the timing models within 7.3 ps (ss),
 6.4 ps (tt) and 3.0 ps (ff) of the routed design. The commits after
-`71acdc2` change tool notes, records and documents only; CI has not run on
-them.
+`71acdc2` change tool notes, records, documents and one comment in
+`flow/eco_tree.tcl`; CI has not run on them.
 The SRAMs have only a typical timing view, so every figure that includes
 them is an estimate with a 10% derate. Earlier runs are in [runs/](runs/)
 and [runs/runs.csv](runs/runs.csv).
@@ -218,7 +218,11 @@ recovery margin (0.2 ns) and latency aim (6.35 ns) were set on E1's layout
 alone. It has no slew round after its patches, as the first ECO has: the
 router gave one net that the stage did not change a longer route, and its
 driver and load are two pins over the slew limit at ss that E1 did not
-have (67 against 65), so that listed miss is two pins worse. Insertion at
+have (67 against 65), so that listed miss is two pins worse. Its walk from
+a late clear to the root of the reset tree passes inverters as buffers, so
+a tree with an odd number of inverters would get a feed of the wrong
+sense; the two trees that F1 fed held buffers alone, and sign-off's
+equivalence, layout-to-RTL and netlist simulation checks pass on F1. Insertion at
 ss (6.886 ns) is not back at clean13's 6.477 ns.
 The equivalence proofs hold in function mode only, and sign-off's
 layout-to-RTL comparison proves the next state of 23,841 of 24,043
