@@ -126,14 +126,13 @@ clears, and took 28 minutes. Its summary on the flow's own extraction:
 hold at ff +0.071 ns.
 
 ``signoff run signoff/uluru_rake.toml --record`` on that build's final
-layout (the lock item "not applicable" there, since the clone has no lock
-folder beside it; ``--only lock`` in the project's checkout passes):
+layout (its lock line, "not applicable" in the clone, is left out of the
+excerpt below; ``--only lock`` in the project's checkout passes):
 
 ::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 2 s
     PASS  size         2 of 2 items passed, 20 s
     PASS  bench        17 of 17 items passed, 78 s
