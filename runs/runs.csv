@@ -120,4 +120,4 @@ S1,2026-12-27,final (trial: the routed-tree ECO without the skew moves on E1's 5
 S1b,2026-12-27,final (trial: S1 with one pass of skew moves; signoff --only slack; not taken),-0.441,-34.66,0.054,none,,,tree_eco.rst
 F1,2026-12-27,signoff (signoff run --record on the layout that .ci/run built in a clean clone of 71acdc2; the routed-tree ECO; own check insertion 6.886 ns and skew 1.159 ns at ss; the layout of the record),-0.441,-34.65,0.054,none,0,1603372,tree_eco.rst
 rct,2026-12-27,eco (trial: the router's repair_clock_tree on E1's routed database with a 0.3 ns skew limit and with 0.5 and 0.9 ns of useful skew; each made one round and took it back: setup -0.58 to -0.59 ns and hold -0.03 ns on its own extraction; not taken),-0.432,,0.100,none,,,tree_eco.rst
-trim,2026-12-27,eco (trial: removal one at a time of single-load clock buffers above E1's latest registers; 20 of 40 made setup 0.01 to 0.13 ns worse and were taken back; the stage keeps only moves that lose no setup),-0.432,-69.91,0.025,none,,,tree_eco.rst
+trim,2026-12-27,eco (trial: removal one at a time of single-load clock buffers above E1's latest registers; 20 of 40 made setup 0.01 to 0.13 ns worse and were taken back; the stage keeps only moves that lose no setup),-0.432,-69.74,0.035,none,,,tree_eco.rst
